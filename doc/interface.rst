@@ -1,0 +1,187 @@
+Taranaki-ZTM interface
+======================
+
+This is what the ROP, the L2 slice, the register requester, the TAP and the
+scan tester see at the ports of ``taranaki_ztm``. You can verify the block
+from it alone. The meaning of tiles, sectors, metadata and payloads is in the
+specification (Taranaki-ZTM specification, sections Tiles, sectors and
+metadata, and Compressed payload).
+
+Every port is synchronous to the clock in its row. Every input and output is
+registered at the boundary, except that each ready input drives the enables
+of its own output stage in the same cycle. A transfer on a valid/ready
+channel happens at a rising clock edge where both are high. Valid, once
+raised, stays high with its payload steady until the transfer. Ready may
+change at any time.
+
+Ports
+-----
+
+==================  ===  ======  ====  =================================================
+port                dir  width   side  meaning
+==================  ===  ======  ====  =================================================
+clk                 in   1       W     main clock, 0.680 ns
+rst_n               in   1       W     clk-domain reset, active low
+rop_req_valid       in   1       W     request valid
+rop_req_ready       out  1       W     request ready
+rop_req_tile        in   14      W     tile address
+rop_req_sector      in   2       W     sector of a read or masked write
+rop_req_op          in   2       W     0 read, 1 full write, 2 masked write, 3 fast clear
+rop_req_mask        in   64      W     byte mask of a masked write
+rop_req_data        in   512     W     sector of a masked write, payload of a full write
+rop_req_index       in   3       W     clear-value index of a fast clear
+rop_req_format      in   3       W     payload format of a full write
+rop_rsp_valid       out  1       W     response valid
+rop_rsp_ready       in   1       W     response ready
+rop_rsp_data        out  512     W     read sector
+l2_wr_valid         out  1       E     write beat valid
+l2_wr_ready         in   1       E     write beat ready
+l2_wr_tile          out  14      E     tile
+l2_wr_half          out  1       E     0: sectors 0 and 1, 1: sectors 2 and 3
+l2_wr_evict         out  1       E     the beat answers an eviction
+l2_wr_data          out  1024    E     byte k is bits [8k+7:8k]
+l2_wr_byte_enable   out  128     E     bit k enables byte k
+l2_rd_valid         out  1       E     read valid
+l2_rd_ready         in   1       E     read ready
+l2_rd_tile          out  14      E     tile
+l2_rd_sector        out  2       E     sector
+l2_ret_valid        in   1       E     returned sector valid
+l2_ret_ready        out  1       E     returned sector ready
+l2_ret_data         in   512     E     returned sector, in l2_rd order
+l2_evict_valid      in   1       E     eviction request valid
+l2_evict_ready      out  1       E     eviction request ready
+l2_evict_tile       in   14      E     tile to be made expanded
+clk_reg             in   1       N     register-port clock, 4.0 ns
+rst_reg_n           in   1       N     clk_reg-domain reset, active low
+reg_req             in   1       N     four-phase request
+reg_write           in   1       N     1 write, 0 read
+reg_index           in   3       N     clear-value register
+reg_wdata           in   32      N     write data, D24S8
+reg_ack             out  1       N     four-phase acknowledge
+reg_rdata           out  32      N     read data, valid while reg_ack is high
+tck                 in   1       N     TAP clock, 20 ns
+tms                 in   1       N     TAP mode select
+tdi                 in   1       N     TAP data in
+tdo                 out  1       N     TAP data out, changes on the falling edge of tck
+trst_n              in   1       N     TAP reset, active low, asynchronous
+test_mode           in   1       N     1 in scan test
+scan_en             in   1       N     1 shifts the scan chains
+scan_in             in   16      N     chain inputs
+scan_out            out  16      N     chain outputs
+==================  ===  ======  ====  =================================================
+
+In functional operation ``test_mode`` and ``scan_en`` are 0.
+
+ROP request and response
+------------------------
+
+Each accepted request is one operation on one tile. A read returns exactly one
+512-bit response, and responses come in the order of the reads. Full writes,
+masked writes and fast clears return nothing. The response to a read is the
+sector as it stands after every earlier accepted request, from the ROP or the
+L2 eviction port, and before every later one.
+
+A full write's data is a compressed payload, and its sector field is ignored.
+A fast clear's index applies at once: a read accepted after it returns the
+clear value of that index. A masked write with an all-zero mask still counts
+as a write: it expands a cleared or compressed tile.
+
+A read of a cleared tile accepted on an idle block has its response
+handshake five cycles after the request handshake, if ``rop_rsp_ready`` is
+high. The ROP may count on six.
+
+The sustained rate is one request per cycle when ``rop_rsp_ready`` and the L2
+readies are high, for reads of cleared and expanded tiles, full writes, fast
+clears and masked writes to expanded tiles, also in runs to one tile.
+
+L2 channels
+-----------
+
+The block expects the L2 slice to behave as a memory of tiles with four
+sectors each, in which each channel is in order and a transfer takes effect
+when it is accepted. A write beat of half ``h`` writes byte ``k`` (0 to 127)
+of the beat into byte ``k mod 64`` of sector ``2h + k/64`` where
+``l2_wr_byte_enable[k]`` is 1. A read returns the sector as written by every
+beat accepted before the read was accepted.
+
+The block's own order on these channels is:
+
+* every write beat and read of one tile is presented in the order of the
+  requests that caused them;
+* a read of a tile is accepted only after every earlier write beat of the
+  tile, and a write beat only after every earlier read of the tile;
+* an expansion sends half 0 and then half 1, back to back in the write order
+  of that tile, both with every byte enabled;
+* ``l2_ret_ready`` stays high whenever the block has room, and the block
+  never asks for a read whose return it could not take.
+
+An eviction request is answered by exactly two write beats of the tile with
+``l2_wr_evict`` 1, half 0 then half 1. If the tile was expanded and not
+staged when the eviction is decided, both beats have no byte enabled. Beats
+of other requests may come between the request and its answer, but none of
+the evicted tile. The L2 must take returns while it waits for the beats.
+
+Register port
+-------------
+
+The port holds eight clear-value registers of 32 bits (D24S8), all zero
+after ``rst_n``.
+
+1. The requester raises ``reg_req`` with ``reg_write``, ``reg_index`` and
+   ``reg_wdata`` steady.
+2. The block writes or reads the register and raises ``reg_ack``. On a read,
+   ``reg_rdata`` is valid from the same edge until ``reg_ack`` falls.
+3. The requester drops ``reg_req``; it must keep the other inputs steady
+   until ``reg_ack`` rises.
+4. The block drops ``reg_ack``. The requester may raise ``reg_req`` again
+   once ``reg_ack`` is low.
+
+A written value applies to every request decided in the clk domain after
+the write, including reads of tiles cleared before it. A read already decided
+keeps the old value. A request decided in the same clk cycle as the write
+takes the old value.
+
+TAP and MBIST
+-------------
+
+The TAP follows IEEE 1149.1 with the instructions of the specification
+(section MBIST and the TAP). To run MBIST, shift MBIST_START with a 1, wait,
+and read MBIST_STATUS until done is 1. The run ends in under 20,000 clk
+cycles after the start level reaches the clk domain. Then shift MBIST_START
+with a 0, so the next run can start.
+
+During MBIST the block takes no new ROP request or eviction. Requests and
+evictions already accepted complete first, with their responses and beats.
+After MBIST every tile reads as cleared with index 0.
+
+Where requests meet
+-------------------
+
+==========================================  ===========================================================
+case                                        outcome
+==========================================  ===========================================================
+two requests to one tile                    each sees the other in request order; responses in order
+tiles sharing a metadata word               independent, as if in different words
+read and masked write to one staged tile    the read returns the sector with every earlier merge
+masked write to a tile being drained        applied after the drain, as a forward
+two masked writes to one cleared tile       both merged into one expansion, two beats in all
+clear value rewritten while in use          the value at the clk edge of the decision applies
+L2 read against L2 write to one tile        in request order, each accepted after the other's earlier ones
+eviction against ROP write to one tile      in the order they were accepted at S; they alternate when
+                                            both wait
+eviction and ROP request in one cycle       the eviction and the ROP request alternate, eviction first
+                                            after reset
+MBIST start against traffic                 accepted work completes; new work waits for the end of MBIST
+reset of one domain against traffic         as the specification's reset table says
+==========================================  ===========================================================
+
+Where the order between a ROP request and an eviction arriving in the same
+cycle is not fixed by the table, the result of each is still exactly that of
+some serial order of the two.
+
+Scan
+----
+
+In shift mode (``test_mode`` 1, ``scan_en`` 1) each ``scan_in[n]`` shifts into
+chain ``n`` on the rising edge of its clock, and ``scan_out[n]`` shows the
+chain's last flop. The chain definition is a hand-off file of the flow.
