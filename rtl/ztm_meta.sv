@@ -8,7 +8,7 @@ module ztm_meta
   input  logic                  scan_en,
 
   // S-stage read
-  input  logic [TILE_BITS-1:0]  s_tile,
+  input  logic [11:0]           s_key,
   input  logic                  s_advance,
   output logic                  s_bank_busy,
 
@@ -31,5 +31,443 @@ module ztm_meta
   input  logic                  bist_expect,
   output logic [15:0]           bist_fail
 );
+
+  localparam int BANKS = 16;
+  localparam int KEY_BITS = 12;
+
+  // bank input registers
+  logic [BANKS-1:0]     bank_ce;
+  logic [BANKS-1:0]     bank_we;
+  logic [7:0]           bank_row [BANKS];
+  logic [31:0]          bank_word [BANKS];
+  logic [31:0]          bank_rdata [BANKS];
+
+  // reset fill
+  logic                 fill_active;
+  logic [7:0]           fill_row;
+
+  // skip-read tracking
+  logic                 r1_valid;
+  logic [KEY_BITS-1:0]  r1_key;
+  logic                 s_skip;
+
+  // write history
+  logic                 history_valid [2];
+  logic [KEY_BITS-1:0]  history_key [2];
+  logic [31:0]          history_word [2];
+
+  logic [KEY_BITS-1:0]  d_key;
+  logic [31:0]          macro_word;
+  logic [31:0]          d_word;
+  logic [31:0]          d_new_word;
+
+  // Step through every row once after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_active <= 1'b1;
+      fill_row <= '0;
+    end else if (fill_active) begin
+      fill_row <= fill_row + 1'b1;
+      if (fill_row == 8'd255) begin
+        fill_active <= 1'b0;
+      end
+    end
+  end
+
+  assign fill_done = !fill_active;
+
+  // Skip the read when R1 holds the same key
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r1_valid <= 1'b0;
+    end else begin
+      r1_valid <= s_advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r1_key <= s_key;
+  end
+
+  assign s_skip = r1_valid && s_key == r1_key;
+
+  // The D write takes the bank input registers at the same edge as the S read would, so hold S.
+  assign s_bank_busy = d_write && d_tile[3:0] == s_key[3:0] && !s_skip;
+
+  // Load the bank input registers
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    logic       write_here;
+    logic       read_here;
+    logic       load;
+    logic       gated_clk;
+    logic [7:0] row_q;
+    logic [31:0] word_q;
+
+    assign write_here = d_write && d_tile[3:0] == 4'(b);
+    assign read_here = s_advance && !s_skip && s_key[3:0] == 4'(b);
+    assign load = fill_active || write_here || read_here;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bank_ce[b] <= 1'b0;
+        bank_we[b] <= 1'b0;
+      end else begin
+        bank_ce[b] <= load;
+        bank_we[b] <= fill_active || write_here;
+      end
+    end
+
+    ztm_clock_gate u_input_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (fill_active) begin
+        row_q <= fill_row;
+        word_q <= '0;
+      end else if (write_here) begin
+        row_q <= d_tile[11:4];
+        word_q <= d_new_word;
+      end else begin
+        row_q <= s_key[11:4];
+        word_q <= d_new_word;
+      end
+    end
+
+    assign bank_row[b] = row_q;
+    assign bank_word[b] = word_q;
+  end
+
+  // Forward the two newest decisions over the macro word
+  assign d_key = d_tile[KEY_BITS-1:0];
+  assign macro_word = bank_rdata[d_tile[3:0]];
+
+  always_comb begin
+    d_word = macro_word;
+    if (history_valid[1] && history_key[1] == d_key) begin
+      d_word = history_word[1];
+    end
+    if (history_valid[0] && history_key[0] == d_key) begin
+      d_word = history_word[0];
+    end
+  end
+
+  assign d_byte = d_word[8*d_tile[13:12] +: 8];
+
+  // Insert the decided byte
+  always_comb begin
+    d_new_word = d_word;
+    d_new_word[8*d_tile[13:12] +: 8] = d_new_byte;
+  end
+
+  // Record every D decision, reads included, because a skipped read takes its word from here.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      history_valid[0] <= 1'b0;
+      history_valid[1] <= 1'b0;
+    end else begin
+      history_valid[0] <= d_valid;
+      history_valid[1] <= history_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_key[0] <= d_key;
+    history_word[0] <= d_new_word;
+    history_key[1] <= history_key[0];
+    history_word[1] <= history_word[0];
+  end
+
+  // Metadata macros
+  ztm_sram_meta u_meta_bank_0 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[0]),
+    .func_we     (bank_we[0]),
+    .func_addr   (bank_row[0]),
+    .func_wdata  (bank_word[0]),
+    .rdata       (bank_rdata[0]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[0])
+  );
+
+  ztm_sram_meta u_meta_bank_1 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[1]),
+    .func_we     (bank_we[1]),
+    .func_addr   (bank_row[1]),
+    .func_wdata  (bank_word[1]),
+    .rdata       (bank_rdata[1]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[1])
+  );
+
+  ztm_sram_meta u_meta_bank_2 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[2]),
+    .func_we     (bank_we[2]),
+    .func_addr   (bank_row[2]),
+    .func_wdata  (bank_word[2]),
+    .rdata       (bank_rdata[2]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[2])
+  );
+
+  ztm_sram_meta u_meta_bank_3 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[3]),
+    .func_we     (bank_we[3]),
+    .func_addr   (bank_row[3]),
+    .func_wdata  (bank_word[3]),
+    .rdata       (bank_rdata[3]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[3])
+  );
+
+  ztm_sram_meta u_meta_bank_4 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[4]),
+    .func_we     (bank_we[4]),
+    .func_addr   (bank_row[4]),
+    .func_wdata  (bank_word[4]),
+    .rdata       (bank_rdata[4]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[4])
+  );
+
+  ztm_sram_meta u_meta_bank_5 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[5]),
+    .func_we     (bank_we[5]),
+    .func_addr   (bank_row[5]),
+    .func_wdata  (bank_word[5]),
+    .rdata       (bank_rdata[5]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[5])
+  );
+
+  ztm_sram_meta u_meta_bank_6 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[6]),
+    .func_we     (bank_we[6]),
+    .func_addr   (bank_row[6]),
+    .func_wdata  (bank_word[6]),
+    .rdata       (bank_rdata[6]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[6])
+  );
+
+  ztm_sram_meta u_meta_bank_7 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[7]),
+    .func_we     (bank_we[7]),
+    .func_addr   (bank_row[7]),
+    .func_wdata  (bank_word[7]),
+    .rdata       (bank_rdata[7]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[7])
+  );
+
+  ztm_sram_meta u_meta_bank_8 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[8]),
+    .func_we     (bank_we[8]),
+    .func_addr   (bank_row[8]),
+    .func_wdata  (bank_word[8]),
+    .rdata       (bank_rdata[8]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[8])
+  );
+
+  ztm_sram_meta u_meta_bank_9 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[9]),
+    .func_we     (bank_we[9]),
+    .func_addr   (bank_row[9]),
+    .func_wdata  (bank_word[9]),
+    .rdata       (bank_rdata[9]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[9])
+  );
+
+  ztm_sram_meta u_meta_bank_10 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[10]),
+    .func_we     (bank_we[10]),
+    .func_addr   (bank_row[10]),
+    .func_wdata  (bank_word[10]),
+    .rdata       (bank_rdata[10]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[10])
+  );
+
+  ztm_sram_meta u_meta_bank_11 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[11]),
+    .func_we     (bank_we[11]),
+    .func_addr   (bank_row[11]),
+    .func_wdata  (bank_word[11]),
+    .rdata       (bank_rdata[11]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[11])
+  );
+
+  ztm_sram_meta u_meta_bank_12 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[12]),
+    .func_we     (bank_we[12]),
+    .func_addr   (bank_row[12]),
+    .func_wdata  (bank_word[12]),
+    .rdata       (bank_rdata[12]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[12])
+  );
+
+  ztm_sram_meta u_meta_bank_13 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[13]),
+    .func_we     (bank_we[13]),
+    .func_addr   (bank_row[13]),
+    .func_wdata  (bank_word[13]),
+    .rdata       (bank_rdata[13]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[13])
+  );
+
+  ztm_sram_meta u_meta_bank_14 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[14]),
+    .func_we     (bank_we[14]),
+    .func_addr   (bank_row[14]),
+    .func_wdata  (bank_word[14]),
+    .rdata       (bank_rdata[14]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[14])
+  );
+
+  ztm_sram_meta u_meta_bank_15 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (bank_ce[15]),
+    .func_we     (bank_we[15]),
+    .func_addr   (bank_row[15]),
+    .func_wdata  (bank_word[15]),
+    .rdata       (bank_rdata[15]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[15])
+  );
 
 endmodule

@@ -5,6 +5,7 @@ module ztm_tracker
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // S-stage match
   input  logic                  s_valid,
@@ -42,5 +43,174 @@ module ztm_tracker
 
   output logic                  idle
 );
+
+  logic [SLOTS-1:0]          entry_valid;
+  logic [SLOTS-1:0]          entry_closed;
+  logic [TILE_BITS-1:0]      entry_tile [SLOTS];
+
+  logic [SLOT_BITS-1:0]      free_fifo [SLOTS];
+  logic [SLOT_BITS-1:0]      free_read;
+  logic [SLOT_BITS-1:0]      free_write;
+  logic [SLOT_BITS:0]        free_count;
+
+  logic [SLOTS-1:0]          s_match;
+  logic [SLOTS-1:0]          m_match;
+  logic                      s_any_slot;
+  logic                      s_closed_slot;
+  logic                      s_expander_in_flight;
+  logic                      s_joins;
+  logic                      m_hit;
+  logic [SLOT_BITS-1:0]      m_slot;
+  logic                      bypass;
+  logic [TILE_BITS-1:0]      candidate_tile;
+
+  // Match S and M against every slot
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      s_match[i] = entry_valid[i] && entry_tile[i] == s_tile;
+      m_match[i] = entry_valid[i] && entry_tile[i] == m_tile;
+    end
+  end
+
+  assign s_any_slot = |s_match;
+  assign s_closed_slot = |(s_match & entry_closed);
+
+  // Find masked writes and evictions of the S tile in flight
+  assign s_expander_in_flight =
+    (r1_valid && (r1_op == OP_MASKED_WRITE || r1_op == OP_EVICT) && r1_tile == s_tile) ||
+    (m_valid && (m_op == OP_MASKED_WRITE || m_op == OP_EVICT) && m_tile == s_tile) ||
+    (d_valid && (d_op == OP_MASKED_WRITE || d_op == OP_EVICT) && d_tile == s_tile);
+
+  // Decide the hold
+  assign s_joins = s_op == OP_READ || s_op == OP_MASKED_WRITE;
+
+  always_comb begin
+    if (!s_valid) begin
+      s_hold = 1'b0;
+    end else if (s_joins) begin
+      s_hold = s_closed_slot;
+    end else begin
+      s_hold = s_any_slot || s_expander_in_flight;
+    end
+  end
+
+  // Encode the M hit
+  always_comb begin
+    m_slot = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (m_match[i]) begin
+        m_slot = m_slot | SLOT_BITS'(i);
+      end
+    end
+  end
+
+  assign m_hit = |m_match;
+
+  // Bypass the allocation made by the request one ahead
+  assign bypass = allocate && d_tile == m_tile;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_slot_hit <= 1'b0;
+    end else begin
+      d_slot_hit <= m_valid && (m_hit || bypass);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bypass) begin
+      d_slot <= free_slot;
+    end else begin
+      d_slot <= m_slot;
+    end
+  end
+
+  // Update entry state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      entry_closed <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (retire_valid && retire_slot == SLOT_BITS'(i)) begin
+          entry_valid[i] <= 1'b0;
+          entry_closed[i] <= 1'b0;
+        end else if (allocate && free_slot == SLOT_BITS'(i)) begin
+          entry_valid[i] <= 1'b1;
+          entry_closed[i] <= 1'b0;
+        end else if (close_valid && close_slot == SLOT_BITS'(i)) begin
+          entry_closed[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Load entry tiles on allocation
+  for (genvar i = 0; i < SLOTS; i++) begin : gen_entry
+    logic                 load;
+    logic                 gated_clk;
+    logic [TILE_BITS-1:0] tile_q;
+
+    assign load = allocate && free_slot == SLOT_BITS'(i);
+
+    ztm_clock_gate u_tile_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      tile_q <= d_tile;
+    end
+
+    assign entry_tile[i] = tile_q;
+  end
+
+  // Keep the free-slot FIFO
+  assign free_slot = free_fifo[free_read];
+  assign slot_available = free_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_read <= '0;
+      free_write <= '0;
+      free_count <= (SLOT_BITS+1)'(SLOTS);
+    end else begin
+      if (allocate) begin
+        free_read <= free_read + 1'b1;
+      end
+      if (retire_valid) begin
+        free_write <= free_write + 1'b1;
+      end
+      free_count <= free_count + (SLOT_BITS+1)'(retire_valid) - (SLOT_BITS+1)'(allocate);
+    end
+  end
+
+  // Fill the FIFO with every slot after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        free_fifo[i] <= SLOT_BITS'(i);
+      end
+    end else if (retire_valid) begin
+      free_fifo[free_write] <= retire_slot;
+    end
+  end
+
+  // Check the drain candidate against requests in flight
+  assign candidate_tile = entry_tile[drain_candidate_slot];
+
+  assign drain_candidate_in_flight =
+    (r1_valid && r1_tile == candidate_tile) ||
+    (m_valid && m_tile == candidate_tile) ||
+    (d_valid && d_tile == candidate_tile);
+
+  assign idle = free_count == (SLOT_BITS+1)'(SLOTS);
+
+  // Slot bookkeeping checks
+  assert property (@(posedge clk) disable iff (rst) allocate |-> free_count != '0);
+  assert property (@(posedge clk) disable iff (rst) retire_valid |-> entry_valid[retire_slot]);
+  assert property (@(posedge clk) disable iff (rst) close_valid |-> entry_valid[close_slot]);
 
 endmodule
