@@ -79,4 +79,317 @@ module ztm_control
   output logic                  core_idle
 );
 
+  typedef struct packed {
+    logic [TILE_BITS-1:0] tile;
+    op_t                  op;
+    logic [1:0]           sector;
+    logic [2:0]           index;
+    logic [2:0]           format;
+    logic [PTR_BITS-1:0]  pointer;
+  } request_t;
+
+  typedef struct packed {
+    logic [1:0] response;
+    logic [1:0] read;
+    logic [2:0] write;
+    logic [1:0] slot;
+  } need_t;
+
+  logic       prefer_evict;
+  logic       select_evict;
+  request_t   s_request;
+  request_t   r1_request;
+  request_t   m_request;
+  request_t   d_request;
+
+  need_t      s_need;
+  need_t      r1_need;
+  need_t      m_need;
+  need_t      d_need;
+  logic [5:0] reserved_response;
+  logic [5:0] reserved_read;
+  logic [5:0] reserved_write;
+  logic [6:0] reserved_slot;
+  logic       credit_ok;
+
+  logic [1:0] state;
+  logic [2:0] clear_index;
+  logic [2:0] payload_format;
+  logic [31:0] clear_value;
+  logic       is_read;
+  logic       is_full_write;
+  logic       is_masked_write;
+  logic       is_fast_clear;
+  logic       is_evict;
+  logic       cleared;
+  logic       compressed;
+  logic       expanded;
+  logic       joins;
+  logic       expands;
+
+  logic [1:0] closed_history;
+  logic       units_idle;
+
+  // Resource needs of an operation
+  function automatic need_t need_of(logic valid, op_t op);
+    need_t need;
+    need = '0;
+    if (valid) begin
+      case (op)
+        OP_READ: begin
+          need.response = 2'd1;
+          need.read = 2'd1;
+        end
+        OP_FULL_WRITE: begin
+          need.write = 3'd1;
+        end
+        OP_MASKED_WRITE: begin
+          need.read = 2'd1;
+          need.write = 3'd1;
+          need.slot = 2'd1;
+        end
+        OP_EVICT: begin
+          need.read = 2'd1;
+          need.write = 3'd2;
+          need.slot = 2'd1;
+        end
+        default: begin
+          need = '0;
+        end
+      endcase
+    end
+    return need;
+  endfunction
+
+  // Alternate the two sources when both wait
+  assign select_evict = evict_valid && (!rop_valid || prefer_evict);
+  assign s_valid = rop_valid || evict_valid;
+
+  always_comb begin
+    if (select_evict) begin
+      s_request.tile = evict_tile;
+      s_request.op = OP_EVICT;
+      s_request.sector = '0;
+      s_request.index = '0;
+      s_request.format = '0;
+      s_request.pointer = '0;
+    end else begin
+      s_request.tile = rop_tile;
+      s_request.op = op_t'({1'b0, rop_op});
+      s_request.sector = rop_sector;
+      s_request.index = rop_index;
+      s_request.format = rop_format;
+      s_request.pointer = rop_pointer;
+    end
+  end
+
+  assign s_tile = s_request.tile;
+  assign s_op = s_request.op;
+
+  // Sum the reservations held in R1, M and D
+  assign s_need = need_of(1'b1, s_request.op);
+  assign r1_need = need_of(r1_valid, r1_request.op);
+  assign m_need = need_of(m_valid, m_request.op);
+  assign d_need = need_of(d_valid, d_request.op);
+
+  assign reserved_response = 6'(r1_need.response) + 6'(m_need.response) + 6'(d_need.response) + 6'(s_need.response);
+  assign reserved_read = 6'(r1_need.read) + 6'(m_need.read) + 6'(d_need.read) + 6'(s_need.read);
+  assign reserved_write = 6'(r1_need.write) + 6'(m_need.write) + 6'(d_need.write) + 6'(s_need.write);
+  assign reserved_slot = 7'(r1_need.slot) + 7'(m_need.slot) + 7'(d_need.slot) + 7'(s_need.slot);
+
+  assign credit_ok =
+    6'(response_available) >= reserved_response &&
+    6'(read_available) >= reserved_read &&
+    6'(tag_available) >= reserved_read &&
+    6'(write_available) >= reserved_write &&
+    slot_available >= reserved_slot;
+
+  // Decide to advance
+  assign s_advance = s_valid && !tracker_hold && !s_bank_busy && credit_ok;
+  assign rop_advance = s_advance && !select_evict;
+  assign evict_advance = s_advance && select_evict;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_evict <= 1'b1;
+    end else if (rop_advance) begin
+      prefer_evict <= 1'b1;
+    end else if (evict_advance) begin
+      prefer_evict <= 1'b0;
+    end
+  end
+
+  // Move requests through R1, M and D
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r1_valid <= 1'b0;
+      m_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else begin
+      r1_valid <= s_advance;
+      m_valid <= r1_valid;
+      d_valid <= m_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r1_request <= s_request;
+    m_request <= r1_request;
+    d_request <= m_request;
+  end
+
+  assign r1_tile = r1_request.tile;
+  assign r1_op = r1_request.op;
+  assign m_tile = m_request.tile;
+  assign m_op = m_request.op;
+  assign d_tile = d_request.tile;
+  assign d_op = d_request.op;
+
+  // Decode the tile byte
+  assign state = d_byte[1:0];
+  assign clear_index = d_byte[4:2];
+  assign payload_format = d_byte[7:5];
+  assign clear_value = cv_values[32*clear_index +: 32];
+
+  assign cleared = state == STATE_CLEARED;
+  assign compressed = state == STATE_COMPRESSED;
+  assign expanded = state[1];
+
+  assign is_read = d_request.op == OP_READ;
+  assign is_full_write = d_request.op == OP_FULL_WRITE;
+  assign is_masked_write = d_request.op == OP_MASKED_WRITE;
+  assign is_fast_clear = d_request.op == OP_FAST_CLEAR;
+  assign is_evict = d_request.op == OP_EVICT;
+
+  // Choose the action
+  assign joins = (is_read || is_masked_write) && d_slot_hit;
+  assign expands = (is_masked_write && !d_slot_hit && !expanded) || (is_evict && !expanded);
+
+  always_comb begin
+    response_command = '0;
+    response_command.valid = d_valid && is_read;
+    response_command.clear_value = clear_value;
+    if (joins) begin
+      response_command.source = SOURCE_SERVE;
+    end else if (cleared) begin
+      response_command.source = SOURCE_CLEAR;
+    end else if (compressed) begin
+      response_command.source = SOURCE_DECODE;
+    end else begin
+      response_command.source = SOURCE_L2;
+    end
+  end
+
+  always_comb begin
+    read_command = '0;
+    read_command.tile = d_request.tile;
+    read_command.sector = d_request.sector;
+    read_command.slot = free_slot;
+    read_command.format = payload_format;
+    if (is_read) begin
+      read_command.valid = d_valid && !joins && !cleared;
+      if (compressed) begin
+        read_command.kind = READ_DECODE_RESPONSE;
+      end else begin
+        read_command.kind = READ_RESPONSE;
+      end
+    end else begin
+      read_command.valid = d_valid && expands && compressed;
+      read_command.kind = READ_EXPAND;
+      read_command.sector = '0;
+    end
+  end
+
+  always_comb begin
+    write_command = '0;
+    write_command.tile = d_request.tile;
+    write_command.sector = d_request.sector;
+    write_command.pointer = d_request.pointer;
+    if (is_full_write) begin
+      write_command.valid = d_valid;
+      write_command.kind = WRITE_FULL;
+    end else if (is_masked_write) begin
+      write_command.valid = d_valid && !d_slot_hit && expanded;
+      write_command.kind = WRITE_FORWARD;
+    end else begin
+      write_command.valid = d_valid && is_evict && expanded;
+      write_command.kind = WRITE_EVICT_EMPTY;
+    end
+  end
+
+  always_comb begin
+    expand_command = '0;
+    expand_command.valid = d_valid && expands;
+    expand_command.slot = free_slot;
+    expand_command.tile = d_request.tile;
+    expand_command.evict = is_evict;
+    expand_command.from_clear = cleared;
+    expand_command.clear_value = clear_value;
+    expand_command.own_valid = is_masked_write;
+    expand_command.own_pointer = d_request.pointer;
+    expand_command.own_sector = d_request.sector;
+  end
+
+  always_comb begin
+    join_command = '0;
+    join_command.valid = d_valid && joins;
+    join_command.slot = d_slot;
+    join_command.sector = d_request.sector;
+    join_command.pointer = d_request.pointer;
+    if (is_read) begin
+      join_command.kind = JOIN_SERVE;
+    end else begin
+      join_command.kind = JOIN_MERGE;
+    end
+  end
+
+  assign allocate = d_valid && expands;
+
+  // Free the entries of reads and fast clears
+  assign free_c = d_valid && (is_read || is_fast_clear);
+  assign free_c_pointer = d_request.pointer;
+
+  // Write back every decision except a read, so the S bank check needs only the op.
+  assign d_write = d_valid && !is_read;
+
+  always_comb begin
+    d_new_byte = d_byte;
+    if (is_full_write) begin
+      d_new_byte = {d_request.format, 3'd0, STATE_COMPRESSED};
+    end else if (is_fast_clear) begin
+      d_new_byte = {3'd0, d_request.index, STATE_CLEARED};
+    end else if (expands) begin
+      d_new_byte = {3'd0, 3'd0, STATE_EXPANDED};
+    end
+  end
+
+  // Gate acceptance
+  assign accept_enable = fill_done && !quiesce;
+
+  // Report idle only after acceptance has been closed for two edges.
+  // A request or eviction taken at the last open edge is in a port register by then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed_history <= '0;
+    end else begin
+      closed_history <= {closed_history[0], !accept_enable};
+    end
+  end
+
+  assign units_idle = rop_in_idle && tracker_idle && l2_idle && response_idle &&
+    stage_idle && merge_idle && decomp_idle && !r1_valid && !m_valid && !d_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_idle <= 1'b0;
+    end else begin
+      core_idle <= closed_history[1] && units_idle;
+    end
+  end
+
+  // Action checks
+  assert property (@(posedge clk) disable iff (rst)
+    d_valid && (is_full_write || is_fast_clear || is_evict) |-> !d_slot_hit);
+  assert property (@(posedge clk) disable iff (rst) allocate |-> slot_available != '0);
+
 endmodule

@@ -46,4 +46,218 @@ module ztm_rop_in
   output logic                  idle
 );
 
+  typedef struct packed {
+    logic [TILE_BITS-1:0] tile;
+    logic [1:0]           sector;
+    logic [1:0]           op;
+    logic [2:0]           index;
+    logic [2:0]           format;
+    logic [PTR_BITS-1:0]  pointer;
+  } request_t;
+
+  // port registers
+  logic                  port_valid;
+  logic                  port_offered;
+  logic [TILE_BITS-1:0]  port_tile;
+  logic [1:0]            port_sector;
+  logic [1:0]            port_op;
+  logic [2:0]            port_index;
+  logic [2:0]            port_format;
+  logic [575:0]          port_data;
+  logic                  port_gated_clk;
+  logic                  port_live;
+  request_t              port_request;
+
+  // skid entries, entry 0 is the head
+  logic [1:0]            skid_valid;
+  request_t              skid [2];
+  logic                  pop_skid;
+  logic                  pop_port;
+  logic                  push_port;
+  logic [1:0]            skid_count;
+  logic [1:0]            kept_count;
+  logic [1:0]            skid_count_next;
+
+  // request data queue
+  logic [QUEUE_DEPTH-1:0] free_entries;
+  logic [QUEUE_DEPTH-1:0] free_next;
+  logic [PTR_BITS-1:0]    allocate_pointer;
+  logic [575:0]           queue [QUEUE_DEPTH];
+  logic                   two_free;
+  logic                   ready_next;
+
+  // Capture the port every cycle that ready is offered
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      port_offered <= 1'b0;
+    end else begin
+      port_valid <= rop_req_valid;
+      port_offered <= rop_req_ready;
+    end
+  end
+
+  ztm_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (rop_req_ready),
+    .scan_en   (scan_en),
+    .gated_clk (port_gated_clk)
+  );
+
+  always_ff @(posedge port_gated_clk) begin
+    port_tile <= rop_req_tile;
+    port_sector <= rop_req_sector;
+    port_op <= rop_req_op;
+    port_index <= rop_req_index;
+    port_format <= rop_req_format;
+    port_data <= {rop_req_mask, rop_req_data};
+  end
+
+  assign port_live = port_valid && port_offered;
+
+  // Pick the lowest free queue entry
+  always_comb begin
+    allocate_pointer = '0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (free_entries[i]) begin
+        allocate_pointer = PTR_BITS'(i);
+      end
+    end
+  end
+
+  assign port_request.tile = port_tile;
+  assign port_request.sector = port_sector;
+  assign port_request.op = port_op;
+  assign port_request.index = port_index;
+  assign port_request.format = port_format;
+  assign port_request.pointer = allocate_pointer;
+
+  // Present the oldest request
+  assign head_valid = skid_valid[0] || port_live;
+
+  always_comb begin
+    request_t head;
+    if (skid_valid[0]) begin
+      head = skid[0];
+    end else begin
+      head = port_request;
+    end
+    head_tile = head.tile;
+    head_sector = head.sector;
+    head_op = head.op;
+    head_index = head.index;
+    head_format = head.format;
+    head_pointer = head.pointer;
+  end
+
+  // Shift the skid and push the port request behind the survivors
+  assign pop_skid = head_advance && skid_valid[0];
+  assign pop_port = head_advance && !skid_valid[0];
+  assign push_port = port_live && !pop_port;
+  assign skid_count = {1'b0, skid_valid[0]} + {1'b0, skid_valid[1]};
+  assign kept_count = skid_count - {1'b0, pop_skid};
+  assign skid_count_next = kept_count + {1'b0, push_port};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= '0;
+    end else begin
+      skid_valid[0] <= skid_count_next != 2'd0;
+      skid_valid[1] <= skid_count_next == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_skid) begin
+      skid[0] <= skid[1];
+    end
+    if (push_port && kept_count == 2'd0) begin
+      skid[0] <= port_request;
+    end
+    if (push_port && kept_count == 2'd1) begin
+      skid[1] <= port_request;
+    end
+  end
+
+  // Allocate at the edge the port request leaves the port registers
+  always_comb begin
+    free_next = free_entries;
+    if (port_live) begin
+      free_next[allocate_pointer] = 1'b0;
+    end
+    if (free_a) begin
+      free_next[read_a_pointer] = 1'b1;
+    end
+    if (free_b) begin
+      free_next[read_b_pointer] = 1'b1;
+    end
+    if (free_c) begin
+      free_next[free_c_pointer] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_entries <= '1;
+    end else begin
+      free_entries <= free_next;
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue
+    logic         load;
+    logic         gated_clk;
+    logic [575:0] entry_q;
+
+    assign load = port_live && allocate_pointer == PTR_BITS'(i);
+
+    ztm_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry_q <= port_data;
+    end
+
+    assign queue[i] = entry_q;
+  end
+
+  assign read_a_data = queue[read_a_pointer];
+  assign read_b_data = queue[read_b_pointer];
+
+  // Offer ready only if the next arrival and the one in the port registers both find room.
+  // A request can land at this edge whenever ready is high now, so it is counted as arrived.
+  always_comb begin
+    int count;
+    count = 0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      count = count + int'(free_next[i]);
+    end
+    two_free = count >= 2;
+  end
+
+  assign ready_next = accept_enable && two_free &&
+    (skid_count_next + {1'b0, rop_req_ready}) <= 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rop_req_ready <= 1'b0;
+    end else begin
+      rop_req_ready <= ready_next;
+    end
+  end
+
+  // Count the port as busy while a request can still land
+  assign idle = !head_valid && !rop_req_ready && !port_offered && free_entries == '1;
+
+  // Skid and queue checks
+  assert property (@(posedge clk) disable iff (rst) !(push_port && kept_count == 2'd2));
+  assert property (@(posedge clk) disable iff (rst) port_live |-> free_entries != '0);
+  assert property (@(posedge clk) disable iff (rst) free_a |-> !free_entries[read_a_pointer]);
+  assert property (@(posedge clk) disable iff (rst) free_b |-> !free_entries[read_b_pointer]);
+  assert property (@(posedge clk) disable iff (rst) free_c |-> !free_entries[free_c_pointer]);
+
 endmodule
