@@ -7,6 +7,7 @@ module ztm_l2_port
   input  logic            rst,
   input  logic            scan_en,
   input  logic            accept_enable,
+  input  logic            fill_done,
 
   // D-stage commands and credits
   input  read_command_t   read_command,
@@ -72,5 +73,544 @@ module ztm_l2_port
 
   output logic            idle
 );
+
+  localparam int WRITES = WRITE_QUEUE_DEPTH;
+  localparam int READS = READ_QUEUE_DEPTH;
+  localparam int TAGS = RETURN_TAG_DEPTH;
+
+  typedef struct packed {
+    read_kind_t kind;
+    logic [1:0] sector;
+    logic [5:0] slot;
+    logic [2:0] format;
+  } tag_t;
+
+  // write queue
+  logic [WRITES-1:0]  write_valid;
+  logic [13:0]        write_tile [WRITES];
+  logic               write_half [WRITES];
+  logic               write_evict [WRITES];
+  logic               write_upper [WRITES];
+  logic [511:0]       write_data [WRITES];
+  logic [63:0]        write_mask [WRITES];
+  logic [READS-1:0]   write_read_wait [WRITES];
+  logic [WRITES-1:0]  write_drain_wait;
+  logic [2:0]         write_head;
+  logic [2:0]         write_issue;
+  logic [2:0]         write_tail;
+  logic [3:0]         write_count;
+  logic               write_push;
+  logic               write_pair;
+  logic [3:0]         write_pushes;
+  logic [3:0]         write_waiting;
+  logic               write_ready;
+  logic               write_beat;
+  logic [READS-1:0]   write_new_wait;
+  logic [READS-1:0]   read_staying;
+  logic [WRITES-1:0]  write_staying;
+  logic [READS-1:0]   drain_new_read_wait;
+  logic [WRITES-1:0]  drain_new_write_wait;
+  logic               write_new_drain_wait;
+
+  // drain buffer
+  logic               drain_busy;
+  logic [13:0]        drain_tile_q;
+  logic               drain_evict_q;
+  logic [2047:0]      drain_data_q;
+  logic [READS-1:0]   drain_read_wait;
+  logic [WRITES-1:0]  drain_write_wait;
+  logic [1:0]         drain_sent;
+  logic               drain_ready;
+  logic               drain_push;
+  logic               drain_done;
+  logic               drain_gated_clk;
+
+  // read queue
+  logic [READS-1:0]   read_valid;
+  logic [13:0]        read_tile [READS];
+  logic [1:0]         read_sector [READS];
+  logic [WRITES-1:0]  read_write_wait [READS];
+  logic [READS-1:0]   read_drain_wait;
+  logic [2:0]         read_head;
+  logic [2:0]         read_issue;
+  logic [2:0]         read_tail;
+  logic [3:0]         read_count;
+  logic               read_push;
+  logic [3:0]         read_waiting;
+  logic               read_ready;
+  logic               read_load;
+  logic               read_accept;
+  logic [WRITES-1:0]  read_new_wait;
+  logic               read_new_drain_wait;
+
+  // write output register
+  logic               write_output_free;
+  logic               write_load;
+  logic               write_accept;
+  logic               output_from_drain;
+  logic               output_last_beat;
+  logic               write_output_gated_clk;
+
+  // return tags and return FIFO
+  tag_t               tag_fifo [TAGS];
+  logic [3:0]         tag_head;
+  logic [3:0]         tag_tail;
+  logic [4:0]         tag_count;
+  logic               return_accept;
+  tag_t               return_tag [2];
+  logic [511:0]       return_data [2];
+  logic               return_head;
+  logic               return_tail;
+  logic [1:0]         return_count;
+  logic [1:0]         return_count_next;
+  tag_t               head_tag;
+  logic               return_pop;
+
+  // eviction register
+  logic               evict_load;
+
+  // Report credits from registered state
+  assign write_available = 4'(WRITES) - write_count;
+  assign read_available = 4'(READS) - read_count;
+  assign tag_available = 5'(TAGS) - tag_count;
+
+  // Copy full writes and forwards out of the request queue
+  assign read_a_pointer = write_command.pointer;
+  assign write_push = write_command.valid;
+  assign write_pair = write_command.kind == WRITE_EVICT_EMPTY;
+  assign free_a = write_command.valid && !write_pair;
+  assign write_pushes = write_push ? (write_pair ? 4'd2 : 4'd1) : 4'd0;
+
+  // Record older entries of the same tile in the other stores, leaving out any taken at this edge
+  always_comb begin
+    for (int r = 0; r < READS; r++) begin
+      read_staying[r] = read_valid[r] && !(read_accept && read_head == 3'(r));
+      write_new_wait[r] = read_staying[r] && read_tile[r] == write_command.tile;
+      drain_new_read_wait[r] = read_staying[r] && read_tile[r] == drain_tile;
+    end
+    for (int w = 0; w < WRITES; w++) begin
+      write_staying[w] = write_valid[w] && !(write_accept && !output_from_drain && write_head == 3'(w));
+      read_new_wait[w] = write_staying[w] && write_tile[w] == read_command.tile;
+      drain_new_write_wait[w] = write_staying[w] && write_tile[w] == drain_tile;
+    end
+  end
+
+  assign write_new_drain_wait = drain_busy && !drain_done && drain_tile_q == write_command.tile;
+  assign read_new_drain_wait = drain_busy && !drain_done && drain_tile_q == read_command.tile;
+
+  // Write queue state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= '0;
+      write_drain_wait <= '0;
+      write_head <= '0;
+      write_issue <= '0;
+      write_tail <= '0;
+      write_count <= '0;
+      write_waiting <= '0;
+    end else begin
+      for (int w = 0; w < WRITES; w++) begin
+        if (write_push && (write_tail == 3'(w) || (write_pair && write_tail + 3'd1 == 3'(w)))) begin
+          write_valid[w] <= 1'b1;
+          write_drain_wait[w] <= write_new_drain_wait;
+        end else begin
+          if (write_accept && !output_from_drain && write_head == 3'(w)) begin
+            write_valid[w] <= 1'b0;
+          end
+          if (drain_done) begin
+            write_drain_wait[w] <= 1'b0;
+          end
+        end
+      end
+      if (write_push) begin
+        write_tail <= write_tail + 3'(write_pushes);
+      end
+      if (write_load && !drain_ready) begin
+        write_issue <= write_issue + 1'b1;
+      end
+      write_waiting <= write_waiting + write_pushes - 4'(write_load && !drain_ready);
+      if (write_accept && !output_from_drain) begin
+        write_head <= write_head + 1'b1;
+      end
+      write_count <= write_count + write_pushes - 4'(write_accept && !output_from_drain);
+    end
+  end
+
+  // Clear read waits as reads are taken
+  for (genvar w = 0; w < WRITES; w++) begin : gen_write_wait
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_read_wait[w] <= '0;
+      end else begin
+        for (int r = 0; r < READS; r++) begin
+          if (write_push && (write_tail == 3'(w) || (write_pair && write_tail + 3'd1 == 3'(w)))) begin
+            write_read_wait[w][r] <= write_new_wait[r];
+          end else if (read_accept && read_head == 3'(r)) begin
+            write_read_wait[w][r] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Write queue entries
+  for (genvar w = 0; w < WRITES; w++) begin : gen_write_entry
+    logic         first;
+    logic         second;
+    logic         gated_clk;
+    logic [13:0]  tile_q;
+    logic         half_q;
+    logic         evict_q;
+    logic         upper_q;
+    logic [511:0] data_q;
+    logic [63:0]  mask_q;
+
+    assign first = write_push && write_tail == 3'(w);
+    assign second = write_push && write_pair && write_tail + 3'd1 == 3'(w);
+
+    ztm_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (first || second),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      tile_q <= write_command.tile;
+      data_q <= read_a_data[511:0];
+      case (write_command.kind)
+        WRITE_FULL: begin
+          half_q <= 1'b0;
+          upper_q <= 1'b0;
+          evict_q <= 1'b0;
+          mask_q <= '1;
+        end
+        WRITE_FORWARD: begin
+          half_q <= write_command.sector[1];
+          upper_q <= write_command.sector[0];
+          evict_q <= 1'b0;
+          mask_q <= read_a_data[575:512];
+        end
+        default: begin
+          half_q <= second;
+          upper_q <= 1'b0;
+          evict_q <= 1'b1;
+          mask_q <= '0;
+        end
+      endcase
+    end
+
+    assign write_tile[w] = tile_q;
+    assign write_half[w] = half_q;
+    assign write_evict[w] = evict_q;
+    assign write_upper[w] = upper_q;
+    assign write_data[w] = data_q;
+    assign write_mask[w] = mask_q;
+  end
+
+  // Take drain beats
+  assign drain_space = !drain_busy;
+  assign drain_push = drain_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_busy <= 1'b0;
+      drain_sent <= '0;
+      drain_read_wait <= '0;
+      drain_write_wait <= '0;
+    end else if (drain_push) begin
+      drain_busy <= 1'b1;
+      drain_sent <= '0;
+      drain_read_wait <= drain_new_read_wait;
+      drain_write_wait <= drain_new_write_wait;
+    end else begin
+      if (drain_done) begin
+        drain_busy <= 1'b0;
+      end
+      if (write_load && drain_ready) begin
+        drain_sent <= drain_sent + 1'b1;
+      end
+      if (read_accept) begin
+        drain_read_wait[read_head] <= 1'b0;
+      end
+      if (write_accept && !output_from_drain) begin
+        drain_write_wait[write_head] <= 1'b0;
+      end
+    end
+  end
+
+  ztm_clock_gate u_drain_gate (
+    .clk       (clk),
+    .enable    (drain_push),
+    .scan_en   (scan_en),
+    .gated_clk (drain_gated_clk)
+  );
+
+  always_ff @(posedge drain_gated_clk) begin
+    drain_tile_q <= drain_tile;
+    drain_evict_q <= drain_evict;
+    drain_data_q <= drain_data;
+  end
+
+  // Choose the next write beat, drain first
+  assign write_beat = write_waiting != '0;
+  assign write_ready = write_beat && write_read_wait[write_issue] == '0 && !write_drain_wait[write_issue];
+  assign drain_ready = drain_busy && drain_sent != 2'd2 && drain_read_wait == '0 && drain_write_wait == '0;
+
+  assign write_output_free = !l2_wr_valid || l2_wr_ready;
+  assign write_load = write_output_free && (drain_ready || write_ready);
+  assign write_accept = l2_wr_valid && l2_wr_ready;
+  assign drain_done = write_accept && output_from_drain && output_last_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2_wr_valid <= 1'b0;
+    end else if (write_output_free) begin
+      l2_wr_valid <= write_load;
+    end
+  end
+
+  ztm_clock_gate u_write_output_gate (
+    .clk       (clk),
+    .enable    (write_load),
+    .scan_en   (scan_en),
+    .gated_clk (write_output_gated_clk)
+  );
+
+  always_ff @(posedge write_output_gated_clk) begin
+    if (drain_ready) begin
+      output_from_drain <= 1'b1;
+      output_last_beat <= drain_sent[0];
+      l2_wr_tile <= drain_tile_q;
+      l2_wr_half <= drain_sent[0];
+      l2_wr_evict <= drain_evict_q;
+      l2_wr_data <= drain_sent[0] ? drain_data_q[2047:1024] : drain_data_q[1023:0];
+      l2_wr_byte_enable <= '1;
+    end else begin
+      output_from_drain <= 1'b0;
+      output_last_beat <= 1'b0;
+      l2_wr_tile <= write_tile[write_issue];
+      l2_wr_half <= write_half[write_issue];
+      l2_wr_evict <= write_evict[write_issue];
+      l2_wr_data <= {write_data[write_issue], write_data[write_issue]};
+      l2_wr_byte_enable <= write_upper[write_issue] ? {write_mask[write_issue], 64'd0} : {64'd0, write_mask[write_issue]};
+    end
+  end
+
+  // Read queue state
+  assign read_push = read_command.valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= '0;
+      read_drain_wait <= '0;
+      read_head <= '0;
+      read_issue <= '0;
+      read_tail <= '0;
+      read_count <= '0;
+      read_waiting <= '0;
+    end else begin
+      for (int r = 0; r < READS; r++) begin
+        if (read_push && read_tail == 3'(r)) begin
+          read_valid[r] <= 1'b1;
+          read_drain_wait[r] <= read_new_drain_wait;
+        end else begin
+          if (read_accept && read_head == 3'(r)) begin
+            read_valid[r] <= 1'b0;
+          end
+          if (drain_done) begin
+            read_drain_wait[r] <= 1'b0;
+          end
+        end
+      end
+      if (read_push) begin
+        read_tail <= read_tail + 1'b1;
+      end
+      if (read_load) begin
+        read_issue <= read_issue + 1'b1;
+      end
+      if (read_accept) begin
+        read_head <= read_head + 1'b1;
+      end
+      read_count <= read_count + 4'(read_push) - 4'(read_accept);
+      read_waiting <= read_waiting + 4'(read_push) - 4'(read_load);
+    end
+  end
+
+  // Clear write waits as write beats are taken
+  for (genvar r = 0; r < READS; r++) begin : gen_read_wait
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_write_wait[r] <= '0;
+      end else begin
+        for (int w = 0; w < WRITES; w++) begin
+          if (read_push && read_tail == 3'(r)) begin
+            read_write_wait[r][w] <= read_new_wait[w];
+          end else if (write_accept && !output_from_drain && write_head == 3'(w)) begin
+            read_write_wait[r][w] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Read queue entries
+  for (genvar r = 0; r < READS; r++) begin : gen_read_entry
+    logic        load;
+    logic        gated_clk;
+    logic [13:0] tile_q;
+    logic [1:0]  sector_q;
+
+    assign load = read_push && read_tail == 3'(r);
+
+    ztm_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    // Compressed tiles are read at the payload sector
+    always_ff @(posedge gated_clk) begin
+      tile_q <= read_command.tile;
+      sector_q <= read_command.kind == READ_RESPONSE ? read_command.sector : 2'd0;
+    end
+
+    assign read_tile[r] = tile_q;
+    assign read_sector[r] = sector_q;
+  end
+
+  // Drive the read port
+  assign read_ready = read_waiting != '0 && read_write_wait[read_issue] == '0 && !read_drain_wait[read_issue];
+  assign read_load = (!l2_rd_valid || l2_rd_ready) && read_ready;
+  assign read_accept = l2_rd_valid && l2_rd_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2_rd_valid <= 1'b0;
+    end else if (!l2_rd_valid || l2_rd_ready) begin
+      l2_rd_valid <= read_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      l2_rd_tile <= read_tile[read_issue];
+      l2_rd_sector <= read_sector[read_issue];
+    end
+  end
+
+  // Keep a tag for every read until its return
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_head <= '0;
+      tag_tail <= '0;
+      tag_count <= '0;
+    end else begin
+      if (read_push) begin
+        tag_tail <= tag_tail + 1'b1;
+      end
+      if (return_accept) begin
+        tag_head <= tag_head + 1'b1;
+      end
+      tag_count <= tag_count + 5'(read_push) - 5'(return_accept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_push) begin
+      tag_fifo[tag_tail] <= '{kind: read_command.kind,
+                              sector: read_command.sector,
+                              slot: read_command.slot,
+                              format: read_command.format};
+    end
+  end
+
+  // Register returns in a two-entry FIFO
+  assign return_accept = l2_ret_valid && l2_ret_ready;
+  assign head_tag = return_tag[return_head];
+  assign return_pop = return_count != '0 && (head_tag.kind == READ_RESPONSE || job_ready);
+  assign return_count_next = return_count + 2'(return_accept) - 2'(return_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_head <= 1'b0;
+      return_tail <= 1'b0;
+      return_count <= '0;
+      l2_ret_ready <= 1'b0;
+    end else begin
+      if (return_accept) begin
+        return_tail <= !return_tail;
+      end
+      if (return_pop) begin
+        return_head <= !return_head;
+      end
+      return_count <= return_count_next;
+      l2_ret_ready <= fill_done && return_count_next <= 2'd1;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : gen_return
+    logic         load;
+    logic         gated_clk;
+    tag_t         tag_q;
+    logic [511:0] data_q;
+
+    assign load = return_accept && return_tail == 1'(e);
+
+    ztm_clock_gate u_return_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      tag_q <= tag_fifo[tag_head];
+      data_q <= l2_ret_data;
+    end
+
+    assign return_tag[e] = tag_q;
+    assign return_data[e] = data_q;
+  end
+
+  // Route each return by its tag
+  assign l2_response_valid = return_count != '0 && head_tag.kind == READ_RESPONSE;
+  assign l2_response_data = return_data[return_head];
+
+  assign job_valid = return_count != '0 && head_tag.kind != READ_RESPONSE;
+  assign job_payload = return_data[return_head];
+  assign job_format = head_tag.format;
+  assign job_expand = head_tag.kind == READ_EXPAND;
+  assign job_slot = head_tag.slot;
+  assign job_sector = head_tag.sector;
+
+  // Hold one eviction for the S stage
+  assign evict_load = l2_evict_valid && l2_evict_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_valid <= 1'b0;
+      l2_evict_ready <= 1'b0;
+    end else begin
+      evict_valid <= evict_load || (evict_valid && !evict_advance);
+      l2_evict_ready <= accept_enable && !evict_load && !(evict_valid && !evict_advance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evict_load) begin
+      evict_tile <= l2_evict_tile;
+    end
+  end
+
+  assign idle = write_count == '0 && read_count == '0 && tag_count == '0 && !drain_busy &&
+                return_count == '0 && !evict_valid;
+
+  // One D-stage command a cycle reaches the L2 queues
+  assert property (@(posedge clk) disable iff (rst) !(read_command.valid && write_command.valid));
+  assert property (@(posedge clk) disable iff (rst) write_push |-> write_count + write_pushes <= 4'(WRITES));
+  assert property (@(posedge clk) disable iff (rst) read_push |-> read_count != 4'(READS) && tag_count != 5'(TAGS));
+  assert property (@(posedge clk) disable iff (rst) drain_push |-> !drain_busy);
 
 endmodule
