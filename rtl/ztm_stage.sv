@@ -56,4 +56,486 @@ module ztm_stage
   output logic            idle
 );
 
+  localparam int ACCESSES = 32;
+
+  typedef enum logic [1:0] {
+    ACCESS_SERVE = 2'd0,
+    ACCESS_MERGE = 2'd1,
+    ACCESS_DRAIN = 2'd2
+  } access_t;
+
+  // allocation order
+  logic [5:0]          alloc_slot [SLOTS];
+  logic [13:0]         alloc_tile [SLOTS];
+  logic                alloc_evict [SLOTS];
+  logic [5:0]          alloc_head;
+  logic [5:0]          alloc_tail;
+  logic [6:0]          alloc_count;
+  logic                alloc_push;
+  logic [5:0]          next_head;
+  logic [6:0]          next_count;
+  logic                candidate_valid;
+  logic [13:0]         candidate_tile;
+  logic                candidate_evict;
+  logic                candidate_closed;
+
+  // per-slot state
+  logic [SLOTS-1:0]    complete;
+  logic [4:0]          pending_count [SLOTS];
+  logic                join_sealed;
+
+  // access queue
+  access_t             access_kind [ACCESSES];
+  logic [5:0]          access_slot [ACCESSES];
+  logic [1:0]          access_sector [ACCESSES];
+  logic [2:0]          access_pointer [ACCESSES];
+  logic [4:0]          access_head;
+  logic [4:0]          access_tail;
+  logic [5:0]          access_count;
+  logic                access_push;
+  access_t             head_kind;
+  logic [5:0]          head_slot;
+  logic [1:0]          head_sector;
+  logic [2:0]          head_pointer;
+
+  // operation choice
+  logic                writeback;
+  logic                tile_write;
+  logic                drain_start;
+  logic                access_start;
+  logic                merge_in_flight;
+  logic                drain_in_flight;
+  logic                serve_start;
+
+  // macro inputs and read pipeline
+  logic [7:0]          macro_ce;
+  logic [7:0]          macro_we;
+  logic [5:0]          macro_addr;
+  logic [255:0]        macro_wdata [8];
+  logic [255:0]        macro_rdata [8];
+  logic                access_valid [2];
+  access_t             access_op [2];
+  logic [5:0]          op_slot [2];
+  logic [1:0]          op_sector [2];
+  logic [2:0]          op_pointer [2];
+  logic [13:0]         op_tile [2];
+  logic                op_evict [2];
+  logic [511:0]        sector_rows;
+
+  // Route a merge join by the seal state of its slot
+  assign join_sealed = complete[join_command.slot] || (hold_sealed && hold_slot == join_command.slot);
+  assign pending_insert = join_command.valid && join_command.kind == JOIN_MERGE && !join_sealed;
+  assign access_push = join_command.valid && (join_command.kind == JOIN_SERVE || join_sealed);
+
+  // Keep slots in allocation order for the drain
+  assign alloc_push = expand_command.valid;
+  assign next_head = alloc_head + 6'(drain_start);
+  assign next_count = alloc_count + 7'(alloc_push) - 7'(drain_start);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_head <= '0;
+      alloc_tail <= '0;
+      alloc_count <= '0;
+    end else begin
+      if (alloc_push) begin
+        alloc_tail <= alloc_tail + 1'b1;
+      end
+      alloc_head <= next_head;
+      alloc_count <= next_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_push) begin
+      alloc_slot[alloc_tail] <= expand_command.slot;
+      alloc_tile[alloc_tail] <= expand_command.tile;
+      alloc_evict[alloc_tail] <= expand_command.evict;
+    end
+  end
+
+  // Register the oldest slot as the drain candidate
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid <= 1'b0;
+      candidate_closed <= 1'b0;
+    end else begin
+      if (drain_start || alloc_count == '0) begin
+        candidate_valid <= next_count != '0;
+        candidate_closed <= 1'b0;
+      end else if (close_valid) begin
+        candidate_closed <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start || alloc_count == '0) begin
+      if (alloc_push && next_head == alloc_tail) begin
+        drain_candidate_slot <= expand_command.slot;
+        candidate_tile <= expand_command.tile;
+        candidate_evict <= expand_command.evict;
+      end else begin
+        drain_candidate_slot <= alloc_slot[next_head];
+        candidate_tile <= alloc_tile[next_head];
+        candidate_evict <= alloc_evict[next_head];
+      end
+    end
+  end
+
+  // Close the candidate once its tile is whole
+  assign close_valid = candidate_valid && !candidate_closed && complete[drain_candidate_slot];
+  assign close_slot = drain_candidate_slot;
+
+  // Track fill completion
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (alloc_push && expand_command.slot == 6'(i)) begin
+          complete[i] <= 1'b0;
+        end else if (tile_write && tile_write_slot == 6'(i)) begin
+          complete[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Count queued accesses per slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        pending_count[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        pending_count[i] <= pending_count[i]
+                            + 5'(access_push && join_command.slot == 6'(i))
+                            - 5'(serve_start && head_slot == 6'(i))
+                            - 5'(writeback && op_slot[1] == 6'(i));
+      end
+    end
+  end
+
+  // Queue serves and staged merges in D order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_head <= '0;
+      access_tail <= '0;
+      access_count <= '0;
+    end else begin
+      if (access_push) begin
+        access_tail <= access_tail + 1'b1;
+      end
+      if (access_start) begin
+        access_head <= access_head + 1'b1;
+      end
+      access_count <= access_count + 6'(access_push) - 6'(access_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_push) begin
+      access_kind[access_tail] <= join_command.kind == JOIN_SERVE ? ACCESS_SERVE : ACCESS_MERGE;
+      access_slot[access_tail] <= join_command.slot;
+      access_sector[access_tail] <= join_command.sector;
+      access_pointer[access_tail] <= join_command.pointer;
+    end
+  end
+
+  assign head_kind = access_kind[access_head];
+  assign head_slot = access_slot[access_head];
+  assign head_sector = access_sector[access_head];
+  assign head_pointer = access_pointer[access_head];
+
+  // Choose one staging operation a cycle: merge write-back, tile write, drain, then the access queue
+  assign merge_in_flight = (access_valid[0] && access_op[0] == ACCESS_MERGE) ||
+                           (access_valid[1] && access_op[1] == ACCESS_MERGE);
+  assign drain_in_flight = (access_valid[0] && access_op[0] == ACCESS_DRAIN) ||
+                           (access_valid[1] && access_op[1] == ACCESS_DRAIN);
+
+  assign writeback = access_valid[1] && access_op[1] == ACCESS_MERGE;
+  assign tile_write_ready = !writeback;
+  assign tile_write = tile_write_valid && tile_write_ready;
+
+  assign drain_start = !writeback && !tile_write_valid && candidate_valid && candidate_closed &&
+                       complete[drain_candidate_slot] && pending_count[drain_candidate_slot] == '0 &&
+                       !drain_candidate_in_flight && drain_space && !drain_in_flight;
+
+  // A staged merge blocks later accesses until its write-back, so a serve never reads the old rows.
+  assign access_start = !writeback && !tile_write_valid && !drain_start && access_count != '0 &&
+                        complete[head_slot] && !merge_in_flight;
+  assign serve_start = access_start && head_kind == ACCESS_SERVE;
+
+  // Load the macro inputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      macro_ce <= '0;
+      macro_we <= '0;
+    end else begin
+      for (int r = 0; r < 8; r++) begin
+        if (writeback) begin
+          macro_ce[r] <= op_sector[1] == 2'(r / 2);
+          macro_we[r] <= 1'b1;
+        end else if (tile_write || drain_start) begin
+          macro_ce[r] <= 1'b1;
+          macro_we[r] <= tile_write;
+        end else if (access_start) begin
+          macro_ce[r] <= head_sector == 2'(r / 2);
+          macro_we[r] <= 1'b0;
+        end else begin
+          macro_ce[r] <= 1'b0;
+          macro_we[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback) begin
+      macro_addr <= op_slot[1];
+    end else if (tile_write) begin
+      macro_addr <= tile_write_slot;
+    end else if (drain_start) begin
+      macro_addr <= drain_candidate_slot;
+    end else if (access_start) begin
+      macro_addr <= head_slot;
+    end
+  end
+
+  for (genvar r = 0; r < 8; r++) begin : gen_wdata
+    logic         merge_row;
+    logic         gated_clk;
+    logic [255:0] wdata_q;
+
+    assign merge_row = writeback && op_sector[1] == 2'(r / 2);
+
+    ztm_clock_gate u_wdata_gate (
+      .clk       (clk),
+      .enable    (merge_row || tile_write),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (merge_row) begin
+        wdata_q <= rmw_data[256 * (r % 2) +: 256];
+      end else begin
+        wdata_q <= tile_write_data[256*r +: 256];
+      end
+    end
+
+    assign macro_wdata[r] = wdata_q;
+  end
+
+  // Follow reads to the wrapper output, two edges after the macro inputs load
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_valid[0] <= 1'b0;
+      access_valid[1] <= 1'b0;
+    end else begin
+      access_valid[0] <= drain_start || access_start;
+      access_valid[1] <= access_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      access_op[0] <= ACCESS_DRAIN;
+      op_slot[0] <= drain_candidate_slot;
+      op_tile[0] <= candidate_tile;
+      op_evict[0] <= candidate_evict;
+    end else begin
+      access_op[0] <= head_kind;
+      op_slot[0] <= head_slot;
+      op_sector[0] <= head_sector;
+      op_pointer[0] <= head_pointer;
+    end
+    access_op[1] <= access_op[0];
+    op_slot[1] <= op_slot[0];
+    op_sector[1] <= op_sector[0];
+    op_pointer[1] <= op_pointer[0];
+    op_tile[1] <= op_tile[0];
+    op_evict[1] <= op_evict[0];
+  end
+
+  // Hand read data to the response queue, the merge unit and the L2 port
+  always_comb begin
+    case (op_sector[1])
+      2'd0: sector_rows = {macro_rdata[1], macro_rdata[0]};
+      2'd1: sector_rows = {macro_rdata[3], macro_rdata[2]};
+      2'd2: sector_rows = {macro_rdata[5], macro_rdata[4]};
+      default: sector_rows = {macro_rdata[7], macro_rdata[6]};
+    endcase
+  end
+
+  assign serve_valid = access_valid[1] && access_op[1] == ACCESS_SERVE;
+  assign serve_data = sector_rows;
+  assign rmw_valid = writeback;
+  assign rmw_pointer = op_pointer[1];
+  assign rmw_rows = sector_rows;
+
+  assign drain_valid = access_valid[1] && access_op[1] == ACCESS_DRAIN;
+  assign drain_tile = op_tile[1];
+  assign drain_evict = op_evict[1];
+  assign drain_data = {macro_rdata[7], macro_rdata[6], macro_rdata[5], macro_rdata[4],
+                       macro_rdata[3], macro_rdata[2], macro_rdata[1], macro_rdata[0]};
+
+  // Retire the slot when its beats are in the drain buffer
+  assign retire_valid = drain_valid;
+  assign retire_slot = op_slot[1];
+
+  assign idle = alloc_count == '0 && access_count == '0 && !access_valid[0] && !access_valid[1];
+
+  // Staging macros, row r of every slot in macro r
+  ztm_sram_stage u_stage_row_0 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (macro_ce[0]),
+    .func_we     (macro_we[0]),
+    .func_addr   (macro_addr),
+    .func_wdata  (macro_wdata[0]),
+    .rdata       (macro_rdata[0]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[0])
+  );
+
+  ztm_sram_stage u_stage_row_1 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (macro_ce[1]),
+    .func_we     (macro_we[1]),
+    .func_addr   (macro_addr),
+    .func_wdata  (macro_wdata[1]),
+    .rdata       (macro_rdata[1]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[1])
+  );
+
+  ztm_sram_stage u_stage_row_2 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (macro_ce[2]),
+    .func_we     (macro_we[2]),
+    .func_addr   (macro_addr),
+    .func_wdata  (macro_wdata[2]),
+    .rdata       (macro_rdata[2]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[2])
+  );
+
+  ztm_sram_stage u_stage_row_3 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (macro_ce[3]),
+    .func_we     (macro_we[3]),
+    .func_addr   (macro_addr),
+    .func_wdata  (macro_wdata[3]),
+    .rdata       (macro_rdata[3]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[3])
+  );
+
+  ztm_sram_stage u_stage_row_4 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (macro_ce[4]),
+    .func_we     (macro_we[4]),
+    .func_addr   (macro_addr),
+    .func_wdata  (macro_wdata[4]),
+    .rdata       (macro_rdata[4]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[4])
+  );
+
+  ztm_sram_stage u_stage_row_5 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (macro_ce[5]),
+    .func_we     (macro_we[5]),
+    .func_addr   (macro_addr),
+    .func_wdata  (macro_wdata[5]),
+    .rdata       (macro_rdata[5]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[5])
+  );
+
+  ztm_sram_stage u_stage_row_6 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (macro_ce[6]),
+    .func_we     (macro_we[6]),
+    .func_addr   (macro_addr),
+    .func_wdata  (macro_wdata[6]),
+    .rdata       (macro_rdata[6]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[6])
+  );
+
+  ztm_sram_stage u_stage_row_7 (
+    .clk         (clk),
+    .rst         (rst),
+    .func_ce     (macro_ce[7]),
+    .func_we     (macro_we[7]),
+    .func_addr   (macro_addr),
+    .func_wdata  (macro_wdata[7]),
+    .rdata       (macro_rdata[7]),
+    .bist_select (bist_select),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[7])
+  );
+
+  // Queue and count bounds
+  assert property (@(posedge clk) disable iff (rst) access_push |-> access_count != 6'(ACCESSES));
+  assert property (@(posedge clk) disable iff (rst) alloc_push |-> alloc_count != 7'(SLOTS));
+  assert property (@(posedge clk) disable iff (rst) drain_valid |-> drain_space);
+
 endmodule
