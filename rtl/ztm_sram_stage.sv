@@ -1,0 +1,99 @@
+// Staging macro wrapper
+
+module ztm_sram_stage (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         func_ce,
+  input  logic         func_we,
+  input  logic [5:0]   func_addr,
+  input  logic [255:0] func_wdata,
+  output logic [255:0] rdata,
+  input  logic         bist_select,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_check,
+  input  logic         bist_expect,
+  output logic         bist_fail
+);
+
+  logic         select_q;
+  logic         bist_in_range;
+  logic         bist_ce_q;
+  logic         bist_we_q;
+  logic [5:0]   bist_addr_q;
+  logic         bist_data_q;
+  logic         range_first_q;
+  logic         range_second_q;
+  logic         check_q;
+  logic         expect_q;
+  logic         macro_ce;
+  logic         macro_we;
+  logic [5:0]   macro_addr;
+  logic [255:0] macro_wdata;
+  logic [255:0] macro_rdata;
+  logic         mismatch;
+
+  // Skip BIST addresses above the 64 rows of this macro
+  assign bist_in_range = bist_addr[7:6] == 2'b00;
+
+  // Register the select and the BIST command
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_q <= 1'b0;
+      bist_ce_q <= 1'b0;
+      bist_we_q <= 1'b0;
+      range_first_q <= 1'b0;
+      range_second_q <= 1'b0;
+      check_q <= 1'b0;
+    end else begin
+      select_q <= bist_select;
+      bist_ce_q <= bist_ce && bist_in_range;
+      bist_we_q <= bist_we;
+      range_first_q <= bist_in_range;
+      range_second_q <= range_first_q;
+      check_q <= bist_check && range_second_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr_q <= bist_addr[5:0];
+    bist_data_q <= bist_data;
+    expect_q <= bist_expect;
+  end
+
+  // Select the macro inputs
+  assign macro_ce = select_q ? bist_ce_q : func_ce;
+  assign macro_we = select_q ? bist_we_q : func_we;
+  assign macro_addr = select_q ? bist_addr_q : func_addr;
+  assign macro_wdata = select_q ? {256{bist_data_q}} : func_wdata;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // Register the read data
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+  // Compare and hold failures
+  assign mismatch = rdata != {256{expect_q}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_fail <= 1'b0;
+    end else if (bist_select && !select_q) begin
+      bist_fail <= 1'b0;
+    end else if (check_q && mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
