@@ -349,8 +349,9 @@ module ztm_control
   assign free_c = d_valid && (is_read || is_fast_clear);
   assign free_c_pointer = d_request.pointer;
 
-  // Write back every decision except a read, so the S bank check needs only the op.
-  assign d_write = d_valid && !is_read;
+  // Write the word back only when the byte changes. Repeated full writes, clears and
+  // forwards then leave the bank free for the next run's read at S.
+  assign d_write = d_valid && d_new_byte != d_byte;
 
   always_comb begin
     d_new_byte = d_byte;
