@@ -13,3 +13,13 @@ unit-front:
 	verilator $(FRONT_FLAGS) --top-module front_tb -Mdir $(FRONT_BUILD)/front -o front_tb $(FRONT_UNIT_SOURCES)
 	@echo "unit-front: running"
 	$(FRONT_BUILD)/front/front_tb
+
+SMOKE_SOURCES := rtl/ztm_pkg.sv sim/fakeram7_256x32.sv sim/fakeram7_64x256.sv sim/kit_cells.sv \
+  $(filter-out rtl/ztm_pkg.sv,$(wildcard rtl/*.sv)) tests/unit/front/smoke_tb.sv
+
+.PHONY: smoke-front
+smoke-front:
+	@echo "smoke-front: building the top-level smoke test"
+	verilator $(FRONT_FLAGS) --top-module smoke_tb -Mdir $(FRONT_BUILD)/smoke -o smoke_tb $(SMOKE_SOURCES)
+	@echo "smoke-front: running"
+	$(FRONT_BUILD)/smoke/smoke_tb

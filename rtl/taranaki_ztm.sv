@@ -394,6 +394,7 @@ module taranaki_ztm
     .rst               (rst),
     .scan_en           (scan_en),
     .accept_enable     (accept_enable),
+    .fill_done         (fill_done),
     .read_command      (read_command),
     .write_command     (write_command),
     .read_available    (read_available),

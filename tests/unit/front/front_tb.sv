@@ -14,7 +14,6 @@ module front_tb;
     cycle = int'($time / 10);
   end
 
-
   // ROP port
   logic                  rop_req_valid = 1'b0;
   logic                  rop_req_ready;
