@@ -1038,7 +1038,6 @@ begin
       end;
     end;
     slots[s].data[k] := v;
-    slots[s].decode_started := true;
     if k = SECTORS-1 then
       pending_count[s] := 0;
       undefine pending[s];
@@ -1206,6 +1205,7 @@ begin
     decoder.slot := q.slot;
     decoder.sector := 0;
     decoder.payload := q.value;
+    slots[q.slot].decode_started := true;
   end;
   for i: 0..READ_DEPTH-2 do
     if i + 1 < return_count then
