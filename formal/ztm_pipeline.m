@@ -1193,9 +1193,6 @@ begin
       pop_write();
     end;
   end;
-  if return_now then
-    take_return();
-  end;
   if read_ready & read_count > 0 then
     if reads[0].waits = 0 then
       l2_read(reads[0]);
@@ -1215,6 +1212,11 @@ begin
   if pipe[2].valid then
     decided := d_word();
     decide(pipe[2].request, decided);
+  end;
+
+  -- D saw the decode flag of the previous edge
+  if return_now then
+    take_return();
   end;
 
   -- drain sequencer
