@@ -118,8 +118,10 @@ The block's own order on these channels is:
 An eviction request is answered by exactly two write beats of the tile with
 ``l2_wr_evict`` 1, half 0 then half 1. If the tile was expanded and not
 staged when the eviction is decided, both beats have no byte enabled. Beats
-of other requests may come between the request and its answer, but none of
-the evicted tile. The L2 must take returns while it waits for the beats.
+of the evicted tile from requests that were decided before the eviction can
+come before its answer, and the L2 must take them. No beat of a later request
+of the tile comes before the answer. The L2 must take returns while it waits
+for the beats.
 
 Register port
 -------------
@@ -164,7 +166,8 @@ two requests to one tile                    each sees the other in request order
 tiles sharing a metadata word               independent, as if in different words
 read and masked write to one staged tile    the read returns the sector with every earlier merge
 masked write to a tile being drained        applied after the drain, as a forward
-two masked writes to one cleared tile       both merged into one expansion, two beats in all
+two masked writes to one cleared tile       merged into one expansion while its slot is open, otherwise
+                                            the later one is forwarded after the drain
 clear value rewritten while in use          the value at the clk edge of the decision applies
 L2 read against L2 write to one tile        in request order, each accepted after the other's earlier ones
 eviction against ROP write to one tile      in the order they were accepted at S; they alternate when

@@ -184,7 +184,9 @@ closed            selected for draining; no new request may join it
 drain             its two beats are being read out
 ================  ===============================================================
 
-Slots drain in allocation order. The drain sequencer takes the oldest slot.
+Slots drain in allocation order. Drain beats go to a drain buffer of their
+own in ``ztm_l2_port``, so a drain never takes an L2 write entry that a
+request reserved at S. The drain sequencer takes the oldest slot.
 When it is complete, the slot is closed at the next edge. The drain starts
 only when the slot is closed, its pending-access count is zero and no
 request in R1, M or D has its tile. Requests that matched before the close
@@ -217,15 +219,22 @@ pending-access count at the D edge, and the access lowers it when done.
 Merging
 -------
 
-A masked write that expands a cleared tile is applied during the clear
-fill, in the same staging write. A masked write that expands a compressed
-tile, or joins a slot whose decode has not started, is kept in the
-pending-write list of ``ztm_merge`` (the request queue pointer and sector)
-and is applied at the decoder's output, in request order, so each decoded
-row is written once. A masked write that joins a slot whose fill is written,
-or whose decode has started, waits in the staging access queue and is applied
-by read, merge and write of its two rows. Staging serves and merges of one
-slot are done in D order.
+The merge unit holds one whole tile while it is filled, either with the
+clear value or from the decoder. A masked write that expands a tile, or
+joins a slot whose fill is not yet sealed, is kept in the pending-write list
+of ``ztm_merge`` (its request queue pointer and sector). When the tile in the
+merge unit is whole, the fill is sealed and the list's writes of that slot
+are applied oldest first, one a cycle, so each row is written to staging
+once. The list has one entry for each request queue entry (8), so it needs
+no credit.
+
+A masked write that joins a slot whose fill is sealed waits in the staging
+access queue until the slot is complete and is then applied by read, merge
+and write of its two rows. A masked write also goes to the access queue when
+a read of the same slot is waiting there, so that it cannot overtake the
+read through the pending-write list. Staging serves and merges of one slot
+are therefore done in D order. The protocol models found both rules (a merge
+overwritten by a later decode, and a read that returned a later write).
 
 L2 ordering
 -----------
