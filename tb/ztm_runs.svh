@@ -1,0 +1,851 @@
+// Taranaki-ZTM bench runs
+
+  // Two operations back to back; an eviction leads by two cycles so that its order is fixed
+  function automatic void issue_pair(int first, int first_tile, int second, int second_tile);
+    longint start;
+    start = cycle + 4;
+    operation(first, first_tile, start);
+    operation(second, second_tile, start + ((first == EVICTION && second != EVICTION) ? 2 : 1));
+  endfunction
+
+  function automatic string state_name(int state);
+    case (state)
+      STATE_CLEARED: return "cleared";
+      STATE_COMPRESSED: return "compressed";
+      default: return "expanded";
+    endcase
+  endfunction
+
+  task automatic watch_no_mbist(int cycles, string where);
+    repeat (cycles) begin
+      @(posedge clk);
+      if (sampled_request_ready !== 1'b1 || sampled_eviction_ready !== 1'b1) begin
+        fail($sformatf("%s: readies fell on an idle block, so MBIST started", where));
+        return;
+      end
+    end
+  endtask
+
+  // Power-on reset of all three domains
+
+  task automatic power_on();
+    tick(45);
+    #(0.2 * clk_period);
+    rst_reg_n = 1'b1;
+    trst_n = 1'b1;
+    rst_n = 1'b1;
+    block_in_reset = 0;
+    fill_end_edge = cycle + 256;
+    fill_checked = 0;
+    reg_port_checked = 1;
+    tap.move(1'b0);
+    wait_ports_open("power-on reset");
+    $display("cycle %0d: reset fill done", cycle);
+  endtask
+
+  task automatic finish_run();
+    traffic_enable = 0;
+    wait_idle("end of run");
+    model.report_pending();
+    check_l2_all("end of run");
+    $display("cycle %0d: %0d requests, %0d evictions, %0d responses, %0d write beats, %0d L2 reads, %0d expansions",
+             cycle, accepted_requests, accepted_evictions, response_count, write_beats, read_count,
+             model.drains_seen);
+    $display("longest wait for l2_ret_ready: %0d cycles", longest_return_wait);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL run %s: %0d failures", test_name, failures);
+    end
+    $finish;
+  endtask
+
+  // Latency of a cleared read on an idle block
+
+  task automatic run_latency();
+    int tiles[4];
+    int worst;
+    tiles[0] = 14'h0123;
+    tiles[1] = 14'h1A5C;
+    tiles[2] = 14'h2F0E;
+    tiles[3] = 14'h3001;
+    register_write(5, 32'h3C12_5678);
+    register_write(2, 32'h00AB_CDEF);
+    fast_clear(tiles[0], 5);
+    fast_clear(tiles[1], 2);
+    fast_clear(tiles[2], 5);
+    wait_idle("latency setup");
+    worst = 0;
+    for (int i = 0; i < 4; i++) begin
+      tick(20);
+      read(tiles[i], i);
+      wait_idle("latency read");
+      $display("cycle %0d: read of cleared tile %s answered %0d cycles after its request", cycle,
+               hex_tile(tiles[i]), last_read_latency);
+      if (last_read_latency > 6) begin
+        fail($sformatf("cleared read of tile %s took %0d cycles, more than 6", hex_tile(tiles[i]),
+                       last_read_latency));
+      end
+      if (last_read_latency > worst) worst = last_read_latency;
+    end
+    $display("FIGURE cleared_read_cycles %0d", worst);
+  endtask
+
+  // One sector a cycle in runs of four
+
+  task automatic run_stream();
+    int expanded_tiles[16][2];
+    int cleared_tiles[16][2];
+    int write_tiles[16][2];
+    int bank;
+    int choice;
+    int kind;
+    int requests;
+    int accepted;
+    longint accepted_before;
+    longint window_start;
+
+    // Prepare the tile states outside the window
+    for (int i = 1; i <= 6; i++) register_write(i, random_word());
+    for (bank = 0; bank < 16; bank++) begin
+      for (int j = 0; j < 2; j++) begin
+        expanded_tiles[bank][j] = (j << 12) | ((bank * 5 + 1) << 4) | bank;
+        cleared_tiles[bank][j] = ((j + 2) << 12) | ((bank * 5 + 2) << 4) | bank;
+        write_tiles[bank][j] = (j << 12) | ((bank * 5 + 3) << 4) | bank;
+        masked_write(expanded_tiles[bank][j], random_below(4), random_mask(), random_sector());
+        fast_clear(cleared_tiles[bank][j], 1 + random_below(6));
+        full_write(write_tiles[bank][j], random_sector(), random_below(8));
+      end
+    end
+    wait_idle("stream preparation");
+
+    // Queue the stream; consecutive runs go to different banks
+    requests = 0;
+    for (int run = 0; requests < 2800; run++) begin
+      bank = (run * 5) % 16;
+      choice = random_below(2);
+      kind = random_below(100);
+      for (int sector = 0; sector < 4; sector++) begin
+        if (kind < 25) begin
+          read(expanded_tiles[bank][choice], sector);
+        end else if (kind < 45) begin
+          read(cleared_tiles[bank][choice], sector);
+        end else if (kind < 60) begin
+          masked_write(expanded_tiles[bank][choice], sector, random_mask(), random_sector());
+        end else if (kind < 75) begin
+          if (chance(50)) read(expanded_tiles[bank][choice], sector);
+          else masked_write(expanded_tiles[bank][choice], sector, random_mask(), random_sector());
+        end else if (kind < 90) begin
+          full_write(write_tiles[bank][choice], random_sector(), random_below(8));
+        end else begin
+          if (chance(50)) full_write(write_tiles[bank][choice], random_sector(), random_below(8));
+          else fast_clear(write_tiles[bank][choice], 1 + random_below(6));
+        end
+        requests++;
+      end
+    end
+    $display("cycle %0d: stream of %0d requests queued", cycle, requests);
+
+    // Count over a steady window after a short start
+    accepted_before = accepted_requests;
+    while (accepted_requests == accepted_before) @(posedge clk);
+    tick(100);
+    window_start = cycle;
+    accepted_before = accepted_requests;
+    tick(2000);
+    accepted = int'(accepted_requests - accepted_before);
+    if (traffic.requests.size() == 0) fail("stream ran dry inside the window");
+    $display("cycle %0d: %0d requests accepted in the 2000 cycles from cycle %0d", cycle, accepted, window_start);
+    $display("FIGURE sector_rate_pct %0d", accepted * 100 / 2000);
+    if (accepted < 2000) begin
+      fail($sformatf("stream accepted %0d requests in 2000 cycles, short of one a cycle", accepted));
+    end
+    wait_idle("stream end");
+  endtask
+
+  // Peak workload: evictions and masked writes of compressed tiles
+
+  task automatic run_workload();
+    int evicted[$];
+    int written[$];
+    int tile;
+    int drains;
+    int window;
+    longint accepted_before;
+    longint drains_before;
+    real start_ns;
+
+    for (int i = 0; i < 1400; i++) begin
+      tile = (i * 37 + 5) % 16384;
+      if (i < 700) evicted.push_back(tile);
+      else written.push_back(tile);
+      full_write(tile, random_sector(), random_below(4));
+    end
+    wait_idle("workload preparation", 60000);
+
+    // Offer an eviction and a masked write every cycle
+    foreach (evicted[i]) evict(evicted[i]);
+    foreach (written[i]) masked_write(written[i], random_below(4), random_mask(), random_sector());
+    accepted_before = accepted_requests + accepted_evictions;
+    while (accepted_requests + accepted_evictions == accepted_before) @(posedge clk);
+    tick(100);
+    window = 1000;
+    start_ns = $realtime;
+    drains_before = model.drains_seen;
+    tick(window);
+    drains = int'(model.drains_seen - drains_before);
+    if (traffic.requests.size() == 0 || traffic.evictions.size() == 0) fail("workload ran dry inside the window");
+    $display("cycle %0d: %0d expansions drained in %0d cycles", cycle, drains, window);
+    $display("FIGURE workload_start_ns %0d", int'(start_ns));
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    $display("FIGURE lane_busy_pct %0d", drains * (64 / lanes) * 100 / window);
+    $display("FIGURE staging_busy_pct %0d", drains * 16 * 100 / (8 * window));
+
+    // Take back what was not offered yet
+    traffic.requests.delete();
+    traffic.evictions.delete();
+    wait_idle("workload end", 60000);
+  endtask
+
+  // MBIST through the TAP
+
+  task automatic run_mbist_test();
+    int cycles;
+    int tile;
+    logic [26:0] status;
+
+    register_write(0, 32'h5A5A_1234);
+    register_write(3, 32'h0F0F_3C3C);
+    for (int i = 0; i < 96; i++) begin
+      tile = (i * 173 + 11) % 16384;
+      case (i % 4)
+        0: full_write(tile, random_sector(), random_below(8));
+        1: fast_clear(tile, 3);
+        2: masked_write(tile, random_below(4), random_mask(), random_sector());
+        default: evict(tile);
+      endcase
+    end
+    wait_idle("MBIST preparation");
+
+    tap_instruction(tap.IR_MBIST_STATUS);
+    tap_status(status);
+    if (status[2] !== 1'b0) fail("MBIST running before its start");
+    run_mbist("MBIST", cycles);
+    tap_start_level(0);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (cycles >= 20000) fail($sformatf("MBIST took %0d cycles, 20000 or more", cycles));
+
+    // Every tile reads as cleared with index 0
+    for (tile = 0; tile < 16384; tile++) read(tile, tile % 4);
+    wait_idle("tile sweep after MBIST", 40000);
+    $display("cycle %0d: all 16384 tiles read as cleared with index 0", cycle);
+
+    choose_hot_tiles(8);
+    start_traffic(400);
+    wait_traffic();
+    wait_idle("traffic after MBIST");
+  endtask
+
+  // Resets
+
+  task automatic block_reset_in_traffic(real phase);
+    int tile;
+    int other;
+    longint accepted_before;
+    start_traffic(100000);
+    tick(150 + random_below(60));
+    assert_block_reset(phase);
+    repeat (15) @(posedge clk);
+
+    // Offer a read and an eviction from the first cycle after release
+    tile = random_below(16384);
+    other = tile ^ 14'h0155;
+    read(tile, 1);
+    evict(other);
+    accepted_before = accepted_requests;
+    release_block_reset(phase);
+    while (accepted_requests == accepted_before) begin
+      @(posedge clk);
+      if (cycle > fill_end_edge + 64) fatal("read offered after rst_n was never accepted");
+    end
+    if (last_request_edge <= fill_end_edge) fail("read accepted inside the reset fill");
+    $display("cycle %0d: rst_n at phase %0.2f, first request accepted at edge %0d, fill ended at %0d", cycle, phase,
+             last_request_edge, fill_end_edge);
+    wait_idle("after rst_n");
+    start_traffic(200);
+    wait_traffic();
+    wait_idle("traffic after rst_n");
+  endtask
+
+  task automatic register_reset_in_traffic(bit raise_in_reset);
+    logic [31:0] data;
+    logic [31:0] value;
+    int status;
+    start_traffic(100000);
+    tick(60);
+    value = random_word();
+
+    // Write in flight when rst_reg_n is asserted
+    fork
+      registers.transfer(1, 7, value, data, status);
+      begin
+        @(posedge reg_req);
+        @(posedge clk_reg);
+        #0.9;
+        rst_reg_n = 1'b0;
+        #16.0;
+        rst_reg_n = 1'b1;
+      end
+    join
+    model.clear_value_unknown(7);
+    $display("cycle %0d: write in flight at rst_reg_n ended with status %0d", cycle, status);
+    if (status == registers.TIMED_OUT) fail("register write hung across rst_reg_n");
+
+    // Repeat it from the first cycle after release, or hold a request through the reset
+    value = random_word();
+    if (raise_in_reset) begin
+      fork
+        begin
+          @(negedge clk_reg);
+          #0.9;
+          rst_reg_n = 1'b0;
+          #16.0;
+          rst_reg_n = 1'b1;
+        end
+        begin
+          @(negedge rst_reg_n);
+          @(negedge clk_reg);
+          model.clear_value_begin(7, value);
+          registers.transfer(1, 7, value, data, status, 1);
+          if (status != registers.DONE) fail("write requested during rst_reg_n never completed");
+          model.clear_value_commit(7);
+        end
+      join
+    end else begin
+      register_write(7, value);
+    end
+    register_check(7, "after rst_reg_n");
+    stop_traffic();
+    wait_idle("traffic across rst_reg_n");
+  endtask
+
+  task automatic tap_reset_in_traffic();
+    bit out;
+    start_traffic(100000);
+    tap_instruction(tap.IR_BYPASS);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    repeat (5) tap.step(1'b0, 1'b1, out);
+    pulse_tap_reset(20.0);
+    tap.move(1'b0);
+    tap_check_idcode("first access after trst_n");
+    stop_traffic();
+    wait_idle("traffic across trst_n");
+  endtask
+
+  task automatic tap_reset_with_clock_stopped();
+    bit out;
+    int tile;
+    logic [26:0] status;
+    tile = fresh_tile();
+    full_write(tile, random_sector(), 2);
+    wait_idle("before the stopped-clock TAP reset");
+
+    // Leave a one in the MBIST_START shift stage, one edge before Update-DR
+    tap_instruction(tap.IR_MBIST_START);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    tap.step(1'b1, 1'b1, out);
+    @(negedge tck);
+    tck_running = 0;
+    #50.0;
+    trst_n = 1'b0;
+    #20.0;
+    trst_n = 1'b1;
+    #50.0;
+    tck_running = 1;
+
+    // The edge that would have entered Update-DR finds the TAP in Test-Logic-Reset
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap_check_idcode("TAP reset with tck stopped");
+    watch_no_mbist(800, "TAP reset with tck stopped");
+    read_tile(tile);
+    wait_idle("tile after the stopped-clock TAP reset");
+    tap_instruction(tap.IR_MBIST_STATUS);
+    tap_status(status);
+    if (status[2] !== 1'b0) fail("MBIST running after a TAP reset with tck stopped");
+  endtask
+
+  task automatic all_resets_together();
+    int tile;
+    start_traffic(100000);
+    tick(120);
+    @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    trst_n = 1'b0;
+    block_in_reset = 1;
+    reset_first_edge = cycle + 1;
+    traffic_enable = 0;
+    forget_traffic();
+    model.clear_value_unknown(7);
+    tile = random_below(16384);
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        #(0.3 * clk_period);
+        read(tile, 3);
+        evict(tile ^ 14'h2A0);
+        rst_n = 1'b1;
+        block_in_reset = 0;
+        fill_end_edge = cycle + 256;
+        fill_checked = 0;
+        wait_ports_open("all resets together");
+      end
+      begin
+        #16.0;
+        rst_reg_n = 1'b1;
+        register_write(7, random_word());
+        register_check(7, "all resets together");
+      end
+      begin
+        #20.0;
+        trst_n = 1'b1;
+        tap.move(1'b0);
+        tap_check_idcode("all resets together");
+      end
+    join
+    wait_idle("after all resets");
+    start_traffic(200);
+    wait_traffic();
+    wait_idle("traffic after all resets");
+  endtask
+
+  // A reset pulse starting in each clk_reg cycle of a register write
+  task automatic resets_across_register_transfer();
+    logic [31:0] data;
+    logic [31:0] value;
+    int status;
+    int length;
+    int tile;
+    register_write(7, random_word());
+    length = registers.cycles_total;
+    $display("cycle %0d: a register write takes %0d clk_reg cycles", cycle, length);
+    tile = fresh_tile();
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int k = 0; k <= length; k++) begin
+        value = random_word();
+        fork
+          registers.transfer(1, 7, value, data, status);
+          begin
+            @(posedge reg_req);
+            repeat (k) @(posedge clk_reg);
+            #0.9;
+            if (kind == 0) begin
+              rst_reg_n = 1'b0;
+              #16.0;
+              rst_reg_n = 1'b1;
+            end else begin
+              pulse_block_reset(16, 0.45);
+            end
+          end
+        join
+        model.clear_value_unknown(7);
+        if (status == registers.TIMED_OUT) begin
+          fail($sformatf("register write hung with %s from clk_reg cycle %0d", kind == 0 ? "rst_reg_n" : "rst_n", k));
+        end
+        if (kind == 1 && status != registers.DONE) begin
+          fail($sformatf("register write in flight at rst_n from cycle %0d did not complete", k));
+        end
+        if (kind == 1) wait_ports_open("rst_n during a register write");
+        register_write(7, random_word());
+        register_check(7, $sformatf("%s from clk_reg cycle %0d", kind == 0 ? "rst_reg_n" : "rst_n", k));
+        if (kind == 1) begin
+          fast_clear(tile, 7);
+          read(tile, k % 4);
+          wait_idle("clear value 7 after rst_n");
+        end
+      end
+    end
+  endtask
+
+  // A start level left high by a finished run must not start another
+  task automatic stale_start();
+    int cycles;
+    int tile;
+    logic [26:0] status;
+    run_mbist("stale start", cycles);
+    $display("cycle %0d: MBIST run of %0d cycles, start level left high", cycle, cycles);
+
+    pulse_block_reset(16, 0.35);
+    wait_ports_open("rst_n with the start level high");
+    tile = fresh_tile();
+    full_write(tile, random_sector(), 3);
+    wait_idle("tile after rst_n");
+    watch_no_mbist(800, "rst_n with the start level high");
+    read_tile(tile);
+    wait_idle("tile after rst_n watch");
+
+    pulse_tap_reset(20.0);
+    tap.move(1'b0);
+    watch_no_mbist(800, "trst_n after an MBIST run");
+    read_tile(tile);
+    wait_idle("tile after trst_n watch");
+    tap_instruction(tap.IR_MBIST_STATUS);
+    tap_status(status);
+    if (status[2] !== 1'b0) fail("MBIST running after the stale-start resets");
+  endtask
+
+  task automatic run_resets();
+    for (int i = 1; i <= 6; i++) register_write(i, random_word());
+    choose_hot_tiles(6);
+
+    $display("cycle %0d: rst_n alone in traffic", cycle);
+    block_reset_in_traffic(0.10);
+    for (int i = 1; i <= 6; i++) register_write(i, random_word());
+    block_reset_in_traffic(0.27);
+    block_reset_in_traffic(0.41);
+    for (int i = 1; i <= 6; i++) register_write(i, random_word());
+
+    $display("cycle %0d: rst_reg_n alone in traffic", cycle);
+    register_reset_in_traffic(0);
+    register_reset_in_traffic(1);
+
+    $display("cycle %0d: trst_n alone in traffic", cycle);
+    tap_reset_in_traffic();
+    $display("cycle %0d: trst_n with tck stopped", cycle);
+    tap_reset_with_clock_stopped();
+
+    $display("cycle %0d: all resets together", cycle);
+    all_resets_together();
+    for (int i = 1; i <= 6; i++) register_write(i, random_word());
+
+    $display("cycle %0d: resets across a register write", cycle);
+    resets_across_register_transfer();
+
+    $display("cycle %0d: stale MBIST start", cycle);
+    stale_start();
+  endtask
+
+  // Hazards
+
+  task automatic op_pairs();
+    int tile;
+    for (int state = 0; state < 3; state++) begin
+      for (int first = 0; first < 5; first++) begin
+        for (int second = 0; second < 5; second++) begin
+          tile = fresh_tile();
+          prepare_tile(tile, state);
+          wait_idle("pair preparation");
+          issue_pair(first, tile, second, tile);
+          wait_idle($sformatf("%s then %s on a %s tile", op_name(first), op_name(second), state_name(state)));
+          read_tile(tile);
+          wait_idle("pair read back");
+          check_l2_tile(tile, $sformatf("%s then %s on a %s tile", op_name(first), op_name(second),
+                                        state_name(state)));
+        end
+      end
+    end
+    $display("cycle %0d: 75 operation pairs on one tile done", cycle);
+  endtask
+
+  task automatic shared_word_pairs();
+    int base;
+    int first_tile;
+    int second_tile;
+    int tiles[4];
+    for (int first = 0; first < 5; first++) begin
+      for (int second = 0; second < 5; second++) begin
+        base = fresh_tile() & 12'hFFF;
+        first_tile = base | (random_below(4) << 12);
+        second_tile = first_tile ^ ((1 + random_below(3)) << 12);
+        prepare_tile(first_tile, random_below(3));
+        prepare_tile(second_tile, random_below(3));
+        wait_idle("shared word preparation");
+        issue_pair(first, first_tile, second, second_tile);
+        wait_idle("shared word pair");
+        read_tile(first_tile);
+        read_tile(second_tile);
+        wait_idle("shared word read back");
+        check_l2_tile(first_tile, "shared word pair");
+        check_l2_tile(second_tile, "shared word pair");
+      end
+    end
+
+    // All four tiles of a word in consecutive cycles
+    for (int n = 0; n < 10; n++) begin
+      base = fresh_tile() & 12'hFFF;
+      for (int i = 0; i < 4; i++) begin
+        tiles[i] = base | (i << 12);
+        prepare_tile(tiles[i], random_below(3));
+      end
+      wait_idle("word preparation");
+      for (int i = 0; i < 8; i++) begin
+        operation(random_below(4), tiles[i % 4], cycle + 4 + i);
+      end
+      wait_idle("word run");
+      for (int i = 0; i < 4; i++) read_tile(tiles[i]);
+      wait_idle("word read back");
+      for (int i = 0; i < 4; i++) check_l2_tile(tiles[i], "word run");
+    end
+    $display("cycle %0d: tiles sharing a metadata word done", cycle);
+  endtask
+
+  task automatic four_masked_writes();
+    int tile;
+    int sector;
+    longint start;
+    for (int state = 0; state < 2; state++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        tile = fresh_tile();
+        prepare_tile(tile, state);
+        wait_idle("four writes preparation");
+        beats_by_tile.delete(tile);
+        start = cycle + 4;
+        for (int k = 0; k < 4; k++) begin
+          sector = variant == 0 ? k : variant == 1 ? 2 : random_below(4);
+          masked_write(tile, sector, random_mask(), random_sector(), start + k);
+        end
+        wait_idle("four masked writes");
+        if (!beats_by_tile.exists(tile) || beats_by_tile[tile] != 2) begin
+          fail($sformatf("four masked writes to %s tile %s gave %0d write beats, expected the two of one expansion",
+                         state_name(state), hex_tile(tile), beats_by_tile.exists(tile) ? beats_by_tile[tile] : 0));
+        end
+        read_tile(tile);
+        wait_idle("four writes read back");
+        check_l2_tile(tile, $sformatf("four masked writes to a %s tile", state_name(state)));
+      end
+    end
+    $display("cycle %0d: four masked writes to cleared and compressed tiles done", cycle);
+  endtask
+
+  task automatic reads_after_writes();
+    int tile;
+    int sector;
+    for (int state = 0; state < 3; state++) begin
+      for (int op = FULL_WRITE; op <= FAST_CLEAR; op++) begin
+        tile = fresh_tile();
+        sector = random_below(4);
+        prepare_tile(tile, state);
+        wait_idle("read after write preparation");
+        if (op == MASKED_WRITE) masked_write(tile, sector, random_mask(), random_sector(), cycle + 4);
+        else operation(op, tile, cycle + 4);
+        read(tile, sector, cycle + 5);
+        wait_idle("read after write");
+        check_l2_tile(tile, "read after write");
+      end
+    end
+    $display("cycle %0d: reads right after writes done", cycle);
+  endtask
+
+  task automatic register_port_checks();
+    int tiles[4];
+    for (int i = 0; i < 8; i++) register_write(i, random_word());
+    for (int i = 0; i < 8; i++) register_check(i, "register read back");
+
+    // Rewrite a clear value while reads of its tiles stream
+    for (int i = 0; i < 4; i++) begin
+      tiles[i] = fresh_tile();
+      fast_clear(tiles[i], 2);
+    end
+    wait_idle("rewrite preparation");
+    for (int n = 0; n < 400; n++) read(tiles[n % 4], n % 4);
+    tick(40);
+    register_write(2, random_word());
+    wait_idle("clear value rewritten in use");
+    register_check(2, "clear value rewritten in use");
+    $display("cycle %0d: register port done", cycle);
+  endtask
+
+  task automatic tap_checks();
+    logic [3:0] codes[7];
+    logic [63:0] pattern;
+    logic [63:0] out;
+    logic [26:0] status;
+    tap.reset_by_tms();
+    tap_check_idcode("IDCODE from Test-Logic-Reset");
+    tap_instruction(tap.IR_IDCODE);
+    tap_check_idcode("IDCODE instruction");
+    codes[0] = 4'b1111;
+    codes[1] = 4'b0000;
+    codes[2] = 4'b0011;
+    codes[3] = 4'b0101;
+    codes[4] = 4'b1010;
+    codes[5] = 4'b1100;
+    codes[6] = 4'b1110;
+    foreach (codes[i]) begin
+      tap_instruction(codes[i]);
+      pattern = {random_word(), random_word()};
+      tap.shift_dr(pattern, 25, out);
+      if (out[0] !== 1'b0 || out[24:1] !== pattern[23:0]) begin
+        fail($sformatf("instruction %b does not act as BYPASS (shifted %06h, got %07h)", codes[i], pattern[23:0],
+                       out[24:0]));
+      end
+    end
+    tap_instruction(tap.IR_MBIST_STATUS);
+    tap_status(status);
+    if (status[2] !== 1'b0) fail("MBIST running in the TAP checks");
+    tap_instruction(tap.IR_IDCODE);
+    $display("cycle %0d: TAP instructions done", cycle);
+  endtask
+
+  task automatic back_pressure();
+    int tiles[$];
+    int tile;
+    longint accepted_before;
+
+    // Write channel stopped: slots fill with expansions that cannot drain
+    write_hold = 1;
+    for (int i = 0; i < 80; i++) begin
+      tile = fresh_tile();
+      tiles.push_back(tile);
+      masked_write(tile, random_below(4), random_mask(), random_sector());
+      if (i % 8 == 0) read(tile, random_below(4));
+    end
+    accepted_before = accepted_requests;
+    tick(600);
+    $display("cycle %0d: %0d of 90 requests taken with l2_wr_ready low", cycle, accepted_requests - accepted_before);
+    write_hold = 0;
+    wait_idle("l2_wr_ready released");
+
+    // Read channel stopped
+    tiles.delete();
+    for (int i = 0; i < 24; i++) begin
+      tile = fresh_tile();
+      tiles.push_back(tile);
+      prepare_tile(tile, i % 2 == 0 ? STATE_EXPANDED : STATE_COMPRESSED);
+    end
+    wait_idle("read back-pressure preparation");
+    read_hold = 1;
+    foreach (tiles[i]) begin
+      read(tiles[i], random_below(4));
+      if (i % 2 == 1) masked_write(tiles[i], random_below(4), random_mask(), random_sector());
+      read(tiles[i], random_below(4));
+    end
+    tick(400);
+    read_hold = 0;
+    wait_idle("l2_rd_ready released");
+
+    // Slow returns
+    return_latency = 90;
+    tiles.delete();
+    for (int i = 0; i < 24; i++) begin
+      tile = fresh_tile();
+      tiles.push_back(tile);
+      prepare_tile(tile, i % 2 == 0 ? STATE_EXPANDED : STATE_COMPRESSED);
+    end
+    wait_idle("slow return preparation");
+    foreach (tiles[i]) begin
+      read(tiles[i], random_below(4));
+      if (i % 2 == 1) masked_write(tiles[i], random_below(4), random_mask(), random_sector());
+      read(tiles[i], random_below(4));
+    end
+    wait_idle("slow returns");
+    return_latency = 4;
+
+    // Responses held
+    response_hold = 1;
+    foreach (tiles[i]) begin
+      read(tiles[i], random_below(4));
+      read(fresh_tile(), random_below(4));
+    end
+    tick(300);
+    response_hold = 0;
+    wait_idle("rop_rsp_ready released");
+
+    // Random readies on every channel
+    set_readies(50, 40, 40, 4, 12);
+    choose_hot_tiles(8);
+    start_traffic(400);
+    wait_traffic();
+    wait_idle("random back-pressure");
+    set_readies(100, 100, 100, 4, 0);
+    $display("cycle %0d: back-pressure cases done", cycle);
+  endtask
+
+  task automatic mbist_in_traffic();
+    int cycles;
+    int marked[$];
+    int tile;
+    int outstanding;
+
+    // Tiles outside the traffic that must come back cleared
+    for (int i = 0; i < 12; i++) begin
+      tile = fresh_tile();
+      marked.push_back(tile);
+      prepare_tile(tile, i % 3);
+    end
+    wait_idle("MBIST traffic preparation");
+
+    // Slow returns keep L2 reads outstanding when the start arrives
+    choose_hot_tiles(8);
+    set_readies(100, 100, 100, 40, 0);
+    start_traffic(100000);
+    fork
+      begin
+        tick(400);
+        outstanding = return_queue.size();
+      end
+      run_mbist("MBIST in traffic", cycles);
+    join
+    $display("cycle %0d: %0d L2 returns outstanding around the MBIST start", cycle, outstanding);
+    stop_traffic();
+    tap_start_level(0);
+    set_readies(100, 100, 100, 4, 0);
+    wait_idle("traffic after MBIST");
+    foreach (marked[i]) read_tile(marked[i]);
+    wait_idle("marked tiles after MBIST");
+    $display("cycle %0d: MBIST in traffic done", cycle);
+  endtask
+
+  task automatic run_hazards();
+    int tile;
+
+    // An eviction and a request in one cycle right after reset: the eviction goes first
+    tile = 14'h0456;
+    evict(tile, cycle + 4);
+    masked_write(tile, 1, random_mask(), random_sector(), cycle + 4);
+    wait_idle("eviction and request in one cycle");
+    read_tile(tile);
+    wait_idle("eviction and request read back");
+    check_l2_tile(tile, "eviction and request in one cycle");
+
+    for (int i = 1; i <= 6; i++) register_write(i, random_word());
+    op_pairs();
+    shared_word_pairs();
+    four_masked_writes();
+    reads_after_writes();
+    register_port_checks();
+    tap_checks();
+    back_pressure();
+    mbist_in_traffic();
+  endtask
+
+  // Constrained-random traffic
+
+  task automatic run_random();
+    for (int i = 0; i < 7; i++) register_write(i, random_word());
+    choose_hot_tiles(10);
+    traffic_eviction_pct = 15;
+    traffic_gap_pct = 10;
+
+    set_readies(90, 85, 85, 4, 6);
+    start_traffic(1500);
+    wait_traffic();
+    $display("cycle %0d: random traffic, light back-pressure, done", cycle);
+
+    set_readies(60, 50, 60, 4, 20);
+    start_traffic(1500);
+    wait_traffic();
+    $display("cycle %0d: random traffic, heavy back-pressure, done", cycle);
+
+    set_readies(100, 100, 100, 4, 0);
+    traffic_gap_pct = 0;
+    start_traffic(1000);
+    wait_traffic();
+    $display("cycle %0d: random traffic, no back-pressure, done", cycle);
+  endtask
