@@ -73,6 +73,7 @@ module smoke_tb;
 
   // L2 memory of sectors, keyed by tile and sector
   logic [511:0] memory [int];
+  bit           show_l2 = 1'b1;
   int           write_beats = 0;
   int           read_count = 0;
   logic [13:0]  read_tile [$];
@@ -101,15 +102,19 @@ module smoke_tb;
         end
       end
       write_beats++;
-      $display("smoke: %0d L2 write tile %0d half %0d evict %0d enables %032h", $time / 10,
-        l2_wr_tile, l2_wr_half, l2_wr_evict, l2_wr_byte_enable);
+      if (show_l2) begin
+        $display("smoke: %0d L2 write tile %0d half %0d evict %0d enables %032h data %h", $time / 10,
+          l2_wr_tile, l2_wr_half, l2_wr_evict, l2_wr_byte_enable, l2_wr_data[63:0]);
+      end
     end
     if (l2_rd_valid && l2_rd_ready) begin
       read_tile.push_back(l2_rd_tile);
       read_sector.push_back(l2_rd_sector);
       read_due.push_back(int'($time / 10) + 4);
       read_count++;
-      $display("smoke: %0d L2 read tile %0d sector %0d", $time / 10, l2_rd_tile, l2_rd_sector);
+      if (show_l2) begin
+        $display("smoke: %0d L2 read tile %0d sector %0d", $time / 10, l2_rd_tile, l2_rd_sector);
+      end
     end
     if (l2_ret_valid && l2_ret_ready) begin
       l2_ret_valid <= 1'b0;
@@ -139,6 +144,9 @@ module smoke_tb;
       last_accept = int'($time / 10);
       accept_count++;
     end
+    if (l2_evict_valid && l2_evict_ready) begin
+      l2_evict_valid <= 1'b0;
+    end
     if (rop_rsp_valid && rop_rsp_ready) begin
       last_response = int'($time / 10);
       last_response_data = rop_rsp_data;
@@ -159,6 +167,23 @@ module smoke_tb;
     rop_req_format = format;
     rop_req_data = data;
     rop_req_mask = '1;
+    do begin
+      @(negedge clk);
+    end while (accept_count == count_before);
+    accepted = last_accept;
+    rop_req_valid = 1'b0;
+  endtask
+
+  task automatic send_masked(input logic [13:0] tile, input logic [1:0] sector,
+                             input logic [511:0] data, input logic [63:0] mask, output int accepted);
+    int count_before;
+    count_before = accept_count;
+    rop_req_valid = 1'b1;
+    rop_req_op = 2'd2;
+    rop_req_tile = tile;
+    rop_req_sector = sector;
+    rop_req_data = data;
+    rop_req_mask = mask;
     do begin
       @(negedge clk);
     end while (accept_count == count_before);
@@ -266,6 +291,109 @@ module smoke_tb;
       errors++;
     end
 
+    $display("smoke: masked write to a cleared tile expands and drains");
+    begin
+      logic [511:0] sector_data;
+      logic [63:0]  mask;
+      logic [511:0] expected;
+      int           beats_before;
+      int           errors_before;
+      beats_before = write_beats;
+      errors_before = errors;
+      send(2'd3, 14'd300, 2'd0, 3'd2, 3'd0, '0, e0);
+      sector_data = {16{32'hDEAD_BEEF}};
+      mask = 64'h0000_0000_FFFF_000F;
+      rop_req_mask = mask;
+      send_masked(14'd300, 2'd1, sector_data, mask, e0);
+      repeat (60) @(negedge clk);
+      if (write_beats != beats_before + 2) begin
+        $display("FAIL expansion sent %0d beats", write_beats - beats_before);
+        errors++;
+      end
+      for (int s = 0; s < 4; s++) begin
+        expected = {16{32'h5A12_3456}};
+        if (s == 1) begin
+          for (int b = 0; b < 64; b++) begin
+            if (mask[b]) begin
+              expected[8*b +: 8] = sector_data[8*b +: 8];
+            end
+          end
+        end
+        if (sector_of(14'd300, 2'(s)) != expected) begin
+          $display("FAIL expanded sector %0d is %h", s, sector_of(14'd300, 2'(s)));
+          errors++;
+        end
+      end
+      if (errors == errors_before) begin
+        $display("  ok expansion drained, L2 holds the merged tile");
+      end
+
+      send(2'd0, 14'd300, 2'd1, 3'd0, 3'd0, '0, e0);
+      wait_response(40, at, data);
+      if (at < 0 || data != sector_of(14'd300, 2'd1)) begin
+        $display("FAIL read of the expanded tile");
+        errors++;
+      end else begin
+        $display("  ok read of the expanded tile from the L2, %0d cycles", at - e0);
+      end
+    end
+
+    $display("smoke: eviction of the compressed tile");
+    begin
+      int beats_before;
+      int errors_before;
+      beats_before = write_beats;
+      errors_before = errors;
+      @(negedge clk);
+      l2_evict_valid = 1'b1;
+      l2_evict_tile = 14'd200;
+      do begin
+        @(negedge clk);
+      end while (l2_evict_valid);
+      repeat (60) @(negedge clk);
+      if (write_beats != beats_before + 2) begin
+        $display("FAIL eviction sent %0d beats", write_beats - beats_before);
+        errors++;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (sector_of(14'd200, 2'(s)) != decode_sector(payload, 2'(s))) begin
+          $display("FAIL evicted sector %0d is %h, expected %h", s, sector_of(14'd200, 2'(s)),
+            decode_sector(payload, 2'(s)));
+          errors++;
+        end
+      end
+      if (errors == errors_before) begin
+        $display("  ok eviction wrote the decoded tile");
+      end
+    end
+
+    $display("smoke: stream of cleared reads, full writes and expanded reads");
+    begin
+      int start;
+      int stop;
+      int responses_before;
+      responses_before = response_count;
+      show_l2 = 1'b0;
+      @(negedge clk);
+      start = int'($time / 10);
+      for (int i = 0; i < 256; i++) begin
+        case ((i / 4) % 4)
+          0: send(2'd0, 14'(1000 + i / 4), 2'(i), 3'd0, 3'd0, '0, e0);
+          1: send(2'd1, 14'(2000 + i / 4), 2'd0, 3'd0, 3'd0, payload, e0);
+          2: send(2'd0, 14'd300, 2'(i), 3'd0, 3'd0, '0, e0);
+          default: send(2'd3, 14'(3000 + i / 4), 2'd0, 3'd1, 3'd0, '0, e0);
+        endcase
+      end
+      stop = int'($time / 10);
+      repeat (60) @(negedge clk);
+      $display("  stream: 256 requests in %0d cycles, %0d responses", stop - start,
+        response_count - responses_before);
+      if (stop - start > 258 || response_count - responses_before != 128) begin
+        $display("FAIL stream rate or response count");
+        errors++;
+      end
+    end
+
     repeat (20) @(negedge clk);
     if (errors == 0) begin
       $display("PASS smoke");
@@ -277,7 +405,7 @@ module smoke_tb;
   end
 
   initial begin
-    #100000;
+    #400000;
     $display("FAIL smoke: timeout");
     $fatal(1);
   end
