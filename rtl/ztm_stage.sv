@@ -82,7 +82,7 @@ module ztm_stage
   // per-slot state
   logic [SLOTS-1:0]    complete;
   logic [4:0]          pending_count [SLOTS];
-  logic                join_sealed;
+  logic                join_queued;
 
   // access queue
   access_t             access_kind [ACCESSES];
@@ -113,19 +113,22 @@ module ztm_stage
   logic [5:0]          macro_addr;
   logic [255:0]        macro_wdata [8];
   logic [255:0]        macro_rdata [8];
-  logic                access_valid [2];
-  access_t             access_op [2];
-  logic [5:0]          op_slot [2];
-  logic [1:0]          op_sector [2];
-  logic [2:0]          op_pointer [2];
-  logic [13:0]         op_tile [2];
-  logic                op_evict [2];
+  logic                access_valid [3];
+  access_t             access_op [3];
+  logic [5:0]          op_slot [3];
+  logic [1:0]          op_sector [3];
+  logic [2:0]          op_pointer [3];
+  logic [13:0]         op_tile [3];
+  logic                op_evict [3];
   logic [511:0]        sector_rows;
 
-  // Route a merge join by the seal state of its slot
-  assign join_sealed = complete[join_command.slot] || (hold_sealed && hold_slot == join_command.slot);
-  assign pending_insert = join_command.valid && join_command.kind == JOIN_MERGE && !join_sealed;
-  assign access_push = join_command.valid && (join_command.kind == JOIN_SERVE || join_sealed);
+  // A merge goes to the pending-write table only while the slot is unsealed and has nothing queued
+  // here. Once a serve of the slot waits here, later merges must queue behind it, because the
+  // table is applied before the slot completes and the serve would see them.
+  assign join_queued = complete[join_command.slot] || (hold_sealed && hold_slot == join_command.slot) ||
+                       pending_count[join_command.slot] != '0;
+  assign pending_insert = join_command.valid && join_command.kind == JOIN_MERGE && !join_queued;
+  assign access_push = join_command.valid && (join_command.kind == JOIN_SERVE || join_queued);
 
   // Keep slots in allocation order for the drain
   assign alloc_push = expand_command.valid;
@@ -213,7 +216,7 @@ module ztm_stage
         pending_count[i] <= pending_count[i]
                             + 5'(access_push && join_command.slot == 6'(i))
                             - 5'(serve_start && head_slot == 6'(i))
-                            - 5'(writeback && op_slot[1] == 6'(i));
+                            - 5'(writeback && op_slot[2] == 6'(i));
       end
     end
   end
@@ -250,12 +253,16 @@ module ztm_stage
   assign head_pointer = access_pointer[access_head];
 
   // Choose one staging operation a cycle: merge write-back, tile write, drain, then the access queue
-  assign merge_in_flight = (access_valid[0] && access_op[0] == ACCESS_MERGE) ||
-                           (access_valid[1] && access_op[1] == ACCESS_MERGE);
-  assign drain_in_flight = (access_valid[0] && access_op[0] == ACCESS_DRAIN) ||
-                           (access_valid[1] && access_op[1] == ACCESS_DRAIN);
+  always_comb begin
+    merge_in_flight = 1'b0;
+    drain_in_flight = 1'b0;
+    for (int p = 0; p < 3; p++) begin
+      merge_in_flight = merge_in_flight || (access_valid[p] && access_op[p] == ACCESS_MERGE);
+      drain_in_flight = drain_in_flight || (access_valid[p] && access_op[p] == ACCESS_DRAIN);
+    end
+  end
 
-  assign writeback = access_valid[1] && access_op[1] == ACCESS_MERGE;
+  assign writeback = access_valid[2] && access_op[2] == ACCESS_MERGE;
   assign tile_write_ready = !writeback;
   assign tile_write = tile_write_valid && tile_write_ready;
 
@@ -276,7 +283,7 @@ module ztm_stage
     end else begin
       for (int r = 0; r < 8; r++) begin
         if (writeback) begin
-          macro_ce[r] <= op_sector[1] == 2'(r / 2);
+          macro_ce[r] <= op_sector[2] == 2'(r / 2);
           macro_we[r] <= 1'b1;
         end else if (tile_write || drain_start) begin
           macro_ce[r] <= 1'b1;
@@ -294,7 +301,7 @@ module ztm_stage
 
   always_ff @(posedge clk) begin
     if (writeback) begin
-      macro_addr <= op_slot[1];
+      macro_addr <= op_slot[2];
     end else if (tile_write) begin
       macro_addr <= tile_write_slot;
     end else if (drain_start) begin
@@ -309,7 +316,7 @@ module ztm_stage
     logic         gated_clk;
     logic [255:0] wdata_q;
 
-    assign merge_row = writeback && op_sector[1] == 2'(r / 2);
+    assign merge_row = writeback && op_sector[2] == 2'(r / 2);
 
     ztm_clock_gate u_wdata_gate (
       .clk       (clk),
@@ -329,14 +336,16 @@ module ztm_stage
     assign macro_wdata[r] = wdata_q;
   end
 
-  // Follow reads to the wrapper output, two edges after the macro inputs load
+  // Follow reads to the wrapper output, three edges after the decision
   always_ff @(posedge clk) begin
     if (rst) begin
       access_valid[0] <= 1'b0;
       access_valid[1] <= 1'b0;
+      access_valid[2] <= 1'b0;
     end else begin
       access_valid[0] <= drain_start || access_start;
       access_valid[1] <= access_valid[0];
+      access_valid[2] <= access_valid[1];
     end
   end
 
@@ -352,17 +361,19 @@ module ztm_stage
       op_sector[0] <= head_sector;
       op_pointer[0] <= head_pointer;
     end
-    access_op[1] <= access_op[0];
-    op_slot[1] <= op_slot[0];
-    op_sector[1] <= op_sector[0];
-    op_pointer[1] <= op_pointer[0];
-    op_tile[1] <= op_tile[0];
-    op_evict[1] <= op_evict[0];
+    for (int p = 1; p < 3; p++) begin
+      access_op[p] <= access_op[p-1];
+      op_slot[p] <= op_slot[p-1];
+      op_sector[p] <= op_sector[p-1];
+      op_pointer[p] <= op_pointer[p-1];
+      op_tile[p] <= op_tile[p-1];
+      op_evict[p] <= op_evict[p-1];
+    end
   end
 
   // Hand read data to the response queue, the merge unit and the L2 port
   always_comb begin
-    case (op_sector[1])
+    case (op_sector[2])
       2'd0: sector_rows = {macro_rdata[1], macro_rdata[0]};
       2'd1: sector_rows = {macro_rdata[3], macro_rdata[2]};
       2'd2: sector_rows = {macro_rdata[5], macro_rdata[4]};
@@ -370,23 +381,24 @@ module ztm_stage
     endcase
   end
 
-  assign serve_valid = access_valid[1] && access_op[1] == ACCESS_SERVE;
+  assign serve_valid = access_valid[2] && access_op[2] == ACCESS_SERVE;
   assign serve_data = sector_rows;
   assign rmw_valid = writeback;
-  assign rmw_pointer = op_pointer[1];
+  assign rmw_pointer = op_pointer[2];
   assign rmw_rows = sector_rows;
 
-  assign drain_valid = access_valid[1] && access_op[1] == ACCESS_DRAIN;
-  assign drain_tile = op_tile[1];
-  assign drain_evict = op_evict[1];
+  assign drain_valid = access_valid[2] && access_op[2] == ACCESS_DRAIN;
+  assign drain_tile = op_tile[2];
+  assign drain_evict = op_evict[2];
   assign drain_data = {macro_rdata[7], macro_rdata[6], macro_rdata[5], macro_rdata[4],
                        macro_rdata[3], macro_rdata[2], macro_rdata[1], macro_rdata[0]};
 
   // Retire the slot when its beats are in the drain buffer
   assign retire_valid = drain_valid;
-  assign retire_slot = op_slot[1];
+  assign retire_slot = op_slot[2];
 
-  assign idle = alloc_count == '0 && access_count == '0 && !access_valid[0] && !access_valid[1];
+  assign idle = alloc_count == '0 && access_count == '0 && !access_valid[0] && !access_valid[1] &&
+                !access_valid[2];
 
   // Staging macros, row r of every slot in macro r
   ztm_sram_stage u_stage_row_0 (
