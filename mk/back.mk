@@ -4,9 +4,9 @@ BACK_UNIT_DIR := build/unit_back
 BACK_VERILATOR := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style
 BACK_COMMON := rtl/ztm_pkg.sv sim/kit_cells.sv rtl/ztm_clock_gate.sv
 
-.PHONY: unit-back unit-back-lane unit-back-decomp unit-back-l2-port
+.PHONY: unit-back unit-back-lane unit-back-decomp unit-back-l2-port unit-back-core
 
-unit-back: unit-back-lane unit-back-decomp unit-back-l2-port
+unit-back: unit-back-lane unit-back-decomp unit-back-l2-port unit-back-core
 
 unit-back-lane:
 	@echo "unit-back: pixel lane"
@@ -31,3 +31,16 @@ unit-back-l2-port:
 	$(BACK_VERILATOR) --top-module l2_port_tb -Mdir $(BACK_UNIT_DIR)/l2_port -o l2_port_tb \
 	  $(BACK_COMMON) rtl/ztm_l2_port.sv tests/unit/back/l2_port_tb.sv > $(BACK_UNIT_DIR)/l2_port.log
 	$(BACK_UNIT_DIR)/l2_port/l2_port_tb
+
+BACK_CORE_SOURCES := rtl/ztm_pkg.sv sim/fakeram7_256x32.sv sim/fakeram7_64x256.sv sim/kit_cells.sv \
+  $(filter-out rtl/ztm_pkg.sv,$(wildcard rtl/*.sv)) tests/unit/back/core_tb.sv
+
+unit-back-core:
+	@echo "unit-back: random core traffic against a reference model"
+	@mkdir -p $(BACK_UNIT_DIR)
+	$(BACK_VERILATOR) --top-module core_tb -Mdir $(BACK_UNIT_DIR)/core -o core_tb $(BACK_CORE_SOURCES) \
+	  > $(BACK_UNIT_DIR)/core.log
+	@for seed in 1 2 3 4; do \
+	  echo "unit-back: core seed $$seed"; \
+	  $(BACK_UNIT_DIR)/core/core_tb +verilator+seed+$$seed || exit 1; \
+	done
