@@ -589,34 +589,48 @@ package ztm_reference;
     // Read accepted by the L2 at edge 'when'; 'stored' is the L2 sector at that edge
     function void l2_read(longint when, int tile, int sector, sector_data_t stored);
       l2_event item;
+      l2_event fallback;
+      l2_event blocking;
       int difference;
       reads_seen++;
       item = null;
+      fallback = null;
+      blocking = null;
+
+      // An optional read that was not joined is taken only when no mandatory read fits
       foreach (events[i]) begin
         if (!events[i].consumed && events[i].tile == tile) begin
           if (events[i].is_write()) begin
-            if (events[i].joinable) begin
-              continue;
-            end
-            fail($sformatf("L2 read of tile 0x%04h sector %0d accepted before %s", tile, sector,
-                           events[i].describe()));
-            return;
+            blocking = events[i];
+            break;
           end
           if (events[i].joinable) begin
             fail($sformatf("L2 read of tile 0x%04h sector %0d while its staged contents were not drained (%s)",
                            tile, sector, events[i].describe()));
             return;
           end
-          if (events[i].optional && (events[i].kind != EVENT_READ || events[i].sector != sector)) begin
-            consume(events[i], -1);
+          if (events[i].optional) begin
+            if (fallback == null && events[i].kind == EVENT_READ && events[i].sector == sector) begin
+              fallback = events[i];
+            end
             continue;
           end
           item = events[i];
           break;
         end
       end
+      if (item != null && fallback != null &&
+          (item.kind == EVENT_PAYLOAD_READ ? sector != 0 : item.sector != sector)) begin
+        item = fallback;
+      end else if (item == null) begin
+        item = fallback;
+      end
       if (item == null) begin
-        fail($sformatf("unexpected L2 read of tile 0x%04h sector %0d", tile, sector));
+        if (blocking != null) begin
+          fail($sformatf("L2 read of tile 0x%04h sector %0d accepted before %s", tile, sector, blocking.describe()));
+        end else begin
+          fail($sformatf("unexpected L2 read of tile 0x%04h sector %0d", tile, sector));
+        end
         return;
       end
       mark_decided(item);
