@@ -3,7 +3,8 @@
 BENCH_BUILD := build/bench
 BENCH_TOP := ztm_tb
 BENCH_PERIOD_NS := 0.68
-BENCH_FILES := model/ztm_reference.sv tb/ztm_traffic.sv tb/ztm_tap_driver.sv tb/ztm_reg_driver.sv tb/ztm_tb.sv
+BENCH_FILES := model/ztm_reference.sv tb/ztm_tb.sv
+BENCH_INCLUDED := tb/ztm_traffic.sv tb/ztm_tap_driver.sv tb/ztm_reg_driver.sv tb/ztm_runs.svh
 BENCH_DESIGN ?= rtl/ztm_pkg.sv $(filter-out rtl/ztm_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_MODELS := sim/fakeram7_256x32.sv sim/fakeram7_64x256.sv sim/kit_cells.sv
 BENCH_RUNS := workload stream latency mbist resets hazards random_1 random_2
@@ -22,7 +23,7 @@ BENCH_ARGS_random_2 := +test=random +seed=2
 
 bench-build: $(BENCH_BUILD)/obj/$(BENCH_TOP)
 
-$(BENCH_BUILD)/obj/$(BENCH_TOP): $(BENCH_FILES) tb/ztm_runs.svh $(BENCH_DESIGN) $(BENCH_MODELS)
+$(BENCH_BUILD)/obj/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_INCLUDED) $(BENCH_DESIGN) $(BENCH_MODELS)
 	@mkdir -p $(BENCH_BUILD)
 	@echo "bench: building $(BENCH_TOP)"
 	@verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/obj -o $(BENCH_TOP) \

@@ -1,5 +1,9 @@
 // Taranaki-ZTM testbench
 
+`include "ztm_traffic.sv"
+`include "ztm_tap_driver.sv"
+`include "ztm_reg_driver.sv"
+
 module ztm_tb;
 
   import ztm_reference::*;
@@ -721,6 +725,7 @@ module ztm_tb;
   // Start MBIST, poll until done and return the cycles from the start's Update-DR
   task automatic run_mbist(string where, output int cycles, input bit expect_closure = 1);
     logic [26:0] status;
+    logic [63:0] out;
     int polls;
     tap_start_level(1);
     mbist_update_cycle = tap.update_cycle;
@@ -728,13 +733,16 @@ module ztm_tb;
     if (expect_closure) mbist_phase = 1;
     $display("cycle %0d: %s: MBIST start level written", cycle, where);
     tap_instruction(tap.IR_MBIST_STATUS);
+
+    // Poll the done bit alone, then read the whole status
     polls = 0;
     do begin
-      tap_status(status);
+      tap.shift_dr('0, 1, out);
       polls++;
-      if (polls > 60) fatal($sformatf("%s: MBIST not done after %0d status reads", where, polls));
-    end while (status[0] !== 1'b1);
+      if (polls > 200) fatal($sformatf("%s: MBIST not done after %0d status reads", where, polls));
+    end while (out[0] !== 1'b1);
     cycles = int'(tap.capture_cycle - mbist_update_cycle);
+    tap_status(status);
     $display("cycle %0d: %s: MBIST done after %0d cycles, status %07h", cycle, where, cycles, status);
     if (status[1] !== 1'b1) fail($sformatf("%s: MBIST pass bit is %b", where, status[1]));
     if (status[2] !== 1'b0) fail($sformatf("%s: MBIST running bit still %b with done", where, status[2]));
