@@ -39,7 +39,7 @@ module ztm_decomp_lane #(
                   (y[1] ? {slope_y[22:0], 1'b0} : 24'd0) +
                   (y[2] ? {slope_y[21:0], 2'b00} : 24'd0);
 
-  // First stage: anchor, x and residual; y term beside it
+  // Add the anchor, x term and residual, and form the y term
   always_ff @(posedge clk) begin
     if (enable) begin
       base_q <= anchor + x_term + residual_value;
@@ -47,7 +47,7 @@ module ztm_decomp_lane #(
     end
   end
 
-  // Second stage: final sum
+  // Add the y term
   always_ff @(posedge clk) begin
     if (enable) begin
       depth <= base_q + y_term_q;

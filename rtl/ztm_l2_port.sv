@@ -392,6 +392,7 @@ module ztm_l2_port
       l2_wr_tile <= write_tile[write_issue];
       l2_wr_half <= write_half[write_issue];
       l2_wr_evict <= write_evict[write_issue];
+      // Send the sector in both halves of the beat to save a mux, since the enables pick one
       l2_wr_data <= {write_data[write_issue], write_data[write_issue]};
       l2_wr_byte_enable <= write_upper[write_issue] ? {write_mask[write_issue], 64'd0} : {64'd0, write_mask[write_issue]};
     end

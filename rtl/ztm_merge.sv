@@ -171,7 +171,7 @@ module ztm_merge
     end
   end
 
-  // Keep the age matrix: row e marks the entries older than e
+  // Keep the age matrix, with row e marking the entries older than e
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (insert && insert_pointer == 3'(e)) begin
