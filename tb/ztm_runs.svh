@@ -173,6 +173,8 @@
     int window;
     longint accepted_before;
     longint drains_before;
+    longint requests_before;
+    longint evictions_before;
     real start_ns;
 
     for (int i = 0; i < 1400; i++) begin
@@ -192,8 +194,12 @@
     window = 1000;
     start_ns = $realtime;
     drains_before = model.drains_seen;
+    requests_before = accepted_requests;
+    evictions_before = accepted_evictions;
     tick(window);
     drains = int'(model.drains_seen - drains_before);
+    $display("cycle %0d: %0d masked writes and %0d evictions accepted in the window", cycle,
+             accepted_requests - requests_before, accepted_evictions - evictions_before);
     if (traffic.requests.size() == 0 || traffic.evictions.size() == 0) fail("workload ran dry inside the window");
     $display("cycle %0d: %0d expansions drained in %0d cycles", cycle, drains, window);
     $display("FIGURE workload_start_ns %0d", int'(start_ns));
@@ -272,6 +278,7 @@
     $display("cycle %0d: rst_n at phase %0.2f, first request accepted at edge %0d, fill ended at %0d", cycle, phase,
              last_request_edge, fill_end_edge);
     wait_idle("after rst_n");
+    register_check(1 + random_below(7), "clear value after rst_n");
     start_traffic(200);
     wait_traffic();
     wait_idle("traffic after rst_n");
@@ -500,6 +507,68 @@
     if (status[2] !== 1'b0) fail("MBIST running after the stale-start resets");
   endtask
 
+  task automatic poll_mbist_done(string where);
+    logic [63:0] out;
+    logic [26:0] status;
+    int polls;
+    tap_instruction(tap.IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap.shift_dr('0, 1, out);
+      polls++;
+      if (polls > 200) fatal($sformatf("%s: MBIST not done after %0d status reads", where, polls));
+    end while (out[0] !== 1'b1);
+    tap_status(status);
+    if (status[1] !== 1'b1 || status[2] !== 1'b0 || status[26:3] !== '0) begin
+      fail($sformatf("%s: MBIST status %07h, expected done and pass with no fail bit", where, status));
+    end
+  endtask
+
+  // A TAP reset lets a running MBIST finish; a block reset stops it, and neither starts another
+  task automatic resets_during_mbist();
+    int tile;
+    logic [26:0] status;
+    tile = fresh_tile();
+    full_write(tile, random_sector(), 1);
+    wait_idle("before MBIST with trst_n");
+
+    tap_start_level(1);
+    mbist_update_cycle = tap.update_cycle;
+    mbist_closed_run = 0;
+    mbist_phase = 1;
+    tick(1200);
+    if (mbist_phase != 2) fail("ports not closed 1200 cycles after the MBIST start");
+    pulse_tap_reset(20.0);
+    tap.move(1'b0);
+    poll_mbist_done("trst_n during MBIST");
+    while (mbist_phase != 3) begin
+      @(posedge clk);
+      if (cycle - mbist_update_cycle > 20000) fatal("ports not open after MBIST with trst_n");
+    end
+    watch_no_mbist(600, "trst_n during MBIST");
+    read_tile(tile);
+    wait_idle("tile after MBIST with trst_n");
+
+    full_write(tile, random_sector(), 2);
+    wait_idle("before MBIST with rst_n");
+    tap_start_level(1);
+    mbist_update_cycle = tap.update_cycle;
+    mbist_closed_run = 0;
+    mbist_phase = 1;
+    tick(1200);
+    if (mbist_phase != 2) fail("ports not closed 1200 cycles after the second MBIST start");
+    pulse_block_reset(16, 0.2);
+    wait_ports_open("rst_n during MBIST");
+    watch_no_mbist(800, "rst_n during MBIST");
+    full_write(tile, random_sector(), 3);
+    read_tile(tile);
+    wait_idle("tile after MBIST with rst_n");
+    tap_instruction(tap.IR_MBIST_STATUS);
+    tap_status(status);
+    if (status[2] !== 1'b0) fail("MBIST running after rst_n stopped it");
+    tap_start_level(0);
+  endtask
+
   task automatic run_resets();
     for (int i = 1; i <= 6; i++) register_write(i, random_word());
     choose_hot_tiles(6);
@@ -529,6 +598,10 @@
 
     $display("cycle %0d: stale MBIST start", cycle);
     stale_start();
+
+    $display("cycle %0d: resets during MBIST", cycle);
+    tap.move(1'b0);
+    resets_during_mbist();
   endtask
 
   // Hazards

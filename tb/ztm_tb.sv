@@ -346,6 +346,10 @@ module ztm_tb;
             fail($sformatf("ports opened %0d cycles after closing, shorter than one March C- pass",
                            cycle - mbist_close_cycle));
           end
+          if (model.responses_pending() > 0 || model.events_pending() > 0) begin
+            fail($sformatf("ports open after MBIST with work accepted before it unfinished (%0d responses, %0d L2 transfers)",
+                           model.responses_pending(), model.events_pending()));
+          end
         end
       end
       default: begin
@@ -420,6 +424,7 @@ module ztm_tb;
     fire_request = rop_req_valid && rop_req_ready === 1'b1;
     fire_eviction = l2_evict_valid && l2_evict_ready === 1'b1;
 
+    // A return may wait while the block has no room, but never for long
     if (l2_ret_valid && !fire_return) begin
       return_wait++;
       if (return_wait > longest_return_wait) longest_return_wait = return_wait;
@@ -506,6 +511,24 @@ module ztm_tb;
     if (reg_port_checked) begin
       if (reg_reset_edges >= 2 && reg_ack !== 1'b0) fail("reg_ack high in register-port reset");
       if ($isunknown(reg_ack)) fail("reg_ack unknown");
+    end
+  end
+
+  // TDO changes on the falling edge of tck only
+
+  logic tdo_after_rise;
+  int tap_resets;
+  int tap_resets_before;
+
+  always @(negedge trst_n) tap_resets++;
+
+  always @(posedge tck) begin
+    #0.5;
+    tdo_after_rise = tdo;
+    tap_resets_before = tap_resets;
+    #9.0;
+    if (trst_n === 1'b1 && tck === 1'b1 && tap_resets == tap_resets_before && tdo !== tdo_after_rise) begin
+      fail("tdo changed while tck was high");
     end
   end
 
@@ -916,6 +939,8 @@ module ztm_tb;
     traffic_gap_pct = 10;
     reg_reset_edges = 0;
     reg_port_checked = 0;
+    tap_resets = 0;
+    tap_resets_before = 0;
     $display("run %s, seed %0d, clk period %0.3f ns, %0d lanes", test_name, seed, clk_period, lanes);
 
     power_on();
