@@ -77,6 +77,7 @@ module ztm_l2_port
   localparam int WRITES = WRITE_QUEUE_DEPTH;
   localparam int READS = READ_QUEUE_DEPTH;
   localparam int TAGS = RETURN_TAG_DEPTH;
+  localparam int DECODES = 4;
 
   typedef struct packed {
     read_kind_t kind;
@@ -129,6 +130,7 @@ module ztm_l2_port
   logic [READS-1:0]   read_valid;
   logic [13:0]        read_tile [READS];
   logic [1:0]         read_sector [READS];
+  logic               read_decode [READS];
   logic [WRITES-1:0]  read_write_wait [READS];
   logic [READS-1:0]   read_drain_wait;
   logic [2:0]         read_head;
@@ -157,14 +159,20 @@ module ztm_l2_port
   logic [3:0]         tag_tail;
   logic [4:0]         tag_count;
   logic               return_accept;
-  tag_t               return_tag [2];
-  logic [511:0]       return_data [2];
-  logic               return_head;
-  logic               return_tail;
-  logic [1:0]         return_count;
-  logic [1:0]         return_count_next;
+  logic               return_valid;
+  tag_t               return_tag;
+  logic [511:0]       return_data;
+  logic               return_gated_clk;
+  tag_t               decode_tag [DECODES];
+  logic [511:0]       decode_data [DECODES];
+  logic [1:0]         decode_head;
+  logic [1:0]         decode_tail;
+  logic [2:0]         decode_count;
+  logic [2:0]         decode_reserved;
+  logic               decode_push;
+  logic               decode_pop;
+  logic               decode_room;
   tag_t               head_tag;
-  logic               return_pop;
 
   // eviction register
   logic               evict_load;
@@ -461,6 +469,7 @@ module ztm_l2_port
     logic        gated_clk;
     logic [13:0] tile_q;
     logic [1:0]  sector_q;
+    logic        decode_q;
 
     assign load = read_push && read_tail == 3'(r);
 
@@ -475,14 +484,17 @@ module ztm_l2_port
     always_ff @(posedge gated_clk) begin
       tile_q <= read_command.tile;
       sector_q <= read_command.kind == READ_RESPONSE ? read_command.sector : 2'd0;
+      decode_q <= read_command.kind != READ_RESPONSE;
     end
 
     assign read_tile[r] = tile_q;
     assign read_sector[r] = sector_q;
+    assign read_decode[r] = decode_q;
   end
 
   // Drive the read port
-  assign read_ready = read_waiting != '0 && read_write_wait[read_issue] == '0 && !read_drain_wait[read_issue];
+  assign read_ready = read_waiting != '0 && read_write_wait[read_issue] == '0 && !read_drain_wait[read_issue] &&
+                      (decode_room || !read_decode[read_issue]);
   assign read_load = (!l2_rd_valid || l2_rd_ready) && read_ready;
   assign read_accept = l2_rd_valid && l2_rd_ready;
 
@@ -527,39 +539,67 @@ module ztm_l2_port
     end
   end
 
-  // Register returns in a two-entry FIFO
+  // Register every return, and pass decode returns through a buffer that reads reserve
   assign return_accept = l2_ret_valid && l2_ret_ready;
-  assign head_tag = return_tag[return_head];
-  assign return_pop = return_count != '0 && (head_tag.kind == READ_RESPONSE || job_ready);
-  assign return_count_next = return_count + 2'(return_accept) - 2'(return_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      return_head <= 1'b0;
-      return_tail <= 1'b0;
-      return_count <= '0;
+      return_valid <= 1'b0;
       l2_ret_ready <= 1'b0;
     end else begin
-      if (return_accept) begin
-        return_tail <= !return_tail;
-      end
-      if (return_pop) begin
-        return_head <= !return_head;
-      end
-      return_count <= return_count_next;
-      l2_ret_ready <= fill_done && return_count_next <= 2'd1;
+      return_valid <= return_accept;
+      l2_ret_ready <= fill_done;
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : gen_return
+  ztm_clock_gate u_return_gate (
+    .clk       (clk),
+    .enable    (return_accept),
+    .scan_en   (scan_en),
+    .gated_clk (return_gated_clk)
+  );
+
+  always_ff @(posedge return_gated_clk) begin
+    return_tag <= tag_fifo[tag_head];
+    return_data <= l2_ret_data;
+  end
+
+  assign l2_response_valid = return_valid && return_tag.kind == READ_RESPONSE;
+  assign l2_response_data = return_data;
+
+  // A decode read leaves only with a buffer entry reserved for its return, so l2_ret_ready can
+  // stay high while the decoder and the merge unit stall.
+  assign decode_push = return_valid && return_tag.kind != READ_RESPONSE;
+  assign decode_pop = job_valid && job_ready;
+  assign decode_room = decode_reserved != 3'(DECODES);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode_head <= '0;
+      decode_tail <= '0;
+      decode_count <= '0;
+      decode_reserved <= '0;
+    end else begin
+      if (decode_push) begin
+        decode_tail <= decode_tail + 1'b1;
+      end
+      if (decode_pop) begin
+        decode_head <= decode_head + 1'b1;
+      end
+      decode_count <= decode_count + 3'(decode_push) - 3'(decode_pop);
+      decode_reserved <= decode_reserved + 3'(read_load && read_decode[read_issue]) - 3'(decode_pop);
+    end
+  end
+
+  for (genvar e = 0; e < DECODES; e++) begin : gen_decode
     logic         load;
     logic         gated_clk;
     tag_t         tag_q;
     logic [511:0] data_q;
 
-    assign load = return_accept && return_tail == 1'(e);
+    assign load = decode_push && decode_tail == 2'(e);
 
-    ztm_clock_gate u_return_gate (
+    ztm_clock_gate u_decode_gate (
       .clk       (clk),
       .enable    (load),
       .scan_en   (scan_en),
@@ -567,20 +607,17 @@ module ztm_l2_port
     );
 
     always_ff @(posedge gated_clk) begin
-      tag_q <= tag_fifo[tag_head];
-      data_q <= l2_ret_data;
+      tag_q <= return_tag;
+      data_q <= return_data;
     end
 
-    assign return_tag[e] = tag_q;
-    assign return_data[e] = data_q;
+    assign decode_tag[e] = tag_q;
+    assign decode_data[e] = data_q;
   end
 
-  // Route each return by its tag
-  assign l2_response_valid = return_count != '0 && head_tag.kind == READ_RESPONSE;
-  assign l2_response_data = return_data[return_head];
-
-  assign job_valid = return_count != '0 && head_tag.kind != READ_RESPONSE;
-  assign job_payload = return_data[return_head];
+  assign head_tag = decode_tag[decode_head];
+  assign job_valid = decode_count != '0;
+  assign job_payload = decode_data[decode_head];
   assign job_format = head_tag.format;
   assign job_expand = head_tag.kind == READ_EXPAND;
   assign job_slot = head_tag.slot;
@@ -606,12 +643,13 @@ module ztm_l2_port
   end
 
   assign idle = write_count == '0 && read_count == '0 && tag_count == '0 && !drain_busy &&
-                return_count == '0 && !evict_valid;
+                !return_valid && decode_count == '0 && !evict_valid;
 
   // One D-stage command a cycle reaches the L2 queues
   assert property (@(posedge clk) disable iff (rst) !(read_command.valid && write_command.valid));
   assert property (@(posedge clk) disable iff (rst) write_push |-> write_count + write_pushes <= 4'(WRITES));
   assert property (@(posedge clk) disable iff (rst) read_push |-> read_count != 4'(READS) && tag_count != 5'(TAGS));
   assert property (@(posedge clk) disable iff (rst) drain_push |-> !drain_busy);
+  assert property (@(posedge clk) disable iff (rst) decode_push |-> decode_count != 3'(DECODES));
 
 endmodule

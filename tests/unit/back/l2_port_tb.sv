@@ -172,22 +172,47 @@ module l2_port_tb;
     end
   end
 
-  // Check routing by tag
+  // Check routing by tag, in read order within each destination
+  function automatic int nth_read(bit to_response, int n);
+    int count;
+    count = 0;
+    for (int r = 0; r < reads.size(); r++) begin
+      if ((reads[r].kind == READ_RESPONSE) == to_response) begin
+        if (count == n) begin
+          return r;
+        end
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  int routed_responses = 0;
+  int routed_jobs = 0;
+
   always @(posedge clk) begin
-    if (!rst && (l2_response_valid || (job_valid && job_ready))) begin
-      read_t r;
-      r = reads[routed];
-      if (l2_response_valid != (r.kind == READ_RESPONSE)) begin
-        fail($sformatf("return %0d routed to the wrong place", routed));
+    if (!rst && l2_response_valid) begin
+      int r;
+      r = nth_read(1'b1, routed_responses);
+      if (r < 0 || l2_response_data != pattern(1000 + r)) begin
+        fail($sformatf("response return %0d data", routed_responses));
       end
-      if (l2_response_valid && l2_response_data != pattern(1000 + routed)) begin
-        fail($sformatf("return %0d response data", routed));
-      end
-      if (!l2_response_valid && (job_payload != pattern(1000 + routed) || job_format != r.format ||
-          job_expand != (r.kind == READ_EXPAND) || job_slot != r.slot || job_sector != r.response_sector)) begin
-        fail($sformatf("return %0d job fields", routed));
-      end
+      routed_responses++;
       routed++;
+    end
+    if (!rst && job_valid && job_ready) begin
+      int r;
+      r = nth_read(1'b0, routed_jobs);
+      if (r < 0 || job_payload != pattern(1000 + r) || job_format != reads[r].format ||
+          job_expand != (reads[r].kind == READ_EXPAND) || job_slot != reads[r].slot ||
+          job_sector != reads[r].response_sector) begin
+        fail($sformatf("decode return %0d job fields", routed_jobs));
+      end
+      routed_jobs++;
+      routed++;
+    end
+    if (!rst && fill_done && cycle > 12 && !l2_ret_ready) begin
+      fail("l2_ret_ready low after the fill");
     end
   end
 
@@ -195,7 +220,7 @@ module l2_port_tb;
   always @(negedge clk) begin
     l2_wr_ready <= ($urandom % 3) != 0;
     l2_rd_ready <= ($urandom % 3) != 0;
-    job_ready <= ($urandom % 2) != 0;
+    job_ready <= ($urandom % 4) == 0;
   end
 
   task automatic add_beat(logic [13:0] tile, logic half, logic evict, logic [1023:0] data, logic [127:0] enable);
