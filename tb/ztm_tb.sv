@@ -18,10 +18,12 @@ module ztm_tb;
   // Clocks
 
   real clk_period;
-  logic clk;
-  logic clk_reg;
-  logic tck;
   bit tck_running;
+
+  // Start the clocks low, so that time zero has no edge before the bench state is set
+  logic clk = 1'b0;
+  logic clk_reg = 1'b0;
+  logic tck = 1'b0;
 
   // Design ports
 
@@ -73,7 +75,7 @@ module ztm_tb;
 
   taranaki_ztm dut (.*);
 
-  longint cycle;
+  longint cycle = 0;
 
   ztm_tap_driver tap (
     .tck(tck),
@@ -177,7 +179,7 @@ module ztm_tb;
 
   // Reset bookkeeping
 
-  bit block_in_reset;
+  bit block_in_reset = 1'b1;
   longint reset_first_edge;
   longint fill_end_edge;
   bit fill_checked;
@@ -830,7 +832,6 @@ module ztm_tb;
   // Clock generators with non-harmonic phase offsets
 
   initial begin
-    clk = 1'b0;
     #0.13;
     forever begin
       #(clk_period / 2.0);
@@ -839,7 +840,6 @@ module ztm_tb;
   end
 
   initial begin
-    clk_reg = 1'b0;
     #1.07;
     forever begin
       #2.0;
@@ -848,7 +848,6 @@ module ztm_tb;
   end
 
   initial begin
-    tck = 1'b0;
     #3.31;
     forever begin
       #10.0;
