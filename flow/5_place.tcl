@@ -1,0 +1,172 @@
+# Stage 5: placement, scan stitching and placement repair
+
+source flow/common.tcl
+load_stage $flow_dir/4_scan.odb ss
+source $rc_tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# buffer the ports, and place
+buffer_ports -inputs -outputs
+global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+
+# collect the scan flops with their clock and centre
+set scan_clock_of [dict create]
+foreach clock $scan(clocks) {
+  foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
+    dict set scan_clock_of [[sta::sta_to_db_inst $cell] getName] $clock
+  }
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list [$inst getName] [dict get $scan_clock_of [$inst getName]] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flop_count [llength $flops]
+puts "scan: $flop_count scan flops"
+
+# Order one chain's flops as a loop from the north edge down the west half
+# of its strip and back up the east half.
+proc loop_order {members} {
+  set members [lsort -integer -index 2 $members]
+  set half [expr {[llength $members] / 2}]
+  set down [lsort -integer -decreasing -index 3 [lrange $members 0 [expr {$half - 1}]]]
+  set up [lsort -integer -index 3 [lrange $members $half end]]
+  return [concat $down $up]
+}
+
+# Cut the flops, sorted by x, into strips of equal count, one a chain. The
+# clk_reg flops of a strip go in as one run where the loop passes nearest
+# to them, so a chain changes clock at most twice and ends on clk.
+set flops [lsort -integer -index 2 $flops]
+set chains {}
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan(chains)}]
+  set last [expr {($chain + 1) * $flop_count / $scan(chains) - 1}]
+  set members [lrange $flops $first $last]
+  set main [loop_order [lsearch -all -inline -index 1 -not -exact $members clk_reg]]
+  set register [loop_order [lsearch -all -inline -index 1 -exact $members clk_reg]]
+  if {[llength $register]} {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $register { lindex $member 2 }]] / [llength $register]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $register { lindex $member 3 }]] / [llength $register]}]
+    set best 1
+    set best_distance inf
+    for {set k 1} {$k < [llength $main]} {incr k} {
+      lassign [lrange [lindex $main $k] 2 3] mx my
+      set distance [expr {abs($mx - $x) + abs($my - $y)}]
+      if {$distance < $best_distance} {
+        set best $k
+        set best_distance $distance
+      }
+    }
+    set main [linsert $main $best {*}$register]
+  }
+  # A chain must not end on the first stage of a synchronizer, whose
+  # output would then reach a port.
+  set end [lindex $main end 0]
+  foreach pattern $scan(sync_first_stage) {
+    if {[string match $pattern $end]} {
+      set main [linsert [lrange $main 0 end-1] end-1 [lindex $main end]]
+    }
+  }
+  lappend chains $main
+}
+
+# Return the net on a pin, making one if the pin is open.
+proc net_of {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# stitch each chain, with a lockup latch where the clock changes
+set lockup_master [[ord::get_db] findMaster $scan(lockup_cell)]
+set buffer_master [[ord::get_db] findMaster $scan(port_buffer)]
+set file [open $flow_dir/scan_chains.txt w]
+puts $file "# chain position instance kind clock"
+set lockups 0
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+  set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$in_bterm getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_net_$chain"]
+    $in_bterm connect $previous
+  }
+  set previous_clock ""
+  set previous_inst ""
+  set position 0
+  foreach member [lindex $chains $chain] {
+    lassign $member name clock x y
+    set inst [$block findInst $name]
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$position"]
+      lassign [$previous_inst getLocation] px py
+      $latch setLocation [expr {($px + [lindex [$inst getLocation] 0]) / 2}] [expr {($py + [lindex [$inst getLocation] 1]) / 2}]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous
+      set previous [net_of $block [$latch findITerm Q] "scan_lockup_net_${chain}_$position"]
+      puts $file "$chain $position [$latch getName] lockup $previous_clock"
+      incr position
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous
+    set previous [net_of $block [$inst findITerm QN] "scan_net_${chain}_$position"]
+    puts $file "$chain $position $name flop $clock"
+    incr position
+    set previous_clock $clock
+    set previous_inst $inst
+  }
+
+  # drive scan_out through a buffer of its own, off the tie of the RTL
+  set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$out_bterm getNet]
+  if {$old_net ne "NULL"} {
+    $out_bterm disconnect
+    set drivers [lmap iterm [$old_net getITerms] { $iterm getInst }]
+    if {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
+      odb::dbInst_destroy [lindex $drivers 0]
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation {*}[$previous_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm Y] connect $out_net
+  $out_bterm connect $out_net
+}
+close $file
+global_connect
+
+# report the chain lengths
+set lengths [lmap members $chains { llength $members }]
+puts "scan: $scan(chains) chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches"
+
+# legalize, repair and legalize again
+detailed_placement
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $place(setup_margin)
+detailed_placement -max_displacement $place(max_displacement)
+check_placement
+
+report_design_area > $report_dir/5_place_area.txt
+write_db $flow_dir/5_place.odb
+write_def $flow_dir/5_place.def
+
+# estimate the congestion by a global route that is not kept
+set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
+global_route -allow_congestion -congestion_report_file $report_dir/5_place_congestion.rpt

@@ -1,0 +1,36 @@
+# Stage 7: global and detailed routing
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage $flow_dir/6_cts.odb {ss ff} $cts(modes)
+foreach mode $cts(modes) {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $cts(modes) 0]
+source $rc_tcl
+set_wire_rc -clock -layer $cts(wire_layer)
+set_dont_use $dont_use_cells
+
+# signals on M2 to M7; M8 and M9 carry only the grid
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
+
+# global route, then repair on its wires
+global_route -congestion_report_file $report_dir/7_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# detailed route within the signal layers
+lassign [split $route(signal_layers) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  -droute_end_iter $route(max_iterations) \
+  -output_drc $report_dir/7_route_drc.rpt
+check_antennas -report_file $report_dir/7_route_antenna.rpt
+
+write_db $flow_dir/7_route.odb
+write_def $flow_dir/7_route.def

@@ -1,0 +1,47 @@
+# Timing and size report of a stage in one mode
+
+source flow/common.tcl
+set stage $::env(STAGE)
+set mode $::env(MODE)
+load_stage $flow_dir/$stage.odb ss $mode
+source $rc_tcl
+if {[design_is_routed]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+set block [ord::get_db_block]
+set prefix $report_dir/${stage}_$mode
+
+# paths
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $prefix.setup.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $prefix.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.txt
+
+# count the cells by threshold voltage, without taps and fill
+set cells 0
+set area 0.0
+array set flavour {L 0 R 0 SL 0}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+  if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  incr cells
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+    incr flavour($vt)
+  }
+}
+
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set hold [worst_slack -min]
+set summary [format "stage %s mode %s wns_ps %.1f tns_ps %.1f hold_ps %.1f cells %d cell_area_um2 %.1f lvt_pct %.1f rvt_pct %.1f slvt_pct %.1f" \
+  $stage $mode $wns $tns $hold $cells $area \
+  [expr {100.0 * $flavour(L) / $cells}] [expr {100.0 * $flavour(R) / $cells}] [expr {100.0 * $flavour(SL) / $cells}]]
+puts "report: $summary"
+set file [open $prefix.summary.txt w]
+puts $file $summary
+close $file
