@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+"""Print rows of runs/runs.csv from the reports of the latest layout run."""
+
+import datetime
+import glob
+import os
+import re
+import subprocess
+import sys
+
+STAGES = ["1_synth", "2_floorplan", "3_grid", "4_scan", "5_place", "6_cts", "7_route", "8_finish"]
+
+
+def main():
+    flow_dir = sys.argv[1]
+    run = sys.argv[2] if len(sys.argv) > 2 else "next"
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    reached = [s for s in STAGES if os.path.exists(os.path.join(flow_dir, s + ".odb"))]
+    stage = reached[-1] if reached else "none"
+
+    # overflow of the latest global route, router violations of the latest detailed route
+    overflow = "-"
+    for log in sorted(glob.glob(os.path.join(flow_dir, "logs", "[57]_*.log"))):
+        for line in open(log):
+            match = re.match(r"\s*Total\s+\d+\s+\d+\s+\S+\s+(\d+)", line)
+            if match:
+                overflow = match.group(1)
+    drc = "-"
+    drc_file = os.path.join(flow_dir, "reports", "7_route_drc.rpt")
+    if os.path.exists(drc_file):
+        drc = str(sum(1 for line in open(drc_file) if line.startswith("violation type")))
+
+    today = datetime.date.today().isoformat()
+    for summary in sorted(glob.glob(os.path.join(flow_dir, "reports", stage + "_*.summary.txt"))):
+        figures = open(summary).read().split()
+        values = dict(zip(figures[0::2], figures[1::2]))
+        print(",".join([run, today, commit, values["stage"], values["mode"], values["wns_ps"], values["tns_ps"],
+                        values["hold_ps"], overflow, drc, values["cell_area_um2"], values["cells"], values["slvt_pct"]]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
