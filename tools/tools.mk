@@ -1,0 +1,7 @@
+# Tool commands of the block flow
+
+# Synthesis is gatesyn, run from its Tcl script.
+synthesis_run = gatesyn tools/synth.tcl
+
+# Place and route is laypnr, which takes the OpenROAD scripts in flow/.
+layout_run = laypnr -threads 8 -no_splash -log $(2) -exit $(1)
