@@ -530,13 +530,25 @@ module ztm_l2_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_push) begin
-      tag_fifo[tag_tail] <= '{kind: read_command.kind,
-                              sector: read_command.sector,
-                              slot: read_command.slot,
-                              format: read_command.format};
+  for (genvar t = 0; t < TAGS; t++) begin : gen_tag
+    logic gated_clk;
+    tag_t tag_q;
+
+    ztm_clock_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (read_push && tag_tail == 4'(t)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      tag_q <= '{kind: read_command.kind,
+                 sector: read_command.sector,
+                 slot: read_command.slot,
+                 format: read_command.format};
     end
+
+    assign tag_fifo[t] = tag_q;
   end
 
   // Register every return, and pass decode returns through a buffer that reads reserve

@@ -113,11 +113,25 @@ module ztm_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_push) begin
-      fill_slot[fill_tail] <= expand_command.slot;
-      fill_value[fill_tail] <= expand_command.clear_value;
+  for (genvar f = 0; f < FILLS; f++) begin : gen_fill
+    logic        gated_clk;
+    logic [5:0]  slot_q;
+    logic [31:0] value_q;
+
+    ztm_clock_gate u_fill_gate (
+      .clk       (clk),
+      .enable    (fill_push && fill_tail == 6'(f)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      slot_q <= expand_command.slot;
+      value_q <= expand_command.clear_value;
     end
+
+    assign fill_slot[f] = slot_q;
+    assign fill_value[f] = value_q;
   end
 
   // Load the hold register from the decoder first, else from a clear fill

@@ -149,12 +149,28 @@ module ztm_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_push) begin
-      alloc_slot[alloc_tail] <= expand_command.slot;
-      alloc_tile[alloc_tail] <= expand_command.tile;
-      alloc_evict[alloc_tail] <= expand_command.evict;
+  for (genvar a = 0; a < SLOTS; a++) begin : gen_alloc
+    logic        gated_clk;
+    logic [5:0]  slot_q;
+    logic [13:0] tile_q;
+    logic        evict_q;
+
+    ztm_clock_gate u_alloc_gate (
+      .clk       (clk),
+      .enable    (alloc_push && alloc_tail == 6'(a)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      slot_q <= expand_command.slot;
+      tile_q <= expand_command.tile;
+      evict_q <= expand_command.evict;
     end
+
+    assign alloc_slot[a] = slot_q;
+    assign alloc_tile[a] = tile_q;
+    assign alloc_evict[a] = evict_q;
   end
 
   // Register the oldest slot as the drain candidate
@@ -238,13 +254,31 @@ module ztm_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_push) begin
-      access_kind[access_tail] <= join_command.kind == JOIN_SERVE ? ACCESS_SERVE : ACCESS_MERGE;
-      access_slot[access_tail] <= join_command.slot;
-      access_sector[access_tail] <= join_command.sector;
-      access_pointer[access_tail] <= join_command.pointer;
+  for (genvar q = 0; q < ACCESSES; q++) begin : gen_access
+    logic       gated_clk;
+    access_t    kind_q;
+    logic [5:0] slot_q;
+    logic [1:0] sector_q;
+    logic [2:0] pointer_q;
+
+    ztm_clock_gate u_access_gate (
+      .clk       (clk),
+      .enable    (access_push && access_tail == 5'(q)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      kind_q <= join_command.kind == JOIN_SERVE ? ACCESS_SERVE : ACCESS_MERGE;
+      slot_q <= join_command.slot;
+      sector_q <= join_command.sector;
+      pointer_q <= join_command.pointer;
     end
+
+    assign access_kind[q] = kind_q;
+    assign access_slot[q] = slot_q;
+    assign access_sector[q] = sector_q;
+    assign access_pointer[q] = pointer_q;
   end
 
   assign head_kind = access_kind[access_head];
