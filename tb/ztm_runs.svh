@@ -126,16 +126,16 @@
       choice = random_below(2);
       kind = random_below(100);
       for (int sector = 0; sector < 4; sector++) begin
-        if (kind < 25) begin
+        if (kind < 20) begin
           read(expanded_tiles[bank][choice], sector);
-        end else if (kind < 45) begin
+        end else if (kind < 40) begin
           read(cleared_tiles[bank][choice], sector);
         end else if (kind < 60) begin
-          masked_write(expanded_tiles[bank][choice], sector, random_mask(), random_sector());
-        end else if (kind < 75) begin
           if (chance(50)) read(expanded_tiles[bank][choice], sector);
           else masked_write(expanded_tiles[bank][choice], sector, random_mask(), random_sector());
-        end else if (kind < 90) begin
+        end else if (kind < 70) begin
+          masked_write(expanded_tiles[bank][choice], sector, random_mask(), random_sector());
+        end else if (kind < 85) begin
           full_write(write_tiles[bank][choice], random_sector(), random_below(8));
         end else begin
           if (chance(50)) full_write(write_tiles[bank][choice], random_sector(), random_below(8));
@@ -152,8 +152,11 @@
     tick(100);
     window_start = cycle;
     accepted_before = accepted_requests;
+    stall_watch = 1;
     tick(2000);
+    stall_watch = 0;
     accepted = int'(accepted_requests - accepted_before);
+    foreach (stall_notes[i]) $display("stall at %s", stall_notes[i]);
     if (traffic.requests.size() == 0) fail("stream ran dry inside the window");
     $display("cycle %0d: %0d requests accepted in the 2000 cycles from cycle %0d", cycle, accepted, window_start);
     $display("FIGURE sector_rate_pct %0d", accepted * 100 / 2000);

@@ -176,6 +176,9 @@ module ztm_tb;
   int return_wait;
   int beats_by_tile[int];
   longint last_request_edge;
+  bit stall_watch;
+  string stall_notes[$];
+  string accepted_history;
 
   // Reset bookkeeping
 
@@ -473,7 +476,13 @@ module ztm_tb;
       eviction_presenting = 0;
       accepted_evictions++;
     end
+    if (stall_watch && rop_req_valid && !fire_request && stall_notes.size() < 8) begin
+      stall_notes.push_back($sformatf("edge %0d: %s of tile %s sector %0d waits; accepted before it: %s", cycle,
+                                      op_name(rop_req_op), hex_tile(rop_req_tile), rop_req_sector, accepted_history));
+    end
     if (fire_request) begin
+      accepted_history = $sformatf("%s %s/%0d, %s", op_name(rop_req_op), hex_tile(rop_req_tile), rop_req_sector,
+                                   accepted_history.substr(0, accepted_history.len() > 300 ? 299 : accepted_history.len() - 1));
       if (mbist_phase == 2) fail("request accepted while the ports are closed for MBIST");
       model.request(rop_req_op, rop_req_tile, rop_req_sector, rop_req_mask, rop_req_data, rop_req_index,
                     rop_req_format);
@@ -914,6 +923,8 @@ module ztm_tb;
     longest_return_wait = 0;
     return_wait = 0;
     last_request_edge = 0;
+    stall_watch = 0;
+    accepted_history = "";
     block_in_reset = 1;
     reset_first_edge = 1;
     fill_end_edge = 0;
