@@ -716,6 +716,24 @@
     $display("cycle %0d: reads right after writes done", cycle);
   endtask
 
+  // An all-zero mask still expands a cleared or compressed tile and still forwards to an expanded one
+  task automatic zero_mask_writes();
+    int tile;
+    for (int state = 0; state < 3; state++) begin
+      tile = fresh_tile();
+      prepare_tile(tile, state);
+      wait_idle("zero mask preparation");
+      beats_by_tile.delete(tile);
+      masked_write(tile, random_below(4), 64'h0, random_sector());
+      wait_idle("zero-mask masked write");
+      $display("cycle %0d: zero-mask write to %s tile %s gave %0d write beats", cycle, state_name(state),
+               hex_tile(tile), beats_by_tile.exists(tile) ? beats_by_tile[tile] : 0);
+      read_tile(tile);
+      wait_idle("zero mask read back");
+      check_l2_tile(tile, $sformatf("zero-mask write to a %s tile", state_name(state)));
+    end
+  endtask
+
   task automatic register_port_checks();
     int tiles[4];
     for (int i = 0; i < 8; i++) register_write(i, random_word());
@@ -893,6 +911,7 @@
     shared_word_pairs();
     four_masked_writes();
     reads_after_writes();
+    zero_mask_writes();
     register_port_checks();
     tap_checks();
     back_pressure();
