@@ -469,7 +469,7 @@ module ztm_tb;
       end
     end
 
-    // Evictions win a tie, as after reset
+    // Apply a same-edge eviction first, the order the block uses after reset
     if (fire_eviction) begin
       if (mbist_phase == 2) fail("eviction accepted while the ports are closed for MBIST");
       model.eviction(l2_evict_tile);
