@@ -64,8 +64,7 @@
       "tb/ztm_tb.sv"
     ],
     "inc": [
-      "tb",
-      "model"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
@@ -74,7 +73,11 @@
       "+test=workload",
       "+test=stream",
       "+test=latency",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=resets",
+      "+test=hazards",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
