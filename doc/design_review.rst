@@ -5,50 +5,131 @@ The plan was checked against the requirements by reviewers who had no part
 in it, working concrete cases. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. Rows R1 to R13 come
 from the first review of the architecture, rows C1 to C6 from a second review
-of the plan. Where the covering test does not exist yet or does not pass, the
+of the plan, and rows M1 to M4 from the protocol models (Taranaki-ZTM protocol
+models), whose counterexamples are kept as directed cases. Where the covering test does not exist yet or does not pass, the
 row says so.
 
-=====  ========  ===========================================================  ==============================================================  ============================================
-row    severity  failing case                                                 fix                                                             covered by
-=====  ========  ===========================================================  ==============================================================  ============================================
-R1     high      Four reads of one expanded tile each waited for the          Reads pass reads and forwards pass forwards; per-tile L2 order  stream run (``sector_rate_pct``), hazards
-                 previous L2 handshake, so a same-tile run ran at 20%.        is kept in ``ztm_l2_port`` instead of stalling S.               run (read after write on one tile)
-R2     high      Macro inputs from flops gave the cleared-read response at    Decide, select the clear value and load the response register   latency run (``cleared_read_cycles``)
-                 E7, over the six allowed.                                    in the one stage after the metadata word flop; handshake at E5.
-R3     high      A registered stall could not hold its own request, so a      The request at S is matched against the slots and the requests  pipeline model, hazards run (every op pair
-                 same-tile request read stale metadata.                       in R1, M and D, and holds in S; only control bits stall.        back to back on one tile)
-R4     high      A merge admitted in R1 could miss the drain of its slot.     Pending-access count per slot, raised at D by joins and         pipeline model, hazards run (four masked
-                                                                              lowered when the access completes; close, then drain at zero.   writes to a cleared and a compressed tile)
-R5     high      Early merges into a decoding tile had no storage.            Pending-write table of request-queue pointers in               workload run, first synthesis's flop count
-                                                                              ``ztm_merge``, applied to the decoded tile before its rows
-                                                                              are written once.
-R6     medium    Two tiles of one metadata word updated back to back lost     Every decision at D sees earlier ones: the bank write wins      models at two tiles a word, hazards run
-                 the first update.                                            over reads, and D forwards the words of the two previous        (tiles differing only in ``tile[13:12]``)
-                                                                              cycles by bank and row.
-R7     high      The first read after ``rst_n`` saw X from a macro.           All banks are written to zero in 256 cycles after ``rst_n``,    four-state reset run, resets run
-                                                                              readies low meanwhile.
-R8     high      The TAP was not reset with ``tck`` stopped.                  Asynchronous reset on ``trst_n`` for the TAP state, IR and      resets run (``tck`` stopped, ``trst_n``
-                                                                              MBIST start level.                                              low), four-state run
-R9     medium    MBIST could start in mid-traffic.                            Request and eviction readies drop, accepted work completes,     hazards run (MBIST during traffic)
-                                                                              then the select changes; metadata is zero afterwards.
-R10    high      The bands did not fit the outline.                           Metadata macros in four rows of four; bands about 15, 46, 30,   floorplan check in CI
-                                                                              75 and 15 um; utilization with scan flops.
-R11    high      The IR budget failed at the plan's own power.                Grid designed from a power map before placement, M7 to M9       static IR at the floorplan; sign-off ir
-                                                                              straps, sources under each bump pad.                            check at the first full pass (open)
-R12    high      Registered ready inputs halved the output channels.          Each ready input drives its output stage's enable in the same   stream run (pure read runs), placed timing
-                                                                              cycle.                                                          of the ready paths
-R13    medium    M6 over the staging columns was undercounted.                Staging macros spread with three corridors, L2 return and       global-route congestion at the first
-                                                                              column B reads on M2 and M4 in them.                            placement
-C1     high      A drain could start in the cycle a masked write to its tile  The slot is closed first; the drain starts only when closed,    pipeline model, hazards run
-                 was matched, and the write was lost.                         at zero pending and with no request of its tile in R1, M or D.
-C2     high      After one MBIST run, a reset of ``trst_n`` or ``rst_n``      The start is a level acted on at its rising edge; the clk-side  resets run (stale start after each reset)
-                 alone toggled the start and began MBIST again.               synchronizer and edge flops reset to one.
-C3     high      MBIST start hung with an L2 read outstanding, because        Only ``rop_req_ready`` and ``l2_evict_ready`` drop;             hazards run (L2 read outstanding at MBIST
-                 ``l2_ret_ready`` dropped too.                                ``l2_ret_ready`` keeps working until the block is empty.        start)
-C4     high      Clock-gate test enables on ``test_mode`` hid every fault on  The clock gates' test enable is ``scan_en``, so gates follow    scan shift simulation; no ATPG run yet
-                 the gate enables from scan.                                  their enables in capture.
-C5     high      The tracker's hold rule could not sustain same-tile runs.    Full writes and clears pass each other; masked writes pass      stream run, pipeline model
-                                                                              each other and choose forward, merge or expansion at D.
-C6     medium    No at-speed mode timed a change of the BIST select.          A select flop in each wrapper, four idle clk cycles from both   select timing script with a multicycle of
-                                                                              sides around every change.                                      four, mbist run
-=====  ========  ===========================================================  ==============================================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 25
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Four reads of one expanded tile each waited for the previous L2 handshake, so a same-tile run ran at 20%.
+     - Reads pass reads and forwards pass forwards; per-tile L2 order is kept in ``ztm_l2_port`` instead of stalling S.
+     - stream run (``sector_rate_pct``), hazards run (read after write on one tile)
+   * - R2
+     - high
+     - Macro inputs from flops gave the cleared-read response at E7, over the six allowed.
+     - Decide, select the clear value and load the response register in the one stage after the metadata word flop; handshake at E5.
+     - latency run (``cleared_read_cycles``)
+   * - R3
+     - high
+     - A registered stall could not hold its own request, so a same-tile request read stale metadata.
+     - The request at S is matched against the slots and the requests in R1, M and D, and holds in S; only control bits stall.
+     - pipeline model, hazards run (every op pair back to back on one tile)
+   * - R4
+     - high
+     - A merge admitted in R1 could miss the drain of its slot.
+     - Pending-access count per slot, raised at D by joins and lowered when the access completes; close, then drain at zero.
+     - pipeline model, hazards run (four masked writes to a cleared and a compressed tile)
+   * - R5
+     - high
+     - Early merges into a decoding tile had no storage.
+     - Pending-write table of request-queue pointers in               w ``ztm_merge``, applied to the decoded tile before its rows are written once.
+     - orkload run, first synthesis's flop count
+   * - R6
+     - medium
+     - Two tiles of one metadata word updated back to back lost the first update.
+     - Every decision at D sees earlier ones: the bank write wins over reads, and D forwards the words of the two previous cycles by bank and row.
+     - models at two tiles a word, hazards run (tiles differing only in ``tile[13:12]``)
+   * - R7
+     - high
+     - The first read after ``rst_n`` saw X from a macro.
+     - All banks are written to zero in 256 cycles after ``rst_n``, readies low meanwhile.
+     - four-state reset run, resets run
+   * - R8
+     - high
+     - The TAP was not reset with ``tck`` stopped.
+     - Asynchronous reset on ``trst_n`` for the TAP state, IR and MBIST start level.
+     - resets run (``tck`` stopped, ``trst_n`` low), four-state run
+   * - R9
+     - medium
+     - MBIST could start in mid-traffic.
+     - Request and eviction readies drop, accepted work completes, then the select changes; metadata is zero afterwards.
+     - hazards run (MBIST during traffic)
+   * - R10
+     - high
+     - The bands did not fit the outline.
+     - Metadata macros in four rows of four; bands about 15, 46, 30, 75 and 15 um; utilization with scan flops.
+     - floorplan check in CI
+   * - R11
+     - high
+     - The IR budget failed at the plan's own power.
+     - Grid designed from a power map before placement, M7 to M9 straps, sources under each bump pad.
+     - static IR at the floorplan; sign-off ir check at the first full pass (open)
+   * - R12
+     - high
+     - Registered ready inputs halved the output channels.
+     - Each ready input drives its output stage's enable in the same cycle.
+     - stream run (pure read runs), placed timing of the ready paths
+   * - R13
+     - medium
+     - M6 over the staging columns was undercounted.
+     - Staging macros spread with three corridors, L2 return and column B reads on M2 and M4 in them.
+     - global-route congestion at the first placement
+   * - C1
+     - high
+     - A drain could start in the cycle a masked write to its tile was matched, and the write was lost.
+     - The slot is closed first; the drain starts only when closed, at zero pending and with no request of its tile in R1, M or D.
+     - pipeline model, hazards run
+   * - C2
+     - high
+     - After one MBIST run, a reset of ``trst_n`` or ``rst_n`` alone toggled the start and began MBIST again.
+     - The start is a level acted on at its rising edge; the clk-side synchronizer and edge flops reset to one.
+     - resets run (stale start after each reset)
+   * - C3
+     - high
+     - MBIST start hung with an L2 read outstanding, because ``l2_ret_ready`` dropped too.
+     - Only ``rop_req_ready`` and ``l2_evict_ready`` drop; ``l2_ret_ready`` keeps working until the block is empty.
+     - hazards run (L2 read outstanding at MBIST start)
+   * - C4
+     - high
+     - Clock-gate test enables on ``test_mode`` hid every fault on the gate enables from scan.
+     - The clock gates' test enable is ``scan_en``, so gates follow their enables in capture.
+     - scan shift simulation; no ATPG run yet
+   * - C5
+     - high
+     - The tracker's hold rule could not sustain same-tile runs.
+     - Full writes and clears pass each other; masked writes pass each other and choose forward, merge or expansion at D.
+     - stream run, pipeline model
+   * - C6
+     - medium
+     - No at-speed mode timed a change of the BIST select.
+     - A select flop in each wrapper, four idle clk cycles from both sides around every change.
+     - select timing script with a multicycle of four, mbist run
+   * - M1
+     - high
+     - A masked write that joined a slot after its decode started was written before the decoder's rows and overwritten.
+     - Merges in the staging access queue wait until the slot is complete.
+     - pipeline model (``model_merge_during_decode``), core unit test
+   * - M2
+     - high
+     - A read that joined a decoding slot returned a later masked write applied through the pending-write list.
+     - A masked write queues behind a waiting read of its slot instead of taking the pending-write list.
+     - pipeline model (``model_read_before_pending_merge``), core unit test
+   * - M3
+     - medium
+     - The interface forbade beats of an evicted tile before its answer, although earlier writes of the tile must come first.
+     - The interface allows beats of requests decided before the eviction; none of a later request comes first.
+     - message model (``model_eviction_after_earlier_write``)
+   * - M4
+     - medium
+     - A drain beat and a request leaving S could both claim the last L2 write entry.
+     - Drain beats have a drain buffer of their own in ``ztm_l2_port``.
+     - pipeline model (``model_drain_takes_reserved_write_entry``)

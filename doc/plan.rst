@@ -45,15 +45,15 @@ Compressed payload
 A compressed tile is one 512-bit payload, held in the L2 at the tile's sector
 0. The ROP's compressor writes it with a full write and names its format.
 
-===============  ========================================================
-bits             field
-===============  ========================================================
-[23:0]           anchor depth ``A``
-[47:24]          x slope ``SX`` (two's complement, 24 bits)
-[71:48]          y slope ``SY`` (two's complement, 24 bits)
-[79:72]          stencil ``S``, the same for every pixel
-[80+w*i+w-1:80+w*i]  residual ``R[i]`` of pixel ``i``, two's complement, ``w`` bits
-===============  ========================================================
+=====================  ========================================================
+bits                   field
+=====================  ========================================================
+[23:0]                 anchor depth ``A``
+[47:24]                x slope ``SX`` (two's complement, 24 bits)
+[71:48]                y slope ``SY`` (two's complement, 24 bits)
+[79:72]                stencil ``S``, the same for every pixel
+[80+w*i+w-1:80+w*i]    residual ``R[i]`` of pixel ``i``, two's complement, ``w`` bits
+=====================  ========================================================
 
 The residual width ``w`` is 0, 2, 4 or 6 bits for formats 0, 1, 2 and 3.
 Formats 4 to 7 are reserved and decode as format 0 (plane only), so a
@@ -254,26 +254,42 @@ Resets
 Each clock domain has its own active-low reset, asserted asynchronously and
 released through a two-flop reset synchronizer.
 
-============  ==========  ===================================================
-reset         minimum     effect of this reset alone
-============  ==========  ===================================================
-``rst_n``     16 ``clk``  All accepted work is abandoned: the pipeline, the
-              cycles,     slots, queued L2 transfers, half-answered
-              with clk    evictions and queued responses. Every valid output
-              running     of the clk domain is low from the first clk edge
-                          after assertion, every ready is low until 256
-                          cycles after release, and the clear values are
-                          zero. The ROP and the L2 are reset with the block
-                          in the system. A register-port transfer in flight
-                          completes after release.
-``rst_reg_n`` 4 ``clk_reg`` The register-port handshake returns to idle and
-              cycles      ``reg_ack`` is low. Functional traffic runs on. A
-                          write in flight takes effect or not; the requester
-                          repeats it.
-``trst_n``    20 ns, tck  The TAP returns to Test-Logic-Reset with IDCODE
-              may be      selected and the MBIST start level low. A running
-              stopped     MBIST finishes. Functional traffic runs on.
-============  ==========  ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - reset
+     - minimum length
+     - effect of this reset alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles, with ``clk`` running
+     - The clk domain enters reset at the first rising ``clk`` edge after
+       ``rst_n`` falls. All accepted work is abandoned: the pipeline, the
+       slots, queued L2 transfers, half-answered evictions and queued
+       responses, including a request taken at that first edge. From that
+       edge every valid output of the clk domain is low, and every ready
+       output is low until 256 cycles after release. The clear values are
+       zero. The ROP and the L2 are reset with the block in the system. A
+       running MBIST is abandoned and does not start again while the start
+       level stays high.
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles
+     - The register-port handshake returns to idle and ``reg_ack`` is low
+       from the first ``clk_reg`` edge of the reset. Functional traffic runs
+       on. A write in flight may or may not take effect, and a read returns
+       no data. A request still high after release is a new transfer.
+   * - ``trst_n``
+     - 20 ns; ``tck`` may be stopped
+     - The TAP returns to Test-Logic-Reset with IDCODE selected and the
+       MBIST start level low. A running MBIST finishes, and no run starts.
+       Functional traffic runs on.
+
+A reset of ``rst_n`` alone in the middle of a register-port transfer ends
+in one of three ways. If the clk side had not yet acted, the transfer
+completes after release. If it had acted but its acknowledge had not
+reached the clk_reg side, it acts again after release (a read then returns
+zero, the value after reset). If the acknowledge had arrived, the transfer
+completes, and a written value is cleared with the other clear values.
 
 Sixteen clk cycles cover the reset synchronizer (two edges), the
 synchronous reset of the pipeline and the two-flop crossing of the register

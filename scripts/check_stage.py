@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Hold a flow stage's slack to the pending list.
+
+Negative setup or hold slack of a stage in a mode fails unless signoff/pending
+lists it under flow_setup_STAGE_MODE or flow_hold_STAGE_MODE, and a listed row
+whose slack is met fails too, because such a row must be removed.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+MODES = ("func", "shift", "mbist")
+FIELDS = ("wns_ps", "tns_ps", "hold_ps")
+
+
+def read_pending(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def read_summary(path):
+    with open(path) as handle:
+        text = handle.read()
+    figures = {}
+    for field in FIELDS:
+        match = re.search(r"\b%s (-?[0-9.]+|nan|inf|-inf)\b" % field, text)
+        if not match:
+            raise ValueError(f"{path}: no {field}")
+        figures[field] = float(match.group(1))
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--flow", required=True, help="flow build folder")
+    parser.add_argument("--stage", required=True, help="stage name, such as 5_place")
+    parser.add_argument("--pending", required=True, help="pending list")
+    args = parser.parse_args()
+
+    pending = read_pending(args.pending)
+    errors = []
+    for mode in MODES:
+        path = os.path.join(args.flow, "reports", f"{args.stage}_{mode}.summary.txt")
+        if not os.path.exists(path):
+            errors.append(f"{mode}: no report {path}")
+            continue
+        try:
+            figures = read_summary(path)
+        except ValueError as error:
+            errors.append(str(error))
+            continue
+        print(f"check_stage: {args.stage} {mode} wns {figures['wns_ps']} ps, tns {figures['tns_ps']} ps, hold {figures['hold_ps']} ps")
+        for kind, value in (("setup", figures["wns_ps"]), ("hold", figures["hold_ps"])):
+            key = f"flow_{kind}_{args.stage}_{mode}"
+            if value != value or value < 0:
+                if key not in pending:
+                    errors.append(f"{mode}: {kind} slack {value} ps is negative and {key} is not pending")
+            elif key in pending:
+                errors.append(f"{mode}: {kind} slack {value} ps is met, so the row {key} must be removed")
+
+    for error in errors:
+        print(f"check_stage: FAIL {error}")
+    if errors:
+        return 1
+    print(f"check_stage: PASS {args.stage}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
