@@ -159,6 +159,7 @@ module taranaki_ztm
   logic [511:0]          rmw_rows;
   logic [511:0]          rmw_data;
   logic                  serve_valid;
+  logic                  serve_ready;
   logic [511:0]          serve_data;
   logic                  drain_valid;
   logic [TILE_BITS-1:0]  drain_tile;
@@ -177,6 +178,7 @@ module taranaki_ztm
   logic [SLOT_BITS-1:0]  job_slot;
   logic [1:0]            job_sector;
   logic                  decode_response_valid;
+  logic                  decode_response_ready;
   logic [511:0]          decode_response_data;
   logic                  expand_valid;
   logic                  expand_ready;
@@ -447,10 +449,12 @@ module taranaki_ztm
     .response_command      (response_command),
     .response_available    (response_available),
     .serve_valid           (serve_valid),
+    .serve_ready           (serve_ready),
     .serve_data            (serve_data),
     .l2_response_valid     (l2_response_valid),
     .l2_response_data      (l2_response_data),
     .decode_response_valid (decode_response_valid),
+    .decode_response_ready (decode_response_ready),
     .decode_response_data  (decode_response_data),
     .cv_write_en           (cv_write_en),
     .cv_index              (cv_index),
@@ -486,6 +490,7 @@ module taranaki_ztm
     .rmw_rows                  (rmw_rows),
     .rmw_data                  (rmw_data),
     .serve_valid               (serve_valid),
+    .serve_ready               (serve_ready),
     .serve_data                (serve_data),
     .drain_valid               (drain_valid),
     .drain_tile                (drain_tile),
@@ -548,6 +553,7 @@ module taranaki_ztm
     .job_slot              (job_slot),
     .job_sector            (job_sector),
     .decode_response_valid (decode_response_valid),
+    .decode_response_ready (decode_response_ready),
     .decode_response_data  (decode_response_data),
     .expand_valid          (expand_valid),
     .expand_ready          (expand_ready),

@@ -20,6 +20,7 @@ module ztm_decomp
 
   // decoded read sectors
   output logic               decode_response_valid,
+  input  logic               decode_response_ready,
   output logic [511:0]       decode_response_data,
 
   // decoded tile chunks
@@ -164,8 +165,9 @@ module ztm_decomp
     end
   end
 
-  // Stall everything while the merge unit refuses a tile chunk
-  assign advance = !(out_valid && out_expand && !expand_ready);
+  // Stall everything while the merge unit refuses a tile chunk or the response queue a sector
+  assign advance = !(out_valid && out_expand && !expand_ready) &&
+                   !(decode_response_valid && !decode_response_ready);
 
   // Select each lane's row and residual bits
   always_comb begin

@@ -13,10 +13,12 @@ module ztm_response
 
   // data sources
   input  logic              serve_valid,
+  output logic              serve_ready,
   input  logic [511:0]      serve_data,
   input  logic              l2_response_valid,
   input  logic [511:0]      l2_response_data,
   input  logic              decode_response_valid,
+  output logic              decode_response_ready,
   input  logic [511:0]      decode_response_data,
 
   // clear values
@@ -35,28 +37,40 @@ module ztm_response
 
   localparam int DEPTH = RESPONSE_DEPTH;
 
+  // entry control
   logic [DEPTH-1:0]       entry_valid;
   logic [DEPTH-1:0]       entry_filled;
   response_source_t       entry_source [DEPTH];
+  logic [31:0]            entry_clear [DEPTH];
   logic [511:0]           entry_data [DEPTH];
 
   logic [3:0]             head;
   logic [3:0]             tail;
   logic [4:0]             count;
 
-  logic [511:0]           clear_sector;
+  // command register
+  logic                   command_valid;
+  response_source_t       command_source;
+  logic [31:0]            command_clear;
+
   logic                   output_free;
   logic                   bypass;
-  logic                   allocate;
+  logic                   accept;
   logic                   head_ready;
+  logic                   head_clear;
   logic                   pop;
   logic                   output_load;
-
-  logic [DEPTH-1:0]       after_head;
-  logic [DEPTH-1:0]       serve_target;
-  logic [DEPTH-1:0]       l2_target;
-  logic [DEPTH-1:0]       decode_target;
   logic                   output_gated_clk;
+
+  // write bus
+  logic [DEPTH-1:0]       after_head;
+  logic [DEPTH-1:0]       serve_waiting;
+  logic [DEPTH-1:0]       l2_waiting;
+  logic [DEPTH-1:0]       decode_waiting;
+  logic                   serve_write;
+  logic                   decode_write;
+  logic [DEPTH-1:0]       write_target;
+  logic [511:0]           write_data;
 
   // Hold the clear values
   always_ff @(posedge clk) begin
@@ -67,31 +81,47 @@ module ztm_response
     end
   end
 
-  // Take a cleared read straight to the output when nothing is ahead of it
-  assign clear_sector = {16{response_command.clear_value}};
+  // Send a cleared read straight to the output when nothing is ahead of it
   assign output_free = !rop_rsp_valid || rop_rsp_ready;
   assign bypass = response_command.valid && response_command.source == SOURCE_CLEAR &&
                   count == '0 && output_free;
-  assign allocate = response_command.valid && !bypass;
+  assign accept = response_command.valid && !bypass;
+
+  // Register every other command before it touches the entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      command_source <= response_command.source;
+      command_clear <= response_command.clear_value;
+    end
+  end
 
   // Pop the head when its data is in
   assign head_ready = entry_valid[head] && entry_filled[head];
   assign pop = head_ready && output_free;
   assign output_load = pop || bypass;
 
+  // Count the registered command as taken, so the credit already covers it
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
       tail <= '0;
       count <= '0;
     end else begin
-      if (allocate) begin
+      if (command_valid) begin
         tail <= tail + 1'b1;
       end
       if (pop) begin
         head <= head + 1'b1;
       end
-      count <= count + 5'(allocate) - 5'(pop);
+      count <= count + 5'(accept) - 5'(pop);
     end
   end
 
@@ -101,6 +131,9 @@ module ztm_response
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       after_head[i] = 4'(i) >= head;
+      serve_waiting[i] = entry_valid[i] && !entry_filled[i] && entry_source[i] == SOURCE_SERVE;
+      l2_waiting[i] = entry_valid[i] && !entry_filled[i] && entry_source[i] == SOURCE_L2;
+      decode_waiting[i] = entry_valid[i] && !entry_filled[i] && entry_source[i] == SOURCE_DECODE;
     end
   end
 
@@ -118,18 +151,27 @@ module ztm_response
     return pick;
   endfunction
 
+  // Grant the write bus to the L2 return, then the decoder, then staging.
+  // The L2 return never waits, because l2_ret_ready stays high.
+  assign decode_response_ready = !l2_response_valid;
+  assign serve_ready = !l2_response_valid && !decode_response_valid;
+  assign decode_write = decode_response_valid && decode_response_ready;
+  assign serve_write = serve_valid && serve_ready;
+
   always_comb begin
-    logic [DEPTH-1:0] serve_waiting;
-    logic [DEPTH-1:0] l2_waiting;
-    logic [DEPTH-1:0] decode_waiting;
-    for (int i = 0; i < DEPTH; i++) begin
-      serve_waiting[i] = entry_valid[i] && !entry_filled[i] && entry_source[i] == SOURCE_SERVE;
-      l2_waiting[i] = entry_valid[i] && !entry_filled[i] && entry_source[i] == SOURCE_L2;
-      decode_waiting[i] = entry_valid[i] && !entry_filled[i] && entry_source[i] == SOURCE_DECODE;
+    if (l2_response_valid) begin
+      write_target = oldest(l2_waiting, after_head);
+      write_data = l2_response_data;
+    end else if (decode_response_valid) begin
+      write_target = oldest(decode_waiting, after_head);
+      write_data = decode_response_data;
+    end else if (serve_valid) begin
+      write_target = oldest(serve_waiting, after_head);
+      write_data = serve_data;
+    end else begin
+      write_target = '0;
+      write_data = serve_data;
     end
-    serve_target = serve_valid ? oldest(serve_waiting, after_head) : '0;
-    l2_target = l2_response_valid ? oldest(l2_waiting, after_head) : '0;
-    decode_target = decode_response_valid ? oldest(decode_waiting, after_head) : '0;
   end
 
   // Update entry state
@@ -139,55 +181,61 @@ module ztm_response
       entry_filled <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (allocate && tail == 4'(i)) begin
+        if (command_valid && tail == 4'(i)) begin
           entry_valid[i] <= 1'b1;
-          entry_filled[i] <= response_command.source == SOURCE_CLEAR;
+          entry_filled[i] <= command_source == SOURCE_CLEAR;
         end else if (pop && head == 4'(i)) begin
           entry_valid[i] <= 1'b0;
           entry_filled[i] <= 1'b0;
-        end else if (serve_target[i] || l2_target[i] || decode_target[i]) begin
+        end else if (write_target[i]) begin
           entry_filled[i] <= 1'b1;
         end
       end
     end
   end
 
-  // Load entry data from the command or the source that fills it
+  // Entry control from the command register, data from the write bus
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic             claim;
-    logic             load;
-    logic             gated_clk;
+    logic             control_gated_clk;
+    logic             data_gated_clk;
     response_source_t source_q;
+    logic [31:0]      clear_q;
     logic [511:0]     data_q;
 
-    assign claim = allocate && tail == 4'(i);
-    assign load = claim || serve_target[i] || l2_target[i] || decode_target[i];
+    assign claim = command_valid && tail == 4'(i);
 
-    ztm_clock_gate u_entry_gate (
+    ztm_clock_gate u_control_gate (
       .clk       (clk),
-      .enable    (load),
+      .enable    (claim),
       .scan_en   (scan_en),
-      .gated_clk (gated_clk)
+      .gated_clk (control_gated_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      if (claim) begin
-        source_q <= response_command.source;
-        data_q <= clear_sector;
-      end else if (serve_target[i]) begin
-        data_q <= serve_data;
-      end else if (l2_target[i]) begin
-        data_q <= l2_response_data;
-      end else begin
-        data_q <= decode_response_data;
-      end
+    always_ff @(posedge control_gated_clk) begin
+      source_q <= command_source;
+      clear_q <= command_clear;
+    end
+
+    ztm_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (write_target[i]),
+      .scan_en   (scan_en),
+      .gated_clk (data_gated_clk)
+    );
+
+    always_ff @(posedge data_gated_clk) begin
+      data_q <= write_data;
     end
 
     assign entry_source[i] = source_q;
+    assign entry_clear[i] = clear_q;
     assign entry_data[i] = data_q;
   end
 
-  // Drive the response port
+  // Drive the response port, widening a clear value only here
+  assign head_clear = entry_source[head] == SOURCE_CLEAR;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rop_rsp_valid <= 1'b0;
@@ -204,8 +252,10 @@ module ztm_response
   );
 
   always_ff @(posedge output_gated_clk) begin
-    if (count == '0) begin
-      rop_rsp_data <= clear_sector;
+    if (bypass) begin
+      rop_rsp_data <= {16{response_command.clear_value}};
+    end else if (head_clear) begin
+      rop_rsp_data <= {16{entry_clear[head]}};
     end else begin
       rop_rsp_data <= entry_data[head];
     end
@@ -213,10 +263,9 @@ module ztm_response
 
   assign idle = count == '0 && !rop_rsp_valid;
 
-  // Every returned sector has an entry waiting for it
-  assert property (@(posedge clk) disable iff (rst) serve_valid |-> serve_target != '0);
-  assert property (@(posedge clk) disable iff (rst) l2_response_valid |-> l2_target != '0);
-  assert property (@(posedge clk) disable iff (rst) decode_response_valid |-> decode_target != '0);
+  // Every sector on the write bus has an entry waiting for it
+  assert property (@(posedge clk) disable iff (rst)
+    l2_response_valid || decode_write || serve_write |-> write_target != '0);
   assert property (@(posedge clk) disable iff (rst) response_command.valid |-> count != 5'(DEPTH));
 
 endmodule

@@ -34,6 +34,7 @@ module ztm_stage
 
   // serves to the response queue
   output logic            serve_valid,
+  input  logic            serve_ready,
   output logic [511:0]    serve_data,
 
   // drain to the L2 port
@@ -121,6 +122,16 @@ module ztm_stage
   logic [13:0]         op_tile [3];
   logic                op_evict [3];
   logic [511:0]        sector_rows;
+
+  // serves waiting for the response write bus
+  logic [3:0]          serve_lock;
+  logic [1:0]          serve_sector [4];
+  logic [1:0]          serve_head;
+  logic [1:0]          serve_tail;
+  logic [2:0]          serve_count;
+  logic                serve_arrive;
+  logic                serve_taken;
+  logic [1:0]          serve_out_sector;
 
   // A merge goes to the pending-write table only while the slot is unsealed and has nothing queued
   // here. Once a serve of the slot waits here, later merges must queue behind it, because the
@@ -296,17 +307,19 @@ module ztm_stage
     end
   end
 
+  // A served sector stays in its two wrappers until the response queue takes it, so no other
+  // access may touch those macros in the meantime. Tile writes and drains wait for every lock.
   assign writeback = access_valid[2] && access_op[2] == ACCESS_MERGE;
-  assign tile_write_ready = !writeback;
+  assign tile_write_ready = !writeback && serve_lock == '0;
   assign tile_write = tile_write_valid && tile_write_ready;
 
   assign drain_start = !writeback && !tile_write_valid && candidate_valid && candidate_closed &&
                        complete[drain_candidate_slot] && pending_count[drain_candidate_slot] == '0 &&
-                       !drain_candidate_in_flight && drain_space && !drain_in_flight;
+                       !drain_candidate_in_flight && drain_space && !drain_in_flight && serve_lock == '0;
 
   // A staged merge blocks later accesses until its write-back, so a serve never reads the old rows.
   assign access_start = !writeback && !tile_write_valid && !drain_start && access_count != '0 &&
-                        complete[head_slot] && !merge_in_flight;
+                        complete[head_slot] && !merge_in_flight && !serve_lock[head_sector];
   assign serve_start = access_start && head_kind == ACCESS_SERVE;
 
   // Load the macro inputs
@@ -415,8 +428,51 @@ module ztm_stage
     endcase
   end
 
-  assign serve_valid = access_valid[2] && access_op[2] == ACCESS_SERVE;
-  assign serve_data = sector_rows;
+  // Queue served sectors in start order until the response queue takes them
+  assign serve_arrive = access_valid[1] && access_op[1] == ACCESS_SERVE;
+  assign serve_taken = serve_valid && serve_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      serve_lock <= '0;
+      serve_head <= '0;
+      serve_tail <= '0;
+      serve_count <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (serve_start && head_sector == 2'(s)) begin
+          serve_lock[s] <= 1'b1;
+        end else if (serve_taken && serve_out_sector == 2'(s)) begin
+          serve_lock[s] <= 1'b0;
+        end
+      end
+      if (serve_arrive) begin
+        serve_tail <= serve_tail + 1'b1;
+      end
+      if (serve_taken) begin
+        serve_head <= serve_head + 1'b1;
+      end
+      serve_count <= serve_count + 3'(serve_arrive) - 3'(serve_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (serve_arrive) begin
+      serve_sector[serve_tail] <= op_sector[1];
+    end
+  end
+
+  assign serve_out_sector = serve_sector[serve_head];
+  assign serve_valid = serve_count != '0;
+
+  always_comb begin
+    case (serve_out_sector)
+      2'd0: serve_data = {macro_rdata[1], macro_rdata[0]};
+      2'd1: serve_data = {macro_rdata[3], macro_rdata[2]};
+      2'd2: serve_data = {macro_rdata[5], macro_rdata[4]};
+      default: serve_data = {macro_rdata[7], macro_rdata[6]};
+    endcase
+  end
   assign rmw_valid = writeback;
   assign rmw_pointer = op_pointer[2];
   assign rmw_rows = sector_rows;
@@ -432,7 +488,7 @@ module ztm_stage
   assign retire_slot = op_slot[2];
 
   assign idle = alloc_count == '0 && access_count == '0 && !access_valid[0] && !access_valid[1] &&
-                !access_valid[2];
+                !access_valid[2] && serve_count == '0;
 
   // Staging macros, row r of every slot in macro r
   ztm_sram_stage u_stage_row_0 (
@@ -583,5 +639,6 @@ module ztm_stage
   assert property (@(posedge clk) disable iff (rst) access_push |-> access_count != 6'(ACCESSES));
   assert property (@(posedge clk) disable iff (rst) alloc_push |-> alloc_count != 7'(SLOTS));
   assert property (@(posedge clk) disable iff (rst) drain_valid |-> drain_space);
+  assert property (@(posedge clk) disable iff (rst) serve_arrive |-> serve_count != 3'd4);
 
 endmodule

@@ -226,9 +226,9 @@ module core_tb;
       $display("core_tb: %0d   tile write slot %0d row0 %h row6 %h", cycle, u_dut.u_stage.tile_write_slot,
                u_dut.u_stage.tile_write_data[63:0], u_dut.u_stage.tile_write_data[6*256 +: 64]);
     end
-    if (trace && u_dut.u_stage.serve_valid) begin
-      $display("core_tb: %0d   serve slot %0d sector %0d data %h", cycle, u_dut.u_stage.op_slot[2],
-               u_dut.u_stage.op_sector[2], u_dut.u_stage.serve_data[63:0]);
+    if (trace && u_dut.u_stage.serve_valid && u_dut.u_stage.serve_ready) begin
+      $display("core_tb: %0d   serve sector %0d data %h", cycle, u_dut.u_stage.serve_out_sector,
+               u_dut.u_stage.serve_data[63:0]);
     end
     if (trace && u_dut.u_stage.drain_start) begin
       $display("core_tb: %0d   drain slot %0d", cycle, u_dut.u_stage.drain_candidate_slot);
@@ -244,7 +244,7 @@ module core_tb;
   int drains = 0;
 
   always @(posedge clk) begin
-    serves <= serves + int'(u_dut.u_stage.serve_valid);
+    serves <= serves + int'(u_dut.u_stage.serve_valid && u_dut.u_stage.serve_ready);
     staged_merges <= staged_merges + int'(u_dut.u_stage.rmw_valid);
     table_merges <= table_merges + int'(u_dut.u_stage.pending_insert);
     decoded_tiles <= decoded_tiles + int'(u_dut.u_merge.chunk_load && u_dut.u_merge.expand_last);

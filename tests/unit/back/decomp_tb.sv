@@ -14,6 +14,7 @@ module decomp_tb #(
   logic [5:0]         job_slot;
   logic [1:0]         job_sector;
   logic               decode_response_valid;
+  logic               decode_response_ready;
   logic [511:0]       decode_response_data;
   logic               expand_valid;
   logic               expand_ready;
@@ -81,7 +82,7 @@ module decomp_tb #(
 
   // Check outputs
   always @(posedge clk) begin
-    if (!rst && decode_response_valid) begin
+    if (!rst && decode_response_valid && decode_response_ready) begin
       int j;
       j = nth(1'b0, read_seen);
       for (int k = 0; k < 16; k++) begin
@@ -131,9 +132,23 @@ module decomp_tb #(
     end
   end
 
-  // Refuse tile chunks now and then
+  // A refused read sector stays on the port unchanged
+  logic         refused_valid = 1'b0;
+  logic [511:0] refused_data;
+
+  always @(posedge clk) begin
+    if (!rst && refused_valid && (!decode_response_valid || decode_response_data !== refused_data)) begin
+      errors++;
+      $display("decomp_tb: FAIL a refused read sector changed before it was taken");
+    end
+    refused_valid <= !rst && decode_response_valid && !decode_response_ready;
+    refused_data <= decode_response_data;
+  end
+
+  // Refuse tile chunks and read sectors now and then
   always @(negedge clk) begin
     expand_ready <= ($urandom % 4) != 0;
+    decode_response_ready <= ($urandom % 3) != 0;
   end
 
   initial begin
