@@ -34,10 +34,13 @@ module ztm_decomp
   output logic               idle
 );
 
-  localparam int JOBS = 4;
+  localparam int JOBS = 2;
   localparam int TILE_CHUNKS = 64 / LANES;
   localparam int READ_CHUNKS = LANES >= 16 ? 1 : 16 / LANES;
   localparam int ROWS_PER_CHUNK = LANES / 8;
+  localparam int GROUP_LANES = 16;
+  localparam int GROUPS = (LANES + GROUP_LANES - 1) / GROUP_LANES;
+  localparam int STAGES = 4;
 
   // job queue
   logic [511:0]   job_payload_q [JOBS];
@@ -45,9 +48,9 @@ module ztm_decomp
   logic           job_expand_q [JOBS];
   logic [5:0]     job_slot_q [JOBS];
   logic [1:0]     job_sector_q [JOBS];
-  logic [1:0]     job_write;
-  logic [1:0]     job_read;
-  logic [2:0]     job_count;
+  logic           job_write;
+  logic           job_read;
+  logic [1:0]     job_count;
   logic           job_push;
   logic           job_pop;
 
@@ -62,30 +65,23 @@ module ztm_decomp
   logic           issue;
   logic [2:0]     y_base;
 
-  // pipeline control
+  // job fields beside the lanes, the issue register first and the lane output last
   logic           advance;
-  logic           issue_valid;
-  logic           lane_valid;
+  logic           carry_valid [STAGES];
+  logic           carry_expand [STAGES];
+  logic [5:0]     carry_slot [STAGES];
+  logic [2:0]     carry_chunk [STAGES];
+  logic           carry_last [STAGES];
+  logic [7:0]     carry_stencil [STAGES];
   logic           out_valid;
-  logic           issue_expand;
-  logic           lane_expand;
   logic           out_expand;
-  logic [5:0]     issue_slot;
-  logic [5:0]     lane_slot;
-  logic [2:0]     issue_chunk;
-  logic [2:0]     lane_chunk;
-  logic           issue_last;
-  logic           lane_last;
   logic           out_last;
-  logic [7:0]     issue_stencil;
-  logic [7:0]     lane_stencil;
-  logic [7:0]     out_stencil;
 
-  // issue register
-  logic [2:0]     issue_format;
-  logic [23:0]    issue_anchor;
-  logic [23:0]    issue_slope_x;
-  logic [23:0]    issue_slope_y;
+  // issue registers, one copy for each group of lanes
+  logic [2:0]     group_format [GROUPS];
+  logic [23:0]    group_anchor [GROUPS];
+  logic [23:0]    group_slope_x [GROUPS];
+  logic [23:0]    group_slope_y [GROUPS];
   logic [2:0]     issue_y [LANES];
   logic [5:0]     issue_residual [LANES];
 
@@ -93,7 +89,7 @@ module ztm_decomp
   logic [LANES*32-1:0] pixels;
 
   // Queue the jobs
-  assign job_ready = job_count != 3'(JOBS);
+  assign job_ready = job_count != 2'(JOBS);
   assign job_push = job_valid && job_ready;
 
   always_ff @(posedge clk) begin
@@ -103,20 +99,25 @@ module ztm_decomp
       job_count <= '0;
     end else begin
       if (job_push) begin
-        job_write <= job_write + 1'b1;
+        job_write <= !job_write;
       end
       if (job_pop) begin
-        job_read <= job_read + 1'b1;
+        job_read <= !job_read;
       end
-      job_count <= job_count + 3'(job_push) - 3'(job_pop);
+      job_count <= job_count + 2'(job_push) - 2'(job_pop);
     end
   end
 
   for (genvar j = 0; j < JOBS; j++) begin : gen_job
-    logic load;
-    logic gated_clk;
+    logic         load;
+    logic         gated_clk;
+    logic [511:0] payload_q;
+    logic [2:0]   format_q;
+    logic         expand_q;
+    logic [5:0]   slot_q;
+    logic [1:0]   sector_q;
 
-    assign load = job_push && job_write == 2'(j);
+    assign load = job_push && job_write == 1'(j);
 
     ztm_clock_gate u_job_gate (
       .clk       (clk),
@@ -124,12 +125,6 @@ module ztm_decomp
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
-
-    logic [511:0] payload_q;
-    logic [2:0]   format_q;
-    logic         expand_q;
-    logic [5:0]   slot_q;
-    logic [1:0]   sector_q;
 
     always_ff @(posedge gated_clk) begin
       payload_q <= job_payload;
@@ -166,6 +161,9 @@ module ztm_decomp
   end
 
   // Stall everything while the merge unit refuses a tile chunk or the response queue a sector
+  assign out_valid = carry_valid[STAGES-1];
+  assign out_expand = carry_expand[STAGES-1];
+  assign out_last = carry_last[STAGES-1];
   assign advance = !(out_valid && out_expand && !expand_ready) &&
                    !(decode_response_valid && !decode_response_ready);
 
@@ -203,18 +201,21 @@ module ztm_decomp
     end
   end
 
-  // Load the issue register
+  // Load the issue registers. Each group of lanes has its own copy of the
+  // plane, so no flop drives more than one group's adders.
   always_ff @(posedge clk) begin
     if (issue) begin
-      issue_format <= head_format;
-      issue_anchor <= head_payload[23:0];
-      issue_slope_x <= head_payload[47:24];
-      issue_slope_y <= head_payload[71:48];
-      issue_stencil <= head_payload[79:72];
-      issue_expand <= head_expand;
-      issue_slot <= head_slot;
-      issue_chunk <= chunk;
-      issue_last <= head_last;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_format[g] <= head_format;
+        group_anchor[g] <= head_payload[23:0];
+        group_slope_x[g] <= head_payload[47:24];
+        group_slope_y[g] <= head_payload[71:48];
+      end
+      carry_stencil[0] <= head_payload[79:72];
+      carry_expand[0] <= head_expand;
+      carry_slot[0] <= head_slot;
+      carry_chunk[0] <= chunk;
+      carry_last[0] <= head_last;
     end
   end
 
@@ -225,48 +226,48 @@ module ztm_decomp
     ) u_lane (
       .clk      (clk),
       .enable   (advance),
-      .format   (issue_format),
-      .anchor   (issue_anchor),
-      .slope_x  (issue_slope_x),
-      .slope_y  (issue_slope_y),
+      .format   (group_format[l / GROUP_LANES]),
+      .anchor   (group_anchor[l / GROUP_LANES]),
+      .slope_x  (group_slope_x[l / GROUP_LANES]),
+      .slope_y  (group_slope_y[l / GROUP_LANES]),
       .y        (issue_y[l]),
       .residual (issue_residual[l]),
       .depth    (depth[l])
     );
 
-    assign pixels[32*l +: 32] = {out_stencil, depth[l]};
+    assign pixels[32*l +: 32] = {carry_stencil[STAGES-1], depth[l]};
   end
 
   // Carry the job fields beside the lanes
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_valid <= 1'b0;
-      lane_valid <= 1'b0;
-      out_valid <= 1'b0;
+      for (int p = 0; p < STAGES; p++) begin
+        carry_valid[p] <= 1'b0;
+      end
     end else if (advance) begin
-      issue_valid <= job_count != '0;
-      lane_valid <= issue_valid;
-      out_valid <= lane_valid;
+      carry_valid[0] <= job_count != '0;
+      for (int p = 1; p < STAGES; p++) begin
+        carry_valid[p] <= carry_valid[p-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      lane_expand <= issue_expand;
-      lane_slot <= issue_slot;
-      lane_chunk <= issue_chunk;
-      lane_last <= issue_last;
-      lane_stencil <= issue_stencil;
-      out_expand <= lane_expand;
-      expand_slot <= lane_slot;
-      expand_chunk <= lane_chunk;
-      out_last <= lane_last;
-      out_stencil <= lane_stencil;
+      for (int p = 1; p < STAGES; p++) begin
+        carry_expand[p] <= carry_expand[p-1];
+        carry_slot[p] <= carry_slot[p-1];
+        carry_chunk[p] <= carry_chunk[p-1];
+        carry_last[p] <= carry_last[p-1];
+        carry_stencil[p] <= carry_stencil[p-1];
+      end
     end
   end
 
   // Send tile chunks to the merge unit
   assign expand_valid = out_valid && out_expand;
+  assign expand_slot = carry_slot[STAGES-1];
+  assign expand_chunk = carry_chunk[STAGES-1];
   assign expand_last = out_last;
   assign expand_pixels = pixels;
 
@@ -288,6 +289,11 @@ module ztm_decomp
     assign decode_response_data = {pixels, first_half};
   end
 
-  assign idle = job_count == '0 && !issue_valid && !lane_valid && !out_valid;
+  always_comb begin
+    idle = job_count == '0;
+    for (int p = 0; p < STAGES; p++) begin
+      idle = idle && !carry_valid[p];
+    end
+  end
 
 endmodule

@@ -11,7 +11,7 @@ module lane_tb;
   logic [5:0]  residual;
   logic [23:0] depth [8];
   logic [23:0] expected [8];
-  logic [23:0] pipe [2][8];
+  logic [23:0] pipe [3][8];
   int          errors = 0;
   int          checks = 0;
 
@@ -63,13 +63,13 @@ module lane_tb;
     residual = '0;
     for (int n = 0; n < 4000; n++) begin
       @(negedge clk);
-      if (n >= 2) begin
+      if (n >= 3) begin
         for (int x = 0; x < 8; x++) begin
           checks++;
-          if (depth[x] !== pipe[1][x]) begin
+          if (depth[x] !== pipe[2][x]) begin
             errors++;
             if (errors < 10) begin
-              $display("lane_tb: FAIL lane %0d got %h expected %h", x, depth[x], pipe[1][x]);
+              $display("lane_tb: FAIL lane %0d got %h expected %h", x, depth[x], pipe[2][x]);
             end
           end
         end
@@ -85,6 +85,7 @@ module lane_tb;
       end
       y = 3'($urandom);
       residual = 6'($urandom);
+      pipe[2] = pipe[1];
       pipe[1] = pipe[0];
       for (int x = 0; x < 8; x++) begin
         pipe[0][x] = reference(x, format, anchor, slope_x, slope_y, y, residual);
