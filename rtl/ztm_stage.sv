@@ -65,7 +65,7 @@ module ztm_stage
     ACCESS_DRAIN = 2'd2
   } access_t;
 
-  // allocation order
+  // allocation order, with the oldest slot and the one after it in registers
   logic [5:0]          alloc_slot [SLOTS];
   logic [13:0]         alloc_tile [SLOTS];
   logic                alloc_evict [SLOTS];
@@ -73,31 +73,49 @@ module ztm_stage
   logic [5:0]          alloc_tail;
   logic [6:0]          alloc_count;
   logic                alloc_push;
-  logic [5:0]          next_head;
-  logic [6:0]          next_count;
+  logic [5:0]          alloc_third;
+  logic [SLOTS-1:0]    expand_onehot;
   logic                candidate_valid;
+  logic [SLOTS-1:0]    candidate_onehot;
   logic [13:0]         candidate_tile;
   logic                candidate_evict;
   logic                candidate_closed;
+  logic                candidate_ready;
+  logic                follower_valid;
+  logic [5:0]          follower_slot;
+  logic [SLOTS-1:0]    follower_onehot;
+  logic [13:0]         follower_tile;
+  logic                follower_evict;
 
   // per-slot state
   logic [SLOTS-1:0]    complete;
   logic [4:0]          pending_count [SLOTS];
+  logic [SLOTS-1:0]    pending_zero;
+  logic [SLOTS-1:0]    join_onehot;
+  logic [SLOTS-1:0]    hold_onehot;
+  logic [SLOTS-1:0]    slot_queued;
+  logic [SLOTS-1:0]    join_count;
+  logic [SLOTS-1:0]    serve_release;
+  logic [SLOTS-1:0]    writeback_release;
   logic                join_queued;
 
-  // access queue
+  // access queue, with its head in registers
   access_t             access_kind [ACCESSES];
   logic [5:0]          access_slot [ACCESSES];
   logic [1:0]          access_sector [ACCESSES];
   logic [2:0]          access_pointer [ACCESSES];
   logic [4:0]          access_head;
+  logic [4:0]          access_second;
   logic [4:0]          access_tail;
   logic [5:0]          access_count;
   logic                access_push;
+  access_t             join_kind;
   access_t             head_kind;
   logic [5:0]          head_slot;
+  logic [SLOTS-1:0]    head_onehot;
   logic [1:0]          head_sector;
   logic [2:0]          head_pointer;
+  logic                head_complete;
 
   // operation choice
   logic                writeback;
@@ -133,18 +151,35 @@ module ztm_stage
   logic                serve_taken;
   logic [1:0]          serve_out_sector;
 
+  // Decode the slots of the commands and the hold register
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      expand_onehot[i] = expand_command.slot == 6'(i);
+      join_onehot[i] = join_command.slot == 6'(i);
+      hold_onehot[i] = hold_sealed && hold_slot == 6'(i);
+    end
+  end
+
   // A merge goes to the pending-write table only while the slot is unsealed and has nothing queued
   // here. Once a serve of the slot waits here, later merges must queue behind it, because the
   // table is applied before the slot completes and the serve would see them.
-  assign join_queued = complete[join_command.slot] || (hold_sealed && hold_slot == join_command.slot) ||
-                       pending_count[join_command.slot] != '0;
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      pending_zero[i] = pending_count[i] == '0;
+      slot_queued[i] = complete[i] || hold_onehot[i] || !pending_zero[i];
+      join_count[i] = join_command.valid && join_onehot[i] &&
+                      (join_command.kind == JOIN_SERVE || slot_queued[i]);
+    end
+  end
+
+  assign join_queued = |(join_onehot & slot_queued);
+  assign join_kind = join_command.kind == JOIN_SERVE ? ACCESS_SERVE : ACCESS_MERGE;
   assign pending_insert = join_command.valid && join_command.kind == JOIN_MERGE && !join_queued;
   assign access_push = join_command.valid && (join_command.kind == JOIN_SERVE || join_queued);
 
   // Keep slots in allocation order for the drain
   assign alloc_push = expand_command.valid;
-  assign next_head = alloc_head + 6'(drain_start);
-  assign next_count = alloc_count + 7'(alloc_push) - 7'(drain_start);
+  assign alloc_third = alloc_head + 6'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,8 +190,10 @@ module ztm_stage
       if (alloc_push) begin
         alloc_tail <= alloc_tail + 1'b1;
       end
-      alloc_head <= next_head;
-      alloc_count <= next_count;
+      if (drain_start) begin
+        alloc_head <= alloc_head + 1'b1;
+      end
+      alloc_count <= alloc_count + 7'(alloc_push) - 7'(drain_start);
     end
   end
 
@@ -184,38 +221,79 @@ module ztm_stage
     assign alloc_evict[a] = evict_q;
   end
 
-  // Register the oldest slot as the drain candidate
+  // Hold the oldest slot as the drain candidate and the next one as its follower.
+  // A drain moves the follower up and reads the third slot from the queue, so the
+  // drain decision only steers multiplexers that were settled a cycle earlier.
   always_ff @(posedge clk) begin
     if (rst) begin
       candidate_valid <= 1'b0;
-      candidate_closed <= 1'b0;
-    end else begin
-      if (drain_start || alloc_count == '0) begin
-        candidate_valid <= next_count != '0;
-        candidate_closed <= 1'b0;
-      end else if (close_valid) begin
-        candidate_closed <= 1'b1;
-      end
+      follower_valid <= 1'b0;
+    end else if (drain_start) begin
+      candidate_valid <= follower_valid || alloc_push;
+      follower_valid <= alloc_count > 7'd2 || (alloc_count == 7'd2 && alloc_push);
+    end else if (alloc_push) begin
+      candidate_valid <= 1'b1;
+      follower_valid <= candidate_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_start || alloc_count == '0) begin
-      if (alloc_push && next_head == alloc_tail) begin
+    if (drain_start) begin
+      if (follower_valid) begin
+        drain_candidate_slot <= follower_slot;
+        candidate_onehot <= follower_onehot;
+        candidate_tile <= follower_tile;
+        candidate_evict <= follower_evict;
+      end else begin
         drain_candidate_slot <= expand_command.slot;
+        candidate_onehot <= expand_onehot;
         candidate_tile <= expand_command.tile;
         candidate_evict <= expand_command.evict;
-      end else begin
-        drain_candidate_slot <= alloc_slot[next_head];
-        candidate_tile <= alloc_tile[next_head];
-        candidate_evict <= alloc_evict[next_head];
       end
+    end else if (!candidate_valid) begin
+      drain_candidate_slot <= expand_command.slot;
+      candidate_onehot <= expand_onehot;
+      candidate_tile <= expand_command.tile;
+      candidate_evict <= expand_command.evict;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start && alloc_count > 7'd2) begin
+      follower_slot <= alloc_slot[alloc_third];
+      follower_onehot <= SLOTS'(1) << alloc_slot[alloc_third];
+      follower_tile <= alloc_tile[alloc_third];
+      follower_evict <= alloc_evict[alloc_third];
+    end else if (drain_start || !follower_valid) begin
+      follower_slot <= expand_command.slot;
+      follower_onehot <= expand_onehot;
+      follower_tile <= expand_command.tile;
+      follower_evict <= expand_command.evict;
     end
   end
 
   // Close the candidate once its tile is whole
-  assign close_valid = candidate_valid && !candidate_closed && complete[drain_candidate_slot];
+  assign close_valid = candidate_valid && !candidate_closed && |(complete & candidate_onehot);
   assign close_slot = drain_candidate_slot;
+
+  // Judge the candidate a cycle ahead of its drain. Once it has been closed for a
+  // cycle, no request of its tile can enter R1, so a candidate that had no request
+  // in flight and no pending access in one cycle still has none in the next.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_closed <= 1'b0;
+      candidate_ready <= 1'b0;
+    end else if (drain_start) begin
+      candidate_closed <= 1'b0;
+      candidate_ready <= 1'b0;
+    end else begin
+      if (close_valid) begin
+        candidate_closed <= 1'b1;
+      end
+      candidate_ready <= candidate_valid && candidate_closed && !drain_candidate_in_flight &&
+                         |(complete & candidate_onehot) && |(pending_zero & candidate_onehot);
+    end
+  end
 
   // Track fill completion
   always_ff @(posedge clk) begin
@@ -223,7 +301,7 @@ module ztm_stage
       complete <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (alloc_push && expand_command.slot == 6'(i)) begin
+        if (alloc_push && expand_onehot[i]) begin
           complete[i] <= 1'b0;
         end else if (tile_write && tile_write_slot == 6'(i)) begin
           complete[i] <= 1'b1;
@@ -232,7 +310,22 @@ module ztm_stage
     end
   end
 
-  // Count queued accesses per slot
+  // Count queued accesses per slot. A count rises at the D edge of its join and
+  // falls a cycle after its serve starts, which can only delay a drain.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      serve_release <= '0;
+    end else begin
+      serve_release <= serve_start ? head_onehot : '0;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      writeback_release[i] = writeback && op_slot[2] == 6'(i);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < SLOTS; i++) begin
@@ -240,15 +333,15 @@ module ztm_stage
       end
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        pending_count[i] <= pending_count[i]
-                            + 5'(access_push && join_command.slot == 6'(i))
-                            - 5'(serve_start && head_slot == 6'(i))
-                            - 5'(writeback && op_slot[2] == 6'(i));
+        pending_count[i] <= pending_count[i] + 5'(join_count[i]) - 5'(serve_release[i]) -
+                            5'(writeback_release[i]);
       end
     end
   end
 
   // Queue serves and staged merges in D order
+  assign access_second = access_head + 5'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       access_head <= '0;
@@ -259,7 +352,7 @@ module ztm_stage
         access_tail <= access_tail + 1'b1;
       end
       if (access_start) begin
-        access_head <= access_head + 1'b1;
+        access_head <= access_second;
       end
       access_count <= access_count + 6'(access_push) - 6'(access_start);
     end
@@ -280,7 +373,7 @@ module ztm_stage
     );
 
     always_ff @(posedge gated_clk) begin
-      kind_q <= join_command.kind == JOIN_SERVE ? ACCESS_SERVE : ACCESS_MERGE;
+      kind_q <= join_kind;
       slot_q <= join_command.slot;
       sector_q <= join_command.sector;
       pointer_q <= join_command.pointer;
@@ -292,10 +385,24 @@ module ztm_stage
     assign access_pointer[q] = pointer_q;
   end
 
-  assign head_kind = access_kind[access_head];
-  assign head_slot = access_slot[access_head];
-  assign head_sector = access_sector[access_head];
-  assign head_pointer = access_pointer[access_head];
+  // Keep a copy of the head entry, refilled from the second entry or the join
+  always_ff @(posedge clk) begin
+    if (access_start && access_count > 6'd1) begin
+      head_kind <= access_kind[access_second];
+      head_slot <= access_slot[access_second];
+      head_onehot <= SLOTS'(1) << access_slot[access_second];
+      head_sector <= access_sector[access_second];
+      head_pointer <= access_pointer[access_second];
+    end else if (access_start || access_count == '0) begin
+      head_kind <= join_kind;
+      head_slot <= join_command.slot;
+      head_onehot <= join_onehot;
+      head_sector <= join_command.sector;
+      head_pointer <= join_command.pointer;
+    end
+  end
+
+  assign head_complete = |(complete & head_onehot);
 
   // Choose one staging operation a cycle: merge write-back, tile write, drain, then the access queue
   always_comb begin
@@ -313,13 +420,12 @@ module ztm_stage
   assign tile_write_ready = !writeback && serve_lock == '0;
   assign tile_write = tile_write_valid && tile_write_ready;
 
-  assign drain_start = !writeback && !tile_write_valid && candidate_valid && candidate_closed &&
-                       complete[drain_candidate_slot] && pending_count[drain_candidate_slot] == '0 &&
-                       !drain_candidate_in_flight && drain_space && !drain_in_flight && serve_lock == '0;
+  assign drain_start = !writeback && !tile_write_valid && candidate_ready && drain_space && !drain_in_flight &&
+                       serve_lock == '0;
 
   // A staged merge blocks later accesses until its write-back, so a serve never reads the old rows.
   assign access_start = !writeback && !tile_write_valid && !drain_start && access_count != '0 &&
-                        complete[head_slot] && !merge_in_flight && !serve_lock[head_sector];
+                        head_complete && !merge_in_flight && !serve_lock[head_sector];
   assign serve_start = access_start && head_kind == ACCESS_SERVE;
 
   // Load the macro inputs
@@ -640,5 +746,9 @@ module ztm_stage
   assert property (@(posedge clk) disable iff (rst) alloc_push |-> alloc_count != 7'(SLOTS));
   assert property (@(posedge clk) disable iff (rst) drain_valid |-> drain_space);
   assert property (@(posedge clk) disable iff (rst) serve_arrive |-> serve_count != 3'd4);
+
+  // The registered drain decision still meets the drain rule in the cycle it acts
+  assert property (@(posedge clk) disable iff (rst)
+    drain_start |-> candidate_closed && |(pending_zero & candidate_onehot) && !drain_candidate_in_flight);
 
 endmodule
