@@ -14,18 +14,18 @@ include $(sort $(wildcard mk/*.mk))
 include tools/tools.mk
 
 .PHONY: help synth floorplan grid scan place cts route finish flow \
-        check-floorplan check-select test-floorplan-check run-row clean-flow FORCE
+        check-floorplan check-select test-floorplan-check ir run-row picture clean-flow FORCE
 
 help:
 	@echo "Layout flow, each stage after the ones before it:"
 	@echo "  make synth floorplan grid scan place cts route finish   (LANES=$(LANES))"
-	@echo "  make check-floorplan check-select test-floorplan-check run-row"
+	@echo "  make check-floorplan check-select test-floorplan-check ir run-row picture"
 
 # Stages and the files whose content each one reads. A stage is redone when
 # the content of its inputs or of the stage before it changes.
 FLOW_STAGES := 1_synth 2_floorplan 3_grid 4_scan 5_place 6_cts 7_route 8_finish
-FLOW_COMMON := flow/common.tcl $(sort $(wildcard flow/settings/*.tcl)) \
-               $(sort $(wildcard constraints/*.sdc)) tools/tools.mk
+FLOW_BASE := flow/common.tcl flow/settings/platform.tcl $(sort $(wildcard constraints/*.sdc)) tools/tools.mk
+FLOW_SETTINGS := $(sort $(wildcard flow/settings/*.tcl))
 1_synth_INPUTS := $(RTL_FILES) tools/synth.tcl flow/1_synth.tcl
 2_floorplan_INPUTS := flow/2_floorplan.tcl
 3_grid_INPUTS := flow/3_grid.tcl
@@ -40,7 +40,7 @@ define stage_stamp
 $(FLOW_DIR)/$(1).hash: FORCE $(if $(2),$(FLOW_DIR)/$(2).hash)
 	@mkdir -p $$(@D)/logs
 	@{ echo "LANES=$(LANES)"; $(if $(2),cat $(FLOW_DIR)/$(2).hash;) \
-	   sha256sum $$($(1)_INPUTS) $(FLOW_COMMON); } | sha256sum > $$@.new
+	   sha256sum $$($(1)_INPUTS) $(FLOW_BASE) $(if $(2),$(FLOW_SETTINGS)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 $(eval $(call stage_stamp,1_synth,))
@@ -94,6 +94,10 @@ $(FLOW_DIR)/reports/$(1)_%.summary.txt: $(FLOW_DIR)/$(1).odb flow/report.tcl
 endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call stage_report,$(stage))))
 
+# Merge the cell layouts into the final GDS.
+$(FLOW_DIR)/8_finish.gds: $(FLOW_DIR)/8_finish.odb scripts/merge_gds.py
+	DEF=$(FLOW_DIR)/8_finish.def GDS=$@ klayout -zz -r scripts/merge_gds.py
+
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 grid: $(FLOW_DIR)/3_grid.odb
@@ -101,7 +105,7 @@ scan: $(FLOW_DIR)/4_scan.odb
 place: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/reports/5_place_func.summary.txt $(FLOW_DIR)/reports/5_place_mbist.summary.txt
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/7_route.odb
-finish: $(FLOW_DIR)/8_finish.odb
+finish: $(FLOW_DIR)/8_finish.odb $(FLOW_DIR)/8_finish.gds
 flow: finish
 
 # Hold the placed design to the floorplan and scan targets.
@@ -116,6 +120,16 @@ test-floorplan-check: $(FLOW_DIR)/5_place.odb
 # Time the BIST select paths against their idle window.
 check-select: $(FLOW_DIR)/5_place.odb
 	STAGE=5_place $(call layout_run,flow/check_select.tcl,$(FLOW_DIR)/logs/check_select.log)
+
+# Draw the latest placement.
+$(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb scripts/picture.tcl
+	DEF=$(FLOW_DIR)/5_place.def PNG=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl
+picture: $(FLOW_DIR)/5_place.png
+
+# Hold the placed design to the static drop budget.
+ir: $(FLOW_DIR)/5_place.odb
+	STAGE=5_place $(call layout_run,flow/ir_check.tcl,$(FLOW_DIR)/logs/ir_check.log)
 
 # Print a row of runs/runs.csv for the latest placed run.
 run-row: $(FLOW_DIR)/reports/5_place_func.summary.txt $(FLOW_DIR)/reports/5_place_mbist.summary.txt

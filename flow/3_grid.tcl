@@ -78,12 +78,18 @@ foreach net {VDD VSS} volts [list $grid(supply) 0] parity {0 1} {
 }
 
 # Load the macros with their power and spread the estimated cell power over
-# the taps, each by the length of row that it stands for.
+# the taps, each by the free length of row between it and its neighbours.
+set macro_spans {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     fakeram7_256x32 { set_pdnsim_inst_power -inst [$inst getName] -power [expr {$grid(meta_power_mw) * 1e-3}] }
     fakeram7_64x256 { set_pdnsim_inst_power -inst [$inst getName] -power [expr {$grid(stage_power_mw) * 1e-3}] }
+    default { continue }
   }
+  set box [$inst getBBox]
+  set keepout [expr {round($floorplan(halo) * $dbu)}]
+  lappend macro_spans [list [expr {[$box xMin] - $keepout}] [expr {[$box xMax] + $keepout}] \
+    [expr {[$box yMin] - $keepout}] [expr {[$box yMax] + $keepout}]]
 }
 set taps {}
 foreach inst [$block getInsts] {
@@ -96,11 +102,20 @@ set shares {}
 set total 0.0
 dict for {y row} $taps {
   set row [lsort -integer -index 0 $row]
-  set count [llength $row]
-  for {set k 0} {$k < $count} {incr k} {
-    set left [lindex $row [expr {max($k - 1, 0)}] 0]
-    set right [lindex $row [expr {min($k + 1, $count - 1)}] 0]
-    set share [expr {($right - $left) / 2.0}]
+  set gaps {}
+  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+    set gap [expr {[lindex $right 0] - [lindex $left 0]}]
+    foreach span $macro_spans {
+      lassign $span x0 x1 y0 y1
+      if {$y >= $y0 && $y < $y1} {
+        set gap [expr {$gap - max(0, min($x1, [lindex $right 0]) - max($x0, [lindex $left 0]))}]
+      }
+    }
+    lappend gaps [expr {max($gap, 0)}]
+  }
+  set gaps [concat 0 $gaps 0]
+  for {set k 0} {$k < [llength $row]} {incr k} {
+    set share [expr {([lindex $gaps $k] + [lindex $gaps [expr {$k + 1}]]) / 2.0}]
     lappend shares [lindex $row $k 1] $share
     set total [expr {$total + $share}]
   }

@@ -4,11 +4,11 @@
 set grid(rails) {M1 M2}
 set grid(rail_width) 0.018
 set grid(straps) {
-  M5 0.12 0.072 5.4 0.3
-  M6 0.288 0.096 5.4 0.513
-  M7 0.544 0.128 5.4 1.2
-  M8 1.6 1.0 5.4 0.6
-  M9 1.6 1.0 5.4 0.6
+  M5 0.12 0.072 1.35 0.3
+  M6 0.288 0.096 4.32 0.513
+  M7 0.544 0.128 4.32 1.2
+  M8 2.0 1.0 6.0 0.6
+  M9 2.0 1.0 6.0 0.6
 }
 set grid(macro_straps) {
   M5 0.12 0.072 2.16 0.3
@@ -31,5 +31,6 @@ set grid(pad_size) 16.0
 set grid(supply) 0.70
 set grid(meta_power_mw) 3.0
 set grid(stage_power_mw) 6.0
-set grid(cell_power_mw) 104.0
+set grid(cell_power_mw) 290.0
+set grid(input_activity) 0.2
 set grid(drop_limit_pct) 2.4
