@@ -1,7 +1,7 @@
 # Stage 5: placement, scan stitching and placement repair
 
 source flow/common.tcl
-load_stage $flow_dir/4_scan.odb ss
+load_stage $flow_dir/4_scan.odb ss {func mbist}
 source $rc_tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
@@ -13,7 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place(density) -random_seed $place(seed)
 
-# collect the scan flops with their clock and centre
+# collect the scan flops with their clock and centre, in the func mode
+set_mode func
 set scan_clock_of [dict create]
 foreach clock $scan(clocks) {
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
