@@ -22,7 +22,8 @@ def main():
     overflow = "-"
     for log in sorted(glob.glob(os.path.join(flow_dir, "logs", "[57]_*.log"))):
         for line in open(log):
-            match = re.match(r"\s*Total\s+\d+\s+\d+\s+\S+\s+(\d+)", line)
+            match = re.match(r"\s*Total\s+\d+\s+\d+\s+\S+\s+(\d+)", line) or \
+                re.search(r"exceed the adjusted capacity by (\d+) tracks", line)
             if match:
                 overflow = match.group(1)
     drc = "-"
