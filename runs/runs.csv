@@ -1,1 +1,5 @@
 run,date,commit,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slvt_pct
+run01,2026-12-23,233c870,5_place,func,-119.4,-394994.7,-9.8,1766,-,28239.1,162655,21.9
+run01,2026-12-23,233c870,5_place,mbist,-396.7,-479244.3,-9.8,1766,-,28239.1,162655,21.9
+run02,2026-12-23,3593b83,5_place,func,-120.7,-462322.9,-9.9,2083,-,28321.3,162818,21.6
+run02,2026-12-23,3593b83,5_place,mbist,-120.7,-462297.5,-9.9,2083,-,28321.3,162818,21.6
