@@ -3,3 +3,7 @@ run01,2026-12-23,233c870,5_place,func,-119.4,-394994.7,-9.8,1766,-,28239.1,16265
 run01,2026-12-23,233c870,5_place,mbist,-396.7,-479244.3,-9.8,1766,-,28239.1,162655,21.9
 run02,2026-12-23,3593b83,5_place,func,-120.7,-462322.9,-9.9,2083,-,28321.3,162818,21.6
 run02,2026-12-23,3593b83,5_place,mbist,-120.7,-462297.5,-9.9,2083,-,28321.3,162818,21.6
+run03,2026-12-23,4daf0f0,5_place,func,-219.2,-222746.1,-10.5,13474,-,26211.2,141304,15.7
+run03,2026-12-23,4daf0f0,5_place,mbist,-219.2,-222733.9,-10.5,13474,-,26211.2,141304,15.7
+run04,2026-12-23,82881df,5_place,func,-235.2,-152422.4,-10.0,27030,-,27290.2,149162,20.8
+run04,2026-12-23,82881df,5_place,mbist,-235.2,-152426.9,-10.0,27030,-,27290.2,149162,20.8
