@@ -157,10 +157,15 @@ module ztm_meta
 
   assign d_byte = d_word[8*d_tile[13:12] +: 8];
 
-  // Insert the decided byte
+  // Insert the decided byte. Each byte lane is written through a constant select, for the
+  // same netlist reason as the clear values in the response queue.
   always_comb begin
     d_new_word = d_word;
-    d_new_word[8*d_tile[13:12] +: 8] = d_new_byte;
+    for (int i = 0; i < 4; i++) begin
+      if (d_tile[13:12] == 2'(i)) begin
+        d_new_word[8*i +: 8] = d_new_byte;
+      end
+    end
   end
 
   // Record every D decision, reads included, because a skipped read takes its word from here.

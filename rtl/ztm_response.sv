@@ -72,12 +72,18 @@ module ztm_response
   logic [DEPTH-1:0]       write_target;
   logic [511:0]           write_data;
 
-  // Hold the clear values
+  // Hold the clear values. Each index is written through a constant select, because Yosys
+  // writes a variable-base insert out as a select with a negative base, which Verilator
+  // reads as zero in the netlist.
   always_ff @(posedge clk) begin
     if (rst) begin
       cv_values <= '0;
     end else if (cv_write_en) begin
-      cv_values[32*cv_index +: 32] <= cv_wdata;
+      for (int i = 0; i < 8; i++) begin
+        if (cv_index == 3'(i)) begin
+          cv_values[32*i +: 32] <= cv_wdata;
+        end
+      end
     end
   end
 
