@@ -19,29 +19,33 @@ module ztm_sram_stage (
 );
 
   logic         select_q;
+  logic [7:0]   select_q_data;
   logic         bist_in_range;
   logic         bist_ce_q;
   logic         bist_we_q;
   logic [5:0]   bist_addr_q;
-  logic         bist_data_q;
+  logic [7:0]   bist_data_q;
   logic         range_first_q;
   logic         range_second_q;
   logic         check_q;
-  logic         expect_q;
+  logic [7:0]   expect_q;
   logic         macro_ce;
   logic         macro_we;
   logic [5:0]   macro_addr;
   logic [255:0] macro_wdata;
   logic [255:0] macro_rdata;
+  logic [7:0]   mismatch_word;
   logic         mismatch;
 
   // Skip BIST addresses above the 64 rows of this macro
   assign bist_in_range = bist_addr[7:6] == 2'b00;
 
-  // Register the select and the BIST command
+  // Register the select and the BIST command. The select, data and expected value
+  // are held once for each 32 data bits, to keep each flop's load small.
   always_ff @(posedge clk) begin
     if (rst) begin
       select_q <= 1'b0;
+      select_q_data <= '0;
       bist_ce_q <= 1'b0;
       bist_we_q <= 1'b0;
       range_first_q <= 1'b0;
@@ -49,6 +53,7 @@ module ztm_sram_stage (
       check_q <= 1'b0;
     end else begin
       select_q <= bist_select;
+      select_q_data <= {8{bist_select}};
       bist_ce_q <= bist_ce && bist_in_range;
       bist_we_q <= bist_we;
       range_first_q <= bist_in_range;
@@ -59,15 +64,19 @@ module ztm_sram_stage (
 
   always_ff @(posedge clk) begin
     bist_addr_q <= bist_addr[5:0];
-    bist_data_q <= bist_data;
-    expect_q <= bist_expect;
+    bist_data_q <= {8{bist_data}};
+    expect_q <= {8{bist_expect}};
   end
 
   // Select the macro inputs
   assign macro_ce = select_q ? bist_ce_q : func_ce;
   assign macro_we = select_q ? bist_we_q : func_we;
   assign macro_addr = select_q ? bist_addr_q : func_addr;
-  assign macro_wdata = select_q ? {256{bist_data_q}} : func_wdata;
+
+  for (genvar w = 0; w < 8; w++) begin : gen_word
+    assign macro_wdata[32*w +: 32] = select_q_data[w] ? {32{bist_data_q[w]}} : func_wdata[32*w +: 32];
+    assign mismatch_word[w] = rdata[32*w +: 32] != {32{expect_q[w]}};
+  end
 
   fakeram7_64x256 u_macro (
     .clk     (clk),
@@ -84,7 +93,7 @@ module ztm_sram_stage (
   end
 
   // Compare and hold failures
-  assign mismatch = rdata != {256{expect_q}};
+  assign mismatch = |mismatch_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
