@@ -10,6 +10,7 @@ FRONT_UNIT_SOURCES := rtl/ztm_pkg.sv sim/fakeram7_256x32.sv sim/kit_cells.sv \
 .PHONY: unit-front
 unit-front:
 	@echo "unit-front: building the front-half testbench"
+	@mkdir -p $(FRONT_BUILD)
 	verilator $(FRONT_FLAGS) --top-module front_tb -Mdir $(FRONT_BUILD)/front -o front_tb $(FRONT_UNIT_SOURCES)
 	@echo "unit-front: running"
 	$(FRONT_BUILD)/front/front_tb
@@ -20,6 +21,7 @@ SMOKE_SOURCES := rtl/ztm_pkg.sv sim/fakeram7_256x32.sv sim/fakeram7_64x256.sv si
 .PHONY: smoke-front
 smoke-front:
 	@echo "smoke-front: building the top-level smoke test"
+	@mkdir -p $(FRONT_BUILD)
 	verilator $(FRONT_FLAGS) --top-module smoke_tb -Mdir $(FRONT_BUILD)/smoke -o smoke_tb $(SMOKE_SOURCES)
 	@echo "smoke-front: running"
 	$(FRONT_BUILD)/smoke/smoke_tb
