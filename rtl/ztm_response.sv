@@ -257,8 +257,10 @@ module ztm_response
     .gated_clk (output_gated_clk)
   );
 
+  // Choose the data by the registered count alone, because the ready input
+  // and the D decision arrive late and reach only the gate's enable.
   always_ff @(posedge output_gated_clk) begin
-    if (bypass) begin
+    if (count == '0) begin
       rop_rsp_data <= {16{response_command.clear_value}};
     end else if (head_clear) begin
       rop_rsp_data <= {16{entry_clear[head]}};
