@@ -124,6 +124,16 @@ module ztm_stage
   logic                access_start;
   logic                merge_in_flight;
   logic                drain_in_flight;
+  logic                drain_arrive;
+  logic                drain_read;
+  logic [5:0]          drain_read_slot;
+  logic [13:0]         drain_read_tile;
+  logic                drain_read_evict;
+  logic                retry_valid;
+  logic                retry_start;
+  logic [5:0]          retry_slot;
+  logic [13:0]         retry_tile;
+  logic                retry_evict;
   logic                serve_start;
 
   // macro inputs and read pipeline
@@ -420,11 +430,29 @@ module ztm_stage
   assign tile_write_ready = !writeback && serve_lock == '0;
   assign tile_write = tile_write_valid && tile_write_ready;
 
-  assign drain_start = !writeback && !tile_write_valid && candidate_ready && drain_space && !drain_in_flight &&
+  // A drain is read without waiting for the drain buffer, so that its beats are ready when
+  // the buffer frees. If they come out of the macros while the buffer is still busy, the
+  // slot is read again once it is free. The closed slot cannot change in between.
+  assign drain_start = !writeback && !tile_write_valid && candidate_ready && !drain_in_flight && !retry_valid &&
                        serve_lock == '0;
+  assign retry_start = !writeback && !tile_write_valid && retry_valid && drain_space && !drain_in_flight &&
+                       serve_lock == '0;
+  assign drain_read = drain_start || retry_start;
+
+  always_comb begin
+    if (retry_valid) begin
+      drain_read_slot = retry_slot;
+      drain_read_tile = retry_tile;
+      drain_read_evict = retry_evict;
+    end else begin
+      drain_read_slot = drain_candidate_slot;
+      drain_read_tile = candidate_tile;
+      drain_read_evict = candidate_evict;
+    end
+  end
 
   // A staged merge blocks later accesses until its write-back, so a serve never reads the old rows.
-  assign access_start = !writeback && !tile_write_valid && !drain_start && access_count != '0 &&
+  assign access_start = !writeback && !tile_write_valid && !drain_read && access_count != '0 &&
                         head_complete && !merge_in_flight && !serve_lock[head_sector];
   assign serve_start = access_start && head_kind == ACCESS_SERVE;
 
@@ -438,7 +466,7 @@ module ztm_stage
         if (writeback) begin
           macro_ce[r] <= op_sector[2] == 2'(r / 2);
           macro_we[r] <= 1'b1;
-        end else if (tile_write || drain_start) begin
+        end else if (tile_write || drain_read) begin
           macro_ce[r] <= 1'b1;
           macro_we[r] <= tile_write;
         end else if (access_start) begin
@@ -457,8 +485,8 @@ module ztm_stage
       macro_addr <= op_slot[2];
     end else if (tile_write) begin
       macro_addr <= tile_write_slot;
-    end else if (drain_start) begin
-      macro_addr <= drain_candidate_slot;
+    end else if (drain_read) begin
+      macro_addr <= drain_read_slot;
     end else if (access_start) begin
       macro_addr <= head_slot;
     end
@@ -496,18 +524,18 @@ module ztm_stage
       access_valid[1] <= 1'b0;
       access_valid[2] <= 1'b0;
     end else begin
-      access_valid[0] <= drain_start || access_start;
+      access_valid[0] <= drain_read || access_start;
       access_valid[1] <= access_valid[0];
       access_valid[2] <= access_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_start) begin
+    if (drain_read) begin
       access_op[0] <= ACCESS_DRAIN;
-      op_slot[0] <= drain_candidate_slot;
-      op_tile[0] <= candidate_tile;
-      op_evict[0] <= candidate_evict;
+      op_slot[0] <= drain_read_slot;
+      op_tile[0] <= drain_read_tile;
+      op_evict[0] <= drain_read_evict;
     end else begin
       access_op[0] <= head_kind;
       op_slot[0] <= head_slot;
@@ -583,7 +611,28 @@ module ztm_stage
   assign rmw_pointer = op_pointer[2];
   assign rmw_rows = sector_rows;
 
-  assign drain_valid = access_valid[2] && access_op[2] == ACCESS_DRAIN;
+  // Pass a drain to the L2 port when its buffer is free, else keep the slot for a second read
+  assign drain_arrive = access_valid[2] && access_op[2] == ACCESS_DRAIN;
+  assign drain_valid = drain_arrive && drain_space;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retry_valid <= 1'b0;
+    end else if (drain_arrive && !drain_space) begin
+      retry_valid <= 1'b1;
+    end else if (retry_start) begin
+      retry_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_arrive && !drain_space) begin
+      retry_slot <= op_slot[2];
+      retry_tile <= op_tile[2];
+      retry_evict <= op_evict[2];
+    end
+  end
+
   assign drain_tile = op_tile[2];
   assign drain_evict = op_evict[2];
   assign drain_data = {macro_rdata[7], macro_rdata[6], macro_rdata[5], macro_rdata[4],
@@ -594,7 +643,7 @@ module ztm_stage
   assign retire_slot = op_slot[2];
 
   assign idle = alloc_count == '0 && access_count == '0 && !access_valid[0] && !access_valid[1] &&
-                !access_valid[2] && serve_count == '0;
+                !access_valid[2] && serve_count == '0 && !retry_valid;
 
   // Staging macros, row r of every slot in macro r
   ztm_sram_stage u_stage_row_0 (
