@@ -57,6 +57,7 @@ module ztm_merge
 
   // hold register
   logic                hold_busy;
+  logic                hold_free;
   logic                chunk_load;
   logic                tile_write_taken;
 
@@ -134,16 +135,16 @@ module ztm_merge
     assign fill_value[f] = value_q;
   end
 
-  // Load the hold register from the decoder first, else from a clear fill
-  assign expand_ready = !hold_busy || !hold_sealed;
+  // Load the hold register from the decoder first, else from a clear fill. The next tile
+  // may load at the edge that writes the held one to staging, because staging takes the
+  // rows into its own write registers at that edge.
+  assign hold_free = !hold_busy || tile_write_taken;
+  assign expand_ready = hold_free || !hold_sealed;
   assign chunk_load = expand_valid && expand_ready;
-  assign fill_load = !hold_busy && !expand_valid && fill_count != '0;
+  assign fill_load = hold_free && !expand_valid && fill_count != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_busy <= 1'b0;
-      hold_sealed <= 1'b0;
-    end else if (tile_write_taken) begin
       hold_busy <= 1'b0;
       hold_sealed <= 1'b0;
     end else if (fill_load) begin
@@ -152,6 +153,9 @@ module ztm_merge
     end else if (chunk_load) begin
       hold_busy <= 1'b1;
       hold_sealed <= expand_last;
+    end else if (tile_write_taken) begin
+      hold_busy <= 1'b0;
+      hold_sealed <= 1'b0;
     end
   end
 
@@ -287,6 +291,6 @@ module ztm_merge
   assert property (@(posedge clk) disable iff (rst) !(join_insert && own_insert));
   assert property (@(posedge clk) disable iff (rst) insert |-> !pending_valid[insert_pointer]);
   assert property (@(posedge clk) disable iff (rst) fill_push |-> fill_count != 7'(FILLS));
-  assert property (@(posedge clk) disable iff (rst) chunk_load && expand_chunk == 3'd0 |-> !hold_busy);
+  assert property (@(posedge clk) disable iff (rst) chunk_load && expand_chunk == 3'd0 |-> hold_free);
 
 endmodule
