@@ -70,7 +70,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +lanes=8",
       "+test=stream",
       "+test=latency",
       "+test=mbist",

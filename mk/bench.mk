@@ -10,7 +10,7 @@ BENCH_MODELS := sim/fakeram7_256x32.sv sim/fakeram7_64x256.sv sim/kit_cells.sv
 BENCH_RUNS := workload stream latency mbist resets hazards random_1 random_2
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb -j 8
 
-BENCH_ARGS_workload := +test=workload
+BENCH_ARGS_workload := +test=workload +lanes=8
 BENCH_ARGS_stream := +test=stream
 BENCH_ARGS_latency := +test=latency
 BENCH_ARGS_mbist := +test=mbist

@@ -3,7 +3,7 @@
 module taranaki_ztm
   import ztm_pkg::*;
 #(
-  parameter int LANES = 32
+  parameter int LANES = 8
 ) (
   input  logic          clk,
   input  logic          rst_n,
