@@ -3,7 +3,7 @@
 .DEFAULT_GOAL := help
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-LANES ?= 32
+LANES ?= 8
 RTL_FILES ?= rtl/ztm_pkg.sv $(filter-out rtl/ztm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_DIR := build/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
