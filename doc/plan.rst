@@ -244,9 +244,12 @@ The L2's channels are independent and each takes effect at acceptance.
 ``l2_rd`` until every earlier write to its tile has been accepted on
 ``l2_wr``. A write is not presented until every earlier read of its tile has
 been accepted. Each queue entry records, when it is written, which entries of
-the other queue are older and have its tile, and waits for them. Returns come
-back in ``l2_rd`` order and each carries a tag, kept in a return-tag queue,
-that says whether it feeds a response, a read decode or an expansion decode.
+the other queue are older and have its tile, and waits for them. An entry that
+waits only for the beat presented on the other channel is loaded at the edge
+where that beat is accepted, which keeps alternating reads and writes of one
+tile at one transfer a cycle. Returns come back in ``l2_rd`` order and each
+carries a tag, kept in a return-tag queue, that says whether it feeds a
+response, a read decode or an expansion decode.
 
 Resets
 ------

@@ -112,6 +112,8 @@ module ztm_l2_port
   logic [READS-1:0]   drain_new_read_wait;
   logic [WRITES-1:0]  drain_new_write_wait;
   logic               write_new_drain_wait;
+  logic               write_after_read;
+  logic [WRITES-1:0]  write_head_bit;
 
   // drain buffer
   logic               drain_busy;
@@ -122,6 +124,8 @@ module ztm_l2_port
   logic [WRITES-1:0]  drain_write_wait;
   logic [1:0]         drain_sent;
   logic               drain_ready;
+  logic               drain_after_read;
+  logic               drain_select;
   logic               drain_push;
   logic               drain_done;
   logic               drain_gated_clk;
@@ -140,13 +144,18 @@ module ztm_l2_port
   logic               read_push;
   logic [3:0]         read_waiting;
   logic               read_ready;
+  logic               read_output_free;
   logic               read_load;
   logic               read_accept;
   logic [WRITES-1:0]  read_new_wait;
   logic               read_new_drain_wait;
+  logic               read_after_write;
+  logic [READS-1:0]   read_head_bit;
 
   // write output register
   logic               write_output_free;
+  logic               write_go;
+  logic               write_release;
   logic               write_load;
   logic               write_accept;
   logic               output_from_drain;
@@ -233,10 +242,10 @@ module ztm_l2_port
       if (write_push) begin
         write_tail <= write_tail + 3'(write_pushes);
       end
-      if (write_load && !drain_ready) begin
+      if (write_load && !drain_select) begin
         write_issue <= write_issue + 1'b1;
       end
-      write_waiting <= write_waiting + write_pushes - 4'(write_load && !drain_ready);
+      write_waiting <= write_waiting + write_pushes - 4'(write_load && !drain_select);
       if (write_accept && !output_from_drain) begin
         write_head <= write_head + 1'b1;
       end
@@ -335,7 +344,7 @@ module ztm_l2_port
       if (drain_done) begin
         drain_busy <= 1'b0;
       end
-      if (write_load && drain_ready) begin
+      if (write_load && drain_select) begin
         drain_sent <= drain_sent + 1'b1;
       end
       if (read_accept) begin
@@ -360,13 +369,30 @@ module ztm_l2_port
     drain_data_q <= drain_data;
   end
 
+  // Mark the read on the port
+  always_comb begin
+    for (int r = 0; r < READS; r++) begin
+      read_head_bit[r] = l2_rd_valid && read_head == 3'(r);
+    end
+  end
+
   // Choose the next write beat, drain first
   assign write_beat = write_waiting != '0;
   assign write_ready = write_beat && write_read_wait[write_issue] == '0 && !write_drain_wait[write_issue];
+  assign write_after_read = write_beat && write_read_wait[write_issue] == read_head_bit &&
+                            !write_drain_wait[write_issue];
   assign drain_ready = drain_busy && drain_sent != 2'd2 && drain_read_wait == '0 && drain_write_wait == '0;
+  assign drain_after_read = drain_busy && drain_sent != 2'd2 && drain_read_wait == read_head_bit &&
+                            drain_write_wait == '0;
 
+  // Load a beat that waits only for the read on the port at the edge that takes that read. A queued
+  // write that can go now still goes ahead of a drain that waits so. The handshake joins the gate
+  // enable last and the data select sees flops only, to keep the path from l2_rd_ready short.
+  assign drain_select = drain_ready || (drain_after_read && !write_ready);
+  assign write_go = drain_select ? drain_ready : write_ready;
+  assign write_release = drain_select ? drain_after_read : write_after_read;
   assign write_output_free = !l2_wr_valid || l2_wr_ready;
-  assign write_load = write_output_free && (drain_ready || write_ready);
+  assign write_load = write_output_free && (write_go || (write_release && read_accept));
   assign write_accept = l2_wr_valid && l2_wr_ready;
   assign drain_done = write_accept && output_from_drain && output_last_beat;
 
@@ -386,7 +412,7 @@ module ztm_l2_port
   );
 
   always_ff @(posedge write_output_gated_clk) begin
-    if (drain_ready) begin
+    if (drain_select) begin
       output_from_drain <= 1'b1;
       output_last_beat <= drain_sent[0];
       l2_wr_tile <= drain_tile_q;
@@ -492,17 +518,32 @@ module ztm_l2_port
     assign read_decode[r] = decode_q;
   end
 
+  // Mark the queued write on the port
+  always_comb begin
+    for (int w = 0; w < WRITES; w++) begin
+      write_head_bit[w] = l2_wr_valid && !output_from_drain && write_head == 3'(w);
+    end
+  end
+
   // Drive the read port
   assign read_ready = read_waiting != '0 && read_write_wait[read_issue] == '0 && !read_drain_wait[read_issue] &&
                       (decode_room || !read_decode[read_issue]);
-  assign read_load = (!l2_rd_valid || l2_rd_ready) && read_ready;
+
+  // Load a read that waits only for the write beat on the port, or for the last drain beat, at the
+  // edge that takes that beat
+  assign read_after_write = read_waiting != '0 && (decode_room || !read_decode[read_issue]) &&
+                            (output_from_drain ? output_last_beat && read_write_wait[read_issue] == '0
+                                               : read_write_wait[read_issue] == write_head_bit &&
+                                                 !read_drain_wait[read_issue]);
+  assign read_output_free = !l2_rd_valid || l2_rd_ready;
+  assign read_load = read_output_free && (read_ready || (read_after_write && write_accept));
   assign read_accept = l2_rd_valid && l2_rd_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       l2_rd_valid <= 1'b0;
-    end else if (!l2_rd_valid || l2_rd_ready) begin
-      l2_rd_valid <= read_ready;
+    end else if (read_output_free) begin
+      l2_rd_valid <= read_load;
     end
   end
 

@@ -89,6 +89,7 @@ module l2_port_tb;
   int             order = 0;
   int             errors = 0;
   int             drain_wait = 0;
+  bit             steady_readies = 1'b0;
   logic [511:0]   return_value [$];
 
   assign read_a_data = request_queue[read_a_pointer];
@@ -216,10 +217,15 @@ module l2_port_tb;
     end
   end
 
-  // Drive random readies
+  // Drive random readies, or hold the L2 readies high
   always @(negedge clk) begin
-    l2_wr_ready <= ($urandom % 3) != 0;
-    l2_rd_ready <= ($urandom % 3) != 0;
+    if (steady_readies) begin
+      l2_wr_ready <= 1'b1;
+      l2_rd_ready <= 1'b1;
+    end else begin
+      l2_wr_ready <= ($urandom % 3) != 0;
+      l2_rd_ready <= ($urandom % 3) != 0;
+    end
     job_ready <= ($urandom % 4) == 0;
   end
 
@@ -235,69 +241,170 @@ module l2_port_tb;
     beats.push_back(b);
   endtask
 
+  // Present a read for the coming edge and record it
+  task automatic send_read(logic [13:0] tile, read_kind_t kind, logic [1:0] sector);
+    read_t r;
+    read_command.valid = 1'b1;
+    read_command.kind = kind;
+    read_command.tile = tile;
+    read_command.sector = sector;
+    read_command.slot = 6'($urandom);
+    read_command.format = 3'($urandom);
+    r.order = order;
+    r.tile = tile;
+    r.kind = kind;
+    r.sector = kind == READ_RESPONSE ? sector : 2'd0;
+    r.response_sector = sector;
+    r.slot = read_command.slot;
+    r.format = read_command.format;
+    r.accepted = -1;
+    reads.push_back(r);
+    order++;
+  endtask
+
+  // Present a write for the coming edge and record its beats
+  task automatic send_write(logic [13:0] tile, write_kind_t kind, logic [1:0] sector);
+    logic [2:0] pointer;
+    logic [575:0] entry;
+    pointer = 3'($urandom);
+    entry = {pattern(order)[63:0] ^ 64'h0F0F_F0F0_1234_8421, pattern(order)};
+    request_queue[pointer] = entry;
+    write_command.valid = 1'b1;
+    write_command.kind = kind;
+    write_command.tile = tile;
+    write_command.sector = sector;
+    write_command.pointer = pointer;
+    case (kind)
+      WRITE_FULL: add_beat(tile, 1'b0, 1'b0, {2{entry[511:0]}}, {64'd0, {64{1'b1}}});
+      WRITE_FORWARD: add_beat(tile, sector[1], 1'b0, {2{entry[511:0]}},
+                              sector[0] ? {entry[575:512], 64'd0} : {64'd0, entry[575:512]});
+      default: begin
+        add_beat(tile, 1'b0, 1'b1, '0, '0);
+        add_beat(tile, 1'b1, 1'b1, '0, '0);
+      end
+    endcase
+    order++;
+  endtask
+
+  // Present a drain for the coming edge and record its two beats
+  task automatic send_drain(logic [13:0] tile, logic evict);
+    logic [2047:0] data;
+    for (int w = 0; w < 4; w++) begin
+      data[512*w +: 512] = pattern(order * 4 + w + 5000);
+    end
+    drain_valid = 1'b1;
+    drain_tile = tile;
+    drain_evict = evict;
+    drain_data = data;
+    add_beat(tile, 1'b0, evict, data[1023:0], '1);
+    add_beat(tile, 1'b1, evict, data[2047:1024], '1);
+    order++;
+  endtask
+
+  // Present no command for the coming edge
+  task automatic send_nothing();
+    read_command = '0;
+    write_command = '0;
+    drain_valid = 1'b0;
+  endtask
+
   // Issue one random command a cycle within the credits
   task automatic issue();
     int choice;
     logic [13:0] tile;
-    read_command = '0;
-    write_command = '0;
-    drain_valid = 1'b0;
+    send_nothing();
     choice = $urandom % 10;
     tile = 14'($urandom % 3);
     if (drain_wait > 0) begin
       drain_wait--;
     end
     if (choice < 4 && read_available != 0 && tag_available != 0) begin
-      read_t r;
-      read_command.valid = 1'b1;
-      read_command.kind = read_kind_t'($urandom % 3);
-      read_command.tile = tile;
-      read_command.sector = 2'($urandom);
-      read_command.slot = 6'($urandom);
-      read_command.format = 3'($urandom);
-      r.order = order;
-      r.tile = tile;
-      r.kind = read_command.kind;
-      r.sector = read_command.kind == READ_RESPONSE ? read_command.sector : 2'd0;
-      r.response_sector = read_command.sector;
-      r.slot = read_command.slot;
-      r.format = read_command.format;
-      r.accepted = -1;
-      reads.push_back(r);
+      send_read(tile, read_kind_t'($urandom % 3), 2'($urandom));
     end else if (choice < 8 && write_available >= 2) begin
-      logic [2:0] pointer;
-      logic [575:0] entry;
-      pointer = 3'($urandom);
-      entry = {pattern(order)[63:0] ^ 64'h0F0F_F0F0_1234_8421, pattern(order)};
-      request_queue[pointer] = entry;
-      write_command.valid = 1'b1;
-      write_command.kind = write_kind_t'($urandom % 3);
-      write_command.tile = tile;
-      write_command.sector = 2'($urandom);
-      write_command.pointer = pointer;
-      case (write_command.kind)
-        WRITE_FULL: add_beat(tile, 1'b0, 1'b0, {2{entry[511:0]}}, {64'd0, {64{1'b1}}});
-        WRITE_FORWARD: add_beat(tile, write_command.sector[1], 1'b0, {2{entry[511:0]}},
-                                write_command.sector[0] ? {entry[575:512], 64'd0} : {64'd0, entry[575:512]});
-        default: begin
-          add_beat(tile, 1'b0, 1'b1, '0, '0);
-          add_beat(tile, 1'b1, 1'b1, '0, '0);
-        end
-      endcase
+      send_write(tile, write_kind_t'($urandom % 3), 2'($urandom));
     end else if (choice >= 8 && drain_space && drain_wait == 0) begin
-      logic [2047:0] data;
-      for (int w = 0; w < 4; w++) begin
-        data[512*w +: 512] = pattern(order * 4 + w + 5000);
-      end
-      drain_valid = 1'b1;
-      drain_tile = tile;
-      drain_evict = 1'($urandom);
-      drain_data = data;
+      send_drain(tile, 1'($urandom));
       drain_wait = 2;
-      add_beat(tile, 1'b0, drain_evict, data[1023:0], '1);
-      add_beat(tile, 1'b1, drain_evict, data[2047:1024], '1);
+    end else begin
+      order++;
     end
-    order++;
+  endtask
+
+  // Alternate reads and forwards of one tile, one command a cycle, and expect the L2 ports to keep up
+  task automatic check_alternating();
+    int first_read;
+    int first_beat;
+    int sent;
+    int taken [$];
+    $display("l2_port_tb: alternating reads and forwards of one tile with both readies high");
+    first_read = reads.size();
+    first_beat = beats.size();
+    sent = 0;
+    while (sent < 64) begin
+      @(negedge clk);
+      send_nothing();
+      if (sent % 2 == 0 && read_available != 0 && tag_available != 0) begin
+        send_read(14'd5, READ_RESPONSE, 2'(sent / 2));
+        sent++;
+      end else if (sent % 2 == 1 && write_available != 0) begin
+        send_write(14'd5, WRITE_FORWARD, 2'(sent / 2));
+        sent++;
+      end
+    end
+    @(negedge clk);
+    send_nothing();
+    repeat (60) @(negedge clk);
+
+    // Expect one transfer on each cycle from the first to the last
+    for (int r = first_read; r < reads.size(); r++) begin
+      taken.push_back(reads[r].accepted);
+    end
+    for (int b = first_beat; b < beats.size(); b++) begin
+      taken.push_back(beats[b].accepted);
+    end
+    taken.sort();
+    if (taken[0] < 0) begin
+      fail("an alternating transfer was never taken");
+    end
+    for (int n = 1; n < taken.size(); n++) begin
+      if (taken[n] != taken[n - 1] + 1) begin
+        fail($sformatf("alternating transfers at cycles %0d and %0d", taken[n - 1], taken[n]));
+        break;
+      end
+    end
+    $display("l2_port_tb: %0d alternating transfers in %0d cycles", taken.size(),
+             taken[taken.size() - 1] - taken[0] + 1);
+  endtask
+
+  // Send a read, a drain and a read of one tile, and expect each to follow the one before by a cycle
+  task automatic check_drain_turns();
+    int read_index;
+    int beat_index;
+    $display("l2_port_tb: read, drain and read of one tile with both readies high");
+    for (int n = 0; n < 8; n++) begin
+      read_index = reads.size();
+      beat_index = beats.size();
+      @(negedge clk);
+      send_nothing();
+      send_read(14'd6, READ_RESPONSE, 2'(n));
+      @(negedge clk);
+      send_nothing();
+      send_drain(14'd6, 1'(n));
+      @(negedge clk);
+      send_nothing();
+      send_read(14'd6, READ_RESPONSE, 2'(n + 1));
+      @(negedge clk);
+      send_nothing();
+      repeat (20) @(negedge clk);
+      if (beats[beat_index].accepted != reads[read_index].accepted + 1) begin
+        fail($sformatf("drain %0d taken %0d cycles after its read", n,
+                       beats[beat_index].accepted - reads[read_index].accepted));
+      end
+      if (reads[read_index + 1].accepted != beats[beat_index + 1].accepted + 1) begin
+        fail($sformatf("read after drain %0d taken %0d cycles after the drain", n,
+                       reads[read_index + 1].accepted - beats[beat_index + 1].accepted));
+      end
+    end
   endtask
 
   // Check the order between reads and writes of one tile
@@ -380,10 +487,14 @@ module l2_port_tb;
       issue();
     end
     @(negedge clk);
-    read_command = '0;
-    write_command = '0;
-    drain_valid = 1'b0;
+    send_nothing();
     repeat (200) @(negedge clk);
+    steady_readies = 1'b1;
+    repeat (2) @(negedge clk);
+    check_alternating();
+    check_drain_turns();
+    steady_readies = 1'b0;
+    repeat (100) @(negedge clk);
     check_order();
     if (routed != reads.size() || !idle) begin
       fail($sformatf("routed %0d of %0d returns, idle %0d", routed, reads.size(), idle));
