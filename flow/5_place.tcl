@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     lappend flops [list [$inst getName] [dict get $scan_clock_of [$inst getName]] \
-      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 set flop_count [llength $flops]
@@ -42,6 +43,26 @@ proc loop_order {members} {
   return [concat $down $up]
 }
 
+# Keep the flops of one clock net (one clock gate) together along the loop,
+# each net where its flops lie on average. Neighbours on one gate share a
+# branch of the tree, so the short chain links between them need little
+# hold padding.
+proc gate_order {members} {
+  set order [loop_order $members]
+  set groups [dict create]
+  set index 0
+  foreach member $order {
+    dict lappend groups [lindex $member 4] [list $index $member]
+    incr index
+  }
+  set placed {}
+  dict for {net entries} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / double([llength $entries])}]
+    lappend placed [list $mean [lmap entry $entries { lindex $entry 1 }]]
+  }
+  return [concat {*}[lmap group [lsort -real -index 0 $placed] { lindex $group 1 }]]
+}
+
 # Cut the flops, sorted by x, into strips of equal count, one a chain. The
 # clk_reg flops of a strip go in as one run where the loop passes nearest
 # to them, so a chain changes clock at most twice and ends on clk.
@@ -51,8 +72,8 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   set first [expr {$chain * $flop_count / $scan(chains)}]
   set last [expr {($chain + 1) * $flop_count / $scan(chains) - 1}]
   set members [lrange $flops $first $last]
-  set main [loop_order [lsearch -all -inline -index 1 -not -exact $members clk_reg]]
-  set register [loop_order [lsearch -all -inline -index 1 -exact $members clk_reg]]
+  set main [gate_order [lsearch -all -inline -index 1 -not -exact $members clk_reg]]
+  set register [gate_order [lsearch -all -inline -index 1 -exact $members clk_reg]]
   if {[llength $register]} {
     set x [expr {[tcl::mathop::+ {*}[lmap member $register { lindex $member 2 }]] / [llength $register]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $register { lindex $member 3 }]] / [llength $register]}]
@@ -106,7 +127,7 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   set previous_inst ""
   set position 0
   foreach member [lindex $chains $chain] {
-    lassign $member name clock x y
+    lassign $member name clock x y net
     set inst [$block findInst $name]
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$position"]
