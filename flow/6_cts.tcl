@@ -5,6 +5,7 @@ load_stage $flow_dir/5_place.odb {ss ff} $cts(modes)
 source $rc_tcl
 set_wire_rc -clock -layer $cts(wire_layer)
 set_dont_use $dont_use_cells
+unset_dont_use $cts(hold_cells)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
 # build the trees, macro clock pins included

@@ -11,6 +11,7 @@ set_mode [lindex $cts(modes) 0]
 source $rc_tcl
 set_wire_rc -clock -layer $cts(wire_layer)
 set_dont_use $dont_use_cells
+unset_dont_use $cts(hold_cells)
 
 # signals on M2 to M7; M8 and M9 carry only the grid
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)

@@ -1,4 +1,11 @@
 # Finishing settings
 
-set finish(fill_cells) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill of every threshold flavour, since a gap takes the flavour of its
+# neighbours' implant.
+set finish(fill_cells) {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend finish(fill_cells) ${cell}_ASAP7_75t_$flavour
+  }
+}
 set finish(corners) {ss tt ff}
