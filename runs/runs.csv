@@ -7,3 +7,5 @@ run03,2026-12-23,4daf0f0,5_place,func,-219.2,-222746.1,-10.5,13474,-,26211.2,141
 run03,2026-12-23,4daf0f0,5_place,mbist,-219.2,-222733.9,-10.5,13474,-,26211.2,141304,15.7
 run04,2026-12-23,82881df,5_place,func,-235.2,-152422.4,-10.0,27030,-,27290.2,149162,20.8
 run04,2026-12-23,82881df,5_place,mbist,-235.2,-152426.9,-10.0,27030,-,27290.2,149162,20.8
+run05,2026-12-23,72d106c,7_route,all,-215.1,-177268.6,2.1,15971,0,-,-,-
+run06,2026-12-23,cf16cd3,7_route,all,-181.3,-60538.3,3.7,24908,0,-,-,-
