@@ -3,10 +3,14 @@ include = "signoff/taranaki_ztm.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout under judgement; CI points it at the last stage it builds
+[vars]
+layout = "build/flow/8_finish"
+
 [files]
 synth = "build/flow/synth/taranaki_ztm.v"
-def = "build/flow/8_finish.def"
-gds = "build/flow/8_finish.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # modes, main mode first
 [[mode]]
@@ -36,3 +40,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_out is tied low in the RTL"
+
+# lockup latches that the scan stitch puts where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the last bit of one clock's part of a chain for half a cycle where the chain passes to the other clock"
+
+# crossings between clk, clk_reg and tck, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clear_values.acknowledge_q", "u_clear_values.pending_q", "u_mbist.done", "u_mbist.quiesce", "u_tap.u_start_flop"]
+reason = "the register-port request and acknowledge levels and the MBIST start, done and running levels, each through a two-flop synchronizer wrapper"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_first_flop", "u_reset_sync.u_second_flop"]
+reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reset_sync_reg.u_first_flop", "u_reset_sync_reg.u_second_flop"]
+reason = "rst_reg_n is asserted asynchronously and released through the clk_reg reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+reason = "IEEE 1149.1 resets the TAP asynchronously on trst_n with tck stopped; the tester holds tms high while trst_n is released, so the TAP stays in Test-Logic-Reset whatever edge follows"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_bits", "u_mbist.pass"]
+to = ["u_tap.g_data_shift[*].u_flop"]
+reason = "the MBIST result is captured in tck only while the synchronized done is high, and done rises after the result is final"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clear_values.hold_q"]
+to = ["u_clear_values.reg_rdata"]
+reason = "read data is loaded in clk_reg when the synchronized acknowledge rises, after the clk side loaded it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clear_values.write_q", "u_clear_values.wdata_q", "u_clear_values.index_q"]
+reason = "the register-port command is held steady in clk_reg from before the request rises until the acknowledge, and clk takes it on the synchronized request's rising edge"
