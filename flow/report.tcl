@@ -3,7 +3,17 @@
 source flow/common.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
-load_stage $flow_dir/$stage.odb ss $mode
+
+# Behind the clock tree, time propagated clocks, and hold at the fast corner.
+set corners ss
+if {[scan $stage %d] >= 6} {
+  set ::clock_tree_built 1
+  set corners {ss ff}
+}
+load_stage $flow_dir/$stage.odb $corners $mode
+if {[scan $stage %d] >= 6} {
+  set_propagated_clock [all_clocks]
+}
 source $rc_tcl
 if {[design_is_routed]} {
   estimate_parasitics -global_routing
@@ -22,7 +32,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.l
 # count the cells by threshold voltage, without taps and fill
 set cells 0
 set area 0.0
-array set flavour {L 0 R 0 SL 0}
+array set vt_count {L 0 R 0 SL 0}
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -31,7 +41,7 @@ foreach inst [$block getInsts] {
   incr cells
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
-    incr flavour($vt)
+    incr vt_count($vt)
   }
 }
 
@@ -40,7 +50,7 @@ set tns [total_negative_slack -max]
 set hold [worst_slack -min]
 set summary [format "stage %s mode %s wns_ps %.1f tns_ps %.1f hold_ps %.1f cells %d cell_area_um2 %.1f lvt_pct %.1f rvt_pct %.1f slvt_pct %.1f" \
   $stage $mode $wns $tns $hold $cells $area \
-  [expr {100.0 * $flavour(L) / $cells}] [expr {100.0 * $flavour(R) / $cells}] [expr {100.0 * $flavour(SL) / $cells}]]
+  [expr {100.0 * $vt_count(L) / $cells}] [expr {100.0 * $vt_count(R) / $cells}] [expr {100.0 * $vt_count(SL) / $cells}]]
 puts "report: $summary"
 set file [open $prefix.summary.txt w]
 puts $file $summary

@@ -372,7 +372,7 @@ def main():
             if driver is None:
                 return None
             inst, pin, master = driver
-            if not master.startswith(("BUF", "INV", "HB")):
+            if not master.startswith(("BUF", "INV", "CKINV", "HB")):
                 return (inst, pin)
             key = (inst, "A")
         return None
