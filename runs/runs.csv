@@ -9,3 +9,9 @@ run04,2026-12-23,82881df,5_place,func,-235.2,-152422.4,-10.0,27030,-,27290.2,149
 run04,2026-12-23,82881df,5_place,mbist,-235.2,-152426.9,-10.0,27030,-,27290.2,149162,20.8
 run05,2026-12-23,72d106c,7_route,all,-215.1,-177268.6,2.1,15971,0,-,-,-
 run06,2026-12-23,cf16cd3,7_route,all,-181.3,-60538.3,3.7,24908,0,-,-,-
+run07,2026-12-24,afcd003,5_place,func,-73.6,-14237.1,-5.9,30483,-,24466.2,129256,17.1
+run07,2026-12-24,afcd003,5_place,mbist,-73.6,-14237.1,-5.9,30483,-,24466.2,129256,17.1
+run07,2026-12-24,afcd003,5_place,shift,2086.4,0.0,-5.9,30483,-,24466.2,129256,17.1
+run07,2026-12-24,afcd003,7_route,func,-323.6,-157818.4,-10.9,51335,0,26933.4,151203,23.3
+run07,2026-12-24,afcd003,7_route,mbist,-323.6,-157818.2,-10.9,51335,0,26933.4,151203,23.3
+run07,2026-12-24,afcd003,7_route,shift,1836.4,0.0,-10.9,51335,0,26933.4,151203,23.3
