@@ -1,6 +1,32 @@
 # Stage 5: placement, scan stitching and placement repair
 
 source flow/common.tcl
+
+# Remove the tie and port buffers that drove a scan output in the RTL, back to
+# the first cell that still drives something else.
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set driver [[lindex $iterms 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      return
+    }
+    set upstream "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set upstream [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
 load_stage $flow_dir/4_scan.odb ss {func mbist}
 source $rc_tcl
 set_dont_use $dont_use_cells
@@ -154,13 +180,7 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   set old_net [$out_bterm getNet]
   if {$old_net ne "NULL"} {
     $out_bterm disconnect
-    set drivers [lmap iterm [$old_net getITerms] { $iterm getInst }]
-    if {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
-      odb::dbInst_destroy [lindex $drivers 0]
-    }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    remove_dead_driver $old_net
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   $buffer setLocation {*}[$previous_inst getLocation]
