@@ -8,13 +8,12 @@ module ztm_meta
   input  logic                  scan_en,
 
   // S-stage read
-  input  logic [11:0]           s_key,
+  input  logic                  s_valid,
+  input  logic [TILE_BITS-1:0]  s_tile,
   input  logic                  s_advance,
   output logic                  s_bank_busy,
 
   // D-stage decision
-  input  logic                  d_valid,
-  input  logic [TILE_BITS-1:0]  d_tile,
   input  logic                  d_write,
   output logic [7:0]            d_byte,
   input  logic [7:0]            d_new_byte,
@@ -33,6 +32,7 @@ module ztm_meta
 );
 
   localparam int BANKS = 16;
+  localparam int LANES_PER_WORD = 4;
   localparam int KEY_BITS = 12;
 
   // bank input registers
@@ -46,9 +46,13 @@ module ztm_meta
   logic                 fill_active;
   logic [7:0]           fill_row;
 
-  // skip-read tracking
+  // own copy of the pipeline tiles
   logic                 r1_valid;
-  logic [KEY_BITS-1:0]  r1_key;
+  logic [TILE_BITS-1:0] r1_tile;
+  logic                 m_valid;
+  logic [TILE_BITS-1:0] m_tile;
+  logic                 d_valid;
+  logic [TILE_BITS-1:0] d_tile;
   logic                 s_skip;
 
   // write history
@@ -56,8 +60,16 @@ module ztm_meta
   logic [KEY_BITS-1:0]  history_key [2];
   logic [31:0]          history_word [2];
 
+  // D-stage word selects, registered from M
+  logic [BANKS-1:0]     bank_select;
+  logic [BANKS*LANES_PER_WORD-1:0] macro_byte_select;
+  logic [1:0]           history_select;
+  logic [LANES_PER_WORD-1:0] history_byte_select [2];
+  logic                 m_newest_hit;
+  logic                 m_older_hit;
+
   logic [KEY_BITS-1:0]  d_key;
-  logic [31:0]          macro_word;
+  logic [KEY_BITS-1:0]  m_key;
   logic [31:0]          d_word;
   logic [31:0]          d_new_word;
 
@@ -76,25 +88,37 @@ module ztm_meta
 
   assign fill_done = !fill_active;
 
-  // Skip the read when R1 holds the same key
+  // Follow the requests through R1, M and D
   always_ff @(posedge clk) begin
     if (rst) begin
       r1_valid <= 1'b0;
+      m_valid <= 1'b0;
+      d_valid <= 1'b0;
     end else begin
       r1_valid <= s_advance;
+      m_valid <= r1_valid;
+      d_valid <= m_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    r1_key <= s_key;
+    r1_tile <= s_tile;
+    m_tile <= r1_tile;
+    d_tile <= m_tile;
   end
 
-  assign s_skip = r1_valid && s_key == r1_key;
+  assign m_key = m_tile[KEY_BITS-1:0];
+  assign d_key = d_tile[KEY_BITS-1:0];
+
+  // Skip the read when R1 holds the same key
+  assign s_skip = r1_valid && s_tile[KEY_BITS-1:0] == r1_tile[KEY_BITS-1:0];
 
   // The D write takes the bank input registers at the same edge as the S read would, so hold S.
-  assign s_bank_busy = d_write && d_tile[3:0] == s_key[3:0] && !s_skip;
+  assign s_bank_busy = d_write && d_tile[3:0] == s_tile[3:0] && !s_skip;
 
-  // Load the bank input registers
+  // Load the bank input registers. The head of S reads its bank whether or not it advances,
+  // which keeps the hold and credit decision off the clock gate enables. A read for a request
+  // that stays in S is not used.
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     logic       write_here;
     logic       read_here;
@@ -104,7 +128,7 @@ module ztm_meta
     logic [31:0] word_q;
 
     assign write_here = d_write && d_tile[3:0] == 4'(b);
-    assign read_here = s_advance && !s_skip && s_key[3:0] == 4'(b);
+    assign read_here = s_valid && s_tile[3:0] == 4'(b);
     assign load = fill_active || write_here || read_here;
 
     always_ff @(posedge clk) begin
@@ -132,7 +156,7 @@ module ztm_meta
         row_q <= d_tile[11:4];
         word_q <= d_new_word;
       end else begin
-        row_q <= s_key[11:4];
+        row_q <= s_tile[11:4];
         word_q <= d_new_word;
       end
     end
@@ -141,21 +165,52 @@ module ztm_meta
     assign bank_word[b] = word_q;
   end
 
-  // Forward the two newest decisions over the macro word
-  assign d_key = d_tile[KEY_BITS-1:0];
-  assign macro_word = bank_rdata[d_tile[3:0]];
+  // Match M against the two decisions it will see as history at D
+  assign m_newest_hit = d_valid && d_key == m_key;
+  assign m_older_hit = history_valid[0] && history_key[0] == m_key;
 
-  always_comb begin
-    d_word = macro_word;
-    if (history_valid[1] && history_key[1] == d_key) begin
-      d_word = history_word[1];
+  // Register one-hot word and byte selects for D. The macro word arrives from the wrapper
+  // flops at the start of D, so only an AND-OR of it stays in the D cycle.
+  always_ff @(posedge clk) begin
+    history_select[0] <= m_newest_hit;
+    history_select[1] <= m_older_hit && !m_newest_hit;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_select[b] <= !m_newest_hit && !m_older_hit && m_tile[3:0] == 4'(b);
+      for (int l = 0; l < LANES_PER_WORD; l++) begin
+        macro_byte_select[LANES_PER_WORD*b + l] <= !m_newest_hit && !m_older_hit &&
+          m_tile[3:0] == 4'(b) && m_tile[13:12] == 2'(l);
+      end
     end
-    if (history_valid[0] && history_key[0] == d_key) begin
-      d_word = history_word[0];
+    for (int l = 0; l < LANES_PER_WORD; l++) begin
+      history_byte_select[0][l] <= m_newest_hit && m_tile[13:12] == 2'(l);
+      history_byte_select[1][l] <= m_older_hit && !m_newest_hit && m_tile[13:12] == 2'(l);
     end
   end
 
-  assign d_byte = d_word[8*d_tile[13:12] +: 8];
+  // Forward the two newest decisions over the macro word
+  always_comb begin
+    d_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      d_word = d_word | ({32{bank_select[b]}} & bank_rdata[b]);
+    end
+    for (int h = 0; h < 2; h++) begin
+      d_word = d_word | ({32{history_select[h]}} & history_word[h]);
+    end
+  end
+
+  always_comb begin
+    d_byte = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < LANES_PER_WORD; l++) begin
+        d_byte = d_byte | ({8{macro_byte_select[LANES_PER_WORD*b + l]}} & bank_rdata[b][8*l +: 8]);
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      for (int l = 0; l < LANES_PER_WORD; l++) begin
+        d_byte = d_byte | ({8{history_byte_select[h][l]}} & history_word[h][8*l +: 8]);
+      end
+    end
+  end
 
   // Insert the decided byte. Each byte lane is written through a constant select, for the
   // same netlist reason as the clear values in the response queue.

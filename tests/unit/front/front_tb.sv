@@ -162,8 +162,8 @@ module front_tb;
 
   ztm_meta u_meta (
     .clk (clk), .rst (rst), .scan_en (1'b0),
-    .s_key (s_tile[11:0]), .s_advance (s_advance), .s_bank_busy (s_bank_busy),
-    .d_valid (d_valid), .d_tile (d_tile), .d_write (d_write), .d_byte (d_byte),
+    .s_valid (s_valid), .s_tile (s_tile), .s_advance (s_advance),
+    .s_bank_busy (s_bank_busy), .d_write (d_write), .d_byte (d_byte),
     .d_new_byte (d_new_byte), .fill_done (fill_done),
     .bist_select (1'b0), .bist_ce (1'b0), .bist_we (1'b0), .bist_addr (8'd0),
     .bist_data (1'b0), .bist_check (1'b0), .bist_expect (1'b0), .bist_fail (bist_fail)
