@@ -127,6 +127,14 @@ module ztm_control
   logic       joins;
   logic       expands;
 
+  logic       last_valid;
+  request_t   last_request;
+  logic       m_from_d;
+  logic       m_from_last;
+  request_t   m_source;
+  logic       m_keeps_byte;
+  logic       d_may_write;
+
   logic [1:0] closed_history;
   logic       units_idle;
 
@@ -159,6 +167,23 @@ module ztm_control
       endcase
     end
     return need;
+  endfunction
+
+  // Byte written by a full write or fast clear, whatever the tile held
+  function automatic logic sets_byte(op_t op);
+    return op == OP_FULL_WRITE || op == OP_FAST_CLEAR;
+  endfunction
+
+  function automatic logic [7:0] byte_set_by(request_t request);
+    if (request.op == OP_FULL_WRITE) begin
+      return {request.format, 3'd0, STATE_COMPRESSED};
+    end
+    return {3'd0, request.index, STATE_CLEARED};
+  endfunction
+
+  // A masked write or eviction leaves its tile expanded
+  function automatic logic leaves_expanded(op_t op);
+    return op == OP_MASKED_WRITE || op == OP_EVICT;
   endfunction
 
   // Alternate the two sources when both wait
@@ -236,6 +261,45 @@ module ztm_control
     r1_request <= s_request;
     m_request <= r1_request;
     d_request <= m_request;
+  end
+
+  // Keep the request that left D, the older of the two that M forwards from
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_request <= d_request;
+  end
+
+  // Find the decision that M will take its byte from
+  assign m_from_d = d_valid && d_request.tile[11:0] == m_request.tile[11:0];
+  assign m_from_last = last_valid && last_request.tile[11:0] == m_request.tile[11:0];
+  assign m_source = m_from_d ? d_request : last_request;
+
+  // Predict at M which requests leave the byte as it is. Only a source on the same tile whose
+  // new byte follows from its op alone is trusted, so every other request writes.
+  always_comb begin
+    m_keeps_byte = 1'b0;
+    if ((m_from_d || m_from_last) && m_source.tile == m_request.tile) begin
+      if (sets_byte(m_source.op) && sets_byte(m_request.op)) begin
+        m_keeps_byte = byte_set_by(m_source) == byte_set_by(m_request);
+      end else if (leaves_expanded(m_source.op) && leaves_expanded(m_request.op)) begin
+        m_keeps_byte = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_may_write <= 1'b0;
+    end else begin
+      d_may_write <= m_valid && m_request.op != OP_READ && !m_keeps_byte;
+    end
   end
 
   assign r1_tile = r1_request.tile;
@@ -349,9 +413,10 @@ module ztm_control
   assign free_c = d_valid && (is_read || is_fast_clear);
   assign free_c_pointer = d_request.pointer;
 
-  // Write the word back only when the byte changes. Repeated full writes, clears and
-  // forwards then leave the bank free for the next run's read at S.
-  assign d_write = d_valid && d_new_byte != d_byte;
+  // Write the word back whenever the byte may change, and also when it turns out unchanged.
+  // The write then comes from registers, so the S hold on its bank is exact and early.
+  // A merge into a slot never changes the byte, because its tile is already expanded.
+  assign d_write = d_may_write && !(is_masked_write && d_slot_hit);
 
   always_comb begin
     d_new_byte = d_byte;
@@ -392,5 +457,6 @@ module ztm_control
   assert property (@(posedge clk) disable iff (rst)
     d_valid && (is_full_write || is_fast_clear || is_evict) |-> !d_slot_hit);
   assert property (@(posedge clk) disable iff (rst) allocate |-> slot_available != '0);
+  assert property (@(posedge clk) disable iff (rst) d_valid && !d_write |-> d_new_byte == d_byte);
 
 endmodule
