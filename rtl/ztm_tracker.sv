@@ -52,6 +52,10 @@ module ztm_tracker
   logic [SLOT_BITS-1:0]      free_read;
   logic [SLOT_BITS-1:0]      free_write;
   logic [SLOT_BITS:0]        free_count;
+  logic [SLOT_BITS-1:0]      free_read_next;
+  logic [SLOT_BITS-1:0]      free_head;
+  logic [SLOT_BITS-1:0]      head_stay;
+  logic [SLOT_BITS-1:0]      head_after;
 
   logic [SLOTS-1:0]          s_match;
   logic [SLOTS-1:0]          m_match;
@@ -168,7 +172,6 @@ module ztm_tracker
   end
 
   // Keep the free-slot FIFO
-  assign free_slot = free_fifo[free_read];
   assign slot_available = free_count;
 
   always_ff @(posedge clk) begin
@@ -198,6 +201,24 @@ module ztm_tracker
     end
   end
 
+  // Register the FIFO head. Both candidates are read from the pointers, and the late allocate
+  // only picks one. A retire into an emptied FIFO becomes the head at once.
+  assign free_read_next = free_read + 1'b1;
+  assign head_stay = retire_valid && free_write == free_read ? retire_slot : free_fifo[free_read];
+  assign head_after = retire_valid && free_write == free_read_next ? retire_slot : free_fifo[free_read_next];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_head <= '0;
+    end else if (allocate) begin
+      free_head <= head_after;
+    end else begin
+      free_head <= head_stay;
+    end
+  end
+
+  assign free_slot = free_head;
+
   // Check the drain candidate against requests in flight
   assign candidate_tile = entry_tile[drain_candidate_slot];
 
@@ -212,5 +233,6 @@ module ztm_tracker
   assert property (@(posedge clk) disable iff (rst) allocate |-> free_count != '0);
   assert property (@(posedge clk) disable iff (rst) retire_valid |-> entry_valid[retire_slot]);
   assert property (@(posedge clk) disable iff (rst) close_valid |-> entry_valid[close_slot]);
+  assert property (@(posedge clk) disable iff (rst) free_count != '0 |-> free_head == free_fifo[free_read]);
 
 endmodule
