@@ -167,14 +167,18 @@ module ztm_rop_in
     end
   end
 
+  // Load the entries from registers alone and let the late advance only enable the head.
+  // An entry written while it stays invalid is never read, so a copy of a request that
+  // leaves at once does no harm. A full skid never takes a port request (checked below).
   always_ff @(posedge clk) begin
-    if (pop_skid) begin
-      skid[0] <= skid[1];
+    if (!skid_valid[0] || head_advance) begin
+      if (skid_valid[0] && skid_valid[1]) begin
+        skid[0] <= skid[1];
+      end else begin
+        skid[0] <= port_request;
+      end
     end
-    if (push_port && kept_count == 2'd0) begin
-      skid[0] <= port_request;
-    end
-    if (push_port && kept_count == 2'd1) begin
+    if (port_live) begin
       skid[1] <= port_request;
     end
   end
