@@ -313,17 +313,27 @@ module ztm_control
   assign state = d_byte[1:0];
   assign clear_index = d_byte[4:2];
   assign payload_format = d_byte[7:5];
-  assign clear_value = cv_values[32*clear_index +: 32];
+
+  // Select the clear value as an AND-OR, because the index comes late from the macro word
+  always_comb begin
+    clear_value = '0;
+    for (int i = 0; i < 8; i++) begin
+      clear_value = clear_value | ({32{clear_index == 3'(i)}} & cv_values[32*i +: 32]);
+    end
+  end
 
   assign cleared = state == STATE_CLEARED;
   assign compressed = state == STATE_COMPRESSED;
   assign expanded = state[1];
 
-  assign is_read = d_request.op == OP_READ;
-  assign is_full_write = d_request.op == OP_FULL_WRITE;
-  assign is_masked_write = d_request.op == OP_MASKED_WRITE;
-  assign is_fast_clear = d_request.op == OP_FAST_CLEAR;
-  assign is_evict = d_request.op == OP_EVICT;
+  // Decode the op at M, so the D decision starts from flops
+  always_ff @(posedge clk) begin
+    is_read <= m_request.op == OP_READ;
+    is_full_write <= m_request.op == OP_FULL_WRITE;
+    is_masked_write <= m_request.op == OP_MASKED_WRITE;
+    is_fast_clear <= m_request.op == OP_FAST_CLEAR;
+    is_evict <= m_request.op == OP_EVICT;
+  end
 
   // Choose the action
   assign joins = (is_read || is_masked_write) && d_slot_hit;
