@@ -5,3 +5,5 @@ synthesis_run = gatesyn tools/synth.tcl
 
 # Place and route is laypnr, which takes the OpenROAD scripts in flow/.
 layout_run = laypnr -threads 8 -no_splash -log $(2) -exit $(1)
+
+include tools/equivalence.mk
