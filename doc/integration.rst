@@ -8,8 +8,12 @@ it in the chip: its views, pins, clocks, constraints, power and test.
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout into
-``build/handoff``. Nothing in that folder is committed.
+``make handoff`` builds the views of the finished layout into
+``build/handoff``, running the flow first where it is out of date, and then
+checks that every file exists, is not empty and names ``taranaki_ztm``.
+Nothing in that folder is committed. Once the layout is built, the views take
+about a minute and a half. ``make -j 3 handoff`` writes the modes and corners
+side by side.
 
 ==================  ==================================================
 view                file
@@ -19,13 +23,40 @@ abstract            ``taranaki_ztm.lef``
 timing              ``taranaki_ztm_{ss,tt,ff}.lib``, one per corner
 netlist             ``taranaki_ztm.v`` (final, with scan)
 parasitics          ``taranaki_ztm_{ss,tt,ff}.spef``
-constraints         ``constraints/func.sdc``, ``shift.sdc``, ``mbist.sdc``
+constraints         ``taranaki_ztm_{func,shift,mbist}.sdc``, one per mode
 scan                ``taranaki_ztm.scan_chains.txt``
 ==================  ==================================================
 
-Each timing view is written in a session of its own corner, from an SDC
-without the port driving cells, so that the fast view keeps its own clock to
-output delays.
+The netlist leaves out the taps, fill and decap cells, which hold no logic.
+The layout keeps them. Scan stitching leaves each old ``scan_out`` net under
+the port's name, so those 16 nets are renamed ``net_scan_out_N_`` in the DEF,
+netlist and SPEF alike.
+
+The constraint files are flat copies of ``constraints/func.sdc``,
+``shift.sdc`` and ``mbist.sdc`` as read on the finished layout, so they need
+no other file. Each port budget counts from the clock pin whose arrival is
+nearest the mean at the slow corner.
+
+Each timing view is written in a session of its own corner, because with
+several corners loaded the fast view would get the slow clock to output
+delays. The views are timed in func mode, from a copy of its constraints
+without ``set_driving_cell``, because a timing model writer can count the
+port driver into every arc. Every port of the views is related to one
+clock, so the exceptions between clocks, which the views leave out, do not
+change them. ``scan_en`` and ``test_mode`` have no arcs, since func mode holds
+them at 0.
+
+The kit's extraction rules hold one model, so the three SPEF files carry the
+same parasitics under the corner names.
+
+The chain file is the one written at placement, checked cell by cell against
+the chains traced in the finished database from ``scan_in[n]`` to
+``scan_out[n]``. A mismatch stops ``make handoff``.
+
+To hand off an earlier routed stage, name it without its extension, for
+example ``make handoff HANDOFF_FROM=build/flow/7_route``. The GDS is then
+merged from that stage's DEF. ``make test-handoff-check`` shows that the check
+fails on damaged copies of the views.
 
 Pins
 ----
