@@ -697,6 +697,81 @@
     $display("cycle %0d: four masked writes to cleared and compressed tiles done", cycle);
   endtask
 
+  // Masked writes to one tile at every gap, so that one joins its slot as the merge unit writes it
+  task automatic masked_write_gaps();
+    int tile;
+    longint start;
+    for (int state = 0; state < 2; state++) begin
+      for (int gap = 1; gap <= 24; gap++) begin
+        tile = fresh_tile();
+        prepare_tile(tile, state);
+        wait_idle("masked write gap preparation");
+        start = cycle + 4;
+        masked_write(tile, random_below(4), random_mask(), random_sector(), start);
+        masked_write(tile, random_below(4), random_mask(), random_sector(), start + gap);
+        wait_idle("masked writes at a gap", 2000);
+        read_tile(tile);
+        wait_idle("masked write gap read back");
+        check_l2_tile(tile, $sformatf("masked writes %0d cycles apart on a %s tile", gap, state_name(state)));
+      end
+    end
+    $display("cycle %0d: masked write pairs at gaps of 1 to 24 cycles done", cycle);
+
+    // Repeat the two gaps that bring the second write to D as the merge unit writes the tile,
+    // after a clear fill and after a decode at the bench's L2 latency, once on every slot.
+    // Slots are handed out in turn, so 64 expansions in a row reach each one.
+    for (int state = 0; state < 2; state++) begin
+      for (int n = 0; n < 66; n++) begin
+        tile = fresh_tile();
+        prepare_tile(tile, state);
+        wait_idle("slot round preparation");
+        start = cycle + 4;
+        masked_write(tile, random_below(4), random_mask(), random_sector(), start);
+        masked_write(tile, random_below(4), random_mask(), random_sector(), start + (state == 0 ? 3 : 23));
+        wait_idle("masked write joining at the tile write", 2000);
+        check_l2_tile(tile, $sformatf("masked write joining a %s tile at its tile write", state_name(state)));
+      end
+    end
+    $display("cycle %0d: masked writes joining at the tile write on every slot done", cycle);
+  endtask
+
+  // An expansion drain must not pass an older write beat of its tile still in the write queue.
+  // Two beats of other tiles go first while l2_wr_ready is low, so the older beat waits in the
+  // queue behind the output register when the drain arrives. Every round queues three entries,
+  // so eight rounds in a row put the older beat in each of the eight queue entries.
+  task automatic drain_behind_queued_write();
+    int tile;
+    bit forward;
+    string where;
+    for (int round = 0; round < 16; round++) begin
+      forward = round[0];
+      tile = (fresh_tile() & ~14'h0002) | (round[3] ? 14'h0002 : 14'h0000);
+      if (forward) begin
+        fast_clear(tile, 1 + random_below(6));
+        masked_write(tile, random_below(4), random_mask(), random_sector());
+        wait_idle("drain order preparation");
+      end
+
+      // Queue the older beat, then clear the tile and expand it again
+      write_hold = 1;
+      full_write(fresh_tile(), random_sector(), random_below(8));
+      full_write(fresh_tile(), random_sector(), random_below(8));
+      if (forward) masked_write(tile, random_below(4), random_mask(), random_sector());
+      else full_write(tile, random_sector(), random_below(8));
+      fast_clear(tile, 1 + random_below(6));
+      masked_write(tile, random_below(4), random_mask(), random_sector());
+      tick(80);
+      write_hold = 0;
+
+      where = $sformatf("drain of tile %s behind its %s", hex_tile(tile), forward ? "forward" : "full write");
+      wait_idle(where);
+      read_tile(tile);
+      wait_idle("drain order read back");
+      check_l2_tile(tile, where);
+    end
+    $display("cycle %0d: drains behind queued write beats done", cycle);
+  endtask
+
   task automatic reads_after_writes();
     int tile;
     int sector;
@@ -910,6 +985,8 @@
     op_pairs();
     shared_word_pairs();
     four_masked_writes();
+    masked_write_gaps();
+    drain_behind_queued_write();
     reads_after_writes();
     zero_mask_writes();
     register_port_checks();
