@@ -37,6 +37,13 @@ module ztm_reg_driver
     reg_req = 1'b0;
   end
 
+  // Put the next transfer's fields on the port with the request low
+  function automatic void preset(input bit write, input int index, input logic [31:0] value);
+    reg_write = write;
+    reg_index = 3'(index);
+    reg_wdata = value;
+  endfunction
+
   // Four-phase transfer; inputs change and outputs are read at the falling edge
   task automatic transfer(input bit write, input int index, input logic [31:0] value,
                           output logic [31:0] data, output int status, input bit through_reset = 0);

@@ -483,6 +483,57 @@
     end
   endtask
 
+  // rst_reg_n just after an acknowledge, while the requester already shows its next write with
+  // reg_req low. With clk slower than clk_reg the finished request is still high in clk when
+  // the port registers take the new fields, and that must not count as a second request.
+  task automatic register_reset_after_acknowledge();
+    real periods[2];
+    real normal_period;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] stray;
+    logic [31:0] seen;
+    int status;
+    normal_period = clk_period;
+    periods[0] = normal_period;
+    periods[1] = 20.0;
+    foreach (periods[p]) begin
+      register_write(5, random_word());
+      value = random_word();
+      stray = ~model.clear_value[5];
+
+      // Write index 6 and reset the port at its acknowledge
+      clk_period = periods[p];
+      tick(4);
+      model.clear_value_begin(6, value);
+      fork
+        registers.transfer(1, 6, value, data, status);
+        begin
+          @(posedge reg_ack);
+          #1.0;
+          rst_reg_n = 1'b0;
+          registers.preset(1, 5, stray);
+          #40.0;
+          rst_reg_n = 1'b1;
+        end
+      join
+      model.clear_value_commit(6);
+      tick(4);
+      clk_period = normal_period;
+      tick(8);
+      $display("cycle %0d: rst_reg_n at the acknowledge with clk at %0.2f ns, transfer status %0d", cycle,
+               periods[p], status);
+
+      // Check that only the acknowledged write landed
+      register_read(5, seen);
+      if (seen !== model.clear_value[5]) begin
+        fail($sformatf("clear value 5 reads %08h after rst_reg_n with clk at %0.2f ns, expected %08h (the unrequested write was %08h)",
+                       seen, periods[p], model.clear_value[5], stray));
+      end
+      register_check(6, $sformatf("acknowledged write before rst_reg_n with clk at %0.2f ns", periods[p]));
+    end
+  endtask
+
   // A start level left high by a finished run must not start another
   task automatic stale_start();
     int cycles;
@@ -598,6 +649,9 @@
 
     $display("cycle %0d: resets across a register write", cycle);
     resets_across_register_transfer();
+
+    $display("cycle %0d: rst_reg_n at a register acknowledge", cycle);
+    register_reset_after_acknowledge();
 
     $display("cycle %0d: stale MBIST start", cycle);
     stale_start();
