@@ -129,9 +129,10 @@ module ztm_control
 
   logic       last_valid;
   request_t   last_request;
+  request_t   m_copy;
   logic       m_from_d;
-  logic       m_from_last;
-  request_t   m_source;
+  logic       m_keeps_d;
+  logic       m_keeps_last;
   logic       m_keeps_byte;
   logic       d_may_write;
 
@@ -184,6 +185,16 @@ module ztm_control
   // A masked write or eviction leaves its tile expanded
   function automatic logic leaves_expanded(op_t op);
     return op == OP_MASKED_WRITE || op == OP_EVICT;
+  endfunction
+
+  function automatic logic keeps_byte(request_t source, request_t request);
+    if (source.tile != request.tile) begin
+      return 1'b0;
+    end
+    if (sets_byte(source.op) && sets_byte(request.op)) begin
+      return byte_set_by(source) == byte_set_by(request);
+    end
+    return leaves_expanded(source.op) && leaves_expanded(request.op);
   endfunction
 
   // Alternate the two sources when both wait
@@ -276,29 +287,24 @@ module ztm_control
     last_request <= d_request;
   end
 
-  // Find the decision that M will take its byte from
-  assign m_from_d = d_valid && d_request.tile[11:0] == m_request.tile[11:0];
-  assign m_from_last = last_valid && last_request.tile[11:0] == m_request.tile[11:0];
-  assign m_source = m_from_d ? d_request : last_request;
-
-  // Predict at M which requests leave the byte as it is. Only a source on the same tile whose
-  // new byte follows from its op alone is trusted, so every other request writes.
-  always_comb begin
-    m_keeps_byte = 1'b0;
-    if ((m_from_d || m_from_last) && m_source.tile == m_request.tile) begin
-      if (sets_byte(m_source.op) && sets_byte(m_request.op)) begin
-        m_keeps_byte = byte_set_by(m_source) == byte_set_by(m_request);
-      end else if (leaves_expanded(m_source.op) && leaves_expanded(m_request.op)) begin
-        m_keeps_byte = 1'b1;
-      end
-    end
+  // Keep a copy of the M request for the write prediction, away from the tracker's CAM load
+  always_ff @(posedge clk) begin
+    m_copy <= r1_request;
   end
+
+  // Predict at M which requests leave the byte as it is. Only the decision that M forwards
+  // from, on the same tile, whose new byte follows from its op alone is trusted, so every
+  // other request writes.
+  assign m_from_d = d_valid && d_request.tile[11:0] == m_copy.tile[11:0];
+  assign m_keeps_d = d_valid && keeps_byte(d_request, m_copy);
+  assign m_keeps_last = last_valid && keeps_byte(last_request, m_copy);
+  assign m_keeps_byte = m_keeps_d || (!m_from_d && m_keeps_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       d_may_write <= 1'b0;
     end else begin
-      d_may_write <= m_valid && m_request.op != OP_READ && !m_keeps_byte;
+      d_may_write <= m_valid && m_copy.op != OP_READ && !m_keeps_byte;
     end
   end
 
