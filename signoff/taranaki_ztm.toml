@@ -25,6 +25,50 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# drivers and loads at every port, from the port constraints
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# scan chain ends, half of the clock period of the mode
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# TAP pins, a quarter of the tck period, inputs from the falling edge
+[[timing.port]]
+name = "tms"
+input_ns = [0, 5.0]
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0, 5.0]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0, 5.0]
+
+# functional ports in scan shift keep their functional share of the 5 ns period
+[[timing.port]]
+name = "rop_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # macros with the project's own models
 [[macro]]
 name = "fakeram7_256x32"
