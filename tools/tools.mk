@@ -4,6 +4,8 @@
 synthesis_run = gatesyn tools/synth.tcl
 
 # Place and route is laypnr, which takes the OpenROAD scripts in flow/.
-layout_run = laypnr -threads 8 -no_splash -log $(2) -exit $(1)
+# Its own options beyond OpenROAD's come from a file that flow/common.tcl reads.
+layout_options := tools/layout_options.tcl
+layout_run = LAYOUT_OPTIONS=$(layout_options) laypnr -threads 8 -no_splash -log $(2) -exit $(1)
 
 include tools/equivalence.mk
