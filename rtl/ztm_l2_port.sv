@@ -104,6 +104,10 @@ module ztm_l2_port
   logic               write_pair;
   logic [3:0]         write_pushes;
   logic [3:0]         write_waiting;
+  logic [3:0]         write_count_kept;
+  logic [3:0]         write_count_taken;
+  logic [3:0]         write_waiting_kept;
+  logic [3:0]         write_waiting_taken;
   logic               write_ready;
   logic               write_beat;
   logic [READS-1:0]   write_new_wait;
@@ -143,6 +147,13 @@ module ztm_l2_port
   logic [3:0]         read_count;
   logic               read_push;
   logic [3:0]         read_waiting;
+  logic [3:0]         read_count_kept;
+  logic [3:0]         read_count_taken;
+  logic [3:0]         read_waiting_kept;
+  logic [3:0]         read_waiting_taken;
+  logic [3:0]         read_waiting_alone;
+  logic [3:0]         read_waiting_after_write;
+  logic [3:0]         read_waiting_free;
   logic               read_ready;
   logic               read_output_free;
   logic               read_load;
@@ -167,6 +178,8 @@ module ztm_l2_port
   logic [3:0]         tag_head;
   logic [3:0]         tag_tail;
   logic [4:0]         tag_count;
+  logic [4:0]         tag_count_kept;
+  logic [4:0]         tag_count_taken;
   logic               return_accept;
   logic               return_valid;
   tag_t               return_tag;
@@ -178,6 +191,8 @@ module ztm_l2_port
   logic [1:0]         decode_tail;
   logic [2:0]         decode_count;
   logic [2:0]         decode_reserved;
+  logic [2:0]         reserved_kept;
+  logic [2:0]         reserved_loaded;
   logic               decode_push;
   logic               decode_pop;
   logic               decode_room;
@@ -215,6 +230,13 @@ module ztm_l2_port
   assign write_new_drain_wait = drain_busy && !drain_done && drain_tile_q == write_command.tile;
   assign read_new_drain_wait = drain_busy && !drain_done && drain_tile_q == read_command.tile;
 
+  // Work out the write counts for both outcomes of the handshake. The ready inputs and the load
+  // only pick one at the flop, because the L2 inputs leave little of the cycle.
+  assign write_count_kept = write_count + write_pushes;
+  assign write_count_taken = write_count_kept - 4'(l2_wr_valid && !output_from_drain);
+  assign write_waiting_kept = write_waiting + write_pushes;
+  assign write_waiting_taken = write_waiting_kept - 4'(!drain_select);
+
   // Write queue state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -245,11 +267,11 @@ module ztm_l2_port
       if (write_load && !drain_select) begin
         write_issue <= write_issue + 1'b1;
       end
-      write_waiting <= write_waiting + write_pushes - 4'(write_load && !drain_select);
+      write_waiting <= write_load ? write_waiting_taken : write_waiting_kept;
       if (write_accept && !output_from_drain) begin
         write_head <= write_head + 1'b1;
       end
-      write_count <= write_count + write_pushes - 4'(write_accept && !output_from_drain);
+      write_count <= l2_wr_ready ? write_count_taken : write_count_kept;
     end
   end
 
@@ -435,6 +457,16 @@ module ztm_l2_port
   // Read queue state
   assign read_push = read_command.valid;
 
+  // Work out the read counts for both outcomes of the handshake
+  assign read_count_kept = read_count + 4'(read_push);
+  assign read_count_taken = read_count_kept - 4'(l2_rd_valid);
+  assign read_waiting_kept = read_waiting + 4'(read_push);
+  assign read_waiting_taken = read_waiting_kept - 4'd1;
+  assign read_waiting_alone = read_ready ? read_waiting_taken : read_waiting_kept;
+  assign read_waiting_after_write = read_ready || (read_after_write && l2_wr_valid) ? read_waiting_taken
+                                                                                   : read_waiting_kept;
+  assign read_waiting_free = l2_wr_ready ? read_waiting_after_write : read_waiting_alone;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= '0;
@@ -467,8 +499,8 @@ module ztm_l2_port
       if (read_accept) begin
         read_head <= read_head + 1'b1;
       end
-      read_count <= read_count + 4'(read_push) - 4'(read_accept);
-      read_waiting <= read_waiting + 4'(read_push) - 4'(read_load);
+      read_count <= l2_rd_ready ? read_count_taken : read_count_kept;
+      read_waiting <= read_output_free ? read_waiting_free : read_waiting_kept;
     end
   end
 
@@ -555,6 +587,9 @@ module ztm_l2_port
   end
 
   // Keep a tag for every read until its return
+  assign tag_count_kept = tag_count + 5'(read_push);
+  assign tag_count_taken = tag_count_kept - 5'(l2_ret_ready);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_head <= '0;
@@ -567,7 +602,7 @@ module ztm_l2_port
       if (return_accept) begin
         tag_head <= tag_head + 1'b1;
       end
-      tag_count <= tag_count + 5'(read_push) - 5'(return_accept);
+      tag_count <= l2_ret_valid ? tag_count_taken : tag_count_kept;
     end
   end
 
@@ -625,6 +660,8 @@ module ztm_l2_port
   assign decode_push = return_valid && return_tag.kind != READ_RESPONSE;
   assign decode_pop = job_valid && job_ready;
   assign decode_room = decode_reserved != 3'(DECODES);
+  assign reserved_kept = decode_reserved - 3'(decode_pop);
+  assign reserved_loaded = reserved_kept + 3'(read_decode[read_issue]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -640,7 +677,7 @@ module ztm_l2_port
         decode_head <= decode_head + 1'b1;
       end
       decode_count <= decode_count + 3'(decode_push) - 3'(decode_pop);
-      decode_reserved <= decode_reserved + 3'(read_load && read_decode[read_issue]) - 3'(decode_pop);
+      decode_reserved <= read_load ? reserved_loaded : reserved_kept;
     end
   end
 
