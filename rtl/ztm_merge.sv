@@ -34,8 +34,8 @@ module ztm_merge
   input  logic               tile_write_ready,
   output logic [5:0]         tile_write_slot,
   output logic [2047:0]      tile_write_data,
-  input  logic               rmw_valid,
-  input  logic [2:0]         rmw_pointer,
+  input  logic               rmw_valid,     // a cycle ahead of rmw_rows
+  input  logic [2:0]         rmw_pointer,   // with rmw_valid
   input  logic [511:0]       rmw_rows,
   output logic [511:0]       rmw_data,
 
@@ -82,6 +82,8 @@ module ztm_merge
   logic [2:0]          apply_pointer;
   logic [1:0]          apply_sector;
   logic                apply_go;
+  logic                rmw_gated_clk;
+  logic [575:0]        rmw_write;
   logic [511:0]        write_data;
   logic [63:0]         write_mask;
 
@@ -244,9 +246,23 @@ module ztm_merge
   assign write_data = read_b_data[511:0];
   assign write_mask = read_b_data[575:512];
 
+  // Read a staged merge's sector and mask a cycle before its rows arrive. The read port fans
+  // out to every request queue entry, so it cannot share a cycle with the merge and the
+  // staging write registers.
+  ztm_clock_gate u_rmw_gate (
+    .clk       (clk),
+    .enable    (rmw_valid),
+    .scan_en   (scan_en),
+    .gated_clk (rmw_gated_clk)
+  );
+
+  always_ff @(posedge rmw_gated_clk) begin
+    rmw_write <= read_b_data;
+  end
+
   // Merge a staged sector for the staging unit
-  assign rmw_data = {merge_bytes(rmw_rows[511:256], write_data[511:256], write_mask[63:32]),
-                     merge_bytes(rmw_rows[255:0], write_data[255:0], write_mask[31:0])};
+  assign rmw_data = {merge_bytes(rmw_rows[511:256], rmw_write[511:256], rmw_write[575:544]),
+                     merge_bytes(rmw_rows[255:0], rmw_write[255:0], rmw_write[543:512])};
 
   // Write the rows of the hold register
   for (genvar r = 0; r < 8; r++) begin : gen_row

@@ -27,8 +27,8 @@ module ztm_stage
   output logic            tile_write_ready,
   input  logic [5:0]      tile_write_slot,
   input  logic [2047:0]   tile_write_data,
-  output logic            rmw_valid,
-  output logic [2:0]      rmw_pointer,
+  output logic            rmw_valid,     // a cycle ahead of rmw_rows
+  output logic [2:0]      rmw_pointer,   // with rmw_valid
   output logic [511:0]    rmw_rows,
   input  logic [511:0]    rmw_data,
 
@@ -150,6 +150,7 @@ module ztm_stage
   logic [13:0]         op_tile [3];
   logic                op_evict [3];
   logic [511:0]        sector_rows;
+  logic [7:0]          writeback_row;
 
   // serves waiting for the response write bus
   logic [3:0]          serve_lock;
@@ -160,6 +161,7 @@ module ztm_stage
   logic                serve_arrive;
   logic                serve_taken;
   logic [1:0]          serve_out_sector;
+  logic [1:0]          serve_next_sector;
 
   // Decode the slots of the commands and the hold register
   always_comb begin
@@ -424,9 +426,25 @@ module ztm_stage
     end
   end
 
+  // Decide the write-back and its rows a cycle early, because they steer 2048 write-data bits.
+  // The merge unit reads the request queue for the write-back in the cycle before, on a flag
+  // that is registered for the same reason.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rmw_valid <= 1'b0;
+      writeback <= 1'b0;
+      writeback_row <= '0;
+    end else begin
+      rmw_valid <= access_valid[0] && access_op[0] == ACCESS_MERGE;
+      writeback <= rmw_valid;
+      for (int r = 0; r < 8; r++) begin
+        writeback_row[r] <= rmw_valid && op_sector[1] == 2'(r / 2);
+      end
+    end
+  end
+
   // A served sector stays in its two wrappers until the response queue takes it, so no other
   // access may touch those macros in the meantime. Tile writes and drains wait for every lock.
-  assign writeback = access_valid[2] && access_op[2] == ACCESS_MERGE;
   assign tile_write_ready = !writeback && serve_lock == '0;
   assign tile_write = tile_write_valid && tile_write_ready;
 
@@ -497,7 +515,7 @@ module ztm_stage
     logic         gated_clk;
     logic [255:0] wdata_q;
 
-    assign merge_row = writeback && op_sector[2] == 2'(r / 2);
+    assign merge_row = writeback_row[r];
 
     ztm_clock_gate u_wdata_gate (
       .clk       (clk),
@@ -596,7 +614,17 @@ module ztm_stage
     end
   end
 
-  assign serve_out_sector = serve_sector[serve_head];
+  // Keep the head sector in a register, so the serve data select comes from a flop
+  assign serve_next_sector = serve_sector[serve_head + 2'd1];
+
+  always_ff @(posedge clk) begin
+    if (serve_taken && serve_count > 3'd1) begin
+      serve_out_sector <= serve_next_sector;
+    end else if (serve_taken || serve_count == '0) begin
+      serve_out_sector <= op_sector[1];
+    end
+  end
+
   assign serve_valid = serve_count != '0;
 
   always_comb begin
@@ -607,8 +635,7 @@ module ztm_stage
       default: serve_data = {macro_rdata[7], macro_rdata[6]};
     endcase
   end
-  assign rmw_valid = writeback;
-  assign rmw_pointer = op_pointer[2];
+  assign rmw_pointer = op_pointer[1];
   assign rmw_rows = sector_rows;
 
   // Pass a drain to the L2 port when its buffer is free, else keep the slot for a second read
