@@ -30,7 +30,8 @@ module ztm_sram_meta (
   logic [7:0]  macro_addr;
   logic [31:0] macro_wdata;
   logic [31:0] macro_rdata;
-  logic        mismatch;
+  logic        mismatch_q;
+  logic        fail_held;
 
   // Register the select and the BIST command
   always_ff @(posedge clk) begin
@@ -73,17 +74,27 @@ module ztm_sram_meta (
     rdata <= macro_rdata;
   end
 
-  // Compare and hold failures
-  assign mismatch = rdata != {32{expect_q}};
-
+  // Register the compare and let the fail output OR it with the held fail, to keep the compare
+  // apart from the loaded read data without delaying a failing read.
   always_ff @(posedge clk) begin
     if (rst) begin
-      bist_fail <= 1'b0;
-    end else if (bist_select && !select_q) begin
-      bist_fail <= 1'b0;
-    end else if (check_q && mismatch) begin
-      bist_fail <= 1'b1;
+      mismatch_q <= 1'b0;
+    end else begin
+      mismatch_q <= check_q && rdata != {32{expect_q}};
     end
   end
+
+  // Hold failures until the next select
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fail_held <= 1'b0;
+    end else if (bist_select && !select_q) begin
+      fail_held <= 1'b0;
+    end else if (mismatch_q) begin
+      fail_held <= 1'b1;
+    end
+  end
+
+  assign bist_fail = fail_held || mismatch_q;
 
 endmodule

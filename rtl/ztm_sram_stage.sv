@@ -34,8 +34,8 @@ module ztm_sram_stage (
   logic [5:0]   macro_addr;
   logic [255:0] macro_wdata;
   logic [255:0] macro_rdata;
-  logic [7:0]   mismatch_word;
-  logic         mismatch;
+  logic [7:0]   mismatch_q;
+  logic         fail_held;
 
   // Skip BIST addresses above the 64 rows of this macro
   assign bist_in_range = bist_addr[7:6] == 2'b00;
@@ -75,7 +75,6 @@ module ztm_sram_stage (
 
   for (genvar w = 0; w < 8; w++) begin : gen_word
     assign macro_wdata[32*w +: 32] = select_q_data[w] ? {32{bist_data_q[w]}} : func_wdata[32*w +: 32];
-    assign mismatch_word[w] = rdata[32*w +: 32] != {32{expect_q[w]}};
   end
 
   fakeram7_64x256 u_macro (
@@ -92,17 +91,30 @@ module ztm_sram_stage (
     rdata <= macro_rdata;
   end
 
-  // Compare and hold failures
-  assign mismatch = |mismatch_word;
-
+  // Compare each 32 bits behind the read data register and gather the results after the next
+  // edge, because the whole 256-bit compare does not fit in one cycle. The fail output ORs the
+  // held fail with the new results, so a failing read shows at the same edge as before.
   always_ff @(posedge clk) begin
     if (rst) begin
-      bist_fail <= 1'b0;
-    end else if (bist_select && !select_q) begin
-      bist_fail <= 1'b0;
-    end else if (check_q && mismatch) begin
-      bist_fail <= 1'b1;
+      mismatch_q <= '0;
+    end else begin
+      for (int w = 0; w < 8; w++) begin
+        mismatch_q[w] <= check_q && rdata[32*w +: 32] != {32{expect_q[w]}};
+      end
     end
   end
+
+  // Hold failures until the next select
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fail_held <= 1'b0;
+    end else if (bist_select && !select_q) begin
+      fail_held <= 1'b0;
+    end else if (mismatch_q != '0) begin
+      fail_held <= 1'b1;
+    end
+  end
+
+  assign bist_fail = fail_held || mismatch_q != '0;
 
 endmodule
