@@ -24,7 +24,7 @@ help:
 # Stages and the files whose content each one reads. A stage is redone when
 # the content of its inputs or of the stage before it changes.
 FLOW_STAGES := 1_synth 2_floorplan 3_grid 4_scan 5_place 6_cts 7_route 8_finish
-FLOW_BASE := flow/common.tcl flow/settings/platform.tcl $(sort $(wildcard constraints/*.sdc)) tools/tools.mk
+FLOW_BASE := flow/common.tcl flow/settings/platform.tcl $(sort $(wildcard constraints/*.sdc)) tools/tools.mk $(layout_options)
 FLOW_SETTINGS := $(sort $(wildcard flow/settings/*.tcl))
 1_synth_INPUTS := $(RTL_FILES) tools/synth.tcl flow/1_synth.tcl
 2_floorplan_INPUTS := flow/2_floorplan.tcl

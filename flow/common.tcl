@@ -1,6 +1,13 @@
 # Shared set-up of the flow stages
 
 source flow/settings/flow.tcl
+
+# options that only the layout tool takes, from the tool's own folder
+array set tool_options {cts {}}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
