@@ -35,9 +35,49 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# buffer the ports, and place
+# buffer the ports
 buffer_ports -inputs -outputs
+
+# Hold the cells thin beside the pin edge of each staging macro while they
+# are spread. Some 800 pins face one edge, and cells packed up to the halo
+# left the router no room to reach them. The blockages go once the cells are
+# spread, because the taps and row ends in them fail the placement check.
+set halo $floorplan(halo)
+set width $place(pin_channel_width)
+set channels {}
+set core [$block getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }] \
+  core_left core_bottom core_right core_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $place(pin_channel_masters)} continue
+  set box [$inst getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin_box [$iterm getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      break
+    }
+  }
+  set x_min [expr {[$box xMin] / double($dbu)}]
+  set x_max [expr {[$box xMax] / double($dbu)}]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set region [list [expr {$x_min - $halo - $width}] [expr {[$box yMin] / double($dbu) - $halo}] [expr {$x_min - $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+  } else {
+    set region [list [expr {$x_max + $halo}] [expr {[$box yMin] / double($dbu) - $halo}] [expr {$x_max + $halo + $width}] [expr {[$box yMax] / double($dbu) + $halo}]]
+  }
+  lassign $region left bottom right top
+  set region [list [expr {max($left, $core_left)}] [expr {max($bottom, $core_bottom)}] \
+    [expr {min($right, $core_right)}] [expr {min($top, $core_top)}]]
+  lappend channels [create_blockage -region $region -max_density $place(pin_channel_density)]
+}
+puts "place: [llength $channels] pin channels of $width um at $place(pin_channel_density)% density"
+
+# place
 global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+foreach channel $channels {
+  odb::dbBlockage_destroy $channel
+}
 
 # collect the scan flops with their clock and centre, in the func mode
 set_mode func
