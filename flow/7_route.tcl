@@ -17,9 +17,12 @@ unset_dont_use $cts(hold_cells)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
 
-# global route, then repair on its wires
+# Global route, then repair on its wires. Long wires that the placement
+# estimate missed, such as those to the output buffers at the east edge, are
+# buffered before the timing repair sees them.
 global_route -congestion_report_file $report_dir/7_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
