@@ -121,11 +121,13 @@ test-floorplan-check: $(FLOW_DIR)/5_place.odb
 check-select: $(FLOW_DIR)/5_place.odb
 	STAGE=5_place $(call layout_run,flow/check_select.tcl,$(FLOW_DIR)/logs/check_select.log)
 
-# Draw the latest placement.
-$(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb scripts/picture.tcl
-	DEF=$(FLOW_DIR)/5_place.def PNG=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+# Draw a stage's layout with its cell density (PICTURE_STAGE=8_finish for the
+# final one).
+PICTURE_STAGE ?= 5_place
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb scripts/picture.tcl
+	DEF=$(FLOW_DIR)/$*.def PNG=$@ RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl
-picture: $(FLOW_DIR)/5_place.png
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).png
 
 # Hold the placed design to the static drop budget.
 ir: $(FLOW_DIR)/5_place.odb

@@ -6,4 +6,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -resolution $::env(RESOLUTION) $::env(PNG)
+
+# Leave out the supply nets, which cover the core, and show the cell
+# density in their place.
+save_image -resolution $::env(RESOLUTION) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Heat\ Maps/Placement\ Density true} \
+  $::env(PNG)
+puts "picture: $::env(PNG) from $::env(DEF)"
