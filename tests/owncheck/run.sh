@@ -1,0 +1,51 @@
+#!/bin/sh
+# Own checks on bad inputs
+
+set -u
+chains=${SCAN_CHAINS:-build/flow/scan_chains.txt}
+placed=${PLACED_DB:-build/flow/5_place.odb}
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+status=0
+
+# Run a check and expect it to exit non-zero with the given FAIL message.
+expect_fail() {
+  name=$1 message=$2
+  shift 2
+  echo "test_owncheck: $name"
+  "$@" > "$work/$name.log" 2>&1
+  got=$?
+  if [ $got -ne 0 ] && grep -q "FAIL $message" "$work/$name.log"; then
+    echo "test_owncheck: PASS $name: $(grep -m 1 "FAIL $message" "$work/$name.log")"
+  else
+    echo "test_owncheck: FAIL $name: exit $got without 'FAIL $message'"
+    tail -20 "$work/$name.log"
+    status=1
+  fi
+}
+
+# limits tightened below the layout's figures
+expect_fail slvt_limit "SLVT is" make --no-print-directory check-slvt SLVT_LIMIT_PCT=5
+expect_fail insertion_limit "insertion delay" make --no-print-directory check-insertion INSERTION_LIMIT_PS=100
+
+# a placed database, before the clock tree
+expect_fail insertion_before_tree "the clk port drives" make --no-print-directory check-insertion OWNCHECK_DB="$placed"
+
+# a database that is not there
+expect_fail slvt_no_database "no database" make --no-print-directory check-slvt OWNCHECK_DB="$work/none.odb"
+expect_fail insertion_no_database "no database" make --no-print-directory check-insertion OWNCHECK_DB="$work/none.odb"
+
+# chain 0 one flop shorter in the chain file than in the netlist
+awk '!dropped && $1 == 0 && $4 == "flop" { dropped = 1; next } { print }' "$chains" > "$work/short_chain.txt"
+expect_fail scan_short_chain "1 of 16 chains did not pass the pattern through: 0" make --no-print-directory check-scan-shift SCAN_CHAINS="$work/short_chain.txt"
+
+# a chain file with chain 15 cut off
+awk '$1 != 15' "$chains" > "$work/no_chain.txt"
+expect_fail scan_missing_chain "$work/no_chain.txt holds chains" make --no-print-directory check-scan-shift SCAN_CHAINS="$work/no_chain.txt"
+
+if [ $status -eq 0 ]; then
+  echo "test_owncheck: PASS every check failed on its bad input"
+else
+  echo "test_owncheck: FAIL some check did not fail as it should"
+fi
+exit $status
