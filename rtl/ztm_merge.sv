@@ -82,8 +82,9 @@ module ztm_merge
   logic [2:0]          apply_pointer;
   logic [1:0]          apply_sector;
   logic                apply_go;
-  logic                rmw_gated_clk;
-  logic [575:0]        rmw_write;
+  logic [3:0]          apply_merge;
+  logic                port_b_gated_clk;
+  logic [575:0]        port_b_q;
   logic [511:0]        write_data;
   logic [63:0]         write_mask;
 
@@ -243,26 +244,38 @@ module ztm_merge
 
   assign read_b_pointer = rmw_valid ? rmw_pointer : apply_pointer;
   assign free_b = rmw_valid || apply_go;
-  assign write_data = read_b_data[511:0];
-  assign write_mask = read_b_data[575:512];
 
-  // Read a staged merge's sector and mask a cycle before its rows arrive. The read port fans
-  // out to every request queue entry, so it cannot share a cycle with the merge and the
-  // staging write registers.
-  ztm_clock_gate u_rmw_gate (
+  // Register what read port B returns and merge it in the next cycle. The port's pointer fans
+  // out to every request queue entry, so the read cannot share a cycle with a merge. A staged
+  // merge is read a cycle before its rows arrive, and a pending write is applied to the hold
+  // register a cycle after its read.
+  ztm_clock_gate u_port_b_gate (
     .clk       (clk),
-    .enable    (rmw_valid),
+    .enable    (free_b),
     .scan_en   (scan_en),
-    .gated_clk (rmw_gated_clk)
+    .gated_clk (port_b_gated_clk)
   );
 
-  always_ff @(posedge rmw_gated_clk) begin
-    rmw_write <= read_b_data;
+  always_ff @(posedge port_b_gated_clk) begin
+    port_b_q <= read_b_data;
+  end
+
+  assign write_data = port_b_q[511:0];
+  assign write_mask = port_b_q[575:512];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_merge <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        apply_merge[s] <= apply_go && apply_sector == 2'(s);
+      end
+    end
   end
 
   // Merge a staged sector for the staging unit
-  assign rmw_data = {merge_bytes(rmw_rows[511:256], rmw_write[511:256], rmw_write[575:544]),
-                     merge_bytes(rmw_rows[255:0], rmw_write[255:0], rmw_write[543:512])};
+  assign rmw_data = {merge_bytes(rmw_rows[511:256], write_data[511:256], write_mask[63:32]),
+                     merge_bytes(rmw_rows[255:0], write_data[255:0], write_mask[31:0])};
 
   // Write the rows of the hold register
   for (genvar r = 0; r < 8; r++) begin : gen_row
@@ -274,7 +287,7 @@ module ztm_merge
 
     assign fill_row = fill_load;
     assign chunk_row = chunk_load && expand_chunk == 3'(r / ROWS_PER_CHUNK);
-    assign apply_row = apply_go && apply_sector == 2'(r / 2);
+    assign apply_row = apply_merge[r / 2];
 
     ztm_clock_gate u_row_gate (
       .clk       (clk),
@@ -297,7 +310,7 @@ module ztm_merge
   end
 
   // Write the tile to staging once every pending write of the slot is in
-  assign tile_write_valid = hold_sealed && candidate == '0 && !apply_valid;
+  assign tile_write_valid = hold_sealed && candidate == '0 && !apply_valid && apply_merge == '0;
   assign tile_write_slot = hold_slot;
   assign tile_write_taken = tile_write_valid && tile_write_ready;
 
