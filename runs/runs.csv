@@ -15,3 +15,6 @@ run07,2026-12-24,afcd003,5_place,shift,2086.4,0.0,-5.9,30483,-,24466.2,129256,17
 run07,2026-12-24,afcd003,7_route,func,-323.6,-157818.4,-10.9,51335,0,26933.4,151203,23.3
 run07,2026-12-24,afcd003,7_route,mbist,-323.6,-157818.2,-10.9,51335,0,26933.4,151203,23.3
 run07,2026-12-24,afcd003,7_route,shift,1836.4,0.0,-10.9,51335,0,26933.4,151203,23.3
+run08,2026-12-24,f02e559,5_place,func,-58.2,-3120.8,-4.6,38231,-,24721.1,132011,12.8
+run08,2026-12-24,f02e559,5_place,mbist,-58.2,-3120.8,-4.6,38231,-,24721.1,132011,12.8
+run08,2026-12-24,f02e559,5_place,shift,2136.9,0.0,-4.6,38231,-,24721.1,132011,12.8
