@@ -102,7 +102,7 @@ row says so.
      - high
      - Clock-gate test enables on ``test_mode`` hid every fault on the gate enables from scan.
      - The clock gates' test enable is ``scan_en``, so gates follow their enables in capture.
-     - scan shift simulation; no ATPG run yet
+     - open: no scan capture test or fault simulation shows it yet; the scan shift simulation covers only the chains
    * - C5
      - high
      - The tracker's hold rule could not sustain same-tile runs.

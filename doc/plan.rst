@@ -405,8 +405,9 @@ Sizes
 The outline follows the first synthesis: core area = (cell area with scan
 flops + 18,067 um2 of macros) / 0.63, width to height 1:1.4. The pixel lane
 count ``LANES`` is set once after the first synthesis to come nearest 80,000
-placed cells. A tile decodes in ``64/LANES`` cycles, a read's sector in
-``16/LANES`` cycles or one.
+placed cells. The first synthesis at 32 lanes gave 134,600 cells, so
+``LANES`` is 8, the lowest value of its range. A tile decodes in eight
+cycles and a read's sector in two.
 
 Queue depths follow the stream run. A read of an expanded tile holds its
 response entry from S through the L2 round trip, about 13 cycles with the

@@ -11,15 +11,58 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 
 ![layout](doc/layout.png)
 
-**Status: not signed off.** FIGURES_STATUS
+**Status: not signed off.** The RTL, its bench, the protocol models and the flow exist at full size, and
+the flow reaches a routed layout, but setup timing is not met and the
+sign-off command has not been run on a routed layout. The figures below come
+from runs 07 and 08 (`runs/`) and from the CI trial of commit 5d158cd.
 
 ## Targets and results
 
-FIGURES_TABLE
+| target | required | measured | from |
+|---|---|---|---|
+| clk | 680 ps at SS, 0.63 V, 100 C, every mode at SS and FF | placed WNS -58.2 ps (func, mbist), +2,137 ps (shift); routed -323.6 ps on global-route estimates | run 08 placed (f02e559), run 07 routed (afcd003) |
+| clock insertion | at most 380 ps, func, SS | flops 318.8 to 353.4 ps, macros 333.7 to 354.7 ps, after the tree with placement wires; 662 ps on the routed run 07 | run 08, `check-insertion` on run 07 |
+| SLVT share | at most 28% of cells | 12.8% placed; 23.3% routed | runs 08 and 07 |
+| floorplan | 1:1.4, 63% starting utilization | core 215.57 x 301.86 um at 63% with scan flops | run 08 |
+| static IR drop | at most 2.4% at the workload's power | 1.33% by the flow's own estimate at a default activity; sign-off ir not run | run 08 |
+| scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,748 or 2,749 flops, 4 lockup latches; shift simulation passes on run 07's netlist | run 08, `check-scan-shift` |
+| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles on RTL; not yet simulated on a final netlist | bench `mbist` run |
+| sector rate | 100% | 100% | bench `stream` run |
+| cleared read latency | at most 6 cycles | 5 | bench `latency` run |
+| cells | about 80,000 placed | 134,600 synthesized at LANES = 32; 109,244 synthesized and 132,011 placed at LANES = 8 | runs 01 and 08 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI trial of 5d158cd |
+| equivalence | flow netlist equal to the RTL | no answer (exit 2) after 900 s | CI trial of 5d158cd |
 
 ## What is closed and what is open
 
-FIGURES_OPEN
+Closed: the specification and interface documents, the design review table,
+two Murphi protocol models (`make model`, both pass), the RTL of every unit at
+LANES = 8, the self-checking bench (eight runs, all pass, also in the
+four-state simulator), sign-off's lock, design, bench and mutant checks,
+the constraints of all three modes (sign-off's early sdc, constrained and
+exceptions checks pass on the placed layout), crossings and structure
+entries, the flow through every stage to GDS, the floorplan and scan check,
+the hand-off views (`make handoff`), and the project's own checks for
+insertion delay, SLVT share and scan shift.
+
+Open, each listed in `signoff/pending` where a check runs in CI:
+
+- Setup at SS: placement misses by 58 ps in func and mbist, and routing
+  loses a further 80 to 260 ps; the worst paths are the L2 read ready into
+  the write output's clock gate, the decoder lanes, the merge unit and the
+  S-stage advance (runs 07 and 08).
+- Routing congestion at the pin edge of staging column B (142% on the
+  global route in run 08).
+- The whole `signoff run` has not been made on a routed layout, so timing
+  at the FF corner with extracted parasitics, electrical limits, power, IR,
+  DRC, LVS and gate-level simulation are unchecked.
+- The equivalence check of the flow's netlist against the RTL ends without
+  an answer; it is left out of CI until it can prove the netlist.
+- Coverage is not yet measured, since the RTL is not frozen.
+- No scan capture test shows that faults on clock-gate enables are
+  detectable (review row C4).
+
+There is one level, so flat timing across a hierarchy does not apply.
 
 ## Build and test
 
