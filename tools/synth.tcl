@@ -45,7 +45,8 @@ set_dont_touch [get_cells -hierarchical *.u_icg]
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize -effort high
+# keep the stage records that the equivalence check takes as hints
+synthesize -effort high -stages $out_dir/stages
 
 # reports
 report_results > $out_dir/results.txt
