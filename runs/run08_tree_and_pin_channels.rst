@@ -131,9 +131,10 @@ which faces the L2 band and its ports.
 What failed or went unchecked
 -----------------------------
 
-* Detailed routing had not ended when this record was written (449
-  violations after round 12, still falling), so the routed timing, the final
-  DRC, the fill, the GDS and the extracted timing are unchecked for this run.
+* Detailed routing did not end. Its process stopped in round 13 with 370
+  violations (239 of them shorts on M6, at the pin edge of staging column B)
+  after 23 minutes, so the routed timing, the final DRC, the fill, the GDS
+  and the extracted timing are unchecked for this run.
   The layout picture is that of the clock tree stage.
 * Setup misses in func and mbist at every stage from placement on. The worst
   is the port ``l2_rd_ready`` into a clock gate whose clock comes 200 ps
