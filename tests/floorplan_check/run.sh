@@ -36,14 +36,14 @@ awk '!done && /fakeram7_64x256/ && / \) N / { sub(/ \) N /, " ) FN "); done = 1 
   "$good_def" > "$work/turned.def"
 expect turned_macro fail "staging orientation" "$work/turned.def" "$good_chains"
 
-# the shortest chain one flop shorter
+# the shortest chain one flop shorter, which leaves a scan flop off the chains
 awk 'NR == FNR { if ($4 == "flop") count[$1]++; next }
      FNR == 1 { for (c in count) if (shortest == "" || count[c] < count[shortest]) shortest = c }
      $1 == shortest && $4 == "flop" { last = FNR }
      { line[FNR] = $0 }
      END { for (i = 1; i <= FNR; i++) if (i != last) print line[i] }' \
   "$good_chains" "$good_chains" > "$work/short.txt"
-expect short_chain fail "chain balance" "$good_def" "$work/short.txt"
+expect short_chain fail "chain cover" "$good_def" "$work/short.txt"
 
 # an L2 pin moved onto the north edge
 awk 'BEGIN { done = 0 }
