@@ -14,7 +14,8 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 **Status: not signed off.** The RTL, its bench, the protocol models and the flow exist at full size, and
 the flow reaches a routed layout, but setup timing is not met and the
 sign-off command has not been run on a routed layout. The figures below come
-from runs 07 and 08 (`runs/`) and from the CI trial of commit 5d158cd.
+from runs 07 and 08 (`runs/`) and from CI trials of commits 5d158cd and
+124e383.
 
 ## Targets and results
 
@@ -30,8 +31,8 @@ from runs 07 and 08 (`runs/`) and from the CI trial of commit 5d158cd.
 | sector rate | 100% | 100% | bench `stream` run |
 | cleared read latency | at most 6 cycles | 5 | bench `latency` run |
 | cells | about 80,000 placed | 134,600 synthesized at LANES = 32; 109,244 synthesized and 132,011 placed at LANES = 8 | runs 01 and 08 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI trial of 5d158cd |
-| equivalence | flow netlist equal to the RTL | no answer (exit 2) after 900 s | CI trial of 5d158cd |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI trial of 5d158cd, and the bench's own run |
+| equivalence | flow netlist equal to the RTL | placed netlist proved equal, scan held off, in 24 s | CI trial of 124e383 |
 
 ## What is closed and what is open
 
@@ -40,24 +41,25 @@ two Murphi protocol models (`make model`, both pass), the RTL of every unit at
 LANES = 8, the self-checking bench (eight runs, all pass, also in the
 four-state simulator), sign-off's lock, design, bench and mutant checks,
 the constraints of all three modes (sign-off's early sdc, constrained and
-exceptions checks pass on the placed layout), crossings and structure
+exceptions checks pass on the placed layout), the equivalence of the placed
+netlist with the RTL, crossings and structure
 entries, the flow through every stage to GDS, the floorplan and scan check,
 the hand-off views (`make handoff`), and the project's own checks for
 insertion delay, SLVT share and scan shift.
 
 Open, each listed in `signoff/pending` where a check runs in CI:
 
-- Setup at SS: placement misses by 58 ps in func and mbist, and routing
+- Setup at SS: placement misses by 58 to 67 ps in func and mbist (-66.6 ps
+  in the CI trial of 124e383, which has the later merge-unit change), and routing
   loses a further 80 to 260 ps; the worst paths are the L2 read ready into
   the write output's clock gate, the decoder lanes, the merge unit and the
   S-stage advance (runs 07 and 08).
 - Routing congestion at the pin edge of staging column B (142% on the
-  global route in run 08).
+  global route in run 08); run 08's detailed routing stopped with 370
+  violations there, so its routed figures are missing.
 - The whole `signoff run` has not been made on a routed layout, so timing
   at the FF corner with extracted parasitics, electrical limits, power, IR,
   DRC, LVS and gate-level simulation are unchecked.
-- The equivalence check of the flow's netlist against the RTL ends without
-  an answer; it is left out of CI until it can prove the netlist.
 - Coverage is not yet measured, since the RTL is not frozen.
 - No scan capture test shows that faults on clock-gate enables are
   detectable (review row C4).
