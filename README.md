@@ -42,8 +42,9 @@ LANES = 8, the self-checking bench (eight runs, all pass, also in the
 four-state simulator), sign-off's lock, design, bench and mutant checks,
 the constraints of all three modes (sign-off's early sdc, constrained and
 exceptions checks pass on the placed layout), the equivalence of the placed
-netlist with the RTL, crossings and structure
-entries, the flow through every stage to GDS, the floorplan and scan check,
+netlist with the RTL, the crossing entries (sign-off's crossings check
+passes on run 07's routed netlist), the flow through every stage to GDS in
+run 07, the floorplan and scan check,
 the hand-off views (`make handoff`), and the project's own checks for
 insertion delay, SLVT share and scan shift.
 
@@ -60,6 +61,9 @@ Open, each listed in `signoff/pending` where a check runs in CI:
 - The whole `signoff run` has not been made on a routed layout, so timing
   at the FF corner with extracted parasitics, electrical limits, power, IR,
   DRC, LVS and gate-level simulation are unchecked.
+- Sign-off's structure check found the RTL's scan_out drivers left beside
+  the chains' own in run 07; the stitch now removes them, which no routed
+  run has shown yet.
 - Coverage is not yet measured, since the RTL is not frozen.
 - No scan capture test shows that faults on clock-gate enables are
   detectable (review row C4).
