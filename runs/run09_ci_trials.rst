@@ -5,21 +5,23 @@ The CI script (``.ci/run``, then ``make ci``) was run three times in a fresh
 clone with an empty build folder and an empty HOME, at commits 5d158cd,
 124e383 and 95f060e, to find what would stop a landing.
 
-================================  =================  =================  ==========
+================================  =================  =================  =================
 step                              5d158cd            124e383            95f060e
-================================  =================  =================  ==========
-function (lock, design, bench,    pass, 324 s        error: two         see CI
+================================  =================  =================  =================
+function (lock, design, bench,    pass, 324 s        error: two         pass, 326 s
 mutants 28 of 30, 18 of 20)                          pending lists
-unit tests                        pass, 4 min        pass, 4 min
-flow through placement            pass, 273 s        pass, 171 s
-stage slack against pending       fail: no list      pass
-floorplan check and its test      pass               test fail
-early (sdc, constrained,          pass, 503 s        error: two
+unit tests                        pass, 4 min        pass, 4 min        pass, 4 min
+flow through placement            pass, 273 s        pass, 171 s        pass, 178 s
+stage slack against pending       fail: no list      pass               pass
+floorplan check and its test      pass               test fail          pass
+early (sdc, constrained,          pass, 503 s        error: two         pass, 364 s
 exceptions, taps)                                    pending lists
-equivalence                       exit 2 after       pass, 24 s
+equivalence                       exit 2 after       pass, 24 s         pass, 32 s
                                   900 s
-placed WNS func and mbist (SS)    -83.7 ps           -66.6 ps
-================================  =================  =================  ==========
+placed WNS func and mbist (SS)    -83.7 ps           -66.6 ps           -66.6 ps
+================================  =================  =================  =================
+
+The last trial ended with ``ci: 12 passed, 0 failed`` in about 30 minutes.
 
 Causes and fixes. The stage check had no ``signoff/pending`` to read, so the
 placed slack rows were written. The sign-off command refuses two lists of
