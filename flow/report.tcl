@@ -16,7 +16,8 @@ if {[scan $stage %d] >= 6} {
 }
 source $rc_tcl
 if {[design_is_routed]} {
-  estimate_parasitics -global_routing
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
 } else {
   estimate_parasitics -placement
 }
@@ -45,12 +46,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# count unrouted signal nets, open supply pins and placement faults of a routed stage
+set routing_figures ""
+if {[design_is_routed]} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set supply_open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr supply_open
+      }
+    }
+  }
+  set placement_faults [catch {check_placement}]
+  set routing_figures [format " unrouted_nets %d supply_open_pins %d placement_faults %d" $unrouted $supply_open $placement_faults]
+}
+
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 set hold [worst_slack -min]
 set summary [format "stage %s mode %s wns_ps %.1f tns_ps %.1f hold_ps %.1f cells %d cell_area_um2 %.1f lvt_pct %.1f rvt_pct %.1f slvt_pct %.1f" \
   $stage $mode $wns $tns $hold $cells $area \
-  [expr {100.0 * $vt_count(L) / $cells}] [expr {100.0 * $vt_count(R) / $cells}] [expr {100.0 * $vt_count(SL) / $cells}]]
+  [expr {100.0 * $vt_count(L) / $cells}] [expr {100.0 * $vt_count(R) / $cells}] [expr {100.0 * $vt_count(SL) / $cells}]]$routing_figures
 puts "report: $summary"
 set file [open $prefix.summary.txt w]
 puts $file $summary

@@ -3,7 +3,9 @@
 
 Negative setup or hold slack of a stage in a mode fails unless signoff/pending
 lists it under flow_setup_STAGE_MODE or flow_hold_STAGE_MODE, and a listed row
-whose slack is met fails too, because such a row must be removed.
+whose slack is met fails too, because such a row must be removed. A routed
+stage also fails on an unrouted net, an open supply pin or a placement fault,
+and on router violations unless flow_drc_STAGE is listed.
 """
 
 import argparse
@@ -13,6 +15,7 @@ import sys
 
 MODES = ("func", "shift", "mbist")
 FIELDS = ("wns_ps", "tns_ps", "hold_ps")
+ROUTING_FIELDS = ("unrouted_nets", "supply_open_pins", "placement_faults")
 
 
 def read_pending(path):
@@ -25,11 +28,11 @@ def read_pending(path):
     return keys
 
 
-def read_summary(path):
+def read_summary(path, routed):
     with open(path) as handle:
         text = handle.read()
     figures = {}
-    for field in FIELDS:
+    for field in FIELDS + (ROUTING_FIELDS if routed else ()):
         match = re.search(r"\b%s (-?[0-9.]+|nan|inf|-inf)\b" % field, text)
         if not match:
             raise ValueError(f"{path}: no {field}")
@@ -45,6 +48,7 @@ def main():
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
+    routed = int(args.stage.split("_")[0]) >= 7
     errors = []
     for mode in MODES:
         path = os.path.join(args.flow, "reports", f"{args.stage}_{mode}.summary.txt")
@@ -52,7 +56,7 @@ def main():
             errors.append(f"{mode}: no report {path}")
             continue
         try:
-            figures = read_summary(path)
+            figures = read_summary(path, routed)
         except ValueError as error:
             errors.append(str(error))
             continue
@@ -64,6 +68,24 @@ def main():
                     errors.append(f"{mode}: {kind} slack {value} ps is negative and {key} is not pending")
             elif key in pending:
                 errors.append(f"{mode}: {kind} slack {value} ps is met, so the row {key} must be removed")
+        for field in ROUTING_FIELDS if routed else ():
+            if figures[field] != 0:
+                errors.append(f"{mode}: {field} is {figures[field]:.0f}")
+
+    # count the router's violations of a routed stage
+    if routed:
+        key = f"flow_drc_{args.stage}"
+        path = os.path.join(args.flow, "reports", f"{args.stage}_drc.rpt")
+        if not os.path.exists(path):
+            errors.append(f"no router report {path}")
+        else:
+            with open(path) as handle:
+                violations = sum(1 for line in handle if line.startswith("violation type"))
+            print(f"check_stage: {args.stage} router violations {violations}")
+            if violations and key not in pending:
+                errors.append(f"{violations} router violations and {key} is not pending")
+            elif not violations and key in pending:
+                errors.append(f"no router violations, so the row {key} must be removed")
 
     for error in errors:
         print(f"check_stage: FAIL {error}")

@@ -8,7 +8,7 @@ import re
 import subprocess
 import sys
 
-STAGES = ["1_synth", "2_floorplan", "3_grid", "4_scan", "5_place", "6_cts", "7_route", "8_finish"]
+STAGES = ["1_synth", "2_floorplan", "3_grid", "4_scan", "5_place", "6_cts", "7_route", "7_eco", "8_finish"]
 
 
 def main():
@@ -27,8 +27,10 @@ def main():
             if match:
                 overflow = match.group(1)
     drc = "-"
-    drc_file = os.path.join(flow_dir, "reports", "7_route_drc.rpt")
-    if os.path.exists(drc_file):
+    drc_files = [os.path.join(flow_dir, "reports", s + "_drc.rpt") for s in ("7_eco", "7_route")]
+    drc_files = [f for f in drc_files if os.path.exists(f)]
+    if drc_files:
+        drc_file = drc_files[0]
         drc = str(sum(1 for line in open(drc_file) if line.startswith("violation type")))
 
     today = datetime.date.today().isoformat()

@@ -32,4 +32,29 @@ if python3 scripts/check_stage.py --flow "$work/flow" --stage 5_place --pending 
   echo "check_stage test: FAIL, a stale pending row passed"
   exit 1
 fi
+
+# a routed stage with an unrouted net must fail, even with its slack listed
+for mode in func shift mbist; do
+  echo "stage 7_route mode $mode wns_ps 5.0 tns_ps 0.0 hold_ps 1.0 unrouted_nets 0 supply_open_pins 0 placement_faults 0" \
+    > "$work/flow/reports/7_route_$mode.summary.txt"
+done
+: > "$work/flow/reports/7_route_drc.rpt"
+: > "$work/pending"
+if ! python3 scripts/check_stage.py --flow "$work/flow" --stage 7_route --pending "$work/pending"; then
+  echo "check_stage test: FAIL, a clean routed stage failed"
+  exit 1
+fi
+sed -i 's/unrouted_nets 0/unrouted_nets 3/' "$work/flow/reports/7_route_mbist.summary.txt"
+if python3 scripts/check_stage.py --flow "$work/flow" --stage 7_route --pending "$work/pending"; then
+  echo "check_stage test: FAIL, an unrouted net passed"
+  exit 1
+fi
+
+# unlisted router violations must fail
+sed -i 's/unrouted_nets 3/unrouted_nets 0/' "$work/flow/reports/7_route_mbist.summary.txt"
+printf 'violation type: Short\n  srcs: net:a net:b\n' > "$work/flow/reports/7_route_drc.rpt"
+if python3 scripts/check_stage.py --flow "$work/flow" --stage 7_route --pending "$work/pending"; then
+  echo "check_stage test: FAIL, an unlisted router violation passed"
+  exit 1
+fi
 echo "check_stage test: PASS"

@@ -82,7 +82,7 @@ the project's sign-off. The build folder is `build/`.
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, mutants), unit tests, the flow at full size through placement, the stage slack check, the floorplan and scan check, the early constraint check and the equivalence check |
 | `make bench` | the eight bench runs in Verilator |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
-| `make synth floorplan grid scan place cts route finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
+| `make synth floorplan grid scan place cts route eco finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/taranaki_ztm.toml` and the project's own checks |
 
 ## Documents
