@@ -14,12 +14,12 @@ include $(sort $(wildcard mk/*.mk))
 include tools/tools.mk
 
 .PHONY: help synth floorplan grid scan place cts route finish flow \
-        check-floorplan check-select test-floorplan-check ir run-row picture clean-flow FORCE
+        check-floorplan check-select test-floorplan-check ir run-row picture probe-route congestion-picture clean-flow FORCE
 
 help:
 	@echo "Layout flow, each stage after the ones before it:"
 	@echo "  make synth floorplan grid scan place cts route finish   (LANES=$(LANES))"
-	@echo "  make check-floorplan check-select test-floorplan-check ir run-row picture"
+	@echo "  make check-floorplan check-select test-floorplan-check ir run-row picture probe-route congestion-picture"
 
 # Stages and the files whose content each one reads. A stage is redone when
 # the content of its inputs or of the stage before it changes.
@@ -128,6 +128,19 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb scripts/picture.tcl
 	DEF=$(FLOW_DIR)/$*.def PNG=$@ RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).png
+
+# Global-route a placed layout and list its crowded spots, keeping no route
+# (PROBE_DB=path/5_place.odb for a copy of another build's placement).
+PROBE_DB ?= $(FLOW_DIR)/5_place.odb
+probe-route: $(PROBE_DB)
+	PROBE_DB=$(PROBE_DB) $(call layout_run,flow/probe_route.tcl,$(basename $(PROBE_DB))_probe.log)
+
+# Draw the routing congestion of a placed DEF (CONGESTION_DEF=path/5_place.def
+# for another build's placement).
+CONGESTION_DEF ?= $(FLOW_DIR)/5_place.def
+congestion-picture: $(CONGESTION_DEF) scripts/congestion_picture.tcl
+	DEF=$(CONGESTION_DEF) PNG=$(basename $(CONGESTION_DEF))_congestion.png RESOLUTION=0.4 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/congestion_picture.tcl
 
 # Hold the placed design to the static drop budget.
 ir: $(FLOW_DIR)/5_place.odb
