@@ -125,11 +125,70 @@ foreach inst $stage_macros {
 }
 
 # fix the macros and give them halos
+set halo_dbu [expr {round($halo * $dbu)}]
 foreach inst [concat $meta_macros $stage_macros] {
   $inst setPlacementStatus FIRM
-  set halo_dbu [expr {round($halo * $dbu)}]
   $inst setHalo $halo_dbu $halo_dbu $halo_dbu $halo_dbu 0
 }
+
+# Return the side of a macro that its signal pins face.
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin_box [$iterm getBBox]
+      if {[$pin_box xMin] + [$pin_box xMax] < [$box xMin] + [$box xMax]} {
+        return west
+      }
+      return east
+    }
+  }
+}
+
+# Remove the rows that overlap a box, putting back the parts beside it that
+# are at least the minimum width.
+proc cut_rows {block box min_width} {
+  lassign $box left bottom right top
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $top || [$row_box yMax] <= $bottom || [$row_box xMin] >= $right || [$row_box xMax] <= $left} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_end [$row_box xMax]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set right_start [expr {$origin_x + int(ceil(($right - $origin_x) / double($step))) * $step}]
+    foreach {start end suffix} [list $origin_x $left a $right_start $row_end b] {
+      set sites [expr {int(floor(($end - $start) / double($step)))}]
+      if {$sites * $step >= $min_width} {
+        odb::dbRow_create $block ${name}_$suffix $site $start $origin_y $orient HORIZONTAL $sites $step
+      }
+    }
+  }
+}
+
+# Widen the staging macros' halos on their pin side and take the rows out
+# there. The read and write data pins fill every M4 track of two 12.3 um
+# stretches of that edge, and their escapes and via stacks need the strip
+# free of cells.
+set keepout_dbu [expr {round(($halo + $floorplan(pin_keepout)) * $dbu)}]
+set row_min_dbu [expr {round($floorplan(row_min_width) * $dbu)}]
+foreach inst $stage_macros {
+  set box [$inst getBBox]
+  if {[pin_side $inst] eq "west"} {
+    $inst setHalo $keepout_dbu $halo_dbu $halo_dbu $halo_dbu 0
+    set strip [list [expr {[$box xMin] - $keepout_dbu}] [expr {[$box yMin] - $halo_dbu}] [$box xMin] [expr {[$box yMax] + $halo_dbu}]]
+  } else {
+    $inst setHalo $halo_dbu $halo_dbu $keepout_dbu $halo_dbu 0
+    set strip [list [$box xMax] [expr {[$box yMin] - $halo_dbu}] [expr {[$box xMax] + $keepout_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+  }
+  cut_rows $block $strip $row_min_dbu
+}
+puts "floorplan: staging pin edges kept clear for [expr {$halo + $floorplan(pin_keepout)}] um"
 
 # cut rows around the halos and place taps
 tapcell -tapcell_master $floorplan(tap_cell) -endcap_master $floorplan(tap_cell) \

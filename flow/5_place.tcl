@@ -38,11 +38,13 @@ set dbu [$block getDbUnitsPerMicron]
 # buffer the ports
 buffer_ports -inputs -outputs
 
-# Hold the cells thin beside the pin edge of each staging macro while they
-# are spread. Some 800 pins face one edge, and cells packed up to the halo
-# left the router no room to reach them. The blockages go once the cells are
-# spread, because the taps and row ends in them fail the placement check.
+# Hold the cells thin beyond the cleared strip at the pin edge of each
+# staging macro while they are spread. Some 520 pins face one edge, and cells
+# packed up to the strip leave the router little room to reach them. The
+# blockages go once the cells are spread, because the taps and row ends in
+# them fail the placement check.
 set halo $floorplan(halo)
+set reach [expr {$halo + $floorplan(pin_keepout)}]
 set width $place(pin_channel_width)
 set channels {}
 set core [$block getCoreArea]
@@ -62,9 +64,9 @@ foreach inst [$block getInsts] {
   set x_min [expr {[$box xMin] / double($dbu)}]
   set x_max [expr {[$box xMax] / double($dbu)}]
   if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-    set region [list [expr {$x_min - $halo - $width}] [expr {[$box yMin] / double($dbu) - $halo}] [expr {$x_min - $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+    set region [list [expr {$x_min - $reach - $width}] [expr {[$box yMin] / double($dbu) - $halo}] [expr {$x_min - $reach}] [expr {[$box yMax] / double($dbu) + $halo}]]
   } else {
-    set region [list [expr {$x_max + $halo}] [expr {[$box yMin] / double($dbu) - $halo}] [expr {$x_max + $halo + $width}] [expr {[$box yMax] / double($dbu) + $halo}]]
+    set region [list [expr {$x_max + $reach}] [expr {[$box yMin] / double($dbu) - $halo}] [expr {$x_max + $reach + $width}] [expr {[$box yMax] / double($dbu) + $halo}]]
   }
   lassign $region left bottom right top
   set region [list [expr {max($left, $core_left)}] [expr {max($bottom, $core_bottom)}] \

@@ -77,7 +77,7 @@ def read_def(path):
     """Return the parts of a DEF that the checks need, in microns."""
     with open(path) as handle:
         text = handle.read()
-    design = {"components": {}, "pins": {}, "rows": [], "nets": {}, "special_layers": {}}
+    design = {"components": {}, "halos": {}, "pins": {}, "rows": [], "nets": {}, "special_layers": {}}
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     design["die"] = die
@@ -91,6 +91,9 @@ def read_def(path):
         if match:
             name, master, _, x, y, orient = match.groups()
             design["components"][name.replace("\\", "")] = (master, int(x) / units, int(y) / units, DEF_ORIENTS[orient])
+            halo = re.search(r"\+\s+HALO\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", entry)
+            if halo:
+                design["halos"][name.replace("\\", "")] = tuple(int(v) / units for v in halo.groups())
         elif entry.strip().startswith("-"):
             name = entry.split()[1]
             design["components"][name.replace("\\", "")] = (entry.split()[2], None, None, None)
@@ -276,10 +279,23 @@ def main():
     check.report("staging corridors", gaps and all(abs(g - corridor) < 1.0 for g in gaps),
                  f"{len(gaps)} corridors of {min(gaps, default=0):.2f} to {max(gaps, default=0):.2f} um (about {corridor} wanted)")
 
-    # keep-outs: halo width, no cell in a halo, no macro in another's halo
-    check.report("halo setting", halo >= 2.0, f"halo {halo} um")
+    # keep-outs: halo width, wider on the staging pin side, no cell in a
+    # keep-out and no macro in another's
+    reach = halo + float(floorplan["pin_keepout"][0])
+    rules = {}
+    for name, macro in macros.items():
+        left = right = halo
+        if name in stage:
+            left, right = (reach, halo) if pin_side(macro) == "west" else (halo, reach)
+        rules[name] = (left, halo, right, halo)
+    short = [n for n, rule in rules.items()
+             if n not in design["halos"] or any(h < r - 1e-3 for h, r in zip(design["halos"][n], rule))]
+    check.report("halo setting", halo >= 2.0 and not short,
+                 f"halo {halo} um, {reach} um at the staging pin edges" if not short
+                 else f"{len(short)} macros with a smaller halo than {halo} um ({reach} um on the staging pin side), such as {short[0]}")
     intruders = []
-    keepouts = [(n, (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)) for n, (_, b, _, _) in macros.items()]
+    keepouts = [(n, (b[0] - rules[n][0], b[1] - rules[n][1], b[2] + rules[n][2], b[3] + rules[n][3]))
+                for n, (_, b, _, _) in macros.items()]
     grid_size = 10.0
     buckets = {}
     for name, box in keepouts:
@@ -297,7 +313,7 @@ def main():
             if other != name and boxes_overlap(box, keepout):
                 intruders.append((name, other))
     check.report("keep-outs", not intruders,
-                 f"no cell or macro within {halo} um of a macro" if not intruders
+                 f"no cell or macro within {halo} um of a macro or {reach} um of a staging pin edge" if not intruders
                  else f"{len(intruders)} intrusions, such as {intruders[0][0]} at {intruders[0][1]}")
 
     # pins: edge and layer by interface, clk and rst_n at mid-height

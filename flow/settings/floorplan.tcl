@@ -11,6 +11,8 @@ set floorplan(band_widths) {15 46 30 75 15}
 
 # macros
 set floorplan(halo) 2.0
+# rows taken out beyond the halo at the staging macros' pin edges
+set floorplan(pin_keepout) 4.0
 set floorplan(meta_master) fakeram7_256x32
 set floorplan(stage_master) fakeram7_64x256
 set floorplan(stage_corridor) 15.0

@@ -36,6 +36,19 @@ awk '!done && /fakeram7_64x256/ && / \) N / { sub(/ \) N /, " ) FN "); done = 1 
   "$good_def" > "$work/turned.def"
 expect turned_macro fail "staging orientation" "$work/turned.def" "$good_chains"
 
+# a cell moved 3 um out from a column B pin edge, inside the cleared strip
+awk 'NR == FNR {
+       if (x == "" && /fakeram7_64x256/ && / \) FN /) {
+         match($0, /\( -?[0-9]+ -?[0-9]+ \)/)
+         split(substr($0, RSTART + 2, RLENGTH - 4), at, " ")
+         x = at[1] + 36250; y = at[2] + 10000
+       }
+       next
+     }
+     !done && / \+ PLACED \( / && !/TAPCELL/ { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " x " " y " )"); done = 1 }
+     { print }' "$good_def" "$good_def" > "$work/crowded.def"
+expect crowded_pin_edge fail "keep-outs" "$work/crowded.def" "$good_chains"
+
 # the shortest chain one flop shorter, which leaves a scan flop off the chains
 awk 'NR == FNR { if ($4 == "flop") count[$1]++; next }
      FNR == 1 { for (c in count) if (shortest == "" || count[c] < count[shortest]) shortest = c }
