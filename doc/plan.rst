@@ -414,3 +414,57 @@ response entry from S through the L2 round trip, about 13 cycles with the
 four-cycle L2 latency of the bench, so the response queue has 16 entries. The
 request data queue holds a request from E0 until D for most operations, five
 cycles, and longer for merges, so it has 8 entries.
+
+Floorplan
+---------
+
+At LANES = 8 the outline rule gives a core of 215.57 x 301.86 um inside a
+1.08 um margin. The core is cut west to east into five bands, planned at 15,
+46, 30, 75 and 15 um for a 181 um core and scaled by 1.19. The bands place
+the macros and the pins. Cells are free to go anywhere outside the keep-outs.
+
+========  ================  ========================================
+band      x (um)            contents
+========  ================  ========================================
+rop       1.08 to 18.94     ROP port registers
+control   18.94 to 73.73    metadata macros, two rows of four at each end
+decoder   73.73 to 109.46   decoder lanes and the merge unit
+staging   109.46 to 198.78  staging macros, two columns of four
+l2        198.78 to 216.65  L2 port registers
+========  ================  ========================================
+
+The metadata macros (8.36 x 42 um) stand in back-to-back pairs (MY, R0, MY,
+R0), so that each pin channel serves two banks. The staging macros
+(33.25 x 46.8 um) stand back to back in the middle of the staging band.
+Column A holds the even rows in R0 with its pins facing west, and column B
+holds the odd rows in MY with its pins facing east. Both columns start at
+the core's south edge and leave 15 um corridors between macros.
+
+========  ==========  ==============================  ================
+column    x (um)      y of the macros (um)            pin edge
+========  ==========  ==============================  ================
+A         118.87      1.10, 62.88, 124.70, 186.48     west, x 118.87
+B         156.12      1.10, 62.88, 124.70, 186.48     east, x 189.37
+========  ==========  ==============================  ================
+
+Keep-outs
+~~~~~~~~~
+
+Every macro has a 2 um halo, and the rows stop at it. A staging macro's pin
+edge carries 520 signal pins, and its read and write data take every M4 track
+of two 12.3 um stretches. No M4 track is left free in front of them, so the
+pins can only be reached if the router can run each stub out and step it up
+to M5 and M6 clear of cell pins. The halo on the pin side is therefore 6 um,
+and no rows exist in it. This costs 8 x 50.8 x 4 um = 1,626 um2 of rows,
+2.5% of the core, and the outline keeps its 63% starting utilization.
+
+During global placement, a further 8 um strip beyond each cleared edge is
+held at 40% density. The blockage is removed before detailed placement,
+because taps and row ends fall inside it. Beside column B, this leaves
+27.3 um to the core's east edge: 6 um clear, 8 um thinned and 13.3 um for the
+L2 port registers.
+
+The floorplan check (``make check-floorplan``) holds the placed layout to
+these rules: every halo at least 2 um, 6 um on the staging pin side, and no
+cell or macro inside a keep-out. When you change ``floorplan(halo)`` or
+``floorplan(pin_keepout)`` in the flow settings, the check follows.
