@@ -135,12 +135,10 @@ PROBE_DB ?= $(FLOW_DIR)/5_place.odb
 probe-route: $(PROBE_DB)
 	PROBE_DB=$(PROBE_DB) $(call layout_run,flow/probe_route.tcl,$(basename $(PROBE_DB))_probe.log)
 
-# Draw the routing congestion of a placed DEF (CONGESTION_DEF=path/5_place.def
-# for another build's placement).
-CONGESTION_DEF ?= $(FLOW_DIR)/5_place.def
-congestion-picture: $(CONGESTION_DEF) scripts/congestion_picture.tcl
-	DEF=$(CONGESTION_DEF) PNG=$(basename $(CONGESTION_DEF))_congestion.png RESOLUTION=0.4 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/congestion_picture.tcl
+# Draw the gcells over capacity in the last probe of a placed layout.
+congestion-picture: scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(basename $(PROBE_DB)).def \
+	  --report $(basename $(PROBE_DB))_probe_congestion.rpt --png $(basename $(PROBE_DB))_congestion.png
 
 # Hold the placed design to the static drop budget.
 ir: $(FLOW_DIR)/5_place.odb
