@@ -10,12 +10,7 @@ load_stage $database ss
 source $rc_tcl
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
-
-# Run every congestion round. Left to end early, the router stops once no
-# edge is short of real tracks, and the overflow it leaves then varied by a
-# third between two routes of one placement.
-global_route -allow_congestion -congestion_iterations 50 \
-  -congestion_report_file $report -verbose
+global_route -allow_congestion -congestion_report_file $report -verbose
 
 # read the crowded gcells back from the report
 set file [open $report]
