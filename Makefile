@@ -14,12 +14,12 @@ include $(sort $(wildcard mk/*.mk))
 include tools/tools.mk
 
 .PHONY: help synth floorplan grid scan place cts route eco finish flow \
-        check-floorplan check-select test-floorplan-check ir run-row picture clean-flow FORCE
+        check-floorplan check-select test-floorplan-check ir run-row picture probe-route congestion-picture clean-flow FORCE
 
 help:
 	@echo "Layout flow, each stage after the ones before it:"
 	@echo "  make synth floorplan grid scan place cts route eco finish   (LANES=$(LANES))"
-	@echo "  make check-floorplan check-select test-floorplan-check ir run-row picture"
+	@echo "  make check-floorplan check-select test-floorplan-check ir run-row picture probe-route congestion-picture"
 
 # Stages and the files whose content each one reads. A stage is redone when
 # the content of its inputs or of the stage before it changes.
@@ -134,6 +134,17 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb scripts/picture.tcl
 	DEF=$(FLOW_DIR)/$*.def PNG=$@ RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).png
+
+# Global-route a placed layout and list its crowded spots, keeping no route
+# (PROBE_DB=path/5_place.odb for a copy of another build's placement).
+PROBE_DB ?= $(FLOW_DIR)/5_place.odb
+probe-route: $(PROBE_DB)
+	PROBE_DB=$(PROBE_DB) $(call layout_run,flow/probe_route.tcl,$(basename $(PROBE_DB))_probe.log)
+
+# Draw the gcells over capacity in the last probe of a placed layout.
+congestion-picture: scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(basename $(PROBE_DB)).def \
+	  --report $(basename $(PROBE_DB))_probe_congestion.rpt --png $(basename $(PROBE_DB))_congestion.png
 
 # Hold the placed design to the static drop budget.
 ir: $(FLOW_DIR)/5_place.odb
