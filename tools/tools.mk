@@ -8,4 +8,8 @@ synthesis_run = gatesyn tools/synth.tcl
 layout_options := tools/layout_options.tcl
 layout_run = LAYOUT_OPTIONS=$(layout_options) laypnr -threads 8 -no_splash -log $(2) -exit $(1)
 
+# Poppy simulates netlists through its Verilator interface, which takes
+# Verilator's options and builds the placed netlist in seconds.
+simulation_build = poppy verilate
+
 include tools/equivalence.mk
