@@ -24,7 +24,16 @@ SCAN_LIBERTY = $(foreach vt,LVT RVT SLVT,\
 SCAN_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -fno-dfg -j 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-.PHONY: check-insertion check-slvt check-scan-shift scan-netlist test-owncheck
+CAPTURE_DIR := $(SCAN_DIR)/capture
+CAPTURE_MODELS := $(CAPTURE_DIR)/models.sv
+CAPTURE_TESTBENCH := $(CAPTURE_DIR)/obj/ztm_scan_capture_tb
+CAPTURE_SEED ?= 1
+CAPTURE_SAMPLES ?= 262144
+CAPTURE_JOBS ?= 6
+CAPTURE_OPTIONS ?=
+CAPTURE_SIMULATOR = $(simulation_build) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
+
+.PHONY: check-insertion check-slvt check-scan-shift check-scan-capture scan-netlist test-owncheck
 
 # Name the log of a check that stopped before its verdict.
 define owncheck_stopped
@@ -84,6 +93,35 @@ check-scan-shift: scan-netlist
 	  > $(OWNCHECK_DIR)/logs/check_scan_shift.log 2>&1; \
 	  status=$$?; cat $(OWNCHECK_DIR)/logs/check_scan_shift.log; \
 	  test $$status -eq 0 || $(call owncheck_stopped,check_scan_shift,$(OWNCHECK_DIR)/logs/check_scan_shift.log)
+
+# Put fault hooks into the clock-gate and macro models.
+$(CAPTURE_MODELS): $(SCAN_MODELS) $(SCAN_MACRO_MODELS) scripts/scan_capture.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_capture.py models --cells $(SCAN_MODELS) --macros $(SCAN_MACRO_MODELS) --output $@.new \
+	  || { echo "check_scan_capture: FAIL no capture models"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CAPTURE_TESTBENCH): tb/ztm_scan_capture_tb.sv $(CAPTURE_MODELS) $(SCAN_NETLIST)
+	@echo "check_scan_capture: building the testbench"
+	@start=$$(date +%s); \
+	$(CAPTURE_SIMULATOR) --top-module ztm_scan_capture_tb -Mdir $(@D) -o $(@F) \
+	  $^ > $(CAPTURE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(CAPTURE_DIR)/build.log; echo "check_scan_capture: FAIL the testbench did not build"; exit 1; }; \
+	echo "check_scan_capture: built in $$(( $$(date +%s) - start )) s"
+
+# Inject stuck-at faults on every clock-gate enable and compare the
+# unloaded response of each with the good one.
+check-scan-capture:
+	@test -f $(OWNCHECK_DB) || { echo "check_scan_capture: FAIL no database $(OWNCHECK_DB)"; exit 1; }
+	@test -f $(SCAN_CHAINS) || { echo "check_scan_capture: FAIL no chain file $(SCAN_CHAINS)"; exit 1; }
+	@$(MAKE) --no-print-directory scan-netlist > /dev/null || { echo "check_scan_capture: FAIL no netlist"; exit 1; }
+	@$(MAKE) --no-print-directory $(CAPTURE_TESTBENCH)
+	@{ python3 -u scripts/scan_capture.py run --database $(OWNCHECK_DB) --netlist $(SCAN_NETLIST) \
+	  --chains $(SCAN_CHAINS) --simulation $(CAPTURE_TESTBENCH) --work $(CAPTURE_DIR) --seed $(CAPTURE_SEED) \
+	  --samples $(CAPTURE_SAMPLES) --jobs $(CAPTURE_JOBS) --pending signoff/pending $(CAPTURE_OPTIONS) 2>&1; \
+	  echo $$? > $(CAPTURE_DIR)/status; } | tee $(OWNCHECK_DIR)/logs/check_scan_capture.log; \
+	  test "$$(cat $(CAPTURE_DIR)/status)" = 0 \
+	  || $(call owncheck_stopped,check_scan_capture,$(OWNCHECK_DIR)/logs/check_scan_capture.log)
 
 # Show that each check fails on a bad input.
 test-owncheck:

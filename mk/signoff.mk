@@ -12,7 +12,7 @@ signoff: $(FLOW_DIR)/8_finish.odb
 # own checks that the sign-off command does not make; each fails when it cannot run
 signoff-own:
 	@pass=0; fail=0; \
-	for target in bench-four-state check-floorplan test-floorplan-check check-select check-scan-shift check-insertion check-slvt; do \
+	for target in bench-four-state check-floorplan test-floorplan-check check-select check-scan-shift check-scan-capture check-insertion check-slvt; do \
 	  if $(MAKE) --no-print-directory $$target; then pass=$$((pass + 1)); \
 	  else echo "signoff-own: $$target FAILED"; fail=$$((fail + 1)); fi; \
 	done; \

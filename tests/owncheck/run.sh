@@ -43,6 +43,16 @@ expect_fail scan_short_chain "1 of 16 chains did not pass the pattern through: 0
 awk '$1 != 15' "$chains" > "$work/no_chain.txt"
 expect_fail scan_missing_chain "$work/no_chain.txt holds chains" make --no-print-directory check-scan-shift SCAN_CHAINS="$work/no_chain.txt"
 
+# Tie one gate's enable high and inject that gate alone. Its ENA stuck at 1
+# and its SE stuck at 0 then change nothing.
+gate='u_decomp.gen_job[0].u_job_gate.u_icg'
+expect_fail capture_tied_enable "2 enable faults undetected and not pending, the first $gate ENA sa1" \
+  make --no-print-directory check-scan-capture CAPTURE_SAMPLES=64 CAPTURE_JOBS=1 \
+  CAPTURE_OPTIONS="--instances 'gen_job.0..u_job_gate' --tie '$gate'"
+
+# no database for the capture check
+expect_fail capture_no_database "no database" make --no-print-directory check-scan-capture OWNCHECK_DB="$work/none.odb"
+
 if [ $status -eq 0 ]; then
   echo "test_owncheck: PASS every check failed on its bad input"
 else

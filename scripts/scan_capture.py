@@ -1,0 +1,303 @@
+#!/usr/bin/env python3
+# Scan capture of clock-gate faults
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+from scan_shift import CHAINS, read_chains
+
+INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
+CONNECTION = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
+GATE_PINS = {'CLK', 'ENA', 'SE', 'GCLK'}
+CLASSES = [('ENA', 0), ('ENA', 1), ('SE', 0)]
+
+GATE_WRAPPER = '''module {name} (output logic GCLK, input logic CLK, input logic ENA, input logic SE);
+  int index;
+  logic enable;
+  logic test_enable;
+  initial index = ztm_capture_hooks::enroll_gate($sformatf("%m"));
+  always_comb begin
+    enable = index == ztm_capture_hooks::tied_gate ? 1'b1 : ENA;
+    test_enable = SE;
+    if (index == ztm_capture_hooks::faulty_gate) begin
+      if (ztm_capture_hooks::on_test_enable) test_enable = ztm_capture_hooks::stuck_value;
+      else enable = ztm_capture_hooks::stuck_value;
+    end
+  end
+  always @(ztm_capture_hooks::sample) ztm_capture_hooks::note(index, enable);
+  {name}_cell gate (.GCLK(GCLK), .CLK(CLK), .ENA(enable), .SE(test_enable));
+endmodule
+
+'''
+
+
+def module_text(text, name):
+    match = re.search(rf'^module\s+{name}\s*\((.*?)\);(.*?)^endmodule\b', text, flags=re.M | re.S)
+    if match is None:
+        raise ValueError(f'no module {name}')
+    return match
+
+
+def write_models(arguments):
+    with open(arguments.cells) as file:
+        cells = file.read()
+    gates = re.findall(r'^module\s+(ICG\w+)\s*\(', cells, flags=re.M)
+    if not gates:
+        print(f'check_scan_capture: FAIL no ICG model in {arguments.cells}')
+        return 1
+
+    # Rename each gate model and put a wrapper with the fault hooks under its name.
+    output = ['// Capture models with fault hooks\n\n']
+    for name in gates:
+        header = module_text(cells, name).group(1)
+        pins = set(re.findall(r'logic\s+(\w+)', header))
+        if pins != GATE_PINS:
+            print(f'check_scan_capture: FAIL {name} has pins {sorted(pins)}, not {sorted(GATE_PINS)}')
+            return 1
+        cells = re.sub(rf'^module\s+{name}\s*\(', f'module {name}_cell (', cells, flags=re.M)
+        output.append(GATE_WRAPPER.format(name=name))
+    output.append(cells)
+
+    # Put each macro model behind a wrapper that can show a word of the pattern.
+    for path in arguments.macros:
+        with open(path) as file:
+            text = file.read()
+        for name in re.findall(r'^module\s+(\w+)\s*\(', text, flags=re.M):
+            header = module_text(text, name).group(1)
+            ports = re.findall(r'(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)', header)
+            text = re.sub(rf'^module\s+{name}\s*\(', f'module {name}_model (', text, flags=re.M)
+            lines = [f'module {name} ({header.strip()});', '  int index;',
+                     '  initial index = ztm_capture_hooks::enroll_macro();']
+            for direction, width, port in ports:
+                if direction == 'output':
+                    lines.append(f'  logic {width} model_{port};')
+                    lines.append(f'  assign {port} = ztm_capture_hooks::capture_cycle ? '
+                                 f'ztm_capture_hooks::macro_words[index]{width or "[0]"} : model_{port};')
+            connections = ', '.join(f'.{port}({"model_" + port if direction == "output" else port})'
+                                    for direction, width, port in ports)
+            lines.append(f'  {name}_model macro ({connections});')
+            lines.append('endmodule\n')
+            output.append('\n'.join(lines) + '\n')
+        output.append(text)
+    with open(arguments.output, 'w') as file:
+        file.write('\n'.join(output))
+    print(f'check_scan_capture: put fault hooks into {len(gates)} gate models and the macro models')
+    return 0
+
+
+def read_gates(path):
+    gates = []
+    with open(path) as file:
+        current = None
+        for line in file:
+            match = INSTANCE.match(line)
+            if match and match.group(1).startswith('ICG'):
+                current = {'master': match.group(1), 'name': match.group(2).lstrip('\\'), 'text': ''}
+            if current is not None:
+                current['text'] += line
+                if ');' in line:
+                    current['pins'] = dict(CONNECTION.findall(current['text']))
+                    gates.append(current)
+                    current = None
+    return gates
+
+
+def read_pending(path):
+    keys = set()
+    if path and os.path.exists(path):
+        with open(path) as file:
+            for line in file:
+                if line.strip() and not line.startswith('#'):
+                    keys.add(line.split()[0])
+    return keys
+
+
+def run_faults(arguments):
+    started = time.time()
+    print(f'check_scan_capture: read {arguments.database}, its netlist {arguments.netlist} and {arguments.chains}')
+
+    # write the chain lengths for the testbench
+    try:
+        chains = read_chains(arguments.chains)
+    except (OSError, ValueError) as error:
+        print(f'check_scan_capture: FAIL {error}')
+        return 1
+    if sorted(chains) != list(range(CHAINS)):
+        print(f'check_scan_capture: FAIL {arguments.chains} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}')
+        return 1
+    os.makedirs(arguments.work, exist_ok=True)
+    lengths = os.path.join(arguments.work, 'capture_chains.txt')
+    with open(lengths, 'w') as file:
+        for chain in range(CHAINS):
+            file.write(f'{chain} {chains[chain]["flops"]} {chains[chain]["flops"] % 2}\n')
+
+    # list the clock gates and their faults
+    gates = read_gates(arguments.netlist)
+    if not gates:
+        print(f'check_scan_capture: FAIL no ICG instance in {arguments.netlist}')
+        return 1
+    wrong = [gate['name'] for gate in gates if set(gate['pins']) != GATE_PINS]
+    if wrong:
+        print(f'check_scan_capture: FAIL {len(wrong)} gates lack a pin, the first {wrong[0]}')
+        return 1
+    masters = sorted({gate['master'] for gate in gates})
+    print(f'check_scan_capture: {len(gates)} clock gates ({", ".join(masters)})')
+    for gate in gates:
+        if gate['pins']['ENA'] in ("1'b0", "1'b1") or gate['pins']['SE'] in ("1'b0", "1'b1"):
+            print(f'check_scan_capture: {gate["name"]} has ENA {gate["pins"]["ENA"]} and SE {gate["pins"]["SE"]}')
+    if arguments.instances:
+        gates = [gate for gate in gates if re.search(arguments.instances, gate['name'])]
+        print(f'check_scan_capture: {len(gates)} gates match {arguments.instances}')
+        if not gates:
+            print('check_scan_capture: FAIL no gate to inject')
+            return 1
+    faults = [(gate['name'], pin, value) for gate in gates for pin, value in CLASSES]
+    print(f'check_scan_capture: {len(faults)} faults: ENA stuck at 0 and 1, SE stuck at 0')
+
+    # Give each job a share of the gates. Every job streams the same states
+    # and runs its own good responses.
+    if not os.access(arguments.simulation, os.X_OK):
+        print(f'check_scan_capture: FAIL no testbench at {arguments.simulation}')
+        return 1
+    jobs = max(1, min(arguments.jobs, len(gates)))
+    processes = []
+    for job in range(jobs):
+        fault_path = os.path.join(arguments.work, f'capture_faults_{job}.txt')
+        with open(fault_path, 'w') as file:
+            for gate in gates[job::jobs]:
+                for pin, value in CLASSES:
+                    file.write(f'{gate["name"]} {pin} {value}\n')
+        command = [arguments.simulation, f'+chains={lengths}', f'+faults={fault_path}',
+                   f'+samples={arguments.samples}', f'+spacing={arguments.spacing}', f'+seed={arguments.seed}']
+        if arguments.tie:
+            command.append(f'+tie={arguments.tie}')
+        log_path = os.path.join(arguments.work, f'capture_{job}.log')
+        log = open(log_path, 'w')
+        processes.append((job, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log, log_path))
+    print(f'check_scan_capture: {jobs} jobs, each sampling {arguments.samples} states {arguments.spacing} shift cycles '
+          f'apart, seed {arguments.seed}')
+
+    # wait for the jobs and read their verdicts
+    results = {}
+    controls = []
+    stopped = []
+    failures = []
+    remaining = {job: process for job, process, _, _ in processes}
+    reported = time.time()
+    while remaining:
+        if time.time() - reported >= 30:
+            reported = time.time()
+            judged = 0
+            streamed = []
+            for _, _, _, log_path in processes:
+                with open(log_path) as file:
+                    text = file.read()
+                counts = re.findall(r'^scan_capture: (\d+) of \d+ faults judged', text, flags=re.M)
+                judged += int(counts[-1]) if counts else 0
+                if 'sampled the enables' not in text:
+                    cycles = re.findall(r'^scan_capture: streamed (\d+) of (\d+) cycles', text, flags=re.M)
+                    streamed.append(cycles[-1] if cycles else ('0', '?'))
+            if streamed:
+                least = min(streamed, key=lambda pair: int(pair[0]))
+                print(f'check_scan_capture: {len(streamed)} jobs still streaming, the slowest at {least[0]} of '
+                      f'{least[1]} cycles after {time.time() - started:.0f} s')
+            else:
+                print(f'check_scan_capture: {judged} of {len(faults)} faults judged after {time.time() - started:.0f} s')
+        for job, process in list(remaining.items()):
+            if process.poll() is None:
+                continue
+            del remaining[job]
+            _, _, log, log_path = processes[job]
+            log.close()
+            done = False
+            with open(log_path) as file:
+                for line in file:
+                    match = re.match(r'scan_capture: fault (\S+) (ENA|SE) sa([01]) (detected|undetected)(.*)', line)
+                    if match:
+                        results[(match.group(1), match.group(2), int(match.group(3)))] = (match.group(4), match.group(5).strip(' ,'))
+                    elif line.startswith('scan_capture: control run'):
+                        controls.append(int(re.search(r'(\d+) bits differ', line).group(1)))
+                    elif line.startswith('scan_capture: DONE'):
+                        done = True
+                    elif line.startswith('scan_capture: FAIL'):
+                        failures.append(f'job {job}: {line[len("scan_capture: FAIL "):].strip()}')
+            if process.returncode != 0 or not done:
+                stopped.append(job)
+            print(f'check_scan_capture: job {job} ended after {time.time() - started:.0f} s with status {process.returncode}, '
+                  f'{len(results)} of {len(faults)} faults judged')
+        time.sleep(1)
+    for failure in failures:
+        print(f'check_scan_capture: {failure}')
+    if stopped:
+        print(f'check_scan_capture: FAIL jobs {" ".join(map(str, stopped))} stopped without a verdict, see '
+              f'{os.path.join(arguments.work, f"capture_{stopped[0]}.log")}')
+        return 1
+    missing = [fault for fault in faults if fault not in results]
+    if missing:
+        print(f'check_scan_capture: FAIL {len(missing)} faults have no result, the first {" ".join(map(str, missing[0]))}')
+        return 1
+
+    print(f'check_scan_capture: {len(controls)} fault-free repeats, {sum(1 for bits in controls if bits)} '
+          f'of them differing from the good response')
+
+    # count each class and list every undetected fault
+    pending = read_pending(arguments.pending)
+    print('check_scan_capture: pin  stuck  faults  detected  undetected  pending')
+    open_faults = []
+    for pin, value in CLASSES:
+        members = [fault for fault in faults if fault[1:] == (pin, value)]
+        undetected = [fault for fault in members if results[fault][0] != 'detected']
+        listed = [fault for fault in undetected if f'scan_capture:{fault[0]}/{pin}/sa{value}' in pending]
+        print(f'check_scan_capture: {pin:4s} {value:5d}  {len(members):6d}  {len(members) - len(undetected):8d}  '
+              f'{len(undetected):10d}  {len(listed):7d}')
+        open_faults += [fault for fault in undetected if fault not in listed]
+    for fault in faults:
+        if results[fault][0] != 'detected':
+            key = f'scan_capture:{fault[0]}/{fault[1]}/sa{fault[2]}'
+            state = 'pending' if key in pending else 'open'
+            print(f'check_scan_capture: undetected {fault[0]} {fault[1]} sa{fault[2]} ({results[fault][1]}), {state} as {key}')
+    print(f'check_scan_capture: {len(faults)} faults judged in {time.time() - started:.0f} s; logs in {arguments.work}')
+
+    if open_faults:
+        print(f'check_scan_capture: FAIL {len(open_faults)} enable faults undetected and not pending, the first '
+              f'{open_faults[0][0]} {open_faults[0][1]} sa{open_faults[0][2]}')
+        return 1
+    print(f'check_scan_capture: PASS every enable fault of {len(gates)} clock gates detected or pending, seed {arguments.seed}')
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Inject stuck-at faults on the clock-gate enables of the stage netlist '
+                                     'and compare the unloaded scan response with the good one.')
+    commands = parser.add_subparsers(dest='command', required=True)
+    models = commands.add_parser('models', help='write the cell and macro models with fault hooks')
+    models.add_argument('--cells', required=True, help='cell models written from Liberty')
+    models.add_argument('--macros', nargs='+', required=True, help='macro models')
+    models.add_argument('--output', required=True)
+    run = commands.add_parser('run', help='run the faults')
+    run.add_argument('--database', required=True, help='the database that the netlist was written from')
+    run.add_argument('--netlist', required=True)
+    run.add_argument('--chains', required=True, help='chain file of the flow')
+    run.add_argument('--simulation', required=True, help='the built testbench')
+    run.add_argument('--work', required=True)
+    run.add_argument('--seed', type=int, default=1)
+    run.add_argument('--samples', type=int, default=262144, help='states in which the enables are sampled')
+    run.add_argument('--spacing', type=int, default=1, help='shift cycles between two sampled states')
+    run.add_argument('--jobs', type=int, default=6)
+    run.add_argument('--pending', help='file whose keys scan_capture:INSTANCE/PIN/saV accept an undetected fault')
+    run.add_argument('--instances', help='inject only the gates whose name matches this expression')
+    run.add_argument('--tie', help='tie the ENA of this gate to 1 in every run, to show that the check fails')
+    arguments = parser.parse_args()
+    try:
+        return write_models(arguments) if arguments.command == 'models' else run_faults(arguments)
+    except (OSError, ValueError) as error:
+        print(f'check_scan_capture: FAIL {error}')
+        return 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
