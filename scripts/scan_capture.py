@@ -116,6 +116,52 @@ def read_pending(path):
     return keys
 
 
+def run_jobs(commands, started, progress, total=0):
+    processes = []
+    for command, log_path in commands:
+        log = open(log_path, 'w')
+        processes.append((subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log, log_path))
+
+    # report the jobs' progress every half minute until they end
+    stopped = []
+    failures = []
+    reported = time.time()
+    while any(process.poll() is None for process, _, _ in processes):
+        time.sleep(1)
+        if time.time() - reported < 30:
+            continue
+        reported = time.time()
+        counts = []
+        for _, _, log_path in processes:
+            with open(log_path) as file:
+                text = file.read()
+            if progress == 'streamed':
+                found = re.findall(r'^scan_capture: streamed (\d+) of (\d+) cycles', text, flags=re.M)
+                counts.append(int(found[-1][0]) if found else 0)
+            else:
+                found = re.findall(r'^scan_capture: (\d+) of \d+ faults judged', text, flags=re.M)
+                counts.append(int(found[-1]) if found else 0)
+        running = sum(1 for process, _, _ in processes if process.poll() is None)
+        if progress == 'streamed':
+            print(f'check_scan_capture: {running} streams running, the slowest at cycle {min(counts)} after '
+                  f'{time.time() - started:.0f} s')
+        else:
+            print(f'check_scan_capture: {sum(counts)} of {total} faults judged, {running} jobs running after '
+                  f'{time.time() - started:.0f} s')
+
+    # read each job's verdict
+    for job, (process, log, log_path) in enumerate(processes):
+        log.close()
+        with open(log_path) as file:
+            text = file.read()
+        failures += [f'job {job}: {line}' for line in re.findall(r'^scan_capture: FAIL (.*)', text, flags=re.M)]
+        if process.returncode != 0 or not re.search(r'^scan_capture: DONE', text, flags=re.M):
+            stopped.append(job)
+    print(f'check_scan_capture: {len(processes) - len(stopped)} of {len(processes)} jobs ended after '
+          f'{time.time() - started:.0f} s')
+    return stopped, failures
+
+
 def run_faults(arguments):
     started = time.time()
     print(f'check_scan_capture: read {arguments.database}, its netlist {arguments.netlist} and {arguments.chains}')
@@ -158,83 +204,92 @@ def run_faults(arguments):
     faults = [(gate['name'], pin, value) for gate in gates for pin, value in CLASSES]
     print(f'check_scan_capture: {len(faults)} faults: ENA stuck at 0 and 1, SE stuck at 0')
 
-    # Give each job a share of the gates. Every job streams the same states
-    # and runs its own good responses.
     if not os.access(arguments.simulation, os.X_OK):
         print(f'check_scan_capture: FAIL no testbench at {arguments.simulation}')
         return 1
-    jobs = max(1, min(arguments.jobs, len(gates)))
-    processes = []
+    base = [arguments.simulation, f'+chains={lengths}', f'+samples={arguments.samples}', f'+spacing={arguments.spacing}']
+    if arguments.tie:
+        base.append(f'+tie={arguments.tie}')
+    jobs = max(1, arguments.jobs)
+    seeds = [arguments.seed * 1000 + job for job in range(jobs)]
+
+    # Sample the enables along one stream a job, each from its own seed.
+    commands = []
+    for job in range(jobs):
+        table = os.path.join(arguments.work, f'capture_table_{job}.txt')
+        commands.append((base + [f'+seed={seeds[job]}', f'+table={table}'], os.path.join(arguments.work, f'capture_stream_{job}.log')))
+    print(f'check_scan_capture: sampling the enables in {jobs} streams of {arguments.samples} states')
+    stopped, failures = run_jobs(commands, started, 'streamed')
+    if stopped:
+        for failure in failures:
+            print(f'check_scan_capture: {failure}')
+        print(f'check_scan_capture: FAIL streams {" ".join(map(str, stopped))} stopped without a verdict, see {commands[stopped[0]][1]}')
+        return 1
+    tables = []
+    for job in range(jobs):
+        table = {}
+        with open(os.path.join(arguments.work, f'capture_table_{job}.txt')) as file:
+            for line in file:
+                fields = line.split()
+                numbers = list(map(int, fields[1:]))
+                table[fields[0]] = {'on': numbers[0], 'off': numbers[1],
+                                    'on_samples': [n for n in numbers[2:6] if n >= 0],
+                                    'off_samples': [n for n in numbers[6:10] if n >= 0]}
+        tables.append(table)
+
+    # Give each fault to the least loaded stream that activates it, the
+    # faults with the fewest such streams first. A fault that no stream
+    # activates is undetected without a run.
+    results = {}
+    choices = []
+    for fault in faults:
+        name, pin, value = fault
+        if name not in tables[0]:
+            print(f'check_scan_capture: FAIL the testbench sampled no gate {name}')
+            return 1
+        if pin == 'SE':
+            counts = [arguments.samples] * jobs
+            samples = [list(range(4))] * jobs
+        else:
+            kind = 'off' if value else 'on'
+            counts = [tables[job][name][kind] for job in range(jobs)]
+            samples = [tables[job][name][kind + '_samples'] for job in range(jobs)]
+        if sum(counts) == 0:
+            results[fault] = ('undetected', f'never activated in {jobs * arguments.samples} states')
+        else:
+            choices.append((sum(1 for count in counts if count), fault, counts, samples))
+    shares = [[] for _ in range(jobs)]
+    load = [0] * jobs
+    for _, fault, counts, samples in sorted(choices, key=lambda choice: choice[0]):
+        name, pin, value = fault
+        job = min((job for job in range(jobs) if counts[job]), key=lambda job: load[job])
+        load[job] += {('ENA', 0): 2, ('ENA', 1): 1, ('SE', 0): 3}[(pin, value)]
+        padded = (samples[job] + [-1] * 4)[:4]
+        shares[job].append(f'{name} {pin} {value} {sum(counts)} {" ".join(map(str, padded))}')
+    print(f'check_scan_capture: {len(faults) - len(results)} of {len(faults)} faults activated, '
+          f'{" ".join(str(len(share)) for share in shares)} faults a job')
+
+    # run the faults of each stream
+    commands = []
     for job in range(jobs):
         fault_path = os.path.join(arguments.work, f'capture_faults_{job}.txt')
         with open(fault_path, 'w') as file:
-            for gate in gates[job::jobs]:
-                for pin, value in CLASSES:
-                    file.write(f'{gate["name"]} {pin} {value}\n')
-        command = [arguments.simulation, f'+chains={lengths}', f'+faults={fault_path}',
-                   f'+samples={arguments.samples}', f'+spacing={arguments.spacing}', f'+seed={arguments.seed}']
-        if arguments.tie:
-            command.append(f'+tie={arguments.tie}')
-        log_path = os.path.join(arguments.work, f'capture_{job}.log')
-        log = open(log_path, 'w')
-        processes.append((job, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log, log_path))
-    print(f'check_scan_capture: {jobs} jobs, each sampling {arguments.samples} states {arguments.spacing} shift cycles '
-          f'apart, seed {arguments.seed}')
-
-    # wait for the jobs and read their verdicts
-    results = {}
+            file.write(''.join(line + '\n' for line in shares[job]))
+        commands.append((base + [f'+seed={seeds[job]}', f'+faults={fault_path}'], os.path.join(arguments.work, f'capture_{job}.log')))
+    stopped, failures = run_jobs(commands, started, 'judged', sum(len(share) for share in shares))
     controls = []
-    stopped = []
-    failures = []
-    remaining = {job: process for job, process, _, _ in processes}
-    reported = time.time()
-    while remaining:
-        if time.time() - reported >= 30:
-            reported = time.time()
-            judged = 0
-            streamed = []
-            for _, _, _, log_path in processes:
-                with open(log_path) as file:
-                    text = file.read()
-                counts = re.findall(r'^scan_capture: (\d+) of \d+ faults judged', text, flags=re.M)
-                judged += int(counts[-1]) if counts else 0
-                if 'sampled the enables' not in text:
-                    cycles = re.findall(r'^scan_capture: streamed (\d+) of (\d+) cycles', text, flags=re.M)
-                    streamed.append(cycles[-1] if cycles else ('0', '?'))
-            if streamed:
-                least = min(streamed, key=lambda pair: int(pair[0]))
-                print(f'check_scan_capture: {len(streamed)} jobs still streaming, the slowest at {least[0]} of '
-                      f'{least[1]} cycles after {time.time() - started:.0f} s')
-            else:
-                print(f'check_scan_capture: {judged} of {len(faults)} faults judged after {time.time() - started:.0f} s')
-        for job, process in list(remaining.items()):
-            if process.poll() is None:
-                continue
-            del remaining[job]
-            _, _, log, log_path = processes[job]
-            log.close()
-            done = False
-            with open(log_path) as file:
-                for line in file:
-                    match = re.match(r'scan_capture: fault (\S+) (ENA|SE) sa([01]) (detected|undetected)(.*)', line)
-                    if match:
-                        results[(match.group(1), match.group(2), int(match.group(3)))] = (match.group(4), match.group(5).strip(' ,'))
-                    elif line.startswith('scan_capture: control run'):
-                        controls.append(int(re.search(r'(\d+) bits differ', line).group(1)))
-                    elif line.startswith('scan_capture: DONE'):
-                        done = True
-                    elif line.startswith('scan_capture: FAIL'):
-                        failures.append(f'job {job}: {line[len("scan_capture: FAIL "):].strip()}')
-            if process.returncode != 0 or not done:
-                stopped.append(job)
-            print(f'check_scan_capture: job {job} ended after {time.time() - started:.0f} s with status {process.returncode}, '
-                  f'{len(results)} of {len(faults)} faults judged')
-        time.sleep(1)
+    for job in range(jobs):
+        with open(commands[job][1]) as file:
+            for line in file:
+                match = re.match(r'scan_capture: fault (\S+) (ENA|SE) sa([01]) (detected|undetected)(.*)', line)
+                if match:
+                    results[(match.group(1), match.group(2), int(match.group(3)))] = (match.group(4), match.group(5).strip(' ,'))
+                elif line.startswith('scan_capture: control run'):
+                    controls.append(int(re.search(r'(\d+) bits differ', line).group(1)))
     for failure in failures:
         print(f'check_scan_capture: {failure}')
     if stopped:
-        print(f'check_scan_capture: FAIL jobs {" ".join(map(str, stopped))} stopped without a verdict, see '
-              f'{os.path.join(arguments.work, f"capture_{stopped[0]}.log")}')
+        print(f'check_scan_capture: FAIL jobs {" ".join(map(str, stopped))} stopped without a verdict, see {commands[stopped[0]][1]}')
         return 1
     missing = [fault for fault in faults if fault not in results]
     if missing:

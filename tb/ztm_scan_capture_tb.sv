@@ -63,6 +63,7 @@ module ztm_scan_capture_tb;
     int    detected;
     int    wrong_bits;
     int    activated;
+    int    candidates [$];
   } fault_t;
 
   logic        clk = 1'b0;
@@ -220,22 +221,12 @@ module ztm_scan_capture_tb;
     return item_fault[item] >= 0 && faults[item_fault[item]].pin == "SE";
   endfunction
 
-  // A fault on ENA is activated where the good enable differs from the stuck
-  // value. A fault on SE acts in every shift cycle.
+  // next activating sample of a fault
   function automatic int next_sample(int index, int after);
-    int gate = faults[index].gate;
-    if (faults[index].pin == "SE") return after + 1 < samples ? after + 1 : NONE;
-    if (faults[index].value) begin
-      foreach (off_samples[gate][i]) if (off_samples[gate][i] > after) return off_samples[gate][i];
-    end else begin
-      foreach (on_samples[gate][i]) if (on_samples[gate][i] > after) return on_samples[gate][i];
+    foreach (faults[index].candidates[i]) begin
+      if (faults[index].candidates[i] > after) return faults[index].candidates[i];
     end
     return NONE;
-  endfunction
-
-  function automatic int activations(int index);
-    if (faults[index].pin == "SE") return samples;
-    return faults[index].value ? off_count[faults[index].gate] : on_count[faults[index].gate];
   endfunction
 
   function automatic int add_item(int fault, int sample);
@@ -335,9 +326,10 @@ module ztm_scan_capture_tb;
     set_fault(item);
     if (item_fault[item] == GOOD) begin
       sample_enables();
-      for (int g = 0; g < gates; g++) begin
-        foreach (on_samples[g][i]) if (on_samples[g][i] == s && !sampled[g]) enable_mismatches++;
-        foreach (off_samples[g][i]) if (off_samples[g][i] == s && sampled[g]) enable_mismatches++;
+      foreach (faults[f]) begin
+        if (faults[f].pin == "ENA" && sampled[faults[f].gate] == faults[f].value) begin
+          foreach (faults[f].candidates[i]) if (faults[f].candidates[i] == s) enable_mismatches++;
+        end
       end
     end
     @(posedge clk);
@@ -454,24 +446,6 @@ module ztm_scan_capture_tb;
       $display("scan_capture: ENA of %s tied to 1 in every run", tied);
     end
 
-    // read the faults
-    if (!$value$plusargs("faults=%s", path)) $fatal(1, "scan_capture: FAIL no +faults=FILE given");
-    file = $fopen(path, "r");
-    if (file == 0) $fatal(1, "scan_capture: FAIL cannot open %s", path);
-    while ($fscanf(file, "%s %s %d", name, pin, value) == 3) begin
-      fault_t fault;
-      fault.gate = find_gate(name);
-      if (fault.gate == NONE) $fatal(1, "scan_capture: FAIL no clock gate %s in the netlist", name);
-      if (pin != "ENA" && pin != "SE") $fatal(1, "scan_capture: FAIL pin %s of %s is not ENA or SE", pin, name);
-      fault.pin = pin;
-      fault.value = value != 0;
-      fault.tries = 0;
-      fault.detected = NONE;
-      fault.wrong_bits = 0;
-      faults.push_back(fault);
-    end
-    $fclose(file);
-
     // draw the stream
     if (!$value$plusargs("samples=%d", samples)) samples = 262144;
     if (!$value$plusargs("spacing=%d", spacing)) spacing = 1;
@@ -479,6 +453,7 @@ module ztm_scan_capture_tb;
       $fatal(1, "scan_capture: FAIL %0d samples %0d cycles apart do not fit", samples, spacing);
     end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+
     // Draw the stream in blocks of 4096 bits, in which each chain gets its
     // own chance of a one (1/2 to 1/32) and polarity. Each flop passes QN
     // on, so weighted bits alternate: a load that ends on an even bit then
@@ -487,27 +462,65 @@ module ztm_scan_capture_tb;
     void'($urandom(seed));
     for (int block = 0; block * 4096 <= window_end(samples - 1); block++) begin
       for (int c = 0; c < CHAINS; c++) begin
-        int weight = 2 << ($urandom % 5);
-        bit flip = 1'($urandom);
+        int weight;
+        bit flip;
+        weight = 2 << ($urandom % 5);
+        flip = 1'($urandom);
         for (int t = block * 4096; t < (block + 1) * 4096 && t <= window_end(samples - 1); t++) begin
           stream_bits[c][t] = weight == 2 ? 1'($urandom) : ($urandom % weight == 0) ^ t[0] ^ flip;
         end
       end
     end
-    $display("scan_capture: %0d clock gates, %0d macros, %0d faults, %0d samples %0d cycles apart, loads of %0d cycles, seed %0d",
-             gates, macro_count, faults.size(), samples, spacing, longest, seed);
-    $fflush;
-
-    // sample the enables
     started = $realtime;
     @(negedge clk);
-    stream();
-    foreach (faults[f]) begin
-      faults[f].activated = activations(f);
+
+    // Sample the enables of every gate along the stream, and write the
+    // first samples in which each one is on and off.
+    if ($value$plusargs("table=%s", path)) begin
+      $display("scan_capture: %0d clock gates, %0d macros, %0d samples %0d cycles apart, loads of %0d cycles, seed %0d",
+               gates, macro_count, samples, spacing, longest, seed);
+      $fflush;
+      stream();
+      file = $fopen(path, "w");
+      if (file == 0) $fatal(1, "scan_capture: FAIL cannot write %s", path);
+      for (int g = 0; g < gates; g++) begin
+        $fwrite(file, "%s %0d %0d", gate_names[g].substr(PREFIX.len(), gate_names[g].len() - 1), on_count[g], off_count[g]);
+        for (int i = 0; i < MAX_TRIES; i++) $fwrite(file, " %0d", i < on_samples[g].size() ? on_samples[g][i] : NONE);
+        for (int i = 0; i < MAX_TRIES; i++) $fwrite(file, " %0d", i < off_samples[g].size() ? off_samples[g][i] : NONE);
+        $fwrite(file, "\n");
+      end
+      $fclose(file);
+      $display("scan_capture: DONE sampled %0d gates in %0d states", gates, samples);
+      $finish;
     end
-    activated = 0;
-    foreach (faults[f]) activated += faults[f].activated > 0;
-    $display("scan_capture: sampled the enables in %0d states, %0d of %0d faults activated", samples, activated, faults.size());
+
+    // read the faults and the samples that activate them
+    if (!$value$plusargs("faults=%s", path)) $fatal(1, "scan_capture: FAIL no +faults=FILE or +table=FILE given");
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "scan_capture: FAIL cannot open %s", path);
+    while ($fscanf(file, "%s %s %d %d", name, pin, value, activated) == 4) begin
+      fault_t fault;
+      int sample;
+      fault.gate = find_gate(name);
+      if (fault.gate == NONE) $fatal(1, "scan_capture: FAIL no clock gate %s in the netlist", name);
+      if (pin != "ENA" && pin != "SE") $fatal(1, "scan_capture: FAIL pin %s of %s is not ENA or SE", pin, name);
+      fault.pin = pin;
+      fault.value = value != 0;
+      fault.activated = activated;
+      fault.tries = 0;
+      fault.detected = NONE;
+      fault.wrong_bits = 0;
+      fault.candidates.delete();
+      for (int i = 0; i < MAX_TRIES; i++) begin
+        if ($fscanf(file, "%d", sample) != 1) $fatal(1, "scan_capture: FAIL %s lists too few samples for %s", path, name);
+        if (sample >= samples) $fatal(1, "scan_capture: FAIL sample %0d of %s is out of range", sample, name);
+        if (sample != NONE) fault.candidates.push_back(sample);
+      end
+      faults.push_back(fault);
+    end
+    $fclose(file);
+    $display("scan_capture: %0d clock gates, %0d macros, %0d faults, loads of %0d cycles, seed %0d",
+             gates, macro_count, faults.size(), longest, seed);
     $fflush;
 
     // Run every fault on its first activating sample. Good runs of one
@@ -516,7 +529,8 @@ module ztm_scan_capture_tb;
     first = 0;
     void'(queue_fault(CONTROL, first));
     foreach (faults[f]) begin
-      int s = next_sample(f, NONE);
+      int s;
+      s = next_sample(f, NONE);
       if (s == NONE || !queue_fault(f, s)) count_judged();
     end
     run_queue();
@@ -533,7 +547,7 @@ module ztm_scan_capture_tb;
                  fault_name(f), faults[f].detected, faults[f].wrong_bits, faults[f].activated, faults[f].tries);
       end else if (faults[f].activated == 0) begin
         undetected++;
-        $display("scan_capture: fault %s undetected, never activated in %0d states", fault_name(f), samples);
+        $display("scan_capture: fault %s undetected, never activated", fault_name(f));
       end else begin
         undetected++;
         $display("scan_capture: fault %s undetected, activated in %0d states, %0d tried without a difference",
