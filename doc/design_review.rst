@@ -102,7 +102,7 @@ row says so.
      - high
      - Clock-gate test enables on ``test_mode`` hid every fault on the gate enables from scan.
      - The clock gates' test enable is ``scan_en``, so gates follow their enables in capture.
-     - open: no scan capture test or fault simulation shows it yet; the scan shift simulation covers only the chains
+     - ``check-scan-capture`` on the placed netlist of run 10: all 1,020 faults of the 340 gates detected (ENA stuck at 0 and 1, SE stuck at 0). It has not yet run on a routed netlist.
    * - C5
      - high
      - The tracker's hold rule could not sustain same-tile runs.

@@ -370,6 +370,15 @@ No chain ends on a synchronizer's first stage. In scan mode
 (``test_mode`` 1) the reset synchronizers pass their reset input straight
 through, so the resets are controlled from the pins.
 
+You can show that faults on the clock-gate enables reach the chains with
+``make check-scan-capture``. On the final netlist it loads weighted random
+states, applies one capture clock with ``scan_en`` low and unloads, with
+each gate's ENA stuck at 0 or 1 or its SE stuck at 0, and a fault counts as
+detected when its unloaded response differs from the fault-free one. SE
+stuck at 1 is left out, because it is the same fault as ENA stuck at 1. An
+undetected fault fails the check unless ``signoff/pending`` lists it as
+``scan_capture:INSTANCE/PIN/saV``.
+
 Units
 -----
 
