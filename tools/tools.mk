@@ -12,4 +12,10 @@ layout_run = LAYOUT_OPTIONS=$(layout_options) laypnr -threads 8 -no_splash -log 
 # Verilator's options and builds the placed netlist in seconds.
 simulation_build = poppy verilate
 
+# Poppy runs the bench from source in four states. The bench sets no time unit
+# of its own, so give it the unit of the Verilator build. Without one, the
+# 0.34 ns half period of clk rounds to zero, the clocks spin at time zero and
+# no flop ever takes its new value.
+SIM_FOUR_STATE = poppy sim --timescale 1ns/1ps
+
 include tools/equivalence.mk
