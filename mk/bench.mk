@@ -58,7 +58,7 @@ bench-four-state:
 	@mkdir -p $(BENCH_BUILD)/four_state
 	@echo "bench-four-state: reset run"
 	@$(SIM_FOUR_STATE) --top $(BENCH_TOP) -I tb $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_DESIGN) \
-	  +test=resets +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/four_state/resets.log 2>&1; \
+	  $(BENCH_ARGS_resets) +lanes=8 +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/four_state/resets.log 2>&1; \
 	status=$$?; \
 	grep -E "^BENCH FAIL" $(BENCH_BUILD)/four_state/resets.log | head -20; \
 	last=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_BUILD)/four_state/resets.log | tail -1); \

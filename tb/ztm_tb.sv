@@ -511,18 +511,20 @@ module ztm_tb;
     end
   end
 
-  // Register port: reg_ack is low in reset and never unknown once reset has acted
+  // Register port: reg_ack is low from the first clk_reg edge of a reset, power-on included, and never
+  // unknown once reset has acted
 
   int reg_reset_edges;
   bit reg_port_checked;
 
-  always @(negedge clk_reg) begin
+  always @(posedge clk_reg) begin
     if (!rst_reg_n) reg_reset_edges++;
     else reg_reset_edges = 0;
-    if (reg_port_checked) begin
-      if (reg_reset_edges >= 2 && reg_ack !== 1'b0) fail("reg_ack high in register-port reset");
-      if ($isunknown(reg_ack)) fail("reg_ack unknown");
-    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (reg_reset_edges > 0 && reg_ack !== 1'b0) fail($sformatf("reg_ack %b in register-port reset", reg_ack));
+    if (reg_port_checked && $isunknown(reg_ack)) fail("reg_ack unknown");
   end
 
   // TDO changes on the falling edge of tck only
@@ -541,6 +543,15 @@ module ztm_tb;
     if (trst_n === 1'b1 && tck === 1'b1 && tap_resets == tap_resets_before && tdo !== tdo_after_rise) begin
       fail("tdo changed while tck was high");
     end
+  end
+
+  // TDO is known from the first TAP reset on, also while tck is stopped
+
+  bit tap_reset_seen = 1'b0;
+
+  always @(negedge clk) begin
+    if (trst_n === 1'b0) tap_reset_seen = 1;
+    if (tap_reset_seen && $isunknown(tdo)) fail("tdo unknown after a TAP reset");
   end
 
   // Test program helpers
