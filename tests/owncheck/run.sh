@@ -53,6 +53,38 @@ expect_fail capture_tied_enable "2 enable faults undetected and not pending, the
 # no database for the capture check
 expect_fail capture_no_database "no database" make --no-print-directory check-scan-capture OWNCHECK_DB="$work/none.odb"
 
+# Run the four-state reset run on a copy of the RTL in which one sed script
+# takes out a reset term.
+four_state_mutant() {
+  name=$1 file=$2 script=$3 message=$4
+  mkdir -p "$work/$name"
+  cp -r rtl "$work/$name/rtl"
+  sed "$script" "rtl/$file" > "$work/$name/rtl/$file"
+  if cmp -s "rtl/$file" "$work/$name/rtl/$file"; then
+    echo "test_owncheck: FAIL $name: the script left rtl/$file unchanged"
+    status=1
+    return
+  fi
+  design="$work/$name/rtl/ztm_pkg.sv"
+  for source in "$work/$name"/rtl/*.sv; do
+    [ "$source" = "$work/$name/rtl/ztm_pkg.sv" ] || design="$design $source"
+  done
+  expect_fail "$name" "$message" make --no-print-directory bench-four-state \
+    BENCH_DESIGN="$design" BENCH_BUILD="$work/$name/bench"
+}
+
+# rop_rsp_valid without its synchronous reset
+four_state_mutant four_state_response_valid ztm_response.sv "s/rop_rsp_valid <= 1'b0;//" \
+  "cycle 2: valid output high in reset (rop_rsp x"
+
+# reg_ack without its synchronous reset
+four_state_mutant four_state_register_ack ztm_clear_values.sv "s/reg_ack <= 1'b0;//" \
+  "cycle [0-9]*: reg_ack x in register-port reset"
+
+# the MBIST start level without its trst_n reset
+four_state_mutant four_state_start_level ztm_tap.sv "/u_start_flop/,/QN/ s/(trst_n)/(1'b1)/" \
+  "cycle [0-9]*: tdo unknown after a TAP reset"
+
 if [ $status -eq 0 ]; then
   echo "test_owncheck: PASS every check failed on its bad input"
 else
