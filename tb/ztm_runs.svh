@@ -216,6 +216,120 @@
     wait_idle("workload end", 60000);
   endtask
 
+  // Stretch the low phase of tck so that its next rising edge, due 20 ns after the last, comes at the given time
+  function automatic void tck_rise_at(real target);
+    real due;
+    due = tck_last_rise + 20.0;
+    if (target < due - 0.001) fail($sformatf("tck edge asked for at %0.3f ns, before it is due at %0.3f ns", target, due));
+    else tck_stretch = target - due;
+  endfunction
+
+  // First time from the given one that lies a quarter of a clk cycle after a rising clk edge
+  function automatic real clk_quarter_after(real at);
+    real offset;
+    offset = at - 0.13 - 0.75 * clk_period;
+    return at + clk_period * $ceil(offset / clk_period) - offset;
+  endfunction
+
+  // Start MBIST with the start level's tck edge a quarter cycle after a clk edge, so that every
+  // such run has the same timing in clk
+  task automatic start_mbist_aligned(output real start_time);
+    bit out;
+    tap_instruction(tap.IR_MBIST_START);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    tap.step(1'b1, 1'b1, out);
+    tap.move(1'b1);
+    start_time = clk_quarter_after(tck_last_rise + 20.0);
+    tck_rise_at(start_time);
+    tap.move(1'b0);
+    mbist_update_cycle = cycle;
+    mbist_closed_run = 0;
+    mbist_phase = 1;
+    tap_instruction(tap.IR_MBIST_STATUS);
+  endtask
+
+  task automatic finish_mbist_aligned(string where);
+    while (mbist_phase != 3) begin
+      @(posedge clk);
+      if (cycle - mbist_update_cycle > 20000) fatal($sformatf("%s: ports not open 20000 cycles after the start", where));
+    end
+    poll_mbist_done(where);
+    tap_start_level(0);
+  endtask
+
+  // Capture MBIST_STATUS as the synchronizers see it at a tck edge placed at the given time,
+  // from Run-Test/Idle with MBIST_STATUS selected
+  task automatic tap_status_at(real when, output logic [2:0] status);
+    bit out;
+    while (tck_last_rise + 40.0 <= when) tap.move(1'b0);
+    tck_rise_at(when);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    for (int i = 0; i < 3; i++) begin
+      tap.step(i == 2, 1'b0, out);
+      status[i] = out;
+    end
+    tap.move(1'b1);
+    tap.move(1'b0);
+  endtask
+
+  // Sample the status at one clk cycle of the end of MBIST per run, searching for the first cycle
+  // that reads done. No sample may read done with running, and none before it may lack running.
+  task automatic mbist_end_search();
+    real start_time;
+    logic [2:0] status;
+    int open_after;
+    int low;
+    int high;
+    int middle;
+    bit low_known;
+    bit high_known;
+    int samples;
+    start_mbist_aligned(start_time);
+    finish_mbist_aligned("aligned MBIST");
+    open_after = int'(mbist_open_cycle - mbist_update_cycle);
+    $display("cycle %0d: aligned MBIST opened the ports %0d cycles after its start edge", cycle, open_after);
+    low = open_after - 8;
+    high = open_after + 1;
+    low_known = 0;
+    high_known = 0;
+    samples = 0;
+    while (!(low_known && high_known && high - low == 1)) begin
+      if (high - low > 1) middle = (low + high) / 2;
+      else if (!high_known) middle = high;
+      else middle = low;
+      start_mbist_aligned(start_time);
+      tap_status_at(start_time + middle * clk_period, status);
+      $display("cycle %0d: status %03b sampled %0d clk cycles after the MBIST start edge", cycle, status, middle);
+      if (status[0] && status[2]) fail($sformatf("MBIST status reads done and running together %0d cycles after the start", middle));
+      if (status[0] && !status[1]) fail($sformatf("MBIST status reads done without pass %0d cycles after the start", middle));
+      if (!status[0] && !status[2]) fail($sformatf("MBIST status reads neither done nor running %0d cycles after the start", middle));
+      if (status[0]) begin
+        high = middle;
+        high_known = 1;
+        if (middle <= low) begin
+          low = middle - 64;
+          low_known = 0;
+        end
+      end else begin
+        low = middle;
+        low_known = 1;
+        if (middle >= high) begin
+          high = middle + 64;
+          high_known = 0;
+        end
+      end
+      finish_mbist_aligned("MBIST end sample");
+      samples++;
+      if (samples > 16) fatal("MBIST end search did not converge");
+    end
+    $display("cycle %0d: MBIST done first read %0d cycles after the start edge, with running low, in %0d runs", cycle,
+             high, samples + 1);
+  endtask
+
   // MBIST through the TAP
 
   task automatic run_mbist_test();
@@ -253,6 +367,10 @@
     start_traffic(400);
     wait_traffic();
     wait_idle("traffic after MBIST");
+
+    mbist_end_search();
+    for (int i = 0; i < 16; i++) read(fresh_tile(), i % 4);
+    wait_idle("reads after the MBIST end search");
   endtask
 
   // Resets
@@ -433,6 +551,32 @@
     start_traffic(200);
     wait_traffic();
     wait_idle("traffic after all resets");
+  endtask
+
+  // In scan mode the reset synchronizers pass rst_n straight through, as the tester uses it
+  task automatic block_reset_in_scan_mode();
+    int tile;
+    tile = fresh_tile();
+    full_write(tile, random_sector(), 5);
+    register_write(4, random_word());
+    wait_idle("before rst_n in scan mode");
+
+    // Pulse rst_n with test_mode high and scan_en low, then leave scan mode
+    @(negedge clk);
+    test_mode = 1'b1;
+    pulse_block_reset(16, 0.4);
+    tick(8);
+    test_mode = 1'b0;
+    wait_ports_open("rst_n in scan mode");
+    $display("cycle %0d: rst_n in scan mode released at edge %0d", cycle, fill_end_edge - 256);
+
+    // The tile reads as cleared with the zero clear value
+    register_check(4, "clear value after rst_n in scan mode");
+    read_tile(tile);
+    wait_idle("tile after rst_n in scan mode");
+    start_traffic(200);
+    wait_traffic();
+    wait_idle("traffic after rst_n in scan mode");
   endtask
 
   // A reset pulse starting in each clk_reg cycle of a register write
@@ -645,6 +789,9 @@
 
     $display("cycle %0d: all resets together", cycle);
     all_resets_together();
+
+    $display("cycle %0d: rst_n in scan mode", cycle);
+    block_reset_in_scan_mode();
     for (int i = 1; i <= 6; i++) register_write(i, random_word());
 
     $display("cycle %0d: resets across a register write", cycle);
@@ -914,6 +1061,110 @@
     $display("cycle %0d: TAP instructions done", cycle);
   endtask
 
+  // Shift a data register in pieces, pausing between them, and go on to Update-DR from Exit2-DR
+  task automatic tap_paused_dr(logic [63:0] data_in, int pieces[$], output logic [63:0] data_out);
+    bit out;
+    int position;
+    data_out = '0;
+    position = 0;
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    foreach (pieces[p]) begin
+      for (int i = 0; i < pieces[p]; i++) begin
+        tap.step(i == pieces[p] - 1, data_in[position], out);
+        data_out[position] = out;
+        position++;
+      end
+
+      // Wait in Pause-DR with tdi moving, which must shift nothing
+      tap.step(1'b0, 1'b1, out);
+      repeat (2 + p) tap.step(1'b0, chance(50), out);
+      tap.move(1'b1);
+      if (p < pieces.size() - 1) tap.move(1'b0);
+    end
+    tap.move(1'b1);
+    tap.move(1'b0);
+  endtask
+
+  // IEEE 1149.1 paths the plain scans do not take: Pause, Exit2 and scans of no length
+  task automatic tap_pause_checks();
+    logic [63:0] out;
+    logic [3:0] captured;
+    logic [3:0] code;
+    logic [26:0] status;
+    bit bit_out;
+    int pieces[$];
+
+    // Shift IDCODE in three pieces with two pauses
+    tap_instruction(tap.IR_IDCODE);
+    pieces = '{10, 12, 10};
+    tap_paused_dr('0, pieces, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE shifted across Pause-DR reads %08h", out[31:0]));
+
+    // Shift BYPASS in two pieces; the register stays one bit long across the pause
+    tap_instruction(tap.IR_BYPASS);
+    pieces = '{7, 9};
+    tap_paused_dr(64'h5A3C, pieces, out);
+    if (out[0] !== 1'b0 || out[15:1] !== 15'h5A3C) begin
+      fail($sformatf("BYPASS across Pause-DR shifted %04h, expected %04h", out[15:0], {15'h5A3C, 1'b0}));
+    end
+
+    // Load IDCODE through Shift-IR in two pieces, pausing in Pause-IR twice
+    code = tap.IR_IDCODE;
+    tap.move(1'b1);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap.step(i == 1 || i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+      if (i == 1 || i == 3) begin
+        repeat (3) tap.step(1'b0, chance(50), bit_out);
+        tap.move(1'b1);
+        tap.move(i == 3);
+      end
+    end
+    tap.move(1'b0);
+    if (captured[1:0] !== 2'b01) fail($sformatf("IR capture across Pause-IR %b, expected xx01", captured));
+    tap_check_idcode("IDCODE loaded across Pause-IR");
+
+    // An IR scan of no length updates the instruction with the value captured in Capture-IR
+    tap.shift_ir(tap.IR_BYPASS, captured);
+    tap.move(1'b1);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b1);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    case (captured)
+      tap.IR_IDCODE: tap_check_idcode("IR scan of no length");
+      tap.IR_MBIST_STATUS: begin
+        tap_status(status);
+        if (status[2] !== 1'b0) fail("IR scan of no length: MBIST running");
+      end
+      default: begin
+        tap.shift_dr(64'h1, 2, out);
+        if (out[1:0] !== 2'b10) fail($sformatf("IR scan of no length after a capture of %b did not select BYPASS", captured));
+      end
+    endcase
+    $display("cycle %0d: IR scan of no length selected the captured code %b", cycle, captured);
+
+    // A DR scan of no length on MBIST_START keeps the start level low
+    tap_instruction(tap.IR_MBIST_START);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b1);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    watch_no_mbist(600, "MBIST_START scan of no length");
+    tap_instruction(tap.IR_MBIST_STATUS);
+    tap_status(status);
+    if (status[2] !== 1'b0) fail("MBIST running after an MBIST_START scan of no length");
+    tap_instruction(tap.IR_IDCODE);
+    $display("cycle %0d: TAP pause and zero-length scans done", cycle);
+  endtask
+
   task automatic back_pressure();
     int tiles[$];
     int tile;
@@ -988,6 +1239,63 @@
     $display("cycle %0d: back-pressure cases done", cycle);
   endtask
 
+  // Keep all 64 slots busy with expansions that drain at a random write rate, so that slots
+  // retire in every cycle relative to the allocations waiting for them, the last free slot included
+  task automatic slot_pool_saturated();
+    int tiles[$];
+    int tile;
+    longint accepted_before;
+    for (int i = 0; i < 320; i++) begin
+      tile = fresh_tile();
+      tiles.push_back(tile);
+      if (i % 4 == 3) full_write(tile, random_sector(), random_below(8));
+    end
+    wait_idle("saturated slot preparation");
+
+    set_readies(100, 45, 100, 4, 3);
+    accepted_before = accepted_requests;
+    foreach (tiles[i]) begin
+      masked_write(tiles[i], random_below(4), random_mask(), random_sector());
+      if (i % 5 == 0) read(tiles[i], random_below(4));
+    end
+    wait_idle("saturated slots");
+    set_readies(100, 100, 100, 4, 0);
+    $display("cycle %0d: %0d requests through a full slot pool", cycle, accepted_requests - accepted_before);
+    foreach (tiles[i]) if (i % 8 == 0) read_tile(tiles[i]);
+    wait_idle("saturated slot read back");
+    foreach (tiles[i]) check_l2_tile(tiles[i], "expansions through a full slot pool");
+  endtask
+
+  // Fill the staging access queue: reads and masked writes of staged tiles while nothing drains
+  task automatic staged_access_burst();
+    int tiles[$];
+    int tile;
+    for (int round = 0; round < 3; round++) begin
+      tiles.delete();
+      for (int i = 0; i < 24; i++) begin
+        tile = fresh_tile();
+        tiles.push_back(tile);
+        prepare_tile(tile, i % 3 == 0 ? STATE_COMPRESSED : STATE_CLEARED);
+      end
+      wait_idle("staged access preparation");
+
+      // Stage every tile, then queue serves and merges against the complete slots
+      write_hold = 1;
+      foreach (tiles[i]) masked_write(tiles[i], random_below(4), random_mask(), random_sector());
+      tick(300);
+      for (int n = 0; n < 120; n++) begin
+        tile = tiles[random_below(tiles.size())];
+        if (chance(60)) read(tile, random_below(4));
+        else masked_write(tile, random_below(4), random_mask(), random_sector());
+      end
+      tick(400);
+      write_hold = 0;
+      wait_idle("staged access burst");
+      foreach (tiles[i]) check_l2_tile(tiles[i], "staged access burst");
+    end
+    $display("cycle %0d: staged access bursts done", cycle);
+  endtask
+
   task automatic mbist_in_traffic();
     int cycles;
     int marked[$];
@@ -1045,7 +1353,10 @@
     zero_mask_writes();
     register_port_checks();
     tap_checks();
+    tap_pause_checks();
     back_pressure();
+    slot_pool_saturated();
+    staged_access_burst();
     mbist_in_traffic();
   endtask
 

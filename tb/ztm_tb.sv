@@ -19,6 +19,8 @@ module ztm_tb;
 
   real clk_period;
   bit tck_running;
+  real tck_stretch;
+  real tck_last_rise;
 
   // Start the clocks low, so that time zero has no edge before the bench state is set
   logic clk = 1'b0;
@@ -860,9 +862,15 @@ module ztm_tb;
     #3.31;
     forever begin
       #10.0;
+      if (tck_running && !tck && tck_stretch > 0.0) begin
+        #(tck_stretch);
+        tck_stretch = 0.0;
+      end
       if (tck_running) tck = ~tck;
     end
   end
+
+  always @(posedge tck) tck_last_rise = $realtime;
 
   // Run
 
@@ -889,6 +897,8 @@ module ztm_tb;
     traffic = new(model, seed);
     cycle = 0;
     tck_running = 1;
+    tck_stretch = 0.0;
+    tck_last_rise = 0.0;
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
     trst_n = 1'b0;
