@@ -25,8 +25,8 @@ step() {
 config=signoff/taranaki_ztm.toml
 stage=${CI_LAST_STAGE:-5_place}
 
-# sign-off's lock, design, bench and mutant checks
-step function signoff run $config --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+# sign-off's lock, design, bench, coverage and mutant checks
+step function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
 # unit tests of the units
 step unit-infra make --no-print-directory unit-infra
