@@ -37,12 +37,12 @@ row says so.
      - high
      - A merge admitted in R1 could miss the drain of its slot.
      - Pending-access count per slot, raised at D by joins and lowered when the access completes; close, then drain at zero.
-     - pipeline model, hazards run (four masked writes to a cleared and a compressed tile)
+     - pipeline model, hazards run (four masked writes to a cleared and a compressed tile, and serves and merges queued on complete slots while the write channel is stopped)
    * - R5
      - high
      - Early merges into a decoding tile had no storage.
      - Pending-write table of request-queue pointers in               w ``ztm_merge``, applied to the decoded tile before its rows are written once.
-     - orkload run, first synthesis's flop count
+     - workload run, first synthesis's flop count
    * - R6
      - medium
      - Two tiles of one metadata word updated back to back lost the first update.
