@@ -47,7 +47,7 @@ row says so.
      - medium
      - Two tiles of one metadata word updated back to back lost the first update.
      - Every decision at D sees earlier ones: the bank write wins over reads, and D forwards the words of the two previous cycles by bank and row.
-     - models at two tiles a word, hazards run (tiles differing only in ``tile[13:12]``)
+     - models at two tiles a word, hazards run (tiles differing only in ``tile[13:12]``, and two requests to one word with a request to another bank between them)
    * - R7
      - high
      - The first read after ``rst_n`` saw X from a macro.

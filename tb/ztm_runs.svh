@@ -872,6 +872,38 @@
     $display("cycle %0d: tiles sharing a metadata word done", cycle);
   endtask
 
+  // Two requests to one metadata word with a request to another bank between them, so that the
+  // second reads the macro before the first one's write lands there
+  task automatic shared_word_gaps();
+    int first_tile;
+    int second_tile;
+    int other_tile;
+    longint start;
+    for (int first = FULL_WRITE; first <= FAST_CLEAR; first++) begin
+      for (int second = READ; second <= FAST_CLEAR; second++) begin
+        for (int sibling = 0; sibling < 2; sibling++) begin
+          first_tile = fresh_tile();
+          second_tile = sibling ? first_tile ^ ((1 + random_below(3)) << 12) : first_tile;
+          other_tile = first_tile ^ (1 + random_below(15));
+          prepare_tile(first_tile, random_below(3));
+          if (sibling) prepare_tile(second_tile, random_below(3));
+          wait_idle("word gap preparation");
+          start = cycle + 4;
+          operation(first, first_tile, start);
+          read(other_tile, random_below(4), start + 1);
+          operation(second, second_tile, start + 2);
+          wait_idle("word gap");
+          read_tile(first_tile);
+          if (sibling) read_tile(second_tile);
+          wait_idle("word gap read back");
+          check_l2_tile(first_tile, "requests to one word with another between");
+          if (sibling) check_l2_tile(second_tile, "requests to one word with another between");
+        end
+      end
+    end
+    $display("cycle %0d: requests to one word with another between done", cycle);
+  endtask
+
   task automatic four_masked_writes();
     int tile;
     int sector;
@@ -1346,6 +1378,7 @@
     for (int i = 1; i <= 6; i++) register_write(i, random_word());
     op_pairs();
     shared_word_pairs();
+    shared_word_gaps();
     four_masked_writes();
     masked_write_gaps();
     drain_behind_queued_write();
