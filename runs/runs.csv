@@ -18,3 +18,12 @@ run07,2026-12-24,afcd003,7_route,shift,1836.4,0.0,-10.9,51335,0,26933.4,151203,2
 run08,2026-12-24,f02e559,5_place,func,-58.2,-3120.8,-4.6,38231,-,24721.1,132011,12.8
 run08,2026-12-24,f02e559,5_place,mbist,-58.2,-3120.8,-4.6,38231,-,24721.1,132011,12.8
 run08,2026-12-24,f02e559,5_place,shift,2136.9,0.0,-4.6,38231,-,24721.1,132011,12.8
+run10,2026-12-24,5da0f9a,5_place,func,-66.6,-4831.3,-4.6,34241,-,24709.9,129636,15.2
+run10,2026-12-24,5da0f9a,5_place,mbist,-66.6,-4831.3,-4.6,34241,-,24709.9,129636,15.2
+run10,2026-12-24,5da0f9a,5_place,shift,2120.8,0.0,-5.5,34241,-,24709.9,129636,15.2
+run10,2026-12-24,5da0f9a,7_route,func,-206.7,-37647.9,1.2,39522,0,26359.2,145548,15.4
+run10,2026-12-24,5da0f9a,7_route,mbist,-206.7,-37648.5,1.2,39522,0,26359.2,145548,15.4
+run10,2026-12-24,5da0f9a,7_route,shift,1953.3,0.0,1.2,39522,0,26359.2,145548,15.4
+run10,2026-12-24,5da0f9a,signoff,func,-151.3,-11950.0,-0.8,-,0,-,-,-
+run10,2026-12-24,5da0f9a,signoff,mbist,-151.3,-11950.0,-0.8,-,0,-,-,-
+run10,2026-12-24,5da0f9a,signoff,shift,4223.3,0.0,-0.8,-,0,-,-,-
