@@ -24,6 +24,6 @@ run10,2026-12-24,5da0f9a,5_place,shift,2120.8,0.0,-5.5,34241,-,24709.9,129636,15
 run10,2026-12-24,5da0f9a,7_route,func,-206.7,-37647.9,1.2,39522,0,26359.2,145548,15.4
 run10,2026-12-24,5da0f9a,7_route,mbist,-206.7,-37648.5,1.2,39522,0,26359.2,145548,15.4
 run10,2026-12-24,5da0f9a,7_route,shift,1953.3,0.0,1.2,39522,0,26359.2,145548,15.4
-run10,2026-12-24,5da0f9a,signoff,func,-151.3,-11950.0,-0.8,-,0,-,-,-
-run10,2026-12-24,5da0f9a,signoff,mbist,-151.3,-11950.0,-0.8,-,0,-,-,-
-run10,2026-12-24,5da0f9a,signoff,shift,4223.3,0.0,-0.8,-,0,-,-,-
+run10,2026-12-24,5da0f9a,signoff,func,-151.3,-11950.0,-0.8,-,-,-,-,-
+run10,2026-12-24,5da0f9a,signoff,mbist,-151.3,-11950.0,-0.8,-,-,-,-,-
+run10,2026-12-24,5da0f9a,signoff,shift,4223.3,0.0,-0.8,-,-,-,-,-
