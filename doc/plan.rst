@@ -123,9 +123,9 @@ E0     S (skid head)        match the tile against the 64 slots and the
                             to advance or hold (one cycle)
 E1     R1                   metadata bank address and enable at the macro
 E2     M                    metadata macro reads at E2
-E3     D                    word registered in the macro wrapper at E3;
-                            forward, decide the action, select the clear
-                            value, update the word, allocate a slot
+E3     D                    bank word selected in M and registered at
+                            E3; forward, decide the action, select the
+                            clear value, update the word, allocate a slot
 E4     (commands)           response register, metadata write, L2 and
                             staging commands loaded
 E5                          first possible response handshake
@@ -152,6 +152,10 @@ In a cycle, a bank either writes the word decided at D in the previous cycle
 or reads for the request at the head of S. The write wins, and a request at
 S whose bank has a write coming does not advance in that cycle. Its read is
 issued again in the next cycle.
+
+The macro access takes about a third of the cycle, so the word of the
+request's bank is picked from the 16 macro outputs in M and registered at
+E3. The decision at D then starts from one registered word.
 
 A request does not read the macro when its key equals the key of the
 request that entered R1 one cycle before it. Its word then comes from that

@@ -40,7 +40,7 @@ module ztm_meta
   logic [BANKS-1:0]     bank_we;
   logic [7:0]           bank_row [BANKS];
   logic [31:0]          bank_word [BANKS];
-  logic [31:0]          bank_rdata [BANKS];
+  logic [31:0]          bank_read [BANKS];
 
   // reset fill
   logic                 fill_active;
@@ -60,9 +60,14 @@ module ztm_meta
   logic [KEY_BITS-1:0]  history_key [2];
   logic [31:0]          history_word [2];
 
+  // M-stage bank select and the word it picks
+  logic [BANKS-1:0]     read_select;
+  logic [31:0]          read_word;
+  logic [31:0]          macro_word;
+
   // D-stage word selects, registered from M
-  logic [BANKS-1:0]     bank_select;
-  logic [BANKS*LANES_PER_WORD-1:0] macro_byte_select;
+  logic                 macro_select;
+  logic [LANES_PER_WORD-1:0] macro_byte_select;
   logic [1:0]           history_select;
   logic [LANES_PER_WORD-1:0] history_byte_select [2];
   logic                 m_newest_hit;
@@ -169,19 +174,33 @@ module ztm_meta
   assign m_newest_hit = d_valid && d_key == m_key;
   assign m_older_hit = history_valid[0] && history_key[0] == m_key;
 
-  // Register one-hot word and byte selects for D. The macro word arrives from the wrapper
-  // flops at the start of D, so only an AND-OR of it stays in the D cycle.
+  // Pick the bank's word as it leaves the macro and register it at E3. The macro access is
+  // short next to the cycle, so the OR across the 16 banks is done in M and the D decision
+  // starts from one word in flops.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      read_select[b] <= r1_tile[3:0] == 4'(b);
+    end
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      read_word = read_word | ({32{read_select[b]}} & bank_read[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_word <= read_word;
+  end
+
+  // Register one-hot word and byte selects for D
   always_ff @(posedge clk) begin
     history_select[0] <= m_newest_hit;
     history_select[1] <= m_older_hit && !m_newest_hit;
-    for (int b = 0; b < BANKS; b++) begin
-      bank_select[b] <= !m_newest_hit && !m_older_hit && m_tile[3:0] == 4'(b);
-      for (int l = 0; l < LANES_PER_WORD; l++) begin
-        macro_byte_select[LANES_PER_WORD*b + l] <= !m_newest_hit && !m_older_hit &&
-          m_tile[3:0] == 4'(b) && m_tile[13:12] == 2'(l);
-      end
-    end
+    macro_select <= !m_newest_hit && !m_older_hit;
     for (int l = 0; l < LANES_PER_WORD; l++) begin
+      macro_byte_select[l] <= !m_newest_hit && !m_older_hit && m_tile[13:12] == 2'(l);
       history_byte_select[0][l] <= m_newest_hit && m_tile[13:12] == 2'(l);
       history_byte_select[1][l] <= m_older_hit && !m_newest_hit && m_tile[13:12] == 2'(l);
     end
@@ -189,10 +208,7 @@ module ztm_meta
 
   // Forward the two newest decisions over the macro word
   always_comb begin
-    d_word = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      d_word = d_word | ({32{bank_select[b]}} & bank_rdata[b]);
-    end
+    d_word = {32{macro_select}} & macro_word;
     for (int h = 0; h < 2; h++) begin
       d_word = d_word | ({32{history_select[h]}} & history_word[h]);
     end
@@ -200,10 +216,8 @@ module ztm_meta
 
   always_comb begin
     d_byte = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      for (int l = 0; l < LANES_PER_WORD; l++) begin
-        d_byte = d_byte | ({8{macro_byte_select[LANES_PER_WORD*b + l]}} & bank_rdata[b][8*l +: 8]);
-      end
+    for (int l = 0; l < LANES_PER_WORD; l++) begin
+      d_byte = d_byte | ({8{macro_byte_select[l]}} & macro_word[8*l +: 8]);
     end
     for (int h = 0; h < 2; h++) begin
       for (int l = 0; l < LANES_PER_WORD; l++) begin
@@ -249,7 +263,8 @@ module ztm_meta
     .func_we     (bank_we[0]),
     .func_addr   (bank_row[0]),
     .func_wdata  (bank_word[0]),
-    .rdata       (bank_rdata[0]),
+    .rdata       (),
+    .read_word   (bank_read[0]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -267,7 +282,8 @@ module ztm_meta
     .func_we     (bank_we[1]),
     .func_addr   (bank_row[1]),
     .func_wdata  (bank_word[1]),
-    .rdata       (bank_rdata[1]),
+    .rdata       (),
+    .read_word   (bank_read[1]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -285,7 +301,8 @@ module ztm_meta
     .func_we     (bank_we[2]),
     .func_addr   (bank_row[2]),
     .func_wdata  (bank_word[2]),
-    .rdata       (bank_rdata[2]),
+    .rdata       (),
+    .read_word   (bank_read[2]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -303,7 +320,8 @@ module ztm_meta
     .func_we     (bank_we[3]),
     .func_addr   (bank_row[3]),
     .func_wdata  (bank_word[3]),
-    .rdata       (bank_rdata[3]),
+    .rdata       (),
+    .read_word   (bank_read[3]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -321,7 +339,8 @@ module ztm_meta
     .func_we     (bank_we[4]),
     .func_addr   (bank_row[4]),
     .func_wdata  (bank_word[4]),
-    .rdata       (bank_rdata[4]),
+    .rdata       (),
+    .read_word   (bank_read[4]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -339,7 +358,8 @@ module ztm_meta
     .func_we     (bank_we[5]),
     .func_addr   (bank_row[5]),
     .func_wdata  (bank_word[5]),
-    .rdata       (bank_rdata[5]),
+    .rdata       (),
+    .read_word   (bank_read[5]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -357,7 +377,8 @@ module ztm_meta
     .func_we     (bank_we[6]),
     .func_addr   (bank_row[6]),
     .func_wdata  (bank_word[6]),
-    .rdata       (bank_rdata[6]),
+    .rdata       (),
+    .read_word   (bank_read[6]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -375,7 +396,8 @@ module ztm_meta
     .func_we     (bank_we[7]),
     .func_addr   (bank_row[7]),
     .func_wdata  (bank_word[7]),
-    .rdata       (bank_rdata[7]),
+    .rdata       (),
+    .read_word   (bank_read[7]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -393,7 +415,8 @@ module ztm_meta
     .func_we     (bank_we[8]),
     .func_addr   (bank_row[8]),
     .func_wdata  (bank_word[8]),
-    .rdata       (bank_rdata[8]),
+    .rdata       (),
+    .read_word   (bank_read[8]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -411,7 +434,8 @@ module ztm_meta
     .func_we     (bank_we[9]),
     .func_addr   (bank_row[9]),
     .func_wdata  (bank_word[9]),
-    .rdata       (bank_rdata[9]),
+    .rdata       (),
+    .read_word   (bank_read[9]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -429,7 +453,8 @@ module ztm_meta
     .func_we     (bank_we[10]),
     .func_addr   (bank_row[10]),
     .func_wdata  (bank_word[10]),
-    .rdata       (bank_rdata[10]),
+    .rdata       (),
+    .read_word   (bank_read[10]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -447,7 +472,8 @@ module ztm_meta
     .func_we     (bank_we[11]),
     .func_addr   (bank_row[11]),
     .func_wdata  (bank_word[11]),
-    .rdata       (bank_rdata[11]),
+    .rdata       (),
+    .read_word   (bank_read[11]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -465,7 +491,8 @@ module ztm_meta
     .func_we     (bank_we[12]),
     .func_addr   (bank_row[12]),
     .func_wdata  (bank_word[12]),
-    .rdata       (bank_rdata[12]),
+    .rdata       (),
+    .read_word   (bank_read[12]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -483,7 +510,8 @@ module ztm_meta
     .func_we     (bank_we[13]),
     .func_addr   (bank_row[13]),
     .func_wdata  (bank_word[13]),
-    .rdata       (bank_rdata[13]),
+    .rdata       (),
+    .read_word   (bank_read[13]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -501,7 +529,8 @@ module ztm_meta
     .func_we     (bank_we[14]),
     .func_addr   (bank_row[14]),
     .func_wdata  (bank_word[14]),
-    .rdata       (bank_rdata[14]),
+    .rdata       (),
+    .read_word   (bank_read[14]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -519,7 +548,8 @@ module ztm_meta
     .func_we     (bank_we[15]),
     .func_addr   (bank_row[15]),
     .func_wdata  (bank_word[15]),
-    .rdata       (bank_rdata[15]),
+    .rdata       (),
+    .read_word   (bank_read[15]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),

@@ -8,6 +8,7 @@ module ztm_sram_meta (
   input  logic [7:0]  func_addr,
   input  logic [31:0] func_wdata,
   output logic [31:0] rdata,
+  output logic [31:0] read_word,
   input  logic        bist_select,
   input  logic        bist_ce,
   input  logic        bist_we,
@@ -73,6 +74,8 @@ module ztm_sram_meta (
   always_ff @(posedge clk) begin
     rdata <= macro_rdata;
   end
+
+  assign read_word = macro_rdata;
 
   // Register the compare and let the fail output OR it with the held fail, to keep the compare
   // apart from the loaded read data without delaying a failing read.
