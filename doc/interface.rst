@@ -10,8 +10,9 @@ metadata, and Compressed payload).
 Every port is synchronous to the clock in its row. Every input and output is
 registered at the boundary, except that each ready input drives the enables
 of its own output stage in the same cycle. ``l2_wr_ready`` and ``l2_rd_ready``
-also enable the other L2 channel's output stage, where a beat of one tile
-waits only for the beat now taken on the other channel. A transfer on a valid/ready
+also reach the other L2 channel's valid, where a beat of one tile waits only
+for the beat now taken on the other channel. While a valid is low, its
+payload outputs may change from cycle to cycle. A transfer on a valid/ready
 channel happens at a rising clock edge where both are high. Valid, once
 raised, stays high with its payload steady until the transfer. Ready may
 change at any time.

@@ -157,6 +157,7 @@ module ztm_l2_port
   logic               read_ready;
   logic               read_output_free;
   logic               read_load;
+  logic               read_output_enable;
   logic               read_accept;
   logic [WRITES-1:0]  read_new_wait;
   logic               read_new_drain_wait;
@@ -168,6 +169,7 @@ module ztm_l2_port
   logic               write_go;
   logic               write_release;
   logic               write_load;
+  logic               write_output_enable;
   logic               write_accept;
   logic               output_from_drain;
   logic               output_last_beat;
@@ -216,12 +218,12 @@ module ztm_l2_port
   // Record older entries of the same tile in the other stores, leaving out any taken at this edge
   always_comb begin
     for (int r = 0; r < READS; r++) begin
-      read_staying[r] = read_valid[r] && !(read_accept && read_head == 3'(r));
+      read_staying[r] = read_valid[r] && !(l2_rd_ready && read_head_bit[r]);
       write_new_wait[r] = read_staying[r] && read_tile[r] == write_command.tile;
       drain_new_read_wait[r] = read_staying[r] && read_tile[r] == drain_tile;
     end
     for (int w = 0; w < WRITES; w++) begin
-      write_staying[w] = write_valid[w] && !(write_accept && !output_from_drain && write_head == 3'(w));
+      write_staying[w] = write_valid[w] && !(l2_wr_ready && write_head_bit[w]);
       read_new_wait[w] = write_staying[w] && write_tile[w] == read_command.tile;
       drain_new_write_wait[w] = write_staying[w] && write_tile[w] == drain_tile;
     end
@@ -408,14 +410,19 @@ module ztm_l2_port
                             drain_write_wait == '0;
 
   // Load a beat that waits only for the read on the port at the edge that takes that read. A queued
-  // write that can go now still goes ahead of a drain that waits so. The handshake joins the gate
-  // enable last and the data select sees flops only, to keep the path from l2_rd_ready short.
+  // write that can go now still goes ahead of a drain that waits so.
   assign drain_select = drain_ready || (drain_after_read && !write_ready);
   assign write_go = drain_select ? drain_ready : write_ready;
   assign write_release = drain_select ? drain_after_read : write_after_read;
   assign write_output_free = !l2_wr_valid || l2_wr_ready;
   assign write_load = write_output_free && (write_go || (write_release && read_accept));
   assign write_accept = l2_wr_valid && l2_wr_ready;
+
+  // Fill the output register whether or not the read is taken, and let only the valid flop and
+  // the queue pointers see l2_rd_ready. The gate's clock comes early after the clock tree, so its
+  // enable must not wait for the other channel's handshake. A beat loaded without its valid is
+  // loaded again at the next edge.
+  assign write_output_enable = write_output_free && (write_go || write_release);
   assign drain_done = write_accept && output_from_drain && output_last_beat;
 
   always_ff @(posedge clk) begin
@@ -428,7 +435,7 @@ module ztm_l2_port
 
   ztm_clock_gate u_write_output_gate (
     .clk       (clk),
-    .enable    (write_load),
+    .enable    (write_output_enable),
     .scan_en   (scan_en),
     .gated_clk (write_output_gated_clk)
   );
@@ -569,6 +576,7 @@ module ztm_l2_port
                                                  !read_drain_wait[read_issue]);
   assign read_output_free = !l2_rd_valid || l2_rd_ready;
   assign read_load = read_output_free && (read_ready || (read_after_write && write_accept));
+  assign read_output_enable = read_output_free && (read_ready || read_after_write);
   assign read_accept = l2_rd_valid && l2_rd_ready;
 
   always_ff @(posedge clk) begin
@@ -579,8 +587,9 @@ module ztm_l2_port
     end
   end
 
+  // Load the read register like the write one, without the write handshake
   always_ff @(posedge clk) begin
-    if (read_load) begin
+    if (read_output_enable) begin
       l2_rd_tile <= read_tile[read_issue];
       l2_rd_sector <= read_sector[read_issue];
     end
