@@ -45,6 +45,7 @@ module ztm_response
   logic [511:0]           entry_data [DEPTH];
 
   logic [3:0]             head;
+  logic [DEPTH-1:0]       head_onehot;
   logic [3:0]             tail;
   logic [4:0]             count;
 
@@ -60,13 +61,15 @@ module ztm_response
   logic                   head_clear;
   logic                   pop;
   logic                   output_load;
+  logic                   output_enable;
   logic                   output_gated_clk;
+  logic [31:0]            head_clear_value;
+  logic [511:0]           head_data;
 
-  // write bus
-  logic [DEPTH-1:0]       after_head;
-  logic [DEPTH-1:0]       serve_waiting;
-  logic [DEPTH-1:0]       l2_waiting;
-  logic [DEPTH-1:0]       decode_waiting;
+  // write bus, with the oldest waiting entry of each source in a register
+  logic [3:0]             source_claim;
+  logic [3:0]             source_write;
+  logic [DEPTH-1:0]       source_target [4];
   logic                   serve_write;
   logic                   decode_write;
   logic [DEPTH-1:0]       write_target;
@@ -110,7 +113,7 @@ module ztm_response
   end
 
   // Pop the head when its data is in
-  assign head_ready = entry_valid[head] && entry_filled[head];
+  assign head_ready = |(entry_valid & entry_filled & head_onehot);
   assign pop = head_ready && output_free;
   assign output_load = pop || bypass;
 
@@ -118,6 +121,7 @@ module ztm_response
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
+      head_onehot <= DEPTH'(1);
       tail <= '0;
       count <= '0;
     end else begin
@@ -126,36 +130,13 @@ module ztm_response
       end
       if (pop) begin
         head <= head + 1'b1;
+        head_onehot <= {head_onehot[DEPTH-2:0], head_onehot[DEPTH-1]};
       end
       count <= count + 5'(accept) - 5'(pop);
     end
   end
 
   assign response_available = 5'(DEPTH) - count;
-
-  // Find the oldest waiting entry of each source
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      after_head[i] = 4'(i) >= head;
-      serve_waiting[i] = entry_valid[i] && !entry_filled[i] && entry_source[i] == SOURCE_SERVE;
-      l2_waiting[i] = entry_valid[i] && !entry_filled[i] && entry_source[i] == SOURCE_L2;
-      decode_waiting[i] = entry_valid[i] && !entry_filled[i] && entry_source[i] == SOURCE_DECODE;
-    end
-  end
-
-  function automatic logic [DEPTH-1:0] oldest(input logic [DEPTH-1:0] waiting,
-                                               input logic [DEPTH-1:0] after);
-    logic [DEPTH-1:0] upper;
-    logic [DEPTH-1:0] pick;
-    upper = waiting & after;
-    pick = '0;
-    if (upper != '0) begin
-      pick = upper & (~upper + 1'b1);
-    end else begin
-      pick = waiting & (~waiting + 1'b1);
-    end
-    return pick;
-  endfunction
 
   // Grant the write bus to the L2 return, then the decoder, then staging.
   // The L2 return never waits, because l2_ret_ready stays high.
@@ -164,15 +145,65 @@ module ztm_response
   assign decode_write = decode_response_valid && decode_response_ready;
   assign serve_write = serve_valid && serve_ready;
 
+  assign source_claim[SOURCE_CLEAR] = 1'b0;
+  assign source_claim[SOURCE_SERVE] = command_valid && command_source == SOURCE_SERVE;
+  assign source_claim[SOURCE_L2] = command_valid && command_source == SOURCE_L2;
+  assign source_claim[SOURCE_DECODE] = command_valid && command_source == SOURCE_DECODE;
+  assign source_write[SOURCE_CLEAR] = 1'b0;
+  assign source_write[SOURCE_SERVE] = serve_write;
+  assign source_write[SOURCE_L2] = l2_response_valid;
+  assign source_write[SOURCE_DECODE] = decode_write;
+  assign source_target[SOURCE_CLEAR] = '0;
+
+  // Each source fills its entries in claim order, so keep the claimed entries of each source in
+  // a queue and its oldest one as a one-hot register. The data gates then see flops and the valids.
+  for (genvar source = 1; source < 4; source++) begin : gen_source
+    logic [3:0]       order [DEPTH];
+    logic [3:0]       order_head;
+    logic [3:0]       order_tail;
+    logic [4:0]       order_count;
+    logic [DEPTH-1:0] target_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        order_head <= '0;
+        order_tail <= '0;
+        order_count <= '0;
+        target_q <= '0;
+      end else begin
+        if (source_claim[source]) begin
+          order_tail <= order_tail + 1'b1;
+        end
+        if (source_write[source]) begin
+          order_head <= order_head + 1'b1;
+        end
+        order_count <= order_count + 5'(source_claim[source]) - 5'(source_write[source]);
+        if (source_write[source] && order_count > 5'd1) begin
+          target_q <= DEPTH'(1) << order[order_head + 4'd1];
+        end else if (source_write[source] || order_count == '0) begin
+          target_q <= source_claim[source] ? DEPTH'(1) << tail : '0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (source_claim[source]) begin
+        order[order_tail] <= tail;
+      end
+    end
+
+    assign source_target[source] = target_q;
+  end
+
   always_comb begin
     if (l2_response_valid) begin
-      write_target = oldest(l2_waiting, after_head);
+      write_target = source_target[SOURCE_L2];
       write_data = l2_response_data;
     end else if (decode_response_valid) begin
-      write_target = oldest(decode_waiting, after_head);
+      write_target = source_target[SOURCE_DECODE];
       write_data = decode_response_data;
     end else if (serve_valid) begin
-      write_target = oldest(serve_waiting, after_head);
+      write_target = source_target[SOURCE_SERVE];
       write_data = serve_data;
     end else begin
       write_target = '0;
@@ -240,7 +271,20 @@ module ztm_response
   end
 
   // Drive the response port, widening a clear value only here
-  assign head_clear = entry_source[head] == SOURCE_CLEAR;
+  always_comb begin
+    head_clear = 1'b0;
+    head_clear_value = '0;
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_clear = head_clear | (head_onehot[i] && entry_source[i] == SOURCE_CLEAR);
+      head_clear_value = head_clear_value | ({32{head_onehot[i]}} & entry_clear[i]);
+      head_data = head_data | ({512{head_onehot[i]}} & entry_data[i]);
+    end
+  end
+
+  // Open the output gate for any command while the queue is empty. Whether it is a cleared read
+  // comes late from D and reaches only the valid flop.
+  assign output_enable = output_free && (head_ready || (count == '0 && response_command.valid));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -252,7 +296,7 @@ module ztm_response
 
   ztm_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (output_load),
+    .enable    (output_enable),
     .scan_en   (scan_en),
     .gated_clk (output_gated_clk)
   );
@@ -263,9 +307,9 @@ module ztm_response
     if (count == '0) begin
       rop_rsp_data <= {16{response_command.clear_value}};
     end else if (head_clear) begin
-      rop_rsp_data <= {16{entry_clear[head]}};
+      rop_rsp_data <= {16{head_clear_value}};
     end else begin
-      rop_rsp_data <= entry_data[head];
+      rop_rsp_data <= head_data;
     end
   end
 
