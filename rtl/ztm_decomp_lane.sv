@@ -17,13 +17,17 @@ module ztm_decomp_lane #(
   logic [23:0] x_first;
   logic [23:0] x_second;
   logic        x_carry;
-  logic [23:0] y_term;
+  logic [23:0] y_positive;
+  logic [23:0] y_negative;
+  logic        y_carry;
   logic [5:0]  residual_value;
-  logic [23:0] plane_x_q;
-  logic [23:0] y_term_q;
+  logic [23:0] anchor_x_q;
+  logic [23:0] slope_sum_q;
+  logic [23:0] y_negative_q;
+  logic        y_carry_q;
   logic [5:0]  residual_first_q;
   logic [23:0] plane_q;
-  logic [5:0]  residual_second_q;
+  logic [23:0] offset_q;
 
   // Multiply the x slope by the lane constant, seven as eight less one
   always_comb begin
@@ -65,10 +69,36 @@ module ztm_decomp_lane #(
     endcase
   end
 
-  // Multiply the y slope by the row
-  assign y_term = (y[0] ? slope_y : 24'd0) +
-                  (y[1] ? {slope_y[22:0], 1'b0} : 24'd0) +
-                  (y[2] ? {slope_y[21:0], 2'b00} : 24'd0);
+  // Split the y slope times the row into a shifted slope and a small signed one
+  always_comb begin
+    y_negative = '0;
+    y_carry = 1'b0;
+    case (y)
+      3'd0: y_positive = '0;
+      3'd1: y_positive = slope_y;
+      3'd2: y_positive = {slope_y[22:0], 1'b0};
+      3'd3: begin
+        y_positive = {slope_y[21:0], 2'b00};
+        y_negative = ~slope_y;
+        y_carry = 1'b1;
+      end
+      3'd4: y_positive = {slope_y[21:0], 2'b00};
+      3'd5: begin
+        y_positive = {slope_y[21:0], 2'b00};
+        y_negative = slope_y;
+      end
+      3'd6: begin
+        y_positive = {slope_y[20:0], 3'b000};
+        y_negative = ~{slope_y[22:0], 1'b0};
+        y_carry = 1'b1;
+      end
+      default: begin
+        y_positive = {slope_y[20:0], 3'b000};
+        y_negative = ~slope_y;
+        y_carry = 1'b1;
+      end
+    endcase
+  end
 
   // Sign-extend the residual to six bits
   always_comb begin
@@ -80,27 +110,27 @@ module ztm_decomp_lane #(
     endcase
   end
 
-  // Add the anchor to the x term and form the y term
+  // Add in pairs, one adder deep in each stage
   always_ff @(posedge clk) begin
     if (enable) begin
-      plane_x_q <= anchor + x_first + x_second + 24'(x_carry);
-      y_term_q <= y_term;
+      anchor_x_q <= anchor + x_first;
+      slope_sum_q <= x_second + y_positive + 24'(x_carry);
+      y_negative_q <= y_negative;
+      y_carry_q <= y_carry;
       residual_first_q <= residual_value;
     end
   end
 
-  // Add the y term
   always_ff @(posedge clk) begin
     if (enable) begin
-      plane_q <= plane_x_q + y_term_q;
-      residual_second_q <= residual_first_q;
+      plane_q <= anchor_x_q + slope_sum_q;
+      offset_q <= y_negative_q + {{18{residual_first_q[5]}}, residual_first_q} + 24'(y_carry_q);
     end
   end
 
-  // Add the residual
   always_ff @(posedge clk) begin
     if (enable) begin
-      depth <= plane_q + {{18{residual_second_q[5]}}, residual_second_q};
+      depth <= plane_q + offset_q;
     end
   end
 
