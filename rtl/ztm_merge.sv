@@ -54,6 +54,9 @@ module ztm_merge
   logic [6:0]          fill_count;
   logic                fill_push;
   logic                fill_load;
+  logic [5:0]          fill_second;
+  logic [31:0]         fill_head_value;
+  logic [31:0]         fill_next_value;
 
   // hold register
   logic                hold_busy;
@@ -136,6 +139,22 @@ module ztm_merge
 
     assign fill_slot[f] = slot_q;
     assign fill_value[f] = value_q;
+  end
+
+  // Keep the head fill value in a register, because it is copied into all 64 pixels of the
+  // hold register. The queue entry that becomes the head may be written at this edge.
+  assign fill_second = fill_head + 6'd1;
+
+  always_comb begin
+    if (fill_load) begin
+      fill_next_value = fill_push && fill_tail == fill_second ? expand_command.clear_value : fill_value[fill_second];
+    end else begin
+      fill_next_value = fill_push && fill_tail == fill_head ? expand_command.clear_value : fill_value[fill_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_head_value <= fill_next_value;
   end
 
   // Load the hold register from the decoder first, else from a clear fill. The next tile
@@ -298,7 +317,7 @@ module ztm_merge
 
     always_ff @(posedge gated_clk) begin
       if (fill_row) begin
-        row_q <= {8{fill_value[fill_head]}};
+        row_q <= {8{fill_head_value}};
       end else if (chunk_row) begin
         row_q <= expand_pixels[256 * (r % ROWS_PER_CHUNK) +: 256];
       end else begin
