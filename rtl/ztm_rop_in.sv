@@ -84,6 +84,10 @@ module ztm_rop_in
   logic [PTR_BITS-1:0]    allocate_pointer;
   logic [575:0]           queue [QUEUE_DEPTH];
   logic                   two_free;
+  logic [2:0]             skid_count_held;
+  logic [2:0]             skid_count_taken;
+  logic                   room_held;
+  logic                   room_taken;
   logic                   ready_next;
 
   // Capture the port every cycle that ready is offered
@@ -243,8 +247,12 @@ module ztm_rop_in
     two_free = count >= 2;
   end
 
-  assign ready_next = accept_enable && two_free &&
-    (skid_count_next + {1'b0, rop_req_ready}) <= 2'd1;
+  // Work out the skid room for both outcomes of the S decision, which only picks one at the end
+  assign skid_count_held = 3'(skid_count) + 3'(port_live) + 3'(rop_req_ready);
+  assign skid_count_taken = skid_count_held - 3'(head_valid);
+  assign room_held = skid_count_held <= 3'd1;
+  assign room_taken = skid_count_taken <= 3'd1;
+  assign ready_next = accept_enable && two_free && (head_advance ? room_taken : room_held);
 
   always_ff @(posedge clk) begin
     if (rst) begin
