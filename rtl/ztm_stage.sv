@@ -109,6 +109,7 @@ module ztm_stage
   logic [4:0]          access_tail;
   logic [5:0]          access_count;
   logic                access_push;
+  logic                access_space;
   access_t             join_kind;
   access_t             head_kind;
   logic [5:0]          head_slot;
@@ -370,6 +371,10 @@ module ztm_stage
     end
   end
 
+  // Write the tail entry for every join while there is room, pushed or not. Whether a merge is
+  // queued depends on the pending counts, which stay off the gate enables.
+  assign access_space = access_count != 6'(ACCESSES);
+
   for (genvar q = 0; q < ACCESSES; q++) begin : gen_access
     logic       gated_clk;
     access_t    kind_q;
@@ -379,7 +384,7 @@ module ztm_stage
 
     ztm_clock_gate u_access_gate (
       .clk       (clk),
-      .enable    (access_push && access_tail == 5'(q)),
+      .enable    (join_command.valid && access_space && access_tail == 5'(q)),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
