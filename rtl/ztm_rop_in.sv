@@ -76,7 +76,8 @@ module ztm_rop_in
   logic                  push_port;
   logic [1:0]            skid_count;
   logic [1:0]            kept_count;
-  logic [1:0]            skid_count_next;
+  logic [1:0]            skid_count_kept;
+  logic [1:0]            skid_count_left;
 
   // request data queue
   logic [QUEUE_DEPTH-1:0] free_entries;
@@ -84,8 +85,8 @@ module ztm_rop_in
   logic [PTR_BITS-1:0]    allocate_pointer;
   logic [575:0]           queue [QUEUE_DEPTH];
   logic                   two_free;
-  logic [2:0]             skid_count_held;
-  logic [2:0]             skid_count_taken;
+  logic [2:0]             room_count_held;
+  logic [2:0]             room_count_taken;
   logic                   room_held;
   logic                   room_taken;
   logic                   ready_next;
@@ -160,14 +161,20 @@ module ztm_rop_in
   assign push_port = port_live && !pop_port;
   assign skid_count = {1'b0, skid_valid[0]} + {1'b0, skid_valid[1]};
   assign kept_count = skid_count - {1'b0, pop_skid};
-  assign skid_count_next = kept_count + {1'b0, push_port};
+
+  // Let the S decision pick between the two outcomes at the flops
+  assign skid_count_kept = skid_count + {1'b0, port_live};
+  assign skid_count_left = skid_count_kept - {1'b0, head_valid};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= '0;
+    end else if (head_advance) begin
+      skid_valid[0] <= skid_count_left != 2'd0;
+      skid_valid[1] <= skid_count_left == 2'd2;
     end else begin
-      skid_valid[0] <= skid_count_next != 2'd0;
-      skid_valid[1] <= skid_count_next == 2'd2;
+      skid_valid[0] <= skid_count_kept != 2'd0;
+      skid_valid[1] <= skid_count_kept == 2'd2;
     end
   end
 
@@ -248,10 +255,10 @@ module ztm_rop_in
   end
 
   // Work out the skid room for both outcomes of the S decision, which only picks one at the end
-  assign skid_count_held = 3'(skid_count) + 3'(port_live) + 3'(rop_req_ready);
-  assign skid_count_taken = skid_count_held - 3'(head_valid);
-  assign room_held = skid_count_held <= 3'd1;
-  assign room_taken = skid_count_taken <= 3'd1;
+  assign room_count_held = 3'(skid_count_kept) + 3'(rop_req_ready);
+  assign room_count_taken = room_count_held - 3'(head_valid);
+  assign room_held = room_count_held <= 3'd1;
+  assign room_taken = room_count_taken <= 3'd1;
   assign ready_next = accept_enable && two_free && (head_advance ? room_taken : room_held);
 
   always_ff @(posedge clk) begin
