@@ -418,11 +418,11 @@ module ztm_l2_port
   assign write_load = write_output_free && (write_go || (write_release && read_accept));
   assign write_accept = l2_wr_valid && l2_wr_ready;
 
-  // Fill the output register whether or not the read is taken, and let only the valid flop and
-  // the queue pointers see l2_rd_ready. The gate's clock comes early after the clock tree, so its
-  // enable must not wait for the other channel's handshake. A beat loaded without its valid is
-  // loaded again at the next edge.
-  assign write_output_enable = write_output_free && (write_go || write_release);
+  // Open the output gate for any beat that can go, from flops alone. After the clock tree the
+  // gate's clock leads the flops' by about 200 ps, which leaves a ready input no time, so
+  // l2_wr_ready holds the register through its data select and l2_rd_ready reaches only the
+  // valid flop and the queue pointers. A beat loaded without its valid is loaded again later.
+  assign write_output_enable = write_go || write_release;
   assign drain_done = write_accept && output_from_drain && output_last_beat;
 
   always_ff @(posedge clk) begin
@@ -441,23 +441,25 @@ module ztm_l2_port
   );
 
   always_ff @(posedge write_output_gated_clk) begin
-    if (drain_select) begin
-      output_from_drain <= 1'b1;
-      output_last_beat <= drain_sent[0];
-      l2_wr_tile <= drain_tile_q;
-      l2_wr_half <= drain_sent[0];
-      l2_wr_evict <= drain_evict_q;
-      l2_wr_data <= drain_sent[0] ? drain_data_q[2047:1024] : drain_data_q[1023:0];
-      l2_wr_byte_enable <= '1;
-    end else begin
-      output_from_drain <= 1'b0;
-      output_last_beat <= 1'b0;
-      l2_wr_tile <= write_tile[write_issue];
-      l2_wr_half <= write_half[write_issue];
-      l2_wr_evict <= write_evict[write_issue];
-      // Send the sector in both halves of the beat to save a mux, since the enables pick one
-      l2_wr_data <= {write_data[write_issue], write_data[write_issue]};
-      l2_wr_byte_enable <= write_upper[write_issue] ? {write_mask[write_issue], 64'd0} : {64'd0, write_mask[write_issue]};
+    if (write_output_free) begin
+      if (drain_select) begin
+        output_from_drain <= 1'b1;
+        output_last_beat <= drain_sent[0];
+        l2_wr_tile <= drain_tile_q;
+        l2_wr_half <= drain_sent[0];
+        l2_wr_evict <= drain_evict_q;
+        l2_wr_data <= drain_sent[0] ? drain_data_q[2047:1024] : drain_data_q[1023:0];
+        l2_wr_byte_enable <= '1;
+      end else begin
+        output_from_drain <= 1'b0;
+        output_last_beat <= 1'b0;
+        l2_wr_tile <= write_tile[write_issue];
+        l2_wr_half <= write_half[write_issue];
+        l2_wr_evict <= write_evict[write_issue];
+        // Send the sector in both halves of the beat to save a mux, since the enables pick one
+        l2_wr_data <= {write_data[write_issue], write_data[write_issue]};
+        l2_wr_byte_enable <= write_upper[write_issue] ? {write_mask[write_issue], 64'd0} : {64'd0, write_mask[write_issue]};
+      end
     end
   end
 
@@ -649,9 +651,11 @@ module ztm_l2_port
     end
   end
 
+  // Open the return gate while any read is outstanding, since l2_ret_valid arrives too late for
+  // the gate. Data loaded without a return is never used, because return_valid stays low.
   ztm_clock_gate u_return_gate (
     .clk       (clk),
-    .enable    (return_accept),
+    .enable    (l2_ret_ready && tag_count != '0),
     .scan_en   (scan_en),
     .gated_clk (return_gated_clk)
   );
