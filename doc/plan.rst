@@ -363,6 +363,12 @@ Clock gates are the kit's ICG behind ``ztm_clock_gate``. Their test enable
 is ``scan_en``, so in scan capture every gate follows its functional enable
 and faults on the enable logic are testable.
 
+After the clock tree a gate's clock pin is reached up to 200 ps before the
+flops it gates. A gate enable therefore comes from flops, or from a ready
+input through one gate as its last term. A late decision at D, or a
+handshake on the other L2 channel, reaches only the valid flop of an output
+register, and the register is loaded whenever its transfer could go.
+
 Scan
 ----
 

@@ -174,6 +174,9 @@ module ztm_l2_port
   logic               output_from_drain;
   logic               output_last_beat;
   logic               write_output_gated_clk;
+  logic [1023:0]      write_beat_data;
+  logic [127:0]       write_beat_enable;
+  logic [1023:0]      drain_beat_data;
 
   // return tags and return FIFO
   tag_t               tag_fifo [TAGS];
@@ -418,11 +421,11 @@ module ztm_l2_port
   assign write_load = write_output_free && (write_go || (write_release && read_accept));
   assign write_accept = l2_wr_valid && l2_wr_ready;
 
-  // Open the output gate for any beat that can go, from flops alone. After the clock tree the
-  // gate's clock leads the flops' by about 200 ps, which leaves a ready input no time, so
-  // l2_wr_ready holds the register through its data select and l2_rd_ready reaches only the
-  // valid flop and the queue pointers. A beat loaded without its valid is loaded again later.
-  assign write_output_enable = write_go || write_release;
+  // Fill the output register whether or not the read is taken, and let only the valid flop and
+  // the queue pointers see l2_rd_ready. After the clock tree a gate's clock leads its flops' by
+  // about 200 ps, so l2_wr_ready must be the last term of the enable. A beat loaded without its
+  // valid is loaded again at the next edge.
+  assign write_output_enable = write_output_free && (write_go || write_release);
   assign drain_done = write_accept && output_from_drain && output_last_beat;
 
   always_ff @(posedge clk) begin
@@ -433,6 +436,9 @@ module ztm_l2_port
     end
   end
 
+  // Gate the output register in eight slices of 128 data bits and their byte enables, with the
+  // control fields apart. A small gate sits low in the clock tree, so its clock comes later and
+  // leaves l2_wr_ready more of the cycle.
   ztm_clock_gate u_write_output_gate (
     .clk       (clk),
     .enable    (write_output_enable),
@@ -441,24 +447,43 @@ module ztm_l2_port
   );
 
   always_ff @(posedge write_output_gated_clk) begin
-    if (write_output_free) begin
+    if (drain_select) begin
+      output_from_drain <= 1'b1;
+      output_last_beat <= drain_sent[0];
+      l2_wr_tile <= drain_tile_q;
+      l2_wr_half <= drain_sent[0];
+      l2_wr_evict <= drain_evict_q;
+    end else begin
+      output_from_drain <= 1'b0;
+      output_last_beat <= 1'b0;
+      l2_wr_tile <= write_tile[write_issue];
+      l2_wr_half <= write_half[write_issue];
+      l2_wr_evict <= write_evict[write_issue];
+    end
+  end
+
+  // Send a sector in both halves of the beat to save a mux, since the enables pick one
+  assign write_beat_data = {write_data[write_issue], write_data[write_issue]};
+  assign write_beat_enable = write_upper[write_issue] ? {write_mask[write_issue], 64'd0} : {64'd0, write_mask[write_issue]};
+  assign drain_beat_data = drain_sent[0] ? drain_data_q[2047:1024] : drain_data_q[1023:0];
+
+  for (genvar slice = 0; slice < 8; slice++) begin : gen_write_slice
+    logic gated_clk;
+
+    ztm_clock_gate u_slice_gate (
+      .clk       (clk),
+      .enable    (write_output_enable),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       if (drain_select) begin
-        output_from_drain <= 1'b1;
-        output_last_beat <= drain_sent[0];
-        l2_wr_tile <= drain_tile_q;
-        l2_wr_half <= drain_sent[0];
-        l2_wr_evict <= drain_evict_q;
-        l2_wr_data <= drain_sent[0] ? drain_data_q[2047:1024] : drain_data_q[1023:0];
-        l2_wr_byte_enable <= '1;
+        l2_wr_data[128*slice +: 128] <= drain_beat_data[128*slice +: 128];
+        l2_wr_byte_enable[16*slice +: 16] <= '1;
       end else begin
-        output_from_drain <= 1'b0;
-        output_last_beat <= 1'b0;
-        l2_wr_tile <= write_tile[write_issue];
-        l2_wr_half <= write_half[write_issue];
-        l2_wr_evict <= write_evict[write_issue];
-        // Send the sector in both halves of the beat to save a mux, since the enables pick one
-        l2_wr_data <= {write_data[write_issue], write_data[write_issue]};
-        l2_wr_byte_enable <= write_upper[write_issue] ? {write_mask[write_issue], 64'd0} : {64'd0, write_mask[write_issue]};
+        l2_wr_data[128*slice +: 128] <= write_beat_data[128*slice +: 128];
+        l2_wr_byte_enable[16*slice +: 16] <= write_beat_enable[16*slice +: 16];
       end
     end
   end

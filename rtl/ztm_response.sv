@@ -282,10 +282,9 @@ module ztm_response
     end
   end
 
-  // Open the output gate from flops alone: for a filled head, or for any command while the queue
-  // is empty. The clear decision from D reaches only the valid flop, and rop_rsp_ready holds the
-  // register through its data select, because the gate's clock leads the flops' after the tree.
-  assign output_enable = head_ready || (count == '0 && response_command.valid);
+  // Open the output gate for any command while the queue is empty. Whether it is a cleared read
+  // comes late from D and reaches only the valid flop.
+  assign output_enable = output_free && (head_ready || (count == '0 && response_command.valid));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -302,16 +301,15 @@ module ztm_response
     .gated_clk (output_gated_clk)
   );
 
-  // Choose the data by the registered count alone, because the D decision arrives late
+  // Choose the data by the registered count alone, because the ready input
+  // and the D decision arrive late and reach only the gate's enable.
   always_ff @(posedge output_gated_clk) begin
-    if (output_free) begin
-      if (count == '0) begin
-        rop_rsp_data <= {16{response_command.clear_value}};
-      end else if (head_clear) begin
-        rop_rsp_data <= {16{head_clear_value}};
-      end else begin
-        rop_rsp_data <= head_data;
-      end
+    if (count == '0) begin
+      rop_rsp_data <= {16{response_command.clear_value}};
+    end else if (head_clear) begin
+      rop_rsp_data <= {16{head_clear_value}};
+    end else begin
+      rop_rsp_data <= head_data;
     end
   end
 
