@@ -109,7 +109,6 @@ module ztm_stage
   logic [4:0]          access_tail;
   logic [5:0]          access_count;
   logic                access_push;
-  logic                access_space;
   access_t             join_kind;
   access_t             head_kind;
   logic [5:0]          head_slot;
@@ -371,9 +370,9 @@ module ztm_stage
     end
   end
 
-  // Write the tail entry for every join while there is room, pushed or not. Whether a merge is
-  // queued depends on the pending counts, which stay off the gate enables.
-  assign access_space = access_count != 6'(ACCESSES);
+  // Write the tail entry for every join, pushed or not, so the pending counts that decide
+  // whether a merge is queued stay off the gate enables. The tail entry is always free, because
+  // the response entries (16) and request queue entries (8) that joins hold bound the queue.
 
   for (genvar q = 0; q < ACCESSES; q++) begin : gen_access
     logic       gated_clk;
@@ -384,7 +383,7 @@ module ztm_stage
 
     ztm_clock_gate u_access_gate (
       .clk       (clk),
-      .enable    (join_command.valid && access_space && access_tail == 5'(q)),
+      .enable    (join_command.valid && access_tail == 5'(q)),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -823,7 +822,7 @@ module ztm_stage
   );
 
   // Queue and count bounds
-  assert property (@(posedge clk) disable iff (rst) access_push |-> access_count != 6'(ACCESSES));
+  assert property (@(posedge clk) disable iff (rst) join_command.valid |-> access_count != 6'(ACCESSES));
   assert property (@(posedge clk) disable iff (rst) alloc_push |-> alloc_count != 7'(SLOTS));
   assert property (@(posedge clk) disable iff (rst) drain_valid |-> drain_space);
   assert property (@(posedge clk) disable iff (rst) serve_arrive |-> serve_count != 3'd4);
