@@ -21,13 +21,20 @@ module ztm_decomp_lane #(
   logic [23:0] y_negative;
   logic        y_carry;
   logic [5:0]  residual_value;
-  logic [23:0] anchor_x_q;
-  logic [23:0] slope_sum_q;
-  logic [23:0] y_negative_q;
-  logic        y_carry_q;
-  logic [5:0]  residual_first_q;
-  logic [23:0] plane_q;
-  logic [23:0] offset_q;
+  logic [23:0] residual_wide;
+  logic [23:0] x_sum_q;
+  logic [23:0] x_carries_q;
+  logic [23:0] y_sum_q;
+  logic [23:0] y_carries_q;
+  logic [23:0] first_sum;
+  logic [23:0] first_carries;
+  logic [23:0] total_sum;
+  logic [23:0] total_carries;
+  logic [12:0] low_total;
+  logic [11:0] low_q;
+  logic        low_carry_q;
+  logic [11:0] high_sum_q;
+  logic [11:0] high_carries_q;
 
   // Multiply the x slope by the lane constant, seven as eight less one
   always_comb begin
@@ -110,27 +117,42 @@ module ztm_decomp_lane #(
     endcase
   end
 
-  // Add in pairs, one adder deep in each stage
+  assign residual_wide = {{18{residual_value[5]}}, residual_value};
+
+  // Reduce the x and y terms to sums and carries, with each carry-in in the free carry bit
   always_ff @(posedge clk) begin
     if (enable) begin
-      anchor_x_q <= anchor + x_first;
-      slope_sum_q <= x_second + y_positive + 24'(x_carry);
-      y_negative_q <= y_negative;
-      y_carry_q <= y_carry;
-      residual_first_q <= residual_value;
+      x_sum_q <= anchor ^ x_first ^ x_second;
+      x_carries_q <= {(anchor[22:0] & x_first[22:0]) | (anchor[22:0] & x_second[22:0]) |
+                      (x_first[22:0] & x_second[22:0]), x_carry};
+      y_sum_q <= y_positive ^ y_negative ^ residual_wide;
+      y_carries_q <= {(y_positive[22:0] & y_negative[22:0]) | (y_positive[22:0] & residual_wide[22:0]) |
+                      (y_negative[22:0] & residual_wide[22:0]), y_carry};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      plane_q <= anchor_x_q + slope_sum_q;
-      offset_q <= y_negative_q + {{18{residual_first_q[5]}}, residual_first_q} + 24'(y_carry_q);
-    end
-  end
+  // Reduce the four vectors to two and add the low half
+  assign first_sum = x_sum_q ^ x_carries_q ^ y_sum_q;
+  assign first_carries = {(x_sum_q[22:0] & x_carries_q[22:0]) | (x_sum_q[22:0] & y_sum_q[22:0]) |
+                          (x_carries_q[22:0] & y_sum_q[22:0]), 1'b0};
+  assign total_sum = first_sum ^ first_carries ^ y_carries_q;
+  assign total_carries = {(first_sum[22:0] & first_carries[22:0]) | (first_sum[22:0] & y_carries_q[22:0]) |
+                          (first_carries[22:0] & y_carries_q[22:0]), 1'b0};
+  assign low_total = {1'b0, total_sum[11:0]} + {1'b0, total_carries[11:0]};
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      depth <= plane_q + offset_q;
+      low_q <= low_total[11:0];
+      low_carry_q <= low_total[12];
+      high_sum_q <= total_sum[23:12];
+      high_carries_q <= total_carries[23:12];
+    end
+  end
+
+  // Add the high half with the low half's carry
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      depth <= {high_sum_q + high_carries_q + 12'(low_carry_q), low_q};
     end
   end
 
