@@ -38,7 +38,7 @@ module ztm_decomp
   localparam int TILE_CHUNKS = 64 / LANES;
   localparam int READ_CHUNKS = LANES >= 16 ? 1 : 16 / LANES;
   localparam int ROWS_PER_CHUNK = LANES / 8;
-  localparam int GROUP_LANES = 4;
+  localparam int GROUP_LANES = 16;
   localparam int GROUPS = (LANES + GROUP_LANES - 1) / GROUP_LANES;
   localparam int STAGES = 4;
 
