@@ -364,10 +364,11 @@ is ``scan_en``, so in scan capture every gate follows its functional enable
 and faults on the enable logic are testable.
 
 After the clock tree a gate's clock pin is reached up to 200 ps before the
-flops it gates. A gate enable therefore comes from flops, or from a ready
-input through one gate as its last term. A late decision at D, or a
-handshake on the other L2 channel, reaches only the valid flop of an output
-register, and the register is loaded whenever its transfer could go.
+flops it gates, so the paths into gate enables are kept short. An input
+reaches a gate enable only as a ready through one gate, as the last term.
+The other L2 channel's handshake and the clear decision at D reach only the
+valid flop of their output register, and the register is loaded whenever
+its transfer could go.
 
 Scan
 ----
