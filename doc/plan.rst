@@ -123,9 +123,9 @@ E0     S (skid head)        match the tile against the 64 slots and the
                             to advance or hold (one cycle)
 E1     R1                   metadata bank address and enable at the macro
 E2     M                    metadata macro reads at E2
-E3     D                    word registered in the macro wrapper at E3;
-                            forward, decide the action, select the clear
-                            value, update the word, allocate a slot
+E3     D                    bank word selected in M and registered at
+                            E3; forward, decide the action, select the
+                            clear value, update the word, allocate a slot
 E4     (commands)           response register, metadata write, L2 and
                             staging commands loaded
 E5                          first possible response handshake
@@ -152,6 +152,10 @@ In a cycle, a bank either writes the word decided at D in the previous cycle
 or reads for the request at the head of S. The write wins, and a request at
 S whose bank has a write coming does not advance in that cycle. Its read is
 issued again in the next cycle.
+
+The macro access takes about a third of the cycle, so the word of the
+request's bank is picked from the 16 macro outputs in M and registered at
+E3. The decision at D then starts from one registered word.
 
 A request does not read the macro when its key equals the key of the
 request that entered R1 one cycle before it. Its word then comes from that
@@ -358,6 +362,13 @@ mbist      as func                         test_mode 0, scan_en 0, BIST select 1
 Clock gates are the kit's ICG behind ``ztm_clock_gate``. Their test enable
 is ``scan_en``, so in scan capture every gate follows its functional enable
 and faults on the enable logic are testable.
+
+After the clock tree a gate's clock pin is reached up to 200 ps before the
+flops it gates, so the paths into gate enables are kept short. An input
+reaches a gate enable only as a ready through one gate, as the last term.
+The other L2 channel's handshake and the clear decision at D reach only the
+valid flop of their output register, and the register is loaded whenever
+its transfer could go.
 
 Scan
 ----

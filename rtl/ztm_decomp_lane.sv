@@ -17,13 +17,24 @@ module ztm_decomp_lane #(
   logic [23:0] x_first;
   logic [23:0] x_second;
   logic        x_carry;
-  logic [23:0] y_term;
+  logic [23:0] y_positive;
+  logic [23:0] y_negative;
+  logic        y_carry;
   logic [5:0]  residual_value;
-  logic [23:0] plane_x_q;
-  logic [23:0] y_term_q;
-  logic [5:0]  residual_first_q;
-  logic [23:0] plane_q;
-  logic [5:0]  residual_second_q;
+  logic [23:0] residual_wide;
+  logic [23:0] x_sum_q;
+  logic [23:0] x_carries_q;
+  logic [23:0] y_sum_q;
+  logic [23:0] y_carries_q;
+  logic [23:0] first_sum;
+  logic [23:0] first_carries;
+  logic [23:0] total_sum;
+  logic [23:0] total_carries;
+  logic [12:0] low_total;
+  logic [11:0] low_q;
+  logic        low_carry_q;
+  logic [11:0] high_sum_q;
+  logic [11:0] high_carries_q;
 
   // Multiply the x slope by the lane constant, seven as eight less one
   always_comb begin
@@ -65,10 +76,36 @@ module ztm_decomp_lane #(
     endcase
   end
 
-  // Multiply the y slope by the row
-  assign y_term = (y[0] ? slope_y : 24'd0) +
-                  (y[1] ? {slope_y[22:0], 1'b0} : 24'd0) +
-                  (y[2] ? {slope_y[21:0], 2'b00} : 24'd0);
+  // Split the y slope times the row into a shifted slope and a small signed one
+  always_comb begin
+    y_negative = '0;
+    y_carry = 1'b0;
+    case (y)
+      3'd0: y_positive = '0;
+      3'd1: y_positive = slope_y;
+      3'd2: y_positive = {slope_y[22:0], 1'b0};
+      3'd3: begin
+        y_positive = {slope_y[21:0], 2'b00};
+        y_negative = ~slope_y;
+        y_carry = 1'b1;
+      end
+      3'd4: y_positive = {slope_y[21:0], 2'b00};
+      3'd5: begin
+        y_positive = {slope_y[21:0], 2'b00};
+        y_negative = slope_y;
+      end
+      3'd6: begin
+        y_positive = {slope_y[20:0], 3'b000};
+        y_negative = ~{slope_y[22:0], 1'b0};
+        y_carry = 1'b1;
+      end
+      default: begin
+        y_positive = {slope_y[20:0], 3'b000};
+        y_negative = ~slope_y;
+        y_carry = 1'b1;
+      end
+    endcase
+  end
 
   // Sign-extend the residual to six bits
   always_comb begin
@@ -80,27 +117,42 @@ module ztm_decomp_lane #(
     endcase
   end
 
-  // Add the anchor to the x term and form the y term
+  assign residual_wide = {{18{residual_value[5]}}, residual_value};
+
+  // Reduce the x and y terms to sums and carries, with each carry-in in the free carry bit
   always_ff @(posedge clk) begin
     if (enable) begin
-      plane_x_q <= anchor + x_first + x_second + 24'(x_carry);
-      y_term_q <= y_term;
-      residual_first_q <= residual_value;
+      x_sum_q <= anchor ^ x_first ^ x_second;
+      x_carries_q <= {(anchor[22:0] & x_first[22:0]) | (anchor[22:0] & x_second[22:0]) |
+                      (x_first[22:0] & x_second[22:0]), x_carry};
+      y_sum_q <= y_positive ^ y_negative ^ residual_wide;
+      y_carries_q <= {(y_positive[22:0] & y_negative[22:0]) | (y_positive[22:0] & residual_wide[22:0]) |
+                      (y_negative[22:0] & residual_wide[22:0]), y_carry};
     end
   end
 
-  // Add the y term
+  // Reduce the four vectors to two and add the low half
+  assign first_sum = x_sum_q ^ x_carries_q ^ y_sum_q;
+  assign first_carries = {(x_sum_q[22:0] & x_carries_q[22:0]) | (x_sum_q[22:0] & y_sum_q[22:0]) |
+                          (x_carries_q[22:0] & y_sum_q[22:0]), 1'b0};
+  assign total_sum = first_sum ^ first_carries ^ y_carries_q;
+  assign total_carries = {(first_sum[22:0] & first_carries[22:0]) | (first_sum[22:0] & y_carries_q[22:0]) |
+                          (first_carries[22:0] & y_carries_q[22:0]), 1'b0};
+  assign low_total = {1'b0, total_sum[11:0]} + {1'b0, total_carries[11:0]};
+
   always_ff @(posedge clk) begin
     if (enable) begin
-      plane_q <= plane_x_q + y_term_q;
-      residual_second_q <= residual_first_q;
+      low_q <= low_total[11:0];
+      low_carry_q <= low_total[12];
+      high_sum_q <= total_sum[23:12];
+      high_carries_q <= total_carries[23:12];
     end
   end
 
-  // Add the residual
+  // Add the high half with the low half's carry
   always_ff @(posedge clk) begin
     if (enable) begin
-      depth <= plane_q + {{18{residual_second_q[5]}}, residual_second_q};
+      depth <= {high_sum_q + high_carries_q + 12'(low_carry_q), low_q};
     end
   end
 
