@@ -1,5 +1,6 @@
 # Taranaki-ZTM sign-off configuration
-include = "signoff/taranaki_ztm.limits.toml"
+# the bump feed points are written by make power-sources after the grid stage
+include = ["signoff/taranaki_ztm.limits.toml", "signoff/taranaki_ztm.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -11,6 +12,13 @@ layout = "build/flow/8_finish"
 synth = "build/flow/synth/taranaki_ztm.v"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# power and static drop over the peak workload's window, in func mode
+[power]
+mode = "func"
+workload = "test=workload,lanes=8"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # modes, main mode first
 [[mode]]
