@@ -3,12 +3,20 @@
 SIGNOFF_CONFIG := signoff/taranaki_ztm.toml
 POWER_SOURCES := signoff/taranaki_ztm.sources.toml
 
+# Give SIGNOFF_FLAGS=--record to the first whole run, and after a change that
+# moves the main figures, then commit runs/signoff.csv. The check 'record'
+# fails while the file has no row for the block.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-own power-sources
 
-# the whole flow to GDS, the sign-off command, then the project's own checks
-signoff: $(FLOW_DIR)/8_finish.odb power-sources
-	signoff run $(SIGNOFF_CONFIG) -j 4
-	$(MAKE) --no-print-directory signoff-own
+# Run the sign-off command and the own checks, and fail at the end if either
+# failed, so that the own checks still report on a layout that sign-off fails.
+signoff: $(FLOW_DIR)/8_finish.odb $(FLOW_DIR)/8_finish.gds power-sources
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
 
 # Write the supply feed points under the bump pads of the grid stage. The
 # configuration includes the file, so commit it when the grid or die changes.
