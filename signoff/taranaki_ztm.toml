@@ -4,12 +4,14 @@ include = ["signoff/taranaki_ztm.limits.toml", "signoff/taranaki_ztm.sources.tom
 design = "design.json"
 patience = 3
 
-# the layout under judgement; CI points it at the last stage it builds
+# The build and layout under judgement. Give -D flow=FOLDER to judge another
+# build's synthesis and layout together, since equiv compares the two.
 [vars]
-layout = "build/flow/8_finish"
+flow = "build/flow"
+layout = "$flow/8_finish"
 
 [files]
-synth = "build/flow/synth/taranaki_ztm.v"
+synth = "$flow/synth/taranaki_ztm.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
