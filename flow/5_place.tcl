@@ -38,6 +38,21 @@ set dbu [$block getDbUnitsPerMicron]
 # buffer the ports
 buffer_ports -inputs -outputs
 
+# Keep every port buffer through the later repairs. Setup repair removed the
+# buffer of l2_evict_valid in run 10, and sign-off wants one at each port.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept"
+
 # Hold the cells thin beyond the cleared strip at the pin edge of each
 # staging macro while they are spread. Some 520 pins face one edge, and cells
 # packed up to the strip leave the router little room to reach them. The
