@@ -1,6 +1,6 @@
 # Continuous integration
 
-CI_LAST_STAGE ?= 5_place
+CI_LAST_STAGE ?= 7_route
 CI_MODES := func shift mbist
 
 .PHONY: ci flow-ci

@@ -23,7 +23,7 @@ step() {
 }
 
 config=signoff/taranaki_ztm.toml
-stage=${CI_LAST_STAGE:-5_place}
+stage=${CI_LAST_STAGE:-7_route}
 
 # sign-off's lock, design, bench, coverage and mutant checks
 step function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
@@ -34,7 +34,7 @@ step unit-front make --no-print-directory unit-front
 step smoke-front make --no-print-directory smoke-front
 step unit-back make --no-print-directory unit-back
 
-# the flow at full size, as far as it goes
+# the flow at full size through detailed routing
 step flow make --no-print-directory flow-ci CI_LAST_STAGE=$stage
 step stage-check python3 scripts/check_stage.py --flow build/flow --stage $stage --pending signoff/pending
 step stage-check-fails tests/check_stage/run.sh
@@ -42,7 +42,7 @@ step floorplan make --no-print-directory check-floorplan
 step floorplan-check-fails make --no-print-directory test-floorplan-check
 
 # constraints and taps on the placed layout
-step early signoff run $config --early build/flow/$stage.def --out build/signoff/ci_early
+step early signoff run $config --early build/flow/5_place.def --out build/signoff/ci_early
 
 # the last netlist of the flow against the RTL
 step equivalence make --no-print-directory equivalence EQUIVALENCE_STAGE=$stage
