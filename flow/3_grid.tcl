@@ -86,10 +86,11 @@ foreach inst [$block getInsts] {
     fakeram7_64x256 { set_pdnsim_inst_power -inst [$inst getName] -power [expr {$grid(stage_power_mw) * 1e-3}] }
     default { continue }
   }
+  # take each side's own keep-out, which is wider at a staging pin edge
   set box [$inst getBBox]
-  set keepout [expr {round($floorplan(halo) * $dbu)}]
-  lappend macro_spans [list [expr {[$box xMin] - $keepout}] [expr {[$box xMax] + $keepout}] \
-    [expr {[$box yMin] - $keepout}] [expr {[$box yMax] + $keepout}]]
+  set halo [$inst getHalo]
+  lappend macro_spans [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box xMax] + [$halo xMax]}] \
+    [expr {[$box yMin] - [$halo yMin]}] [expr {[$box yMax] + [$halo yMax]}]]
 }
 set taps {}
 foreach inst [$block getInsts] {
