@@ -5,8 +5,9 @@ The plan was checked against the requirements by reviewers who had no part
 in it, working concrete cases. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. Rows R1 to R13 come
 from the first review of the architecture, rows C1 to C6 from a second review
-of the plan, and rows M1 to M4 from the protocol models (Taranaki-ZTM protocol
-models), whose counterexamples are kept as directed cases. Where the covering test does not exist yet or does not pass, the
+of the plan, rows M1 to M4 from the protocol models (Taranaki-ZTM protocol
+models), whose counterexamples are kept as directed cases, and row L1 from
+sign-off timing of the first routed layout. Where the covering test does not exist yet or does not pass, the
 row says so.
 
 .. list-table::
@@ -133,3 +134,8 @@ row says so.
      - A drain beat and a request leaving S could both claim the last L2 write entry.
      - Drain beats have a drain buffer of their own in ``ztm_l2_port``.
      - pipeline model (``model_drain_takes_reserved_write_entry``)
+   * - L1
+     - high
+     - A clock gate's own clock pin is reached up to 220 ps before the flops it gates, so ``l2_wr_ready`` into the L2 write output's gate missed by 151 ps at SS in sign-off (run 10), however short its logic.
+     - An input reaches a gate enable only as a ready, through one gate as the enable's last term. The L2 write output is gated in eight slices, so that each gate drives a shallow tree, and the other channel's handshake reaches only valid flops and pointers.
+     - sign-off slack check on the routed layout (run 11)
