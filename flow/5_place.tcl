@@ -22,6 +22,7 @@ proc remove_dead_driver {net} {
         set upstream [$iterm getNet]
       }
     }
+    $driver setDoNotTouch 0
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     set net $upstream
@@ -242,6 +243,7 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   $buffer setLocation {*}[$previous_inst getLocation]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   [$buffer findITerm A] connect $previous
   set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
   [$buffer findITerm Y] connect $out_net
