@@ -243,7 +243,6 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   $buffer setLocation {*}[$previous_inst getLocation]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   [$buffer findITerm A] connect $previous
   set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
   [$buffer findITerm Y] connect $out_net
@@ -251,6 +250,11 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
 }
 close $file
 global_connect
+
+# keep the chains' output buffers as the other port buffers
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+  [$block findInst "scan_out_buffer_$chain"] setDoNotTouch 1
+}
 
 # report the chain lengths
 set lengths [lmap members $chains { llength $members }]
