@@ -104,6 +104,12 @@ static drop is budgeted at 2.4% of the supply at the peak workload's power,
 which is 3% at 1.25 times that power. The chip grid above the block must keep
 its own share of the drop, because drops in series add.
 
+Sign-off feeds each rail at the points where its M9 straps cross its M8
+straps under each 16 um bump pad. ``make power-sources`` writes these points
+from the grid stage into ``signoff/taranaki_ztm.sources.toml``, which the
+sign-off configuration includes. Run it and commit the file whenever the die
+or the grid changes.
+
 Test
 ----
 
