@@ -17,11 +17,13 @@ set_propagated_clock [all_clocks]
 source $rc_tcl
 set_wire_rc -clock -layer $cts(wire_layer)
 if {[design_is_routed]} {
-  set parasitics global_routing
+  set parasitics extracted
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
 } else {
   set parasitics placement
+  estimate_parasitics -placement
 }
-estimate_parasitics -$parasitics
 puts "check_insertion: read $database and constraints/func.sdc at ss, propagated clocks, $parasitics parasitics"
 
 # Refuse a layout before the tree, where the port drives sinks itself.
