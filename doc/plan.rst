@@ -388,7 +388,7 @@ each gate's ENA stuck at 0 or 1 or its SE stuck at 0, and a fault counts as
 detected when its unloaded response differs from the fault-free one. SE
 stuck at 1 is left out, because it is the same fault as ENA stuck at 1. An
 undetected fault fails the check unless ``signoff/pending`` lists it as
-``scan_capture:INSTANCE/PIN/saV``.
+``scan_capture_INSTANCE/PIN/saV``.
 
 Units
 -----

@@ -306,13 +306,13 @@ def run_faults(arguments):
     for pin, value in CLASSES:
         members = [fault for fault in faults if fault[1:] == (pin, value)]
         undetected = [fault for fault in members if results[fault][0] != 'detected']
-        listed = [fault for fault in undetected if f'scan_capture:{fault[0]}/{pin}/sa{value}' in pending]
+        listed = [fault for fault in undetected if f'scan_capture_{fault[0]}/{pin}/sa{value}' in pending]
         print(f'check_scan_capture: {pin:4s} {value:5d}  {len(members):6d}  {len(members) - len(undetected):8d}  '
               f'{len(undetected):10d}  {len(listed):7d}')
         open_faults += [fault for fault in undetected if fault not in listed]
     for fault in faults:
         if results[fault][0] != 'detected':
-            key = f'scan_capture:{fault[0]}/{fault[1]}/sa{fault[2]}'
+            key = f'scan_capture_{fault[0]}/{fault[1]}/sa{fault[2]}'
             state = 'pending' if key in pending else 'open'
             print(f'check_scan_capture: undetected {fault[0]} {fault[1]} sa{fault[2]} ({results[fault][1]}), {state} as {key}')
     print(f'check_scan_capture: {len(faults)} faults judged in {time.time() - started:.0f} s; logs in {arguments.work}')
