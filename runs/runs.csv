@@ -27,3 +27,15 @@ run10,2026-12-24,5da0f9a,7_route,shift,1953.3,0.0,1.2,39522,0,26359.2,145548,15.
 run10,2026-12-24,5da0f9a,signoff,func,-151.3,-11950.0,-0.8,-,-,-,-,-
 run10,2026-12-24,5da0f9a,signoff,mbist,-151.3,-11950.0,-0.8,-,-,-,-,-
 run10,2026-12-24,5da0f9a,signoff,shift,4223.3,0.0,-0.8,-,-,-,-,-
+run11,2026-12-24,d6a039a,5_place,func,-3.0,-5.4,-8.7,31617,-,25013.9,131373,12.4
+run11,2026-12-24,d6a039a,5_place,mbist,-3.0,-5.4,-8.7,31617,-,25013.9,131373,12.4
+run11,2026-12-24,d6a039a,5_place,shift,2159.1,0.0,-8.7,31617,-,25013.9,131373,12.4
+run11,2026-12-24,d6a039a,7_route,func,-150.8,-5158.9,2.1,40973,0,26808.5,148679,15.3
+run11,2026-12-24,d6a039a,7_route,mbist,-150.8,-5158.9,2.1,40973,0,26808.5,148679,15.3
+run11,2026-12-24,d6a039a,7_route,shift,2094.3,0.0,2.1,40973,0,26808.5,148679,15.3
+run11,2026-12-24,d6a039a,7_eco,func,-44.1,-648.0,6.1,-,0,-,-,-
+run11,2026-12-24,d6a039a,7_eco,mbist,-57.9,-1284.3,6.1,-,0,-,-,-
+run11,2026-12-24,d6a039a,7_eco,shift,2094.3,0.0,6.1,-,0,-,-,-
+run11,2026-12-24,d6a039a,signoff,func,-40.5,-248.8,5.4,-,-,-,150135,15.9
+run11,2026-12-24,d6a039a,signoff,mbist,-40.5,-248.8,5.4,-,-,-,150135,15.9
+run11,2026-12-24,d6a039a,signoff,shift,2100.4,0.0,5.4,-,-,-,150135,15.9

@@ -11,62 +11,60 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 
 ![layout](doc/layout.png)
 
-**Status: not signed off.** The RTL, its bench, the protocol models and the flow exist at full size, and
-the flow reaches a routed layout, but setup timing is not met and the
-sign-off command has not been run on a routed layout. The figures below come
-from runs 07 and 08 (`runs/`) and from CI trials of commits 5d158cd and
-124e383.
+**Status: not signed off.** The whole sign-off command was run on the
+routed layout of run 11 (commit d6a039a, `runs/run11_first_whole_signoff.rst`)
+and misses on setup at SS by 40.5 ps and on slew at six pins; every miss is
+listed in `signoff/pending`. The figures below come from that run unless the
+table names another.
 
 ## Targets and results
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk | 680 ps at SS, 0.63 V, 100 C, every mode at SS and FF | placed WNS -58.2 ps (func, mbist), +2,137 ps (shift); routed -323.6 ps on global-route estimates | run 08 placed (f02e559), run 07 routed (afcd003) |
-| clock insertion | at most 380 ps, func, SS | flops 318.8 to 353.4 ps, macros 333.7 to 354.7 ps, after the tree with placement wires; 662 ps on the routed run 07 | run 08, `check-insertion` on run 07 |
-| SLVT share | at most 28% of cells | 12.8% placed; 23.3% routed | runs 08 and 07 |
-| floorplan | 1:1.4, 63% starting utilization | core 215.57 x 301.86 um at 63% with scan flops | run 08 |
-| static IR drop | at most 2.4% at the workload's power | 1.33% by the flow's own estimate at a default activity; sign-off ir not run | run 08 |
-| scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,748 or 2,749 flops, 4 lockup latches; shift simulation passes on run 07's netlist | run 08, `check-scan-shift` |
-| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles on RTL; not yet simulated on a final netlist | bench `mbist` run |
+| clk setup | 680 ps at SS, 0.63 V, 100 C, every mode at SS and FF | sign-off: func and mbist -40.5 ps at SS (15 endpoints, -0.25 ns), met at TT and FF; shift met | run 11 sign-off |
+| hold | every mode at SS and FF | sign-off: met in every mode and corner | run 11 sign-off |
+| placed setup | within 5% of the period (-34 ps) | func and mbist -3.0 ps, shift +2,159 ps | run 11 placement |
+| clock insertion | at most 380 ps, func, SS | 308.4 to 381.5 ps on the extracted wires (`check-insertion` fails by 1.5 ps) | run 11 |
+| SLVT share | at most 28% of cells | 15.9% of 150,135 cells | run 11, `check-slvt` |
+| floorplan | 1:1.4, 63% starting utilization | core 216.38 x 302.94 um at 63% with scan flops, die 218.54 x 305.10 um | run 11 |
+| static IR drop | at most 2.4% at the workload's power | sign-off: 1.40% on VDD, 1.35% on VSS (an estimate, the macros' power is typical-only) | run 11 sign-off |
+| scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,792 or 2,793 flops, 2 lockup latches; shift simulation through every chain passes on the final netlist | run 11, `check-scan-shift` |
+| scan capture | faults on clock-gate enables detectable | 1,043 of 1,044 detected on the final netlist, one open | run 11, `check-scan-capture` |
+| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | run 11 sign-off (gatesim) |
 | sector rate | 100% | 100% | bench `stream` run |
 | cleared read latency | at most 6 cycles | 5 | bench `latency` run |
-| cells | about 80,000 placed | 134,600 synthesized at LANES = 32; 109,244 synthesized and 132,011 placed at LANES = 8 | runs 01 and 08 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI trial of 5d158cd, and the bench's own run |
-| equivalence | flow netlist equal to the RTL | placed netlist proved equal, scan held off, in 24 s | CI trial of 124e383 |
+| cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 109,626 synthesized, 131,373 placed, 150,135 final | runs 01 and 11 |
+| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | run 11 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off function check of 6962603 |
+| equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off, in 26 s; sign-off equiv and rtl pass | run 11 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the design review table,
 two Murphi protocol models (`make model`, both pass), the RTL of every unit at
-LANES = 8, the self-checking bench (eight runs, all pass, also in the
-four-state simulator), sign-off's lock, design, bench and mutant checks,
-the constraints of all three modes (sign-off's early sdc, constrained and
-exceptions checks pass on the placed layout), the equivalence of the placed
-netlist with the RTL, the crossing entries (sign-off's crossings check
-passes on run 07's routed netlist), the flow through every stage to GDS in
-run 07, the floorplan and scan check,
-the hand-off views (`make handoff`), and the project's own checks for
-insertion delay, SLVT share and scan shift.
+LANES = 8, the self-checking bench (eight runs, all pass; the resets run also
+passes in the four-state simulator), and in sign-off on run 11: lock, design,
+bench, coverage, gatesim (the bench on the synthesized and final netlists,
+MBIST included), size, equiv, rtl, structure, crossings, placement, macros,
+grid, power, ir, lvs, parasitics and corners. The flow runs from RTL to GDS
+with a repair stage on the routed wires, and CI runs it through detailed
+routing. The own checks for scan shift, the floorplan, the BIST select paths,
+the SLVT share and the four-state reset run pass on run 11.
 
-Open, each listed in `signoff/pending` where a check runs in CI:
+The RTL is frozen from commit 5b4da68. A later RTL change needs a reason from
+a report, a review finding or a failing test, recorded in `runs/`.
 
-- Setup at SS: placement misses by 58 to 67 ps in func and mbist (-66.6 ps
-  in the CI trial of 124e383, which has the later merge-unit change), and routing
-  loses a further 80 to 260 ps; the worst paths are the L2 read ready into
-  the write output's clock gate, the decoder lanes, the merge unit and the
-  S-stage advance (runs 07 and 08).
-- Routing congestion at the pin edge of staging column B (142% on the
-  global route in run 08); run 08's detailed routing stopped with 370
-  violations there, so its routed figures are missing.
-- The whole `signoff run` has not been made on a routed layout, so timing
-  at the FF corner with extracted parasitics, electrical limits, power, IR,
-  DRC, LVS and gate-level simulation are unchecked.
-- Sign-off's structure check found the RTL's scan_out drivers left beside
-  the chains' own in run 07; the stitch now removes them, which no routed
-  run has shown yet.
-- Coverage is not yet measured, since the RTL is not frozen.
-- No scan capture test shows that faults on clock-gate enables are
-  detectable (review row C4).
+Open, each listed in `signoff/pending`:
+
+- Setup at SS in func and mbist: -40.5 ps on `l2_wr_ready` into the L2
+  write slice gates, whose clocks come early after the tree (review row L1).
+- Slew at six pins (two port buffers of `l2_ret_data` placed far from their
+  pins and four scan inputs on long wires), 0.338 to 0.394 ns against
+  0.32 ns. The routed repair stage repairs timing only, not slew.
+- Insertion delay 381.5 ps against 380 ps on the extracted wires.
+- One scan capture fault (ENA stuck at 0 of one tracker entry's tile gate).
+- The routed flow stages (`flow_setup_7_route_*`) miss by 150.8 ps before
+  the repair stage, which CI does not run.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
@@ -79,11 +77,12 @@ the project's sign-off. The build folder is `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, mutants), unit tests, the flow at full size through placement, the stage slack check, the floorplan and scan check, the early constraint check and the equivalence check |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), unit tests, the flow at full size through detailed routing, the stage check (slack, router violations, unrouted nets, open supply pins), the floorplan and scan check, the early constraint check and the equivalence check |
 | `make bench` | the eight bench runs in Verilator |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
 | `make synth floorplan grid scan place cts route eco finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/taranaki_ztm.toml` and the project's own checks |
+| `make power-sources` | the supply feed points under the bump pads, which the sign-off configuration includes |
 
 ## Documents
 
