@@ -68,10 +68,18 @@ lvs                         pass
 parasitics, corners         pass
 slack                       fail: setup at SS in func and mbist
 electrical                  fail: slew at six pins in every mode and corner
+routing                     pass, no router marker, open or short
+drc                         pass on 137 of the 682 windows that the deck draws; 307,704 markers lie in 15 rules that stock blocks break too and are not judged
+mutants                     pass, 26 of 30 and 18 of 20 in control logic
 antenna                     not applicable, the kit has no antenna rules
 ==========================  ==========================================================
 
-SIGNOFF_REST_PLACEHOLDER
+The timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``),
+then ``goals`` and ``record``, had not ended after 60 minutes on func and
+shift at SS when this record was written, so the run has no verdict and
+``runs/signoff.csv`` has no row yet. The early run on the same commit's
+placed DEF passed ``sdc`` (31 items), ``constrained`` (26) and
+``exceptions`` (3).
 
 The setup miss, the only one in every mode and corner:
 
@@ -94,6 +102,10 @@ What failed or went unchecked
 
 * The insertion delay misses its 380 ps limit by 1.5 ps on the extracted
   wires. The tree was built to 337 ps on placement estimates.
+* The whole sign-off run was not complete when the record was written (see
+  above), and the own checks ran beside it: scan shift, floorplan, BIST
+  select, SLVT share and the four-state reset run pass; insertion and scan
+  capture fail as listed.
 * CI's steps were run on this build by hand (unit tests, floorplan check and
   its test, stage check and its test, equivalence of the routed netlist in
   26 s, the early check on the placed DEF) rather than by ``make ci`` from an

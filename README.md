@@ -12,9 +12,11 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 ![layout](doc/layout.png)
 
 **Status: not signed off.** The whole sign-off command was run on the
-routed layout of run 11 (commit d6a039a, `runs/run11_first_whole_signoff.rst`)
-and misses on setup at SS by 40.5 ps and on slew at six pins; every miss is
-listed in `signoff/pending`. The figures below come from that run unless the
+routed layout of run 11 (commit d6a039a, `runs/run11_first_whole_signoff.rst`).
+It misses on setup at SS by 40.5 ps and on slew at six pins, and every miss
+is listed in `signoff/pending`. Its timing audit (clocks, sdc, constrained,
+exceptions) had not finished when these figures were written, so the run has
+no verdict and no row in `runs/signoff.csv` yet. The figures below come from that run unless the
 table names another.
 
 ## Targets and results
@@ -46,7 +48,7 @@ LANES = 8, the self-checking bench (eight runs, all pass; the resets run also
 passes in the four-state simulator), and in sign-off on run 11: lock, design,
 bench, coverage, gatesim (the bench on the synthesized and final netlists,
 MBIST included), size, equiv, rtl, structure, crossings, placement, macros,
-grid, power, ir, lvs, parasitics and corners. The flow runs from RTL to GDS
+grid, power, ir, routing, drc, lvs, mutants, parasitics and corners. The flow runs from RTL to GDS
 with a repair stage on the routed wires, and CI runs it through detailed
 routing. The own checks for scan shift, the floorplan, the BIST select paths,
 the SLVT share and the four-state reset run pass on run 11.
