@@ -97,6 +97,72 @@ foreach channel $channels {
   odb::dbBlockage_destroy $channel
 }
 
+# Return the point at a depth in um inside the core edge nearest a pin.
+proc inside_pin {pin_x pin_y depth} {
+  global core_left core_right core_top core_bottom dbu
+  set x [expr {$pin_x / double($dbu)}]
+  set y [expr {$pin_y / double($dbu)}]
+  if {$x <= $core_left} {
+    set point [list [expr {$core_left + $depth}] $y]
+  } elseif {$x >= $core_right} {
+    set point [list [expr {$core_right - $depth}] $y]
+  } elseif {$y >= $core_top} {
+    set point [list $x [expr {$core_top - $depth}]]
+  } else {
+    set point [list $x [expr {$core_bottom + $depth}]]
+  }
+  return [lmap value $point { expr {round($value * $dbu)} }]
+}
+
+# Move a cell, centred, to a point unless it lies within a distance of it.
+proc pull_cell {inst point distance} {
+  set box [$inst getBBox]
+  lassign $point x y
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($centre_x - $x) + abs($centre_y - $y) <= $distance} {
+    return 0
+  }
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  return 1
+}
+
+# Bring the port buffers, and port registers placed far inland, back to
+# their pins. In run 11 the placer pulled two L2 return registers with their
+# buffers up to 107 um west toward their loads, and the outside driver then
+# broke the slew limit on the pin's wire.
+set port_distance [expr {round($place(port_distance) * $dbu)}]
+set pulled_buffers 0
+set pulled_registers 0
+foreach name $port_buffers {
+  set buffer [$block findInst $name]
+  set outer ""
+  set inner ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      set outer $net
+    } else {
+      set inner $net
+    }
+  }
+  if {$outer eq "" || $inner eq ""} continue
+  set pin [[lindex [$outer getBTerms] 0] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  incr pulled_buffers [pull_cell $buffer [inside_pin $pin_x $pin_y $place(port_buffer_depth)] $port_distance]
+
+  # the register on the buffer's inner side, when it is the only cell there
+  set others [lsearch -all -inline -not -exact [lmap iterm [$inner getITerms] { $iterm getInst }] $buffer]
+  if {[llength $others] != 1} continue
+  set register [lindex $others 0]
+  if {![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} continue
+  incr pulled_registers [pull_cell $register [inside_pin $pin_x $pin_y $place(port_register_depth)] $port_distance]
+}
+puts "place: $pulled_buffers port buffers and $pulled_registers port registers brought back to their pins"
+
 # collect the scan flops with their clock and centre, in the func mode
 set_mode func
 set scan_clock_of [dict create]
