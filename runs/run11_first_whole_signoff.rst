@@ -75,11 +75,14 @@ antenna                     not applicable, the kit has no antenna rules
 ==========================  ==========================================================
 
 The timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``),
-then ``goals`` and ``record``, had not ended after 60 minutes on func and
-shift at SS when this record was written, so the run has no verdict and
-``runs/signoff.csv`` has no row yet. The early run on the same commit's
-placed DEF passed ``sdc`` (31 items), ``constrained`` (26) and
-``exceptions`` (3).
+then ``goals`` and ``record``, never ended. Every other check had ended
+73 minutes into the run. The audit of func at SS had then worked through
+2,029 of the 2,939 ports in 85 minutes, one port query after another, when
+the machine stopped every job, so the run has no verdict and
+``runs/signoff.csv`` has no row from it. At that pace the audit alone needs
+about two hours, and a whole run about three and a half. The early run on
+the same commit's placed DEF passed ``sdc`` (31 items), ``constrained`` (26)
+and ``exceptions`` (3).
 
 The setup miss, the only one in every mode and corner:
 
