@@ -127,41 +127,24 @@ proc pull_cell {inst point distance} {
   return 1
 }
 
-# Bring the port buffers, and port registers placed far inland, back to
-# their pins. In run 11 the placer pulled two L2 return registers with their
-# buffers up to 107 um west toward their loads, and the outside driver then
-# broke the slew limit on the pin's wire.
+# Bring each input port's buffer back to its pin. In run 11 the placer
+# pulled two L2 return buffers 107 um west with their registers, and the
+# outside driver then broke the slew limit on the pin's wire. The registers
+# stay where the placer put them, since moving them to the edge cost up to
+# 240 ps on the paths behind them.
 set port_distance [expr {round($place(port_distance) * $dbu)}]
-set pulled_buffers 0
-set pulled_registers 0
+set pulled 0
 foreach name $port_buffers {
   set buffer [$block findInst $name]
-  set outer ""
-  set inner ""
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    if {[llength [$net getBTerms]]} {
-      set outer $net
-    } else {
-      set inner $net
-    }
-  }
-  if {$outer eq "" || $inner eq ""} continue
-  set pin [[lindex [$outer getBTerms] 0] getBBox]
+  set net [[$buffer findITerm A] getNet]
+  set bterms [$net getBTerms]
+  if {[llength $bterms] != 1 || [[lindex $bterms 0] getIoType] ne "INPUT"} continue
+  set pin [[lindex $bterms 0] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  incr pulled_buffers [pull_cell $buffer [inside_pin $pin_x $pin_y $place(port_buffer_depth)] $port_distance]
-
-  # the register on the buffer's inner side, when it is the only cell there
-  set others [lsearch -all -inline -not -exact [lmap iterm [$inner getITerms] { $iterm getInst }] $buffer]
-  if {[llength $others] != 1} continue
-  set register [lindex $others 0]
-  if {![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} continue
-  incr pulled_registers [pull_cell $register [inside_pin $pin_x $pin_y $place(port_register_depth)] $port_distance]
+  incr pulled [pull_cell $buffer [inside_pin $pin_x $pin_y $place(port_buffer_depth)] $port_distance]
 }
-puts "place: $pulled_buffers port buffers and $pulled_registers port registers brought back to their pins"
+puts "place: $pulled input port buffers brought back to their pins"
 
 # collect the scan flops with their clock and centre, in the func mode
 set_mode func

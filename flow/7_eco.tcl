@@ -73,6 +73,9 @@ foreach name [dict keys $late_leaves] {
 puts "eco: [dict size $late_leaves] clock leaves past $route(eco_insertion_target) ps, $upsized upsized"
 
 # repair slew and capacitance, then setup, then hold, on the routed database
+if {[llength $tool_options(eco_repair)]} {
+  set_opt_config {*}$tool_options(eco_repair)
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_gate_cloning

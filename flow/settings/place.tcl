@@ -11,8 +11,7 @@ set place(pin_channel_masters) {fakeram7_64x256}
 set place(pin_channel_width) 8.0
 set place(pin_channel_density) 40
 
-# port cells farther than this from their pin after global placement are
-# moved back to it, at these depths inside the core edge
+# input port buffers farther than this from their pin after global
+# placement are moved back to it, this far inside the core edge
 set place(port_distance) 15.0
 set place(port_buffer_depth) 1.0
-set place(port_register_depth) 3.0
