@@ -46,39 +46,13 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_modes before
 set shapes_before [net_shapes $block]
 
-# Upsize the leaf buffers of the clock pins that the extracted wires make
-# late. Run 11's tree was built to 337 ps on estimated wires and read up to
-# 381.5 ps once extracted, against the limit of 380 ps.
-set sizes $cts(buffers)
-set late_leaves [dict create]
-set_mode func
-foreach pin [all_registers -clock [get_clocks $cts(clock_port)] -edge_triggered -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || $arrival <= $route(eco_insertion_target)} continue
-  set leaf [[sta::sta_to_db_pin $pin] getNet]
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set late_leaves [[$iterm getInst] getName] 1
-    }
-  }
-}
-set upsized 0
-foreach name [dict keys $late_leaves] {
-  set inst [$block findInst $name]
-  set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-  if {$index < 0 || $index == [llength $sizes] - 1} continue
-  replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]
-  incr upsized
-}
-puts "eco: [dict size $late_leaves] clock leaves past $route(eco_insertion_target) ps, $upsized upsized"
-
-# repair slew and capacitance, then setup, then hold, on the routed database
-if {[llength $tool_options(eco_repair)]} {
-  set_opt_config {*}$tool_options(eco_repair)
-}
+# Repair setup, then slew and capacitance, then hold, on the routed
+# database. With repair_design first, a trial on run 11's routed database
+# left the setup repair at -150 ps after one resized cell, against -45 ps
+# with this order.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_gate_cloning
+repair_design
 repair_timing -hold -hold_margin $route(eco_hold_margin)
 detailed_placement
 check_placement

@@ -3,7 +3,7 @@
 source flow/settings/flow.tcl
 
 # options that only the layout tool takes, from the tool's own folder
-array set tool_options {cts {} eco_repair {}}
+array set tool_options {cts {}}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
   source $::env(LAYOUT_OPTIONS)
 }

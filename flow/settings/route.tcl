@@ -8,6 +8,3 @@ set route(max_iterations) 64
 # repair on the routed wires
 set route(eco_setup_margin) 0
 set route(eco_hold_margin) 1
-
-# clock pins later than this on the extracted wires get a larger leaf buffer
-set route(eco_insertion_target) 370
