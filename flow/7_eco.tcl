@@ -51,6 +51,7 @@ set shapes_before [net_shapes $block]
 # left the setup repair at -150 ps after one resized cell, against -45 ps
 # with this order.
 global_route -start_incremental
+puts "eco: [swap_late_gates $cts(gate_swap_margin)] clock gates with a late enable swapped to plain gates"
 repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_gate_cloning
 repair_design
 repair_timing -hold -hold_margin $route(eco_hold_margin)

@@ -28,8 +28,3 @@ foreach {corner tag} {ss SS tt TT ff FF} {
 
 # cells kept out of every step
 set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7_* *xp*_ASAP7_*}
-
-# Keep repair off the ICGx*DC gates. Their enable setup is about 72 ps at SS
-# against 40 ps for the plain gates, and the ready-driven gates of the L2
-# write register missed setup by 40.5 ps on an ICGx8DC in run 11.
-lappend dont_use_cells ICGx*DC_ASAP7_*
