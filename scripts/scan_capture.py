@@ -13,6 +13,7 @@ from scan_shift import CHAINS, read_chains
 INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
 CONNECTION = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
 GATE_PINS = {'CLK', 'ENA', 'SE', 'GCLK'}
+CLOCK_CELLS = ('BUF', 'INV', 'CKINV', 'HB')
 CLASSES = [('ENA', 0), ('ENA', 1), ('SE', 0)]
 
 GATE_WRAPPER = '''module {name} (output logic GCLK, input logic CLK, input logic ENA, input logic SE);
@@ -89,21 +90,57 @@ def write_models(arguments):
     return 0
 
 
-def read_gates(path):
-    gates = []
+def read_instances(path):
+    instances = []
     with open(path) as file:
         current = None
         for line in file:
             match = INSTANCE.match(line)
-            if match and match.group(1).startswith('ICG'):
+            if match and match.group(1) != 'module':
                 current = {'master': match.group(1), 'name': match.group(2).lstrip('\\'), 'text': ''}
             if current is not None:
                 current['text'] += line
                 if ');' in line:
                     current['pins'] = dict(CONNECTION.findall(current['text']))
-                    gates.append(current)
+                    del current['text']
+                    instances.append(current)
                     current = None
-    return gates
+    return instances
+
+
+# Trace each gate's clock through buffers and inverters to the chain flops
+# it clocks, as chain and flop index counted from scan_in without lockups.
+def gate_flops(instances, gates, path):
+    places = {}
+    counts = {}
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if len(fields) == 5 and fields[3] == 'flop':
+                chain = int(fields[0])
+                places[fields[2].replace('\\', '')] = (chain, counts.get(chain, 0))
+                counts[chain] = counts.get(chain, 0) + 1
+    loads = {}
+    for instance in instances:
+        for pin, net in instance['pins'].items():
+            if pin in ('A', 'CLK'):
+                loads.setdefault(net, []).append((instance, pin))
+    flops = {}
+    for gate in gates:
+        found = []
+        nets = [gate['pins']['GCLK']]
+        seen = set(nets)
+        while nets:
+            for instance, pin in loads.get(nets.pop(), []):
+                if pin == 'A' and instance['master'].startswith(CLOCK_CELLS) and 'Y' in instance['pins']:
+                    net = instance['pins']['Y']
+                    if net not in seen:
+                        seen.add(net)
+                        nets.append(net)
+                elif pin == 'CLK' and instance['name'] in places:
+                    found.append(places[instance['name']])
+        flops[gate['name']] = sorted(found)
+    return flops
 
 
 def read_pending(path):
@@ -162,6 +199,43 @@ def run_jobs(commands, started, progress, total=0):
     return stopped, failures
 
 
+# Run each stream's share of the faults and collect the verdicts.
+def run_round(arguments, base, seeds, shares, activating, flops, label, started, results, controls):
+    commands = []
+    for job, share in enumerate(shares):
+        if not share:
+            continue
+        fault_path = os.path.join(arguments.work, f'{label}_faults_{job}.txt')
+        with open(fault_path, 'w') as file:
+            for fault in share:
+                counts, samples = activating[fault]
+                padded = (samples[job] + [-1] * 4)[:4]
+                behind = flops[fault[0]] if fault[1] == 'ENA' else []
+                places = ''.join(f' {chain} {flop}' for chain, flop in behind)
+                file.write(f'{fault[0]} {fault[1]} {fault[2]} {sum(counts)} {" ".join(map(str, padded))} '
+                           f'{len(behind)}{places}\n')
+        commands.append((base + [f'+seed={seeds[job]}', f'+faults={fault_path}'],
+                         os.path.join(arguments.work, f'{label}_{job}.log')))
+    stopped, failures = run_jobs(commands, started, 'judged', sum(len(share) for share in shares))
+    for command, log_path in commands:
+        with open(log_path) as file:
+            for line in file:
+                match = re.match(r'scan_capture: fault (\S+) (ENA|SE) sa([01]) (detected|undetected)(.*)', line)
+                if match:
+                    fault = (match.group(1), match.group(2), int(match.group(3)))
+                    if results.get(fault, ('',))[0] != 'detected':
+                        results[fault] = (match.group(4), match.group(5).strip(' ,'))
+                elif line.startswith('scan_capture: control run'):
+                    controls.append(int(re.search(r'(\d+) bits differ', line).group(1)))
+    for failure in failures:
+        print(f'check_scan_capture: {failure}')
+    if stopped:
+        print(f'check_scan_capture: FAIL {label} jobs {" ".join(map(str, stopped))} stopped without a verdict, '
+              f'see {commands[stopped[0]][1]}')
+        return 1
+    return 0
+
+
 def run_faults(arguments):
     started = time.time()
     print(f'check_scan_capture: read {arguments.database}, its netlist {arguments.netlist} and {arguments.chains}')
@@ -182,7 +256,8 @@ def run_faults(arguments):
             file.write(f'{chain} {chains[chain]["flops"]} {chains[chain]["flops"] % 2}\n')
 
     # list the clock gates and their faults
-    gates = read_gates(arguments.netlist)
+    instances = read_instances(arguments.netlist)
+    gates = [instance for instance in instances if instance['master'].startswith('ICG')]
     if not gates:
         print(f'check_scan_capture: FAIL no ICG instance in {arguments.netlist}')
         return 1
@@ -202,6 +277,10 @@ def run_faults(arguments):
             print('check_scan_capture: FAIL no gate to inject')
             return 1
     faults = [(gate['name'], pin, value) for gate in gates for pin, value in CLASSES]
+    flops = gate_flops(instances, gates, arguments.chains)
+    bare = [name for name in flops if not flops[name]]
+    print(f'check_scan_capture: {sum(len(found) for found in flops.values())} chain flops behind the gates, '
+          f'{len(bare)} gates without any')
     print(f'check_scan_capture: {len(faults)} faults: ENA stuck at 0 and 1, SE stuck at 0')
 
     if not os.access(arguments.simulation, os.X_OK):
@@ -242,6 +321,7 @@ def run_faults(arguments):
     # activates is undetected without a run.
     results = {}
     choices = []
+    activating = {}
     for fault in faults:
         name, pin, value = fault
         if name not in tables[0]:
@@ -254,47 +334,60 @@ def run_faults(arguments):
             kind = 'off' if value else 'on'
             counts = [tables[job][name][kind] for job in range(jobs)]
             samples = [tables[job][name][kind + '_samples'] for job in range(jobs)]
+        activating[fault] = (counts, samples)
         if sum(counts) == 0:
             results[fault] = ('undetected', f'never activated in {jobs * arguments.samples} states')
         else:
-            choices.append((sum(1 for count in counts if count), fault, counts, samples))
+            choices.append((sum(1 for count in counts if count), fault))
     shares = [[] for _ in range(jobs)]
     load = [0] * jobs
-    for _, fault, counts, samples in sorted(choices, key=lambda choice: choice[0]):
-        name, pin, value = fault
+    chosen = {}
+    for _, fault in sorted(choices, key=lambda choice: choice[0]):
+        counts = activating[fault][0]
         job = min((job for job in range(jobs) if counts[job]), key=lambda job: load[job])
-        load[job] += {('ENA', 0): 2, ('ENA', 1): 1, ('SE', 0): 3}[(pin, value)]
-        padded = (samples[job] + [-1] * 4)[:4]
-        shares[job].append(f'{name} {pin} {value} {sum(counts)} {" ".join(map(str, padded))}')
+        load[job] += {('ENA', 0): 2, ('ENA', 1): 1, ('SE', 0): 3}[fault[1:]]
+        chosen[fault] = job
+        shares[job].append(fault)
     print(f'check_scan_capture: {len(faults) - len(results)} of {len(faults)} faults activated, '
           f'{" ".join(str(len(share)) for share in shares)} faults a job')
 
     # run the faults of each stream
-    commands = []
-    for job in range(jobs):
-        fault_path = os.path.join(arguments.work, f'capture_faults_{job}.txt')
-        with open(fault_path, 'w') as file:
-            file.write(''.join(line + '\n' for line in shares[job]))
-        commands.append((base + [f'+seed={seeds[job]}', f'+faults={fault_path}'], os.path.join(arguments.work, f'capture_{job}.log')))
-    stopped, failures = run_jobs(commands, started, 'judged', sum(len(share) for share in shares))
     controls = []
-    for job in range(jobs):
-        with open(commands[job][1]) as file:
-            for line in file:
-                match = re.match(r'scan_capture: fault (\S+) (ENA|SE) sa([01]) (detected|undetected)(.*)', line)
-                if match:
-                    results[(match.group(1), match.group(2), int(match.group(3)))] = (match.group(4), match.group(5).strip(' ,'))
-                elif line.startswith('scan_capture: control run'):
-                    controls.append(int(re.search(r'(\d+) bits differ', line).group(1)))
-    for failure in failures:
-        print(f'check_scan_capture: {failure}')
-    if stopped:
-        print(f'check_scan_capture: FAIL jobs {" ".join(map(str, stopped))} stopped without a verdict, see {commands[stopped[0]][1]}')
-        return 1
+    status = run_round(arguments, base, seeds, shares, activating, flops, 'capture', started, results, controls)
+    if status:
+        return status
     missing = [fault for fault in faults if fault not in results]
     if missing:
         print(f'check_scan_capture: FAIL {len(missing)} faults have no result, the first {" ".join(map(str, missing[0]))}')
         return 1
+
+    # Try every fault left undetected on the samples of the other streams,
+    # which come from other seeds.
+    shares = [[] for _ in range(jobs)]
+    retried = 0
+    for fault in faults:
+        if results[fault][0] == 'detected' or fault not in chosen:
+            continue
+        others = [job for job in range(jobs) if job != chosen[fault] and activating[fault][0][job]]
+        for job in others:
+            shares[job].append(fault)
+        retried += 1 if others else 0
+    if retried:
+        print(f'check_scan_capture: retrying {retried} undetected faults on the samples of the other streams, '
+              f'{" ".join(str(len(share)) for share in shares)} faults a job')
+        first_results = dict(results)
+        retry_results = {}
+        status = run_round(arguments, base, seeds, shares, activating, flops, 'retry', started, retry_results, controls)
+        if status:
+            return status
+        for fault, result in retry_results.items():
+            if result[0] == 'detected':
+                results[fault] = (result[0], result[1] + ' on retry')
+            else:
+                streams = sum(1 for job in range(jobs) if job != chosen[fault] and activating[fault][0][job])
+                results[fault] = (result[0], f'{first_results[fault][1]}, then on {streams} other stream{"s" if streams != 1 else ""}')
+        found = sum(1 for fault in first_results if first_results[fault][0] != 'detected' and results[fault][0] == 'detected')
+        print(f'check_scan_capture: {found} of {retried} retried faults detected')
 
     print(f'check_scan_capture: {len(controls)} fault-free repeats, {sum(1 for bits in controls if bits)} '
           f'of them differing from the good response')

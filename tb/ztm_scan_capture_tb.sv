@@ -64,6 +64,11 @@ module ztm_scan_capture_tb;
     int    wrong_bits;
     int    activated;
     int    candidates [$];
+    int    flips;
+    int    flipped;
+    bit    by_flip;
+    int    flip_chain [$];
+    int    flip_flop [$];
   } fault_t;
 
   logic        clk = 1'b0;
@@ -114,6 +119,10 @@ module ztm_scan_capture_tb;
   fault_t faults [$];
   int     item_fault [$];
   int     item_sample [$];
+  int     item_flip [$];
+  int     item_key [$];
+  bit     flip_active [int];
+  bit     toggle [CHAINS][MAX_BITS];
   int     queue [$];
   int     wrong_total;
   int     control_failures = 0;
@@ -229,9 +238,11 @@ module ztm_scan_capture_tb;
     return NONE;
   endfunction
 
-  function automatic int add_item(int fault, int sample);
+  function automatic int add_item(int fault, int sample, int flip, int key);
     item_fault.push_back(fault);
     item_sample.push_back(sample);
+    item_flip.push_back(flip);
+    item_key.push_back(key);
     return item_fault.size() - 1;
   endfunction
 
@@ -241,9 +252,21 @@ module ztm_scan_capture_tb;
     if (!slot_of.exists(sample)) begin
       if (slots == MAX_SLOTS) return 1'b0;
       slot_of[sample] = slots++;
-      queue.push_back(add_item(GOOD, sample));
+      queue.push_back(add_item(GOOD, sample, NONE, sample));
     end
-    queue.push_back(add_item(index, sample));
+    queue.push_back(add_item(index, sample, NONE, sample));
+    return 1'b1;
+  endfunction
+
+  // Queue a fault on a sample with the loads of the flops behind its gate
+  // inverted, after a good run of that pattern.
+  function automatic bit queue_flipped(int index, int sample);
+    int key = samples + index * MAX_TRIES + faults[index].flips;
+    if (slots == MAX_SLOTS) return 1'b0;
+    faults[index].flips++;
+    slot_of[key] = slots++;
+    queue.push_back(add_item(GOOD, sample, index, key));
+    queue.push_back(add_item(index, sample, index, key));
     return 1'b1;
   endfunction
 
@@ -267,6 +290,7 @@ module ztm_scan_capture_tb;
   // the state of each window.
   task automatic stream();
     int last = window_end(samples - 1);
+    int apart = (longest + spacing - 1) / spacing;
     capture_cycle = 1'b1;
     for (int t = 0; t <= last; t++) begin
       for (int c = 0; c < CHAINS; c++) scan_in[c] = stream_bits[c][t];
@@ -279,10 +303,14 @@ module ztm_scan_capture_tb;
         for (int g = 0; g < gates; g++) begin
           if (sampled[g]) begin
             on_count[g]++;
-            if (on_samples[g].size() < MAX_TRIES) on_samples[g].push_back(s);
+            if (on_samples[g].size() == 0 || on_samples[g].size() < MAX_TRIES && s - on_samples[g][$] >= apart) begin
+              on_samples[g].push_back(s);
+            end
           end else begin
             off_count[g]++;
-            if (off_samples[g].size() < MAX_TRIES) off_samples[g].push_back(s);
+            if (off_samples[g].size() == 0 || off_samples[g].size() < MAX_TRIES && s - off_samples[g][$] >= apart) begin
+              off_samples[g].push_back(s);
+            end
           end
         end
       end
@@ -294,13 +322,22 @@ module ztm_scan_capture_tb;
     capture_cycle = 1'b0;
   endtask
 
+  // Mark the load cycles of the flops behind a fault's gate. Flop n of a
+  // chain counts from scan_in, so its bit goes in n cycles before the end.
+  function automatic void set_toggles(int index, bit value);
+    if (index == NONE) return;
+    foreach (faults[index].flip_chain[i]) toggle[faults[index].flip_chain[i]][longest - 1 - faults[index].flip_flop[i]] = value;
+  endfunction
+
   // Shift the window of one item in while the response of another comes
   // out. The chains move at each rising edge, and both sides change at the
   // falling edge.
   task automatic shift(int load_item, int unload_item);
-    int slot = unload_item == NONE ? NONE : slot_of[item_sample[unload_item]];
+    int slot = unload_item == NONE ? NONE : slot_of[item_key[unload_item]];
     bit good = unload_item != NONE && item_fault[unload_item] == GOOD;
     int first = load_item == NONE ? 0 : window_end(item_sample[load_item]) - longest + 1;
+    int flip = load_item == NONE ? NONE : item_flip[load_item];
+    set_toggles(flip, 1'b1);
     wrong_total = 0;
     for (int cycle = 0; cycle < longest; cycle++) begin
       for (int c = 0; c < CHAINS; c++) begin
@@ -308,11 +345,12 @@ module ztm_scan_capture_tb;
           if (good) good_bits[slot][c][cycle] = scan_out[c];
           else if (scan_out[c] != good_bits[slot][c][cycle]) wrong_total++;
         end
-        scan_in[c] = load_item == NONE ? 1'b0 : stream_bits[c][first + cycle];
+        scan_in[c] = load_item == NONE ? 1'b0 : stream_bits[c][first + cycle] ^ toggle[c][cycle];
       end
       @(posedge clk);
       @(negedge clk);
     end
+    set_toggles(flip, 1'b0);
   endtask
 
   // Capture with scan_en low for one rising edge. The macros show a random
@@ -324,7 +362,10 @@ module ztm_scan_capture_tb;
     capture_cycle = 1'b1;
     scan_en = 1'b0;
     set_fault(item);
-    if (item_fault[item] == GOOD) begin
+    if (item_fault[item] == GOOD && item_flip[item] != NONE) begin
+      sample_enables();
+      flip_active[item_key[item]] = sampled[faults[item_flip[item]].gate] != faults[item_flip[item]].value;
+    end else if (item_fault[item] == GOOD) begin
       sample_enables();
       foreach (faults[f]) begin
         if (faults[f].pin == "ENA" && sampled[faults[f].gate] == faults[f].value) begin
@@ -359,13 +400,19 @@ module ztm_scan_capture_tb;
       if (wrong_total > 0) control_failures++;
       return;
     end
-    faults[index].tries++;
+    if (item_flip[item] == NONE) faults[index].tries++;
+    else if (flip_active[item_key[item]]) faults[index].flipped++;
     if (wrong_total > 0) begin
       faults[index].detected = item_sample[item];
       faults[index].wrong_bits = wrong_total;
+      faults[index].by_flip = item_flip[item] != NONE;
     end else begin
-      s = next_sample(index, item_sample[item]);
-      if (s != NONE && faults[index].tries < MAX_TRIES && queue_fault(index, s)) return;
+      if (item_flip[item] == NONE) begin
+        s = next_sample(index, item_sample[item]);
+        if (s != NONE && faults[index].tries < MAX_TRIES && queue_fault(index, s)) return;
+      end
+      if (faults[index].flip_chain.size() > 0 && faults[index].flips < faults[index].candidates.size() &&
+          queue_flipped(index, faults[index].candidates[faults[index].flips])) return;
     end
     count_judged();
   endfunction
@@ -413,6 +460,8 @@ module ztm_scan_capture_tb;
     int file;
     int chain;
     int flip;
+    int flops;
+    int flop;
     int value;
     int first;
     int detected;
@@ -475,7 +524,9 @@ module ztm_scan_capture_tb;
     @(negedge clk);
 
     // Sample the enables of every gate along the stream, and write the
-    // first samples in which each one is on and off.
+    // first samples in which each one is on and off. Samples closer than a
+    // load apart share most of their bits and tend to fail together, so each
+    // kept sample is at least one load after the one before.
     if ($value$plusargs("table=%s", path)) begin
       $display("scan_capture: %0d clock gates, %0d macros, %0d samples %0d cycles apart, loads of %0d cycles, seed %0d",
                gates, macro_count, samples, spacing, longest, seed);
@@ -510,11 +561,27 @@ module ztm_scan_capture_tb;
       fault.tries = 0;
       fault.detected = NONE;
       fault.wrong_bits = 0;
+      fault.flips = 0;
+      fault.flipped = 0;
+      fault.by_flip = 1'b0;
       fault.candidates.delete();
+      fault.flip_chain.delete();
+      fault.flip_flop.delete();
       for (int i = 0; i < MAX_TRIES; i++) begin
         if ($fscanf(file, "%d", sample) != 1) $fatal(1, "scan_capture: FAIL %s lists too few samples for %s", path, name);
         if (sample >= samples) $fatal(1, "scan_capture: FAIL sample %0d of %s is out of range", sample, name);
         if (sample != NONE) fault.candidates.push_back(sample);
+      end
+
+      // read the flops behind the gate
+      if ($fscanf(file, "%d", flops) != 1) $fatal(1, "scan_capture: FAIL %s lists no flop count for %s", path, name);
+      for (int i = 0; i < flops; i++) begin
+        if ($fscanf(file, "%d %d", chain, flop) != 2 || chain < 0 || chain >= CHAINS || flop < 0 ||
+            flop >= chain_length[chain]) begin
+          $fatal(1, "scan_capture: FAIL %s lists a bad flop for %s", path, name);
+        end
+        fault.flip_chain.push_back(chain);
+        fault.flip_flop.push_back(flop);
       end
       faults.push_back(fault);
     end
@@ -534,24 +601,27 @@ module ztm_scan_capture_tb;
       if (s == NONE || !queue_fault(f, s)) count_judged();
     end
     run_queue();
-    queue.push_back(add_item(CONTROL, first));
+    queue.push_back(add_item(CONTROL, first, NONE, first));
     run_queue();
 
     // report each fault
     detected = 0;
     undetected = 0;
     foreach (faults[f]) begin
+      string load;
+      load = faults[f].by_flip ? "inverted " : "";
       if (faults[f].detected != NONE) begin
         detected++;
-        $display("scan_capture: fault %s detected by sample %0d, %0d bits differ, activated in %0d states, %0d tries",
-                 fault_name(f), faults[f].detected, faults[f].wrong_bits, faults[f].activated, faults[f].tries);
+        $display("scan_capture: fault %s detected by %ssample %0d, %0d bits differ, activated in %0d states, %0d tries, %0d inverted",
+                 fault_name(f), load, faults[f].detected, faults[f].wrong_bits,
+                 faults[f].activated, faults[f].tries, faults[f].flipped);
       end else if (faults[f].activated == 0) begin
         undetected++;
         $display("scan_capture: fault %s undetected, never activated", fault_name(f));
       end else begin
         undetected++;
-        $display("scan_capture: fault %s undetected, activated in %0d states, %0d tried without a difference",
-                 fault_name(f), faults[f].activated, faults[f].tries);
+        $display("scan_capture: fault %s undetected, activated in %0d states, %0d tried and %0d inverted without a difference",
+                 fault_name(f), faults[f].activated, faults[f].tries, faults[f].flipped);
       end
     end
     $display("scan_capture: %0d runs with %0d good responses in %0d cycles",

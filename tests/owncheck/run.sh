@@ -44,10 +44,11 @@ awk '$1 != 15' "$chains" > "$work/no_chain.txt"
 expect_fail scan_missing_chain "$work/no_chain.txt holds chains" make --no-print-directory check-scan-shift SCAN_CHAINS="$work/no_chain.txt"
 
 # Tie one gate's enable high and inject that gate alone. Its ENA stuck at 1
-# and its SE stuck at 0 then change nothing.
+# and its SE stuck at 0 then change nothing. Two streams make the retry on
+# the other stream run too.
 gate='u_decomp.gen_job[0].u_job_gate.u_icg'
 expect_fail capture_tied_enable "2 enable faults undetected and not pending, the first u_decomp.gen_job.0..u_job_gate.u_icg ENA sa1" \
-  make --no-print-directory check-scan-capture CAPTURE_SAMPLES=64 CAPTURE_JOBS=1 \
+  make --no-print-directory check-scan-capture CAPTURE_SAMPLES=64 CAPTURE_JOBS=2 \
   CAPTURE_OPTIONS="--instances 'gen_job.0..u_job_gate' --tie '$gate'"
 
 # no database for the capture check
