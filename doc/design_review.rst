@@ -103,7 +103,7 @@ row says so.
      - high
      - Clock-gate test enables on ``test_mode`` hid every fault on the gate enables from scan.
      - The clock gates' test enable is ``scan_en``, so gates follow their enables in capture.
-     - ``check-scan-capture``: all 1,020 faults of the 340 gates detected on the placed netlist of run 10; on the final netlist of run 11, 1,043 of the 1,044 faults of 348 gates, with ENA stuck at 0 on ``u_tracker.gen_entry[4].u_tile_gate`` still open (its four activating patterns loaded the tile the entry already held).
+     - ``check-scan-capture``: all 1,044 faults of the 348 gates detected on the final netlist of run 11 once each fault's activating patterns were drawn at least one load apart, the ``u_tracker.gen_entry[4].u_tile_gate`` enable fault on its second pattern (on run 10's placed netlist all 1,020 faults of 340 gates).
    * - C5
      - high
      - The tracker's hold rule could not sustain same-tile runs.

@@ -385,9 +385,14 @@ You can show that faults on the clock-gate enables reach the chains with
 ``make check-scan-capture``. On the final netlist it loads weighted random
 states, applies one capture clock with ``scan_en`` low and unloads, with
 each gate's ENA stuck at 0 or 1 or its SE stuck at 0, and a fault counts as
-detected when its unloaded response differs from the fault-free one. SE
-stuck at 1 is left out, because it is the same fault as ENA stuck at 1. An
-undetected fault fails the check unless ``signoff/pending`` lists it as
+detected when its unloaded response differs from the fault-free one. Each
+fault is loaded in up to four states of one random stream, at least one
+load apart, in which its gate's enable is opposite to the stuck value. Where
+none detects it, those states are loaded again with every flop behind the
+gate inverted, and then the states of the other streams (one a job, each
+with its own seed) are tried the same way. SE stuck at 1 is left out,
+because it is the same fault as ENA stuck at 1. An undetected fault fails
+the check unless ``signoff/pending`` lists it as
 ``scan_capture_INSTANCE/PIN/saV``.
 
 Units
