@@ -164,6 +164,61 @@
       fail($sformatf("stream accepted %0d requests in 2000 cycles, short of one a cycle", accepted));
     end
     wait_idle("stream end");
+    expansion_stream();
+  endtask
+
+  // Expansions inside a full-rate stream. Every other run of four writes a tile that has been
+  // cleared since reset and reads its other sectors from staging, so its slot must drain while
+  // requests keep entering R1.
+  task automatic expansion_stream();
+    int cleared_tiles[16];
+    int written;
+    int bank;
+    int tile;
+    int requests;
+    int accepted;
+    longint accepted_before;
+    longint window_start;
+
+    // Prepare one cleared tile per bank for the reads
+    for (bank = 0; bank < 16; bank++) begin
+      cleared_tiles[bank] = (1 << 12) | ((bank * 5 + 4) << 4) | bank;
+      fast_clear(cleared_tiles[bank], 1 + random_below(6));
+    end
+    wait_idle("expansion stream preparation");
+
+    // Queue runs of four sectors, alternating cleared reads and an expansion with its reads
+    requests = 0;
+    written = 0;
+    for (int run = 0; requests < 2800; run++) begin
+      bank = (run * 5) % 16;
+      if (run % 2 == 0) begin
+        tile = ((written % 4) << 12) | ((128 + written / 8) << 4) | bank;
+        written++;
+        masked_write(tile, 0, random_mask(), random_sector());
+        for (int sector = 1; sector < 4; sector++) read(tile, sector);
+      end else begin
+        for (int sector = 0; sector < 4; sector++) read(cleared_tiles[bank], sector);
+      end
+      requests += 4;
+    end
+    $display("cycle %0d: expansion stream of %0d requests queued, %0d tiles expanded", cycle, requests, written);
+
+    // Count over the same window as the plain stream
+    accepted_before = accepted_requests;
+    while (accepted_requests == accepted_before) @(posedge clk);
+    tick(100);
+    window_start = cycle;
+    accepted_before = accepted_requests;
+    tick(2000);
+    accepted = int'(accepted_requests - accepted_before);
+    if (traffic.requests.size() == 0) fail("expansion stream ran dry inside the window");
+    $display("cycle %0d: %0d requests with expansions accepted in the 2000 cycles from cycle %0d", cycle, accepted,
+             window_start);
+    if (accepted < 2000) begin
+      fail($sformatf("expansion stream accepted %0d requests in 2000 cycles, short of one a cycle", accepted));
+    end
+    wait_idle("expansion stream end");
   endtask
 
   // Peak workload: evictions and masked writes of compressed tiles
@@ -1298,6 +1353,65 @@
     foreach (tiles[i]) check_l2_tile(tiles[i], "expansions through a full slot pool");
   endtask
 
+  // Expand 64 tiles from an idle block, so that every slot is taken once, and have a read and then
+  // a masked write of the same sector join each slot while its decode still fills it. The read
+  // waits in the access queue and must not see the later write.
+  task automatic joins_during_fill();
+    int tiles[64];
+    int sector;
+    foreach (tiles[i]) begin
+      tiles[i] = fresh_tile();
+      full_write(tiles[i], random_sector(), random_below(8));
+    end
+    wait_idle("fill join preparation");
+
+    set_readies(100, 100, 100, 12, 0);
+    foreach (tiles[i]) begin
+      sector = random_below(4);
+      masked_write(tiles[i], random_below(4), random_mask(), random_sector());
+      read(tiles[i], sector);
+      masked_write(tiles[i], sector, random_mask() | 64'h1, random_sector());
+    end
+    wait_idle("joins during fill");
+    set_readies(100, 100, 100, 4, 0);
+    foreach (tiles[i]) if (i % 4 == 0) read_tile(tiles[i]);
+    wait_idle("fill join read back");
+    foreach (tiles[i]) check_l2_tile(tiles[i], "read and masked write joining a filling slot");
+    $display("cycle %0d: joins during fill done on 64 slots", cycle);
+  endtask
+
+  // Writes queued behind L2 reads of their own tile that the L2 has not taken yet. Each round
+  // holds four reads, each followed by a full write of its tile, so a write entry waits on a read
+  // entry at a fixed distance in the two queues. A lone read after every second round moves the
+  // distance on by one, so that the 16 rounds pair every write entry with every read entry.
+  task automatic writes_behind_held_reads();
+    int tiles[4];
+    int lone;
+    foreach (tiles[i]) begin
+      tiles[i] = fresh_tile();
+      prepare_tile(tiles[i], STATE_EXPANDED);
+    end
+    lone = fresh_tile();
+    prepare_tile(lone, STATE_EXPANDED);
+    wait_idle("held read preparation");
+
+    for (int round = 0; round < 16; round++) begin
+      read_hold = 1;
+      foreach (tiles[i]) begin
+        read(tiles[i], random_below(4));
+        full_write(tiles[i], random_sector(), random_below(8));
+      end
+      if (round % 2 == 1) read(lone, random_below(4));
+      tick(60);
+      read_hold = 0;
+      wait_idle("writes behind held reads");
+    end
+    foreach (tiles[i]) read_tile(tiles[i]);
+    wait_idle("held read read back");
+    foreach (tiles[i]) check_l2_tile(tiles[i], "write behind a held L2 read");
+    $display("cycle %0d: writes behind held L2 reads done", cycle);
+  endtask
+
   // Fill the staging access queue: reads and masked writes of staged tiles while nothing drains
   task automatic staged_access_burst();
     int tiles[$];
@@ -1388,6 +1502,8 @@
     tap_checks();
     tap_pause_checks();
     back_pressure();
+    writes_behind_held_reads();
+    joins_during_fill();
     slot_pool_saturated();
     staged_access_burst();
     mbist_in_traffic();
