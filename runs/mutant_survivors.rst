@@ -11,22 +11,22 @@ Tests added
 
 Three checks were added to the bench, all in existing runs.
 
-=========================  ========  =====================================================
-test                       run       what it catches
-=========================  ========  =====================================================
-``joins_during_fill``      hazards   a read and then a masked write of the same sector join
-                                     each of the 64 slots while its decode fills it; the
-                                     read must not see the later write (seed 2, survivor 2:
-                                     ``pending_zero[52]`` inverted in ``slot_queued``)
-``expansion_stream``       stream    one sector a cycle over 2,000 cycles with an expansion
-                                     in every other run of four, so slots must drain while
-                                     R1 is never empty (seed 2, survivor 98: the R1 tile
-                                     compare of ``drain_candidate_in_flight`` stuck at 1)
-``writes_behind_held_reads``  hazards  16 rounds of four held L2 reads, each followed by a
-                                     full write of its tile, stepping the distance between
-                                     the two queues so every write entry meets every read
-                                     entry (aimed at seed 2, survivor 27, not caught)
-=========================  ========  =====================================================
+==============================  ========  ====================================================================
+test                            run       what it catches
+==============================  ========  ====================================================================
+``joins_during_fill``           hazards   a read and then a masked write of the same sector join each of the
+                                          64 slots while its decode fills it, and the read must not see the
+                                          later write (seed 2, survivor 2: ``pending_zero[52]`` inverted in
+                                          ``slot_queued``)
+``expansion_stream``            stream    one sector a cycle over 2,000 cycles with an expansion in every
+                                          other run of four, so slots must drain while R1 is never empty
+                                          (seed 2, survivor 98: the R1 tile compare of
+                                          ``drain_candidate_in_flight`` stuck at 1)
+``writes_behind_held_reads``    hazards   16 rounds of four held L2 reads, each followed by a full write of
+                                          its tile, stepping the distance between the two queues so every
+                                          write entry meets every read entry (aimed at seed 2, survivor 27,
+                                          not caught)
+==============================  ========  ====================================================================
 
 With survivor 98 the expansion stream takes 1,351 requests in the window
 instead of 2,000. With survivor 2 the hazards run fails on a response that
