@@ -97,55 +97,6 @@ foreach channel $channels {
   odb::dbBlockage_destroy $channel
 }
 
-# Return the point at a depth in um inside the core edge nearest a pin.
-proc inside_pin {pin_x pin_y depth} {
-  global core_left core_right core_top core_bottom dbu
-  set x [expr {$pin_x / double($dbu)}]
-  set y [expr {$pin_y / double($dbu)}]
-  if {$x <= $core_left} {
-    set point [list [expr {$core_left + $depth}] $y]
-  } elseif {$x >= $core_right} {
-    set point [list [expr {$core_right - $depth}] $y]
-  } elseif {$y >= $core_top} {
-    set point [list $x [expr {$core_top - $depth}]]
-  } else {
-    set point [list $x [expr {$core_bottom + $depth}]]
-  }
-  return [lmap value $point { expr {round($value * $dbu)} }]
-}
-
-# Move a cell, centred, to a point unless it lies within a distance of it.
-proc pull_cell {inst point distance} {
-  set box [$inst getBBox]
-  lassign $point x y
-  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {abs($centre_x - $x) + abs($centre_y - $y) <= $distance} {
-    return 0
-  }
-  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-  return 1
-}
-
-# Bring each input port's buffer back to its pin. In run 11 the placer
-# pulled two L2 return buffers 107 um west with their registers, and the
-# outside driver then broke the slew limit on the pin's wire. The registers
-# stay where the placer put them, since moving them to the edge cost up to
-# 240 ps on the paths behind them.
-set port_distance [expr {round($place(port_distance) * $dbu)}]
-set pulled 0
-foreach name $port_buffers {
-  set buffer [$block findInst $name]
-  set net [[$buffer findITerm A] getNet]
-  set bterms [$net getBTerms]
-  if {[llength $bterms] != 1 || [[lindex $bterms 0] getIoType] ne "INPUT"} continue
-  set pin [[lindex $bterms 0] getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  incr pulled [pull_cell $buffer [inside_pin $pin_x $pin_y $place(port_buffer_depth)] $port_distance]
-}
-puts "place: $pulled input port buffers brought back to their pins"
-
 # collect the scan flops with their clock and centre, in the func mode
 set_mode func
 set scan_clock_of [dict create]

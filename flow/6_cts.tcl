@@ -27,12 +27,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins held off the tree"
 
-# Build the trees. The largest buffer at the sink clusters and the
-# double-spacing rule on every level above the registers took the latest
-# flop of run 12's placement from 354.6 to 338.1 ps; larger clusters (40
-# sinks over 60 um) made it 363.3 ps.
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
-  -sink_clustering_buffer $cts(leaf_buffer) -apply_ndr $cts(ndr) {*}$tool_options(cts)
+# build the trees
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) {*}$tool_options(cts)
 
 # Return the driver of a net, or an empty string.
 proc net_driver {net} {
@@ -125,7 +121,6 @@ set_mode [lindex $cts(modes) 0]
 # repair slew on the new wires, then setup, then hold in every mode at both corners
 estimate_parasitics -placement
 repair_design
-puts "cts: [swap_late_gates $cts(gate_swap_margin)] clock gates with a late enable swapped to plain gates"
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement

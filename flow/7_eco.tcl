@@ -46,14 +46,9 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_modes before
 set shapes_before [net_shapes $block]
 
-# Repair setup, then slew and capacitance, then hold, on the routed
-# database. With repair_design first, a trial on run 11's routed database
-# left the setup repair at -150 ps after one resized cell, against -45 ps
-# with this order.
+# repair setup, then hold, on the routed database
 global_route -start_incremental
-puts "eco: [swap_late_gates $cts(gate_swap_margin)] clock gates with a late enable swapped to plain gates"
 repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_gate_cloning
-repair_design
 repair_timing -hold -hold_margin $route(eco_hold_margin)
 detailed_placement
 check_placement

@@ -60,21 +60,3 @@ proc scan_twin {master_name} {
   regexp {^(.*)(_ASAP7_75t_.*)$} $master_name -> base suffix
   return [dict get $twins $base]$suffix
 }
-
-# Put the plain clock gate of the same threshold voltage in place of each
-# ICGx*DC gate whose enable setup slack is under a margin, and keep it from
-# later sizing. The DC gates drive harder, but their enable setup is about
-# 72 ps at SS against 40 ps for ICGx5, and sizing picks them for drive alone.
-proc swap_late_gates {margin} {
-  set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^ICGx[0-9p]+DC_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} continue
-    set name [string map {[ \\[ ] \\]} [$inst getName]]
-    set slack [get_property [get_pins $name/ENA] slack_max]
-    if {$slack >= $margin} continue
-    replace_cell [get_cells $name] ICGx5_ASAP7_75t_$flavour
-    $inst setDoNotTouch 1
-    incr swapped
-  }
-  return $swapped
-}

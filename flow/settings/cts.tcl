@@ -4,14 +4,8 @@ set cts(clock_port) clk
 set cts(root_buffer) BUFx16f_ASAP7_75t_SL
 set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts(wire_layer) M5
-set cts(leaf_buffer) BUFx16f_ASAP7_75t_SL
-set cts(ndr) full
 set cts(setup_margin) 5
 set cts(hold_margin) 5
-
-# clock gates whose enable setup slack is under this after the tree, or on
-# the routed wires, are swapped from ICGx*DC to the plain gate
-set cts(gate_swap_margin) 10
 set cts(modes) {func mbist shift}
 
 # macro clock pins, hung on the flops' tree after it is built

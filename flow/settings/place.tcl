@@ -10,8 +10,3 @@ set place(max_utilization) 0.80
 set place(pin_channel_masters) {fakeram7_64x256}
 set place(pin_channel_width) 8.0
 set place(pin_channel_density) 40
-
-# input port buffers farther than this from their pin after global
-# placement are moved back to it, this far inside the core edge
-set place(port_distance) 15.0
-set place(port_buffer_depth) 1.0
