@@ -39,3 +39,21 @@ run11,2026-12-24,d6a039a,7_eco,shift,2094.3,0.0,6.1,-,0,-,-,-
 run11,2026-12-24,d6a039a,signoff,func,-40.5,-248.8,5.4,-,-,-,150135,15.9
 run11,2026-12-24,d6a039a,signoff,mbist,-40.5,-248.8,5.4,-,-,-,150135,15.9
 run11,2026-12-24,d6a039a,signoff,shift,2100.4,0.0,5.4,-,-,-,150135,15.9
+run12,2026-12-24,80043da,5_place,func,-46.7,-1786.5,-8.2,-,-,25238.4,130686,12.4
+run12,2026-12-24,80043da,5_place,mbist,-46.7,-1786.5,-8.2,-,-,25238.4,130686,12.4
+run12,2026-12-24,80043da,5_place,shift,2113.3,0.0,-8.2,-,-,25238.4,130686,12.4
+run12,2026-12-24,80043da,6_cts,func,-79.8,-10246.8,2.3,-,-,26420.3,141956,14.2
+run12,2026-12-24,80043da,6_cts,mbist,-79.8,-10246.8,2.3,-,-,26420.3,141956,14.2
+run12,2026-12-24,80043da,6_cts,shift,2080.2,0.0,2.3,-,-,26420.3,141956,14.2
+run12,2026-12-24,80043da,7_route,func,-127.2,-51957.2,1.6,51831,0,26861.5,147675,13.7
+run12,2026-12-24,80043da,7_route,mbist,-127.2,-51926.0,1.6,51831,0,26861.5,147675,13.7
+run12,2026-12-24,80043da,7_route,shift,2056.5,0.0,1.6,51831,0,26861.5,147675,13.7
+run12,2026-12-24,80043da,7_eco,func,-96.3,-16212.5,4.3,-,0,26965.0,150093,15.7
+run12,2026-12-24,80043da,7_eco,mbist,-96.3,-16191.3,4.3,-,0,26965.0,150093,15.7
+run12,2026-12-24,80043da,7_eco,shift,2074.9,0.0,4.3,-,0,26965.0,150093,15.7
+run13,2026-12-24,754b076,7_route,func,-276.9,-14775.6,5.2,-,95,-,-,-
+run13,2026-12-24,754b076,7_route,mbist,-276.9,-17142.5,5.2,-,95,-,-,-
+run13,2026-12-24,754b076,7_route,shift,2090.1,0.0,5.2,-,95,-,-,-
+run13,2026-12-24,754b076,7_eco,func,-123.9,-7764.6,6.7,-,4857,-,-,-
+run13,2026-12-24,754b076,7_eco,mbist,-123.9,-9132.3,6.7,-,4857,-,-,-
+run13,2026-12-24,754b076,7_eco,shift,2090.2,0.0,6.7,-,4857,-,-,-

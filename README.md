@@ -14,10 +14,13 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 **Status: not signed off.** The whole sign-off command was run on the
 routed layout of run 11 (commit d6a039a, `runs/run11_first_whole_signoff.rst`).
 It misses on setup at SS by 40.5 ps and on slew at six pins, and every miss
-is listed in `signoff/pending`. Its timing audit (clocks, sdc, constrained,
-exceptions) had not finished when these figures were written, so the run has
-no verdict and no row in `runs/signoff.csv` yet. The figures below come from that run unless the
-table names another.
+is listed in `signoff/pending`. Every check but the timing audit (clocks,
+sdc, constrained, exceptions) ended; the audit needs about two hours on
+this design and was stopped with the machine, so the run has no verdict and
+no row in `runs/signoff.csv` yet. Runs 12 and 13 tried fixes for the setup,
+slew and insertion misses and came out worse after routing
+(`runs/run12_13_closing_attempts.rst`), so the flow is run 11's again and
+the figures below come from run 11 unless the table names another.
 
 ## Targets and results
 
@@ -31,13 +34,13 @@ table names another.
 | floorplan | 1:1.4, 63% starting utilization | core 216.38 x 302.94 um at 63% with scan flops, die 218.54 x 305.10 um | run 11 |
 | static IR drop | at most 2.4% at the workload's power | sign-off: 1.40% on VDD, 1.35% on VSS (an estimate, the macros' power is typical-only) | run 11 sign-off |
 | scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,792 or 2,793 flops, 2 lockup latches; shift simulation through every chain passes on the final netlist | run 11, `check-scan-shift` |
-| scan capture | faults on clock-gate enables detectable | 1,043 of 1,044 detected on the final netlist, one open | run 11, `check-scan-capture` |
+| scan capture | faults on clock-gate enables detectable | 1,044 of 1,044 detected on the final netlist | run 11's final netlist, `check-scan-capture` at commit e51ba5d |
 | MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | run 11 sign-off (gatesim) |
 | sector rate | 100% | 100% | bench `stream` run |
 | cleared read latency | at most 6 cycles | 5 | bench `latency` run |
 | cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 109,626 synthesized, 131,373 placed, 150,135 final | runs 01 and 11 |
 | coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | run 11 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off function check of 6962603 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; the four survivors and the second draw's are explained in `runs/mutant_survivors.rst` | sign-off function check of ab39ceb |
 | equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off, in 26 s; sign-off equiv and rtl pass | run 11 |
 
 ## What is closed and what is open
@@ -51,7 +54,9 @@ MBIST included), size, equiv, rtl, structure, crossings, placement, macros,
 grid, power, ir, routing, drc, lvs, mutants, parasitics and corners. The flow runs from RTL to GDS
 with a repair stage on the routed wires, and CI runs it through detailed
 routing. The own checks for scan shift, the floorplan, the BIST select paths,
-the SLVT share and the four-state reset run pass on run 11.
+the SLVT share and the four-state reset run pass on run 11, and the scan
+capture check detects every clock-gate enable fault of run 11's final
+netlist.
 
 The RTL is frozen from commit 5b4da68. A later RTL change needs a reason from
 a report, a review finding or a failing test, recorded in `runs/`.
@@ -64,7 +69,6 @@ Open, each listed in `signoff/pending`:
   pins and four scan inputs on long wires), 0.338 to 0.394 ns against
   0.32 ns. The routed repair stage repairs timing only, not slew.
 - Insertion delay 381.5 ps against 380 ps on the extracted wires.
-- One scan capture fault (ENA stuck at 0 of one tracker entry's tile gate).
 - The routed flow stages (`flow_setup_7_route_*`) miss by 150.8 ps before
   the repair stage, which CI does not run.
 
