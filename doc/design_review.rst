@@ -138,4 +138,4 @@ row says so.
      - high
      - A clock gate's own clock pin is reached up to 220 ps before the flops it gates, so ``l2_wr_ready`` into the L2 write output's gate missed by 151 ps at SS in sign-off (run 10), however short its logic.
      - An input reaches a gate enable only as a ready, through one gate as the enable's last term. The L2 write output is gated in eight slices, so that each gate drives a shallow tree, and the other channel's handshake reaches only valid flops and pointers.
-     - sign-off slack check on the routed layout (run 11)
+     - sign-off slack check on the routed layout. Still open: run 11 misses by 40.5 ps, mostly because the repair sizes these gates to ICGx8DC, whose enable setup is about 72 ps at SS against 40 ps for ICGx5. Swapping the late gates to ICGx5 (run 13) did not close it within that run's other changes.
