@@ -78,8 +78,14 @@ What failed or went unchecked
 
 * Each change was judged with others in the same run, so the effect of the
   input buffer move alone on placement timing is not known.
-* Whether run 12's slew repair and buffer move cleared the six slew misses
-  is given below only if sign-off's electrical check on run 12 finished.
+* Sign-off's ``slack`` and ``electrical`` checks ran on run 12's final
+  layout alone (``--only``, 28 minutes at ``-j 4``). Setup at SS was
+  -54.0 ps (445 endpoints, -5.96 ns), with ``l2_wr_data[137]`` 17.5 ps short
+  of its output budget, and hold was met (+4.3 ps). Slew was far worse than
+  run 11: 509 pins over at SS, 36 at TT and 7 at FF, the worst a repair
+  buffer's input at 0.608 ns and the scan enable pins of the L2 write
+  register at 0.572 ns, against 0.32 ns. The slew repair on the routed wires
+  found 10 pins, so the rest come from the new wires of the repair stage.
 * The ICG swap and the clock tree options were not tried one at a time.
 * Run 13 stopped before its stage reports, so its routed rows in the run
   table come from the repair stage's own timing of the extracted wires,
