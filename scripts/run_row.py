@@ -8,7 +8,7 @@ import re
 import subprocess
 import sys
 
-STAGES = ["1_synth", "2_floorplan", "3_grid", "4_scan", "5_place", "6_cts", "7_route", "7_eco", "8_finish"]
+STAGES = ["1_synth", "2_floorplan", "3_grid", "4_scan", "5_place", "6_cts", "7_route", "7_eco", "7_fix", "8_finish"]
 
 
 def main():
@@ -27,7 +27,7 @@ def main():
             if match:
                 overflow = match.group(1)
     drc = "-"
-    drc_files = [os.path.join(flow_dir, "reports", s + "_drc.rpt") for s in ("7_eco", "7_route")]
+    drc_files = [os.path.join(flow_dir, "reports", s + "_drc.rpt") for s in ("7_fix", "7_eco", "7_route")]
     drc_files = [f for f in drc_files if os.path.exists(f)]
     if drc_files:
         drc_file = drc_files[0]

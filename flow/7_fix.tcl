@@ -1,0 +1,270 @@
+# Stage 7f: last fixes on the routed database
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage $flow_dir/7_eco.odb {ss ff} $cts(modes)
+foreach mode $cts(modes) {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $cts(modes) 0]
+source $rc_tcl
+set_wire_rc -clock -layer $cts(wire_layer)
+set_dont_use $dont_use_cells
+unset_dont_use $cts(hold_cells)
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
+set block [ord::get_db_block]
+
+# Print the worst slacks of every mode.
+proc report_modes {label} {
+  global cts
+  foreach mode $cts(modes) {
+    puts [format "fix: %s %s wns_ps %.1f tns_ps %.1f hold_ps %.1f" $label $mode \
+      [worst_slack -max -scene ${mode}_ss] [total_negative_slack -max -scene ${mode}_ss] [worst_slack -min -scene ${mode}_ff]]
+  }
+}
+
+# Describe each signal net by its pins' cells, masters and places.
+proc net_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [[$iterm getMTerm] getName]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+# Quote a hierarchical instance name for get_pins and get_cells.
+proc sta_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Return the clock buffer that drives a sink's clock pin, or an empty string.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set inst [$other getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# Return the slowest edge at a pin.
+proc pin_slew {pin} {
+  if {[catch {get_property $pin slew_max} slew]} {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $slew
+}
+
+# Put the plain clock gate of the same threshold voltage in place of each
+# ICGx*DC gate whose enable setup slack is under a margin, and keep it from
+# later sizing. The DC gates drive harder, but their enable setup is about
+# 72 ps at SS against 40 ps for ICGx5, and sizing picks them for drive alone.
+# The weaker gate delays its own flops, so only gates that miss by more than
+# repair can recover are swapped: with a margin of 10 ps, gates of the
+# response queue and the merge unit came 5 ps over the insertion limit.
+proc swap_late_gates {margin} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICGx[0-9p]+DC_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} continue
+    set name [sta_name [$inst getName]]
+    set slack [get_property [get_pins $name/ENA] slack_max]
+    if {$slack >= $margin} continue
+    replace_cell [get_cells $name] ICGx5_ASAP7_75t_$flavour
+    $inst setDoNotTouch 1
+    incr swapped
+  }
+  return $swapped
+}
+
+# time the extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_modes before
+set shapes_before [net_shapes $block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Upsize the slow clock buffers above the latest sinks. In run 11 the latest
+# flops sat under a BUFx8 that drove four long branches with a 78 ps edge,
+# which cost its leaf buffers about 30 ps more than a sharp edge would.
+set fix(late_sink_ps) 370
+set fix(clock_slew_ps) 45
+foreach pass {1 2} {
+  set late_sinks 0
+  set upsized {}
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival < $fix(late_sink_ps)} continue
+    incr late_sinks
+    set iterm [sta::sta_to_db_pin $pin]
+    while {[set buffer [clock_driver $iterm]] ne ""} {
+      set name [$buffer getName]
+      set master [[$buffer getMaster] getName]
+      set index [lsearch -exact $cts(buffers) $master]
+      set slew [pin_slew [get_pins [sta_name $name]/Y]]
+      if {$index >= 0 && $index < [llength $cts(buffers)] - 1 && $slew > $fix(clock_slew_ps)
+          && ![dict exists $upsized $name]} {
+        dict set upsized $name $master
+      }
+      set iterm [$buffer findITerm A]
+    }
+  }
+  dict for {name master} $upsized {
+    set bigger [lindex $cts(buffers) [expr {[lsearch -exact $cts(buffers) $master] + 1}]]
+    replace_cell [get_cells [sta_name $name]] $bigger
+    puts "fix: clock buffer $name from $master to $bigger"
+  }
+  puts "fix: pass $pass, $late_sinks sinks after $fix(late_sink_ps) ps, [dict size $upsized] clock buffers upsized"
+}
+report_modes clock
+
+# swap the late clock gates and split the slow wires
+global_route -start_incremental
+puts "fix: [swap_late_gates -10] clock gates with a late enable swapped to plain gates"
+
+# Split the long wires that break the slew limit on the extracted parasitics
+# with a buffer halfway along. Estimated wires read faster, so repair_design
+# finds nothing there. In run 11 these were port buffers placed far from
+# their pins and scan inputs at the end of long chain hops. Those two kinds
+# are split from 80% of the limit, because the incremental router may take
+# a neighbour of a split net on a longer way: in the first try of this stage
+# a port net that had met the limit came out at 393 ps.
+set slew_buffer BUFx4_ASAP7_75t_SL
+set slew_limit_ps 320
+set slew_share 0.8
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_pins {}
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    lappend slow_pins $name
+  }
+}
+set slew_limit [expr {$slew_share * $slew_limit_ps}]
+set near_pins [concat [get_pins -of_objects [get_nets -of_objects [all_inputs]] -filter "direction == input"] \
+  [get_pins -quiet */SI]]
+puts "fix: [llength $near_pins] port loads and scan inputs looked at"
+foreach pin $near_pins {
+  if {[pin_slew $pin] > $slew_limit} {
+    lappend slow_pins [get_full_name $pin]
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+set split 0
+set seen [dict create]
+foreach name $slow_pins {
+  if {[dict exists $seen $name]} continue
+  dict set seen $name 1
+  set pin [get_pins -quiet [sta_name $name]]
+  if {$pin eq ""} {
+    puts "fix: FAIL no pin $name among the slow pins"
+    exit 1
+  }
+  set load [sta::sta_to_db_pin $pin]
+  set net [$load getNet]
+  set source ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getBBox]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source [$bterm getBBox]
+    }
+  }
+  if {$source eq ""} {
+    puts "fix: FAIL no driver on the net of $name"
+    exit 1
+  }
+  set target [$load getBBox]
+  set x [expr {([$source xCenter] + [$target xCenter]) / 2.0 / $micron}]
+  set y [expr {([$source yCenter] + [$target yCenter]) / 2.0 / $micron}]
+  # Port buffers are kept from repair, so free the load for the insertion only.
+  set load_inst [$load getInst]
+  set kept [$load_inst isDoNotTouch]
+  $load_inst setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins $pin -location [list $x $y] \
+    -buffer_name slew_split -net_name slew_split]
+  $load_inst setDoNotTouch $kept
+  if {[catch {set_dont_touch $buffer}]} {
+    $buffer setDoNotTouch 1
+  }
+  puts [format "fix: slew at %s split at %.1f %.1f um" $name $x $y]
+  incr split
+}
+puts "fix: $split long wires split"
+report_modes split
+
+# repair setup and hold
+repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_gate_cloning
+repair_timing -hold -hold_margin $route(eco_hold_margin)
+report_modes repaired
+
+# Legalize only new and resized cells. When their neighbours moved too, 762
+# nets were routed again, and a port buffer's new route broke the slew limit.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} continue
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# take the wires off every net whose pins changed, moved or are new
+set shapes_after [net_shapes $block]
+set rerouted 0
+dict for {name pins} $shapes_after {
+  if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "fix: $rerouted nets to route again"
+global_route -end_incremental
+
+# route the changed nets, then once more from the result
+lassign [split $route(signal_layers) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  -droute_end_iter $route(max_iterations) \
+  -output_drc $report_dir/7_fix_first_drc.rpt
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  -droute_end_iter $route(max_iterations) \
+  -output_drc $report_dir/7_fix_drc.rpt
+
+# write the database before extraction, which drops the router's patches
+write_db $flow_dir/7_fix.odb
+write_def $flow_dir/7_fix.def
+
+# time the new wires
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_modes after
+report_check_types -max_slew -max_capacitance -violators
