@@ -1412,6 +1412,103 @@
     $display("cycle %0d: writes behind held L2 reads done", cycle);
   endtask
 
+  // Writes queued behind reads of their own tile, where the L2 takes the reads while l2_wr_ready
+  // is still low. A lead write holds the write register, so no write can be loaded at the edge
+  // that takes its read, and its wait must clear when the read entry is taken. Queue entries are
+  // counted at the ports. Each L2 read is one read entry, and each write beat that leaves a byte
+  // disabled is one write entry. The 16 rounds pair every write entry with every read entry.
+  task automatic writes_behind_taken_reads();
+    int tiles[4];
+    int lead;
+    int spare;
+    int read_start;
+    int write_start;
+    int pad;
+    int stuck;
+    longint accepted_target;
+    longint read_target;
+    longint write_target;
+    longint start;
+    foreach (tiles[i]) begin
+      tiles[i] = fresh_tile();
+      prepare_tile(tiles[i], STATE_EXPANDED);
+    end
+    lead = fresh_tile();
+    spare = fresh_tile();
+    prepare_tile(spare, STATE_EXPANDED);
+    wait_idle("taken read preparation");
+
+    for (int round = 0; round < 16; round++) begin
+      read_start = round < 8 ? 0 : 4;
+      write_start = (read_start + round) % 8;
+
+      // Step both queues to the round's first entries
+      pad = int'((64 + read_start - read_entries % 8) % 8);
+      repeat (pad) read(spare, random_below(4));
+      pad = int'((64 + write_start - 1 - write_entries % 8) % 8);
+      repeat (pad) full_write(lead, random_sector(), random_below(8));
+      wait_idle("queue entry steps");
+      if (read_entries % 8 != read_start || (write_entries + 1) % 8 != write_start) begin
+        fatal($sformatf("round %0d: queues at read entry %0d and write entry %0d, wanted %0d and %0d", round,
+                        read_entries % 8, write_entries % 8, read_start, (write_start + 7) % 8));
+      end
+
+      // Queue the lead write and the read and write pairs with both L2 channels stopped
+      read_hold = 1;
+      write_hold = 1;
+      accepted_target = accepted_requests + 9;
+      full_write(lead, random_sector(), random_below(8));
+      foreach (tiles[i]) begin
+        read(tiles[i], random_below(4));
+        full_write(tiles[i], random_sector(), random_below(8));
+      end
+      start = cycle;
+      while (accepted_requests < accepted_target) begin
+        tick(1);
+        if (cycle - start > 200) fatal($sformatf("round %0d: requests not taken with both L2 channels stopped", round));
+      end
+      tick(16);
+
+      // Let the L2 take the four reads while the lead write still holds the write register
+      read_target = read_entries + 4;
+      read_hold = 0;
+      start = cycle;
+      while (read_entries < read_target) begin
+        tick(1);
+        if (cycle - start > 64) fatal($sformatf("round %0d: held reads not taken after l2_rd_ready rose", round));
+      end
+      tick(4);
+
+      // Check that every write follows once the write channel opens, and after its own read
+      write_target = write_entries + 5;
+      write_hold = 0;
+      start = cycle;
+      while (write_entries < write_target) begin
+        tick(1);
+        if (cycle - start > 64) begin
+          stuck = 4 - int'(write_target - write_entries);
+          fatal($sformatf("round %0d: write of tile %s in write entry %0d not sent 64 cycles after l2_wr_ready rose, though its read in read entry %0d was taken at edge %0d",
+                          round, hex_tile(tiles[stuck]), (write_start + stuck) % 8, read_start + stuck,
+                          read_edge_by_tile[tiles[stuck]]));
+        end
+      end
+      foreach (tiles[i]) begin
+        if (write_edge_by_tile[tiles[i]] <= read_edge_by_tile[tiles[i]]) begin
+          fail($sformatf("round %0d: write of tile %s in write entry %0d accepted at edge %0d, not after its read in read entry %0d at edge %0d",
+                         round, hex_tile(tiles[i]), (write_start + i) % 8, write_edge_by_tile[tiles[i]], read_start + i,
+                         read_edge_by_tile[tiles[i]]));
+        end
+      end
+      wait_idle("writes behind taken reads");
+      $display("cycle %0d: round %0d: writes in entries %0d to %0d sent after reads in entries %0d to %0d", cycle, round,
+               write_start, (write_start + 3) % 8, read_start, read_start + 3);
+    end
+    foreach (tiles[i]) read_tile(tiles[i]);
+    wait_idle("taken read read back");
+    foreach (tiles[i]) check_l2_tile(tiles[i], "write behind a taken L2 read");
+    $display("cycle %0d: writes behind taken L2 reads done", cycle);
+  endtask
+
   // Fill the staging access queue: reads and masked writes of staged tiles while nothing drains
   task automatic staged_access_burst();
     int tiles[$];
@@ -1503,6 +1600,7 @@
     tap_pause_checks();
     back_pressure();
     writes_behind_held_reads();
+    writes_behind_taken_reads();
     joins_during_fill();
     slot_pool_saturated();
     staged_access_burst();

@@ -177,6 +177,10 @@ module ztm_tb;
   int longest_return_wait;
   int return_wait;
   int beats_by_tile[int];
+  longint read_entries;
+  longint write_entries;
+  longint read_edge_by_tile[int];
+  longint write_edge_by_tile[int];
   longint last_request_edge;
   bit stall_watch;
   string stall_notes[$];
@@ -271,6 +275,8 @@ module ztm_tb;
     request_presenting = 0;
     eviction_presenting = 0;
     read_accept_cycle.delete();
+    read_entries = 0;
+    write_entries = 0;
     held_response = 0;
     held_write = 0;
     held_read = 0;
@@ -449,6 +455,8 @@ module ztm_tb;
       last_return_due = due;
       return_queue.push_back('{data: stored, due: due});
       read_count++;
+      read_entries++;
+      read_edge_by_tile[l2_rd_tile] = cycle;
     end
     if (fire_write) begin
       if (fire_read && l2_rd_tile == l2_wr_tile) begin
@@ -457,6 +465,10 @@ module ztm_tb;
       model.l2_write(cycle, l2_wr_tile, l2_wr_half, l2_wr_evict, l2_wr_data, l2_wr_byte_enable);
       l2_memory_write(l2_wr_tile, l2_wr_half, l2_wr_data, l2_wr_byte_enable);
       write_beats++;
+      write_edge_by_tile[l2_wr_tile] = cycle;
+
+      // Count write queue entries. Drain beats enable every byte and do not use the queue.
+      if (l2_wr_byte_enable !== '1) write_entries++;
       if (beats_by_tile.exists(l2_wr_tile)) beats_by_tile[l2_wr_tile]++;
       else beats_by_tile[l2_wr_tile] = 1;
     end
@@ -940,6 +952,8 @@ module ztm_tb;
     response_count = 0;
     write_beats = 0;
     read_count = 0;
+    read_entries = 0;
+    write_entries = 0;
     last_read_latency = 0;
     longest_return_wait = 0;
     return_wait = 0;
