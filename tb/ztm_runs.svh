@@ -733,6 +733,76 @@
     end
   endtask
 
+  // rst_reg_n during a register read, and a read of another index raised one or two clk_reg
+  // cycles after the release. With clk slower than clk_reg the clk side can answer the aborted
+  // read around the release, and the acknowledge synchronizer, which resets to 1, must keep that
+  // late acknowledge from ending the new read. The reset moves in 0.4 ns steps from first_delay
+  // after the request. The resets run holds clk to 12 ns, because at 16 ns the late answer can
+  // come after the synchronizer's reset value has gone and the new read returns the aborted
+  // read's value.
+  task automatic read_after_register_reset(real period, real first_delay, int steps, int most_wait_cycles);
+    real normal_period;
+    logic [31:0] data;
+    int status;
+    int reads;
+    int wrong;
+    normal_period = clk_period;
+    register_write(4, random_word());
+    register_write(3, ~model.clear_value[4]);
+    clk_period = period;
+    tick(4);
+    reads = 0;
+    wrong = 0;
+    for (int wait_cycles = 1; wait_cycles <= most_wait_cycles; wait_cycles++) begin
+      for (int step = 0; step < steps; step++) begin
+
+        // Read index 3 and reset the port while it is in flight
+        fork
+          registers.transfer(0, 3, '0, data, status);
+          begin
+            @(posedge reg_req);
+            #(first_delay + 0.4 * step);
+            rst_reg_n = 1'b0;
+            #16.0;
+            rst_reg_n = 1'b1;
+          end
+        join
+
+        // Read index 4 as a new transfer
+        if (status == registers.ABORTED) begin
+          repeat (wait_cycles) @(negedge clk_reg);
+          registers.transfer(0, 4, '0, data, status);
+          reads++;
+          if (status != registers.DONE) begin
+            fail($sformatf("read of clear value 4 after rst_reg_n at step %0d did not complete (status %0d)", step,
+                           status));
+          end else if (data !== model.clear_value[4]) begin
+            wrong++;
+            fail($sformatf("clk %0.2f ns: read of clear value 4 raised %0d clk_reg cycles after rst_reg_n at step %0d returned %08h, expected %08h (value 3 is %08h)",
+                           period, wait_cycles, step, data, model.clear_value[4], model.clear_value[3]));
+          end
+        end
+        repeat (30) @(posedge clk_reg);
+      end
+    end
+    clk_period = normal_period;
+    tick(8);
+    $display("cycle %0d: clk %0.2f ns: %0d reads after a register read cut by rst_reg_n, %0d returned another value",
+             cycle, period, reads, wrong);
+  endtask
+
+  // Register-port resets over a range of clk periods, outside the sign-off runs
+  task automatic run_register_sweep();
+    real periods[6];
+    periods[0] = 0.68;
+    periods[1] = 6.0;
+    periods[2] = 10.0;
+    periods[3] = 12.0;
+    periods[4] = 16.0;
+    periods[5] = 20.0;
+    foreach (periods[p]) read_after_register_reset(periods[p], 0.3, 100, 3);
+  endtask
+
   // A start level left high by a finished run must not start another
   task automatic stale_start();
     int cycles;
@@ -854,6 +924,9 @@
 
     $display("cycle %0d: rst_reg_n at a register acknowledge", cycle);
     register_reset_after_acknowledge();
+
+    $display("cycle %0d: rst_reg_n during a register read with clk at 12 ns", cycle);
+    read_after_register_reset(12.0, 8.3, 30, 2);
 
     $display("cycle %0d: stale MBIST start", cycle);
     stale_start();

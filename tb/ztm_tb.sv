@@ -908,6 +908,7 @@ module ztm_tb;
     case (test_name)
       "latency": watchdog_ns = 20000.0;
       "stream", "workload", "random": watchdog_ns = 40000.0;
+      "register_sweep": watchdog_ns = 600000.0;
       default: watchdog_ns = 150000.0;
     endcase
     fork
@@ -997,6 +998,7 @@ module ztm_tb;
       "resets": run_resets();
       "hazards": run_hazards();
       "random": run_random();
+      "register_sweep": run_register_sweep();
       default: fatal($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
