@@ -6,8 +6,9 @@ in it, working concrete cases. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. Rows R1 to R13 come
 from the first review of the architecture, rows C1 to C6 from a second review
 of the plan, rows M1 to M4 from the protocol models (Taranaki-ZTM protocol
-models), whose counterexamples are kept as directed cases, and row L1 from
-sign-off timing of the first routed layout. Where the covering test does not exist yet or does not pass, the
+models), whose counterexamples are kept as directed cases, row L1 from
+sign-off timing of the first routed layout, and row B1 from a bench test
+written to catch a mutant. Where the covering test does not exist yet or does not pass, the
 row says so.
 
 .. list-table::
@@ -138,4 +139,9 @@ row says so.
      - high
      - A clock gate's own clock pin is reached up to 220 ps before the flops it gates, so ``l2_wr_ready`` into the L2 write output's gate missed by 151 ps at SS in sign-off (run 10), however short its logic.
      - An input reaches a gate enable only as a ready, through one gate as the enable's last term. The L2 write output is gated in eight slices, so that each gate drives a shallow tree, and the other channel's handshake reaches only valid flops and pointers.
-     - sign-off slack check on the routed layout. Still open: run 11 misses by 40.5 ps, mostly because the repair sizes these gates to ICGx8DC, whose enable setup is about 72 ps at SS against 40 ps for ICGx5. Swapping the late gates to ICGx5 (run 13) did not close it within that run's other changes.
+     - sign-off slack check on the routed layout. Still open: run 14 misses by 36.8 ps (run 11: 40.5 ps). The last fix stage swaps the four worst gates from ICGx*DC (enable setup about 72 ps at SS) to ICGx5 (about 40 ps), but the tree builder places each gate as high as its own branch is deep, about 140 ps ahead of its flops. Thirty-two smaller slices, copies of the gates and a hold multiplexer in place of the gate enable were tried in run 14 and made timing worse.
+   * - B1
+     - low
+     - A register read cut by ``rst_reg_n`` can be answered late by the clk side, from the aborted request's fields. With clk at 16 ns or 20 ns (clk_reg 4 ns), 15 of 300 new reads after the release returned the aborted read's value. From 0.68 to 12 ns none did.
+     - None yet. The clock plan runs clk at 0.68 ns in every mode that uses the register port, so the case is outside it, but the specification states no limit on the clock ratio. A fix belongs in ``ztm_clear_values`` and needs the RTL changed after freeze.
+     - the bench's ``register_sweep`` run (outside sign-off's list), which fails on the RTL and is listed in ``signoff/pending``; the resets run covers the same case at clk 12 ns and passes.

@@ -57,3 +57,9 @@ run13,2026-12-24,754b076,7_route,shift,2090.1,0.0,5.2,-,95,-,-,-
 run13,2026-12-24,754b076,7_eco,func,-123.9,-7764.6,6.7,-,4857,-,-,-
 run13,2026-12-24,754b076,7_eco,mbist,-123.9,-9132.3,6.7,-,4857,-,-,-
 run13,2026-12-24,754b076,7_eco,shift,2090.2,0.0,6.7,-,4857,-,-,-
+run14,2026-12-24,c15eb3d,7_fix,func,-44.2,-768.5,6.1,-,0,26937.2,150477,15.9
+run14,2026-12-24,c15eb3d,7_fix,mbist,-44.2,-768.5,6.1,-,0,26937.2,150477,15.9
+run14,2026-12-24,c15eb3d,7_fix,shift,2094.3,0.0,6.1,-,0,26937.2,150477,15.9
+run14,2026-12-24,c15eb3d,signoff,func,-36.8,-194.6,5.4,-,0,26937.2,150477,15.9
+run14,2026-12-24,c15eb3d,signoff,mbist,-36.8,-194.6,5.4,-,0,26937.2,150477,15.9
+run14,2026-12-24,c15eb3d,signoff,shift,2100.4,0.0,5.4,-,0,26937.2,150477,15.9

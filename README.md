@@ -12,65 +12,70 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 ![layout](doc/layout.png)
 
 **Status: not signed off.** The whole sign-off command was run on the
-routed layout of run 11 (commit d6a039a, `runs/run11_first_whole_signoff.rst`).
-It misses on setup at SS by 40.5 ps and on slew at six pins, and every miss
-is listed in `signoff/pending`. Every check but the timing audit (clocks,
-sdc, constrained, exceptions) ended; the audit needs about two hours on
-this design and was stopped with the machine, so the run has no verdict and
-no row in `runs/signoff.csv` yet. Runs 12 and 13 tried fixes for the setup,
-slew and insertion misses and came out worse after routing
-(`runs/run12_13_closing_attempts.rst`), so the flow is run 11's again and
-the figures below come from run 11 unless the table names another.
+routed layout of run 14 (commit c15eb3d, `runs/run14_fix_stage.rst`), which
+is run 11's layout with a last fix stage on the routed database. That run
+ended in SIGNOFF FAIL only because `signoff/pending` still held the slew row
+of run 11, which nothing failed under any more; with the row removed, the
+only item left is open.
+The only miss is setup at SS in func and mbist, by 36.8 ps on
+`l2_wr_ready` into the L2 write slice gates, and it is listed in
+`signoff/pending`. The figures below come from run 14 unless the table names
+another run.
 
 ## Targets and results
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk setup | 680 ps at SS, 0.63 V, 100 C, every mode at SS and FF | sign-off: func and mbist -40.5 ps at SS (15 endpoints, -0.25 ns), met at TT and FF; shift met | run 11 sign-off |
-| hold | every mode at SS and FF | sign-off: met in every mode and corner | run 11 sign-off |
+| clk setup | 680 ps at SS, 0.63 V, 100 C, every mode at SS and FF | sign-off: func and mbist -36.8 ps at SS (19 endpoints, -0.19 ns), met at TT and FF; shift met | run 14 sign-off |
+| hold | every mode at SS and FF | sign-off: met in every mode and corner | run 14 sign-off |
+| slew and load | the cells' limits (0.32 ns slew) in every mode and corner | sign-off: met everywhere | run 14 sign-off |
 | placed setup | within 5% of the period (-34 ps) | func and mbist -3.0 ps, shift +2,159 ps | run 11 placement |
-| clock insertion | at most 380 ps, func, SS | 308.4 to 381.5 ps on the extracted wires (`check-insertion` fails by 1.5 ps) | run 11 |
-| SLVT share | at most 28% of cells | 15.9% of 150,135 cells | run 11, `check-slvt` |
-| floorplan | 1:1.4, 63% starting utilization | core 216.38 x 302.94 um at 63% with scan flops, die 218.54 x 305.10 um | run 11 |
-| static IR drop | at most 2.4% at the workload's power | sign-off: 1.40% on VDD, 1.35% on VSS (an estimate, the macros' power is typical-only) | run 11 sign-off |
-| scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,792 or 2,793 flops, 2 lockup latches; shift simulation through every chain passes on the final netlist | run 11, `check-scan-shift` |
-| scan capture | faults on clock-gate enables detectable | 1,044 of 1,044 detected on the final netlist | run 11's final netlist, `check-scan-capture` at commit e51ba5d |
-| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | run 11 sign-off (gatesim) |
+| clock insertion | at most 380 ps, func, SS | 308.4 to 376.3 ps on the extracted wires (`check-insertion` passes) | run 14 |
+| SLVT share | at most 28% of cells | 15.9% of 150,477 cells | run 14, `check-slvt` |
+| floorplan | 1:1.4, 63% starting utilization | core 216.38 x 302.94 um at 63% with scan flops, die 218.54 x 305.10 um | runs 11 and 14 |
+| static IR drop | at most 2.4% at the workload's power | sign-off: 1.40% (9.8 mV) on the worse rail at 245 mW (an estimate, the macros' power is typical-only) | run 14 sign-off |
+| scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,792 or 2,793 flops, 2 lockup latches; shift simulation through every chain passes on the final netlist | run 14, `check-scan-shift` |
+| scan capture | faults on clock-gate enables detectable | 1,044 of 1,044 detected on the final netlist | run 14, `check-scan-capture` |
+| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | run 14 sign-off (gatesim) |
 | sector rate | 100% | 100% | bench `stream` run |
 | cleared read latency | at most 6 cycles | 5 | bench `latency` run |
-| cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 109,626 synthesized, 131,373 placed, 150,135 final | runs 01 and 11 |
-| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | run 11 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; the four survivors and the second draw's are explained in `runs/mutant_survivors.rst` | sign-off function check of ab39ceb |
-| equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off, in 26 s; sign-off equiv and rtl pass | run 11 |
+| cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 109,626 synthesized, 131,373 placed, 150,477 final | runs 01, 11 and 14 |
+| coverage | 90% of lines and branches | 100% and 100% (1,542 lines, 647 branches), one exclusion with its reason | run 14 sign-off; `--only coverage` at 128c44d |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; with `--seed 2`, 28 of 30, 19 of 20; every survivor is explained in `runs/mutant_survivors.rst` | `--only mutants` at 128c44d |
+| equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off; sign-off equiv and rtl pass | run 14 sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the design review table,
 two Murphi protocol models (`make model`, both pass), the RTL of every unit at
-LANES = 8, the self-checking bench (eight runs, all pass; the resets run also
-passes in the four-state simulator), and in sign-off on run 11: lock, design,
-bench, coverage, gatesim (the bench on the synthesized and final netlists,
-MBIST included), size, equiv, rtl, structure, crossings, placement, macros,
-grid, power, ir, routing, drc, lvs, mutants, parasitics and corners. The flow runs from RTL to GDS
-with a repair stage on the routed wires, and CI runs it through detailed
-routing. The own checks for scan shift, the floorplan, the BIST select paths,
-the SLVT share and the four-state reset run pass on run 11, and the scan
-capture check detects every clock-gate enable fault of run 11's final
-netlist.
+LANES = 8, the self-checking bench (eight runs, all pass, 7.4 s together on
+RTL; the resets run also passes in the four-state simulator), and in
+sign-off on run 14: lock, design, bench, coverage, gatesim (the bench on the
+synthesized and final netlists, MBIST included), size, equiv, rtl,
+structure, crossings, placement, macros, grid, power, ir, routing, drc, lvs,
+mutants, parasitics, corners, electrical, and the timing audit (clocks, sdc, constrained and
+exceptions), which takes about two hours a mode. The flow runs
+from RTL to GDS with two repair stages on the routed wires, and CI runs it
+through detailed routing. The project's own checks (`make signoff-own`) all
+pass on run 14: scan shift through every chain, scan capture (1,044 of 1,044
+clock-gate enable faults detected), the floorplan and scan targets, the BIST
+select paths, insertion delay, the SLVT share and the four-state reset run.
 
 The RTL is frozen from commit 5b4da68. A later RTL change needs a reason from
 a report, a review finding or a failing test, recorded in `runs/`.
 
 Open, each listed in `signoff/pending`:
 
-- Setup at SS in func and mbist: -40.5 ps on `l2_wr_ready` into the L2
-  write slice gates, whose clocks come early after the tree (review row L1).
-- Slew at six pins (two port buffers of `l2_ret_data` placed far from their
-  pins and four scan inputs on long wires), 0.338 to 0.394 ns against
-  0.32 ns. The routed repair stage repairs timing only, not slew.
-- Insertion delay 381.5 ps against 380 ps on the extracted wires.
+- Setup at SS in func and mbist: -36.8 ps on `l2_wr_ready` into the L2
+  write slice gates, whose clocks come about 140 ps ahead of their flops
+  after the tree (review row L1). Smaller gates, copies of the gates and a
+  hold multiplexer in place of the gate enable were tried and made timing
+  worse (`runs/run14_fix_stage.rst`).
 - The routed flow stages (`flow_setup_7_route_*`) miss by 150.8 ps before
-  the repair stage, which CI does not run.
+  the two repair stages, which CI does not run.
+- The register port returns an aborted read's value for a new read after
+  `rst_reg_n` when clk is 16 ns or slower (review row B1). The clock plan
+  runs clk at 0.68 ns, and `make bench-register_sweep` shows the miss.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
@@ -86,7 +91,7 @@ the project's sign-off. The build folder is `build/`.
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), unit tests, the flow at full size through detailed routing, the stage check (slack, router violations, unrouted nets, open supply pins), the floorplan and scan check, the early constraint check and the equivalence check |
 | `make bench` | the eight bench runs in Verilator |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
-| `make synth floorplan grid scan place cts route eco finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
+| `make synth floorplan grid scan place cts route eco fix finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/taranaki_ztm.toml` and the project's own checks |
 | `make power-sources` | the supply feed points under the bump pads, which the sign-off configuration includes |
 
