@@ -363,30 +363,40 @@ set old_enables {}
 set rebuilt 0
 foreach gate $late_gates {
   lassign [enable_source [$gate findITerm ENA]] logic inversions
-  if {$logic eq "" || $inversions % 2 != 0 || ![string match AND2x* [[$logic getMaster] getName]]} {
+  if {$logic eq "" || $inversions % 2 != 0} {
     puts "fix: enable of [$gate getName] left as it is"
     continue
   }
-  set or_input ""
-  foreach {pin other} {A B B A} {
-    set net [[$logic findITerm $pin] getNet]
-    set driver [driver_of $net]
-    if {$driver ne "" && [string match OR2x* [[$driver getMaster] getName]]} {
-      set or_input $driver
-      set kept_net [[$logic findITerm $other] getNet]
-      break
+
+  # Collect the three inputs of the AND of an OR, each with the cell that its
+  # copy stands beside. Setup repair may already have merged the two into
+  # one OA21, as in run 16, whose inputs are then taken as they are.
+  set inputs {}
+  if {[string match OA21x* [[$logic getMaster] getName]]} {
+    foreach pin {A1 A2 B} {
+      lappend inputs [[$logic findITerm $pin] getNet] $logic
+    }
+  } elseif {[string match AND2x* [[$logic getMaster] getName]]} {
+    foreach {pin other} {A B B A} {
+      set net [[$logic findITerm $pin] getNet]
+      set driver [driver_of $net]
+      if {$driver ne "" && [string match OR2x* [[$driver getMaster] getName]]} {
+        set inputs [list [[$driver findITerm A] getNet] $driver [[$driver findITerm B] getNet] $driver \
+          [[$logic findITerm $other] getNet] $logic]
+        break
+      }
     }
   }
-  if {$or_input eq ""} {
-    puts "fix: enable of [$gate getName] has no OR before its AND"
+  if {$inputs eq ""} {
+    puts "fix: enable of [$gate getName] is no AND of an OR, left as it is"
     continue
   }
   set name "late_enable_$rebuilt"
   set cell [odb::dbInst_create $block $and_or_master $name]
   set net [odb::dbNet_create $block ${name}_net]
-  [$cell findITerm A1] connect [enable_copy $block [[$or_input findITerm A] getNet] $or_input]
-  [$cell findITerm A2] connect [enable_copy $block [[$or_input findITerm B] getNet] $or_input]
-  [$cell findITerm B] connect [enable_copy $block $kept_net $logic]
+  foreach pin {A1 A2 B} {input beside} $inputs {
+    [$cell findITerm $pin] connect [enable_copy $block $input $beside]
+  }
   [$cell findITerm Y] connect $net
   set enable [$gate findITerm ENA]
   lappend old_enables [[$enable getNet] getName]
@@ -406,7 +416,7 @@ foreach gate $late_gates {
     replace_cell [get_cells [sta_name [$gate getName]]] $fast_gate
   }
   $gate setDoNotTouch 1
-  puts "fix: enable of [$gate getName] rebuilt as $name from [$logic getName] and [$or_input getName]"
+  puts "fix: enable of [$gate getName] rebuilt as $name from [$logic getName]"
   incr rebuilt
 }
 
