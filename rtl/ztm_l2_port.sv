@@ -78,6 +78,9 @@ module ztm_l2_port
   localparam int READS = READ_QUEUE_DEPTH;
   localparam int TAGS = RETURN_TAG_DEPTH;
   localparam int DECODES = 4;
+  localparam int WRITE_SLICES = 32;
+  localparam int SLICE_BITS = 1024 / WRITE_SLICES;
+  localparam int SLICE_BYTES = SLICE_BITS / 8;
 
   typedef struct packed {
     read_kind_t kind;
@@ -436,9 +439,10 @@ module ztm_l2_port
     end
   end
 
-  // Gate the output register in eight slices of 128 data bits and their byte enables, with the
+  // Gate the output register in 32 slices of 32 data bits and their byte enables, with the
   // control fields apart. A small gate sits low in the clock tree, so its clock comes later and
-  // leaves l2_wr_ready more of the cycle.
+  // leaves l2_wr_ready more of the cycle. With eight slices of 144 flops each gate's clock led
+  // its flops' by 140 ps.
   ztm_clock_gate u_write_output_gate (
     .clk       (clk),
     .enable    (write_output_enable),
@@ -467,7 +471,7 @@ module ztm_l2_port
   assign write_beat_enable = write_upper[write_issue] ? {write_mask[write_issue], 64'd0} : {64'd0, write_mask[write_issue]};
   assign drain_beat_data = drain_sent[0] ? drain_data_q[2047:1024] : drain_data_q[1023:0];
 
-  for (genvar slice = 0; slice < 8; slice++) begin : gen_write_slice
+  for (genvar slice = 0; slice < WRITE_SLICES; slice++) begin : gen_write_slice
     logic gated_clk;
 
     ztm_clock_gate u_slice_gate (
@@ -479,11 +483,11 @@ module ztm_l2_port
 
     always_ff @(posedge gated_clk) begin
       if (drain_select) begin
-        l2_wr_data[128*slice +: 128] <= drain_beat_data[128*slice +: 128];
-        l2_wr_byte_enable[16*slice +: 16] <= '1;
+        l2_wr_data[SLICE_BITS*slice +: SLICE_BITS] <= drain_beat_data[SLICE_BITS*slice +: SLICE_BITS];
+        l2_wr_byte_enable[SLICE_BYTES*slice +: SLICE_BYTES] <= '1;
       end else begin
-        l2_wr_data[128*slice +: 128] <= write_beat_data[128*slice +: 128];
-        l2_wr_byte_enable[16*slice +: 16] <= write_beat_enable[16*slice +: 16];
+        l2_wr_data[SLICE_BITS*slice +: SLICE_BITS] <= write_beat_data[SLICE_BITS*slice +: SLICE_BITS];
+        l2_wr_byte_enable[SLICE_BYTES*slice +: SLICE_BYTES] <= write_beat_enable[SLICE_BYTES*slice +: SLICE_BYTES];
       end
     end
   end
