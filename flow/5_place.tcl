@@ -91,6 +91,51 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $channels] pin channels of $width um at $place(pin_channel_density)% density"
 
+# Keep the registers of the L2 output ports in the L2 band. In run 16 the
+# flops of each L2 write slice lay from the staging band to the east edge,
+# so the clock tree under each slice gate grew two levels deep, the gate's
+# clock led its flops' by 140 ps, and l2_wr_ready missed the gate enables.
+# Return the register behind an output port, through buffers and the
+# inverter after a QN output, or nothing.
+proc port_register_of {bterm} {
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [$driver getMaster]
+    if {[$master isSequential]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} [$master getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set scale [expr {($core_right - $core_left) / [tcl::mathop::+ {*}$floorplan(band_widths)]}]
+set l2_band_left [expr {$core_right - $scale * [lindex $floorplan(band_widths) end]}]
+set l2_band [odb::dbRegion_create $block l2_port_registers]
+odb::dbBox_create $l2_band [expr {round($l2_band_left * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+set l2_registers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match l2_* [$bterm getName]]} continue
+  set register [port_register_of $bterm]
+  if {$register ne ""} {
+    $l2_band addInst $register
+    incr l2_registers
+  }
+}
+puts [format "place: %d L2 output registers held east of %.2f um" $l2_registers $l2_band_left]
+
 # place
 global_placement -timing_driven -density $place(density) -random_seed $place(seed)
 foreach channel $channels {
