@@ -36,6 +36,7 @@ module ztm_response
 );
 
   localparam int DEPTH = RESPONSE_DEPTH;
+  localparam int OUTPUT_SLICES = 16;
 
   // entry control
   logic [DEPTH-1:0]       entry_valid;
@@ -62,7 +63,6 @@ module ztm_response
   logic                   pop;
   logic                   output_load;
   logic                   output_enable;
-  logic                   output_gated_clk;
   logic [31:0]            head_clear_value;
   logic [511:0]           head_data;
 
@@ -294,22 +294,29 @@ module ztm_response
     end
   end
 
-  ztm_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (output_enable),
-    .scan_en   (scan_en),
-    .gated_clk (output_gated_clk)
-  );
+  // Gate the output register in 16 slices of 32 bits, one clear value each. A small gate sits
+  // low in the clock tree, so its clock comes later and leaves rop_rsp_ready more of the cycle.
+  // With one gate for all 512 flops its clock led theirs by 160 ps.
+  for (genvar slice = 0; slice < OUTPUT_SLICES; slice++) begin : gen_output_slice
+    logic gated_clk;
 
-  // Choose the data by the registered count alone, because the ready input
-  // and the D decision arrive late and reach only the gate's enable.
-  always_ff @(posedge output_gated_clk) begin
-    if (count == '0) begin
-      rop_rsp_data <= {16{response_command.clear_value}};
-    end else if (head_clear) begin
-      rop_rsp_data <= {16{head_clear_value}};
-    end else begin
-      rop_rsp_data <= head_data;
+    ztm_clock_gate u_output_gate (
+      .clk       (clk),
+      .enable    (output_enable),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    // Choose the data by the registered count alone, because the ready input
+    // and the D decision arrive late and reach only the gate's enable.
+    always_ff @(posedge gated_clk) begin
+      if (count == '0) begin
+        rop_rsp_data[32*slice +: 32] <= response_command.clear_value;
+      end else if (head_clear) begin
+        rop_rsp_data[32*slice +: 32] <= head_clear_value;
+      end else begin
+        rop_rsp_data[32*slice +: 32] <= head_data[32*slice +: 32];
+      end
     end
   end
 
