@@ -91,10 +91,11 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $channels] pin channels of $width um at $place(pin_channel_density)% density"
 
-# Keep the registers of the L2 output ports in the L2 band. In run 16 the
-# flops of each L2 write slice lay from the staging band to the east edge,
-# so the clock tree under each slice gate grew two levels deep, the gate's
-# clock led its flops' by 140 ps, and l2_wr_ready missed the gate enables.
+# Keep the registers of the ROP and L2 output ports in their bands. In run
+# 16 the flops of each L2 write slice lay from the staging band to the east
+# edge, so the clock tree under each slice gate grew two levels deep, the
+# gate's clock led its flops' by 140 ps, and l2_wr_ready missed the gate
+# enables. The ROP response register had the same fault with rop_rsp_ready.
 # Return the register behind an output port, through buffers and the
 # inverter after a QN output, or nothing.
 proc port_register_of {bterm} {
@@ -122,19 +123,22 @@ proc port_register_of {bterm} {
 }
 
 set scale [expr {($core_right - $core_left) / [tcl::mathop::+ {*}$floorplan(band_widths)]}]
+set rop_band_right [expr {$core_left + $scale * [lindex $floorplan(band_widths) 0]}]
 set l2_band_left [expr {$core_right - $scale * [lindex $floorplan(band_widths) end]}]
-set l2_band [odb::dbRegion_create $block l2_port_registers]
-odb::dbBox_create $l2_band [expr {round($l2_band_left * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
-set l2_registers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![string match l2_* [$bterm getName]]} continue
-  set register [port_register_of $bterm]
-  if {$register ne ""} {
-    $l2_band addInst $register
-    incr l2_registers
+foreach {interface left right} [list rop $core_left $rop_band_right l2 $l2_band_left $core_right] {
+  set band [odb::dbRegion_create $block ${interface}_port_registers]
+  odb::dbBox_create $band [expr {round($left * $dbu)}] [$core yMin] [expr {round($right * $dbu)}] [$core yMax]
+  set registers 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match ${interface}_* [$bterm getName]]} continue
+    set register [port_register_of $bterm]
+    if {$register ne ""} {
+      $band addInst $register
+      incr registers
+    }
   }
+  puts [format "place: %d %s output registers held from %.2f to %.2f um" $registers $interface $left $right]
 }
-puts [format "place: %d L2 output registers held east of %.2f um" $l2_registers $l2_band_left]
 
 # place
 global_placement -timing_driven -density $place(density) -random_seed $place(seed)
