@@ -515,6 +515,12 @@ foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -data_pins] {
   if {![string is double -strict $slack] || $slack >= 0} continue
   set flop [get_cells -of_objects $pin]
   set flop_name [get_full_name $flop]
+
+  # leave the macros' inputs to the repair, since their clocks are balanced apart
+  if {[[[sta::sta_to_db_inst $flop] getMaster] isBlock]} {
+    puts [format "fix: %s misses by %.1f ps, a macro input" [get_full_name $pin] $slack]
+    continue
+  }
   if {[port_register [sta::sta_to_db_inst $flop]]} {
     puts [format "fix: %s misses by %.1f ps, a port register" $flop_name $slack]
     continue
