@@ -37,6 +37,7 @@ module ztm_response
 
   localparam int DEPTH = RESPONSE_DEPTH;
   localparam int OUTPUT_SLICES = 16;
+  localparam int HEAD_COPIES = 8;
 
   // entry control
   logic [DEPTH-1:0]       entry_valid;
@@ -47,6 +48,7 @@ module ztm_response
 
   logic [3:0]             head;
   logic [DEPTH-1:0]       head_onehot;
+  logic [DEPTH-1:0]       head_onehot_copy [HEAD_COPIES];
   logic [3:0]             tail;
   logic [4:0]             count;
 
@@ -59,12 +61,10 @@ module ztm_response
   logic                   bypass;
   logic                   accept;
   logic                   head_ready;
-  logic                   head_clear;
   logic                   pop;
   logic                   output_load;
   logic                   output_enable;
   logic [31:0]            head_clear_value;
-  logic [511:0]           head_data;
 
   // write bus, with the oldest waiting entry of each source in a register
   logic [3:0]             source_claim;
@@ -116,6 +116,22 @@ module ztm_response
   assign head_ready = |(entry_valid & entry_filled & head_onehot);
   assign pop = head_ready && output_free;
   assign output_load = pop || bypass;
+
+  // Keep a copy of the head for each pair of output slices, beside them. With one head for all
+  // 512 data multiplexers, its select crossed the block's height to the ROP band.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_onehot_copy <= '{default: DEPTH'(1)};
+    end else if (pop) begin
+      for (int copy = 0; copy < HEAD_COPIES; copy++) begin
+        head_onehot_copy[copy] <= {head_onehot_copy[copy][DEPTH-2:0], head_onehot_copy[copy][DEPTH-1]};
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < HEAD_COPIES; copy++) begin : gen_head_check
+    assert property (@(posedge clk) disable iff (rst) head_onehot_copy[copy] == head_onehot);
+  end
 
   // Count the registered command as taken, so the credit already covers it
   always_ff @(posedge clk) begin
@@ -272,13 +288,9 @@ module ztm_response
 
   // Drive the response port, widening a clear value only here
   always_comb begin
-    head_clear = 1'b0;
     head_clear_value = '0;
-    head_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_clear = head_clear | (head_onehot[i] && entry_source[i] == SOURCE_CLEAR);
       head_clear_value = head_clear_value | ({32{head_onehot[i]}} & entry_clear[i]);
-      head_data = head_data | ({512{head_onehot[i]}} & entry_data[i]);
     end
   end
 
@@ -299,6 +311,20 @@ module ztm_response
   // With one gate for all 512 flops its clock led theirs by 160 ps.
   for (genvar slice = 0; slice < OUTPUT_SLICES; slice++) begin : gen_output_slice
     logic gated_clk;
+    logic [DEPTH-1:0] slice_head;
+    logic slice_clear;
+    logic [31:0] slice_data;
+
+    assign slice_head = head_onehot_copy[slice * HEAD_COPIES / OUTPUT_SLICES];
+
+    always_comb begin
+      slice_clear = 1'b0;
+      slice_data = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        slice_clear = slice_clear | (slice_head[i] && entry_source[i] == SOURCE_CLEAR);
+        slice_data = slice_data | ({32{slice_head[i]}} & entry_data[i][32*slice +: 32]);
+      end
+    end
 
     ztm_clock_gate u_output_gate (
       .clk       (clk),
@@ -312,10 +338,10 @@ module ztm_response
     always_ff @(posedge gated_clk) begin
       if (count == '0) begin
         rop_rsp_data[32*slice +: 32] <= response_command.clear_value;
-      end else if (head_clear) begin
+      end else if (slice_clear) begin
         rop_rsp_data[32*slice +: 32] <= head_clear_value;
       end else begin
-        rop_rsp_data[32*slice +: 32] <= head_data[32*slice +: 32];
+        rop_rsp_data[32*slice +: 32] <= slice_data;
       end
     end
   end
