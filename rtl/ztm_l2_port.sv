@@ -81,6 +81,8 @@ module ztm_l2_port
   localparam int WRITE_SLICES = 32;
   localparam int SLICE_BITS = 1024 / WRITE_SLICES;
   localparam int SLICE_BYTES = SLICE_BITS / 8;
+  localparam int SECTOR_SLICES = WRITE_SLICES / 2;
+  localparam int ISSUE_COPIES = 8;
 
   typedef struct packed {
     read_kind_t kind;
@@ -101,6 +103,7 @@ module ztm_l2_port
   logic [WRITES-1:0]  write_drain_wait;
   logic [2:0]         write_head;
   logic [2:0]         write_issue;
+  logic [2:0]         write_issue_copy [ISSUE_COPIES];
   logic [2:0]         write_tail;
   logic [3:0]         write_count;
   logic               write_push;
@@ -111,6 +114,9 @@ module ztm_l2_port
   logic [3:0]         write_count_taken;
   logic [3:0]         write_waiting_kept;
   logic [3:0]         write_waiting_taken;
+  logic [3:0]         write_waiting_read;
+  logic [3:0]         write_waiting_no_read;
+  logic [3:0]         write_waiting_free;
   logic               write_ready;
   logic               write_beat;
   logic [READS-1:0]   write_new_wait;
@@ -172,13 +178,12 @@ module ztm_l2_port
   logic               write_go;
   logic               write_release;
   logic               write_load;
+  logic               write_load_read;
   logic               write_output_enable;
   logic               write_accept;
   logic               output_from_drain;
   logic               output_last_beat;
   logic               write_output_gated_clk;
-  logic [1023:0]      write_beat_data;
-  logic [127:0]       write_beat_enable;
   logic [1023:0]      drain_beat_data;
 
   // return tags and return FIFO
@@ -244,6 +249,9 @@ module ztm_l2_port
   assign write_count_taken = write_count_kept - 4'(l2_wr_valid && !output_from_drain);
   assign write_waiting_kept = write_waiting + write_pushes;
   assign write_waiting_taken = write_waiting_kept - 4'(!drain_select);
+  assign write_waiting_read = write_load_read ? write_waiting_taken : write_waiting_kept;
+  assign write_waiting_no_read = write_go ? write_waiting_taken : write_waiting_kept;
+  assign write_waiting_free = read_accept ? write_waiting_read : write_waiting_no_read;
 
   // Write queue state
   always_ff @(posedge clk) begin
@@ -275,7 +283,7 @@ module ztm_l2_port
       if (write_load && !drain_select) begin
         write_issue <= write_issue + 1'b1;
       end
-      write_waiting <= write_load ? write_waiting_taken : write_waiting_kept;
+      write_waiting <= write_output_free ? write_waiting_free : write_waiting_kept;
       if (write_accept && !output_from_drain) begin
         write_head <= write_head + 1'b1;
       end
@@ -421,7 +429,11 @@ module ztm_l2_port
   assign write_go = drain_select ? drain_ready : write_ready;
   assign write_release = drain_select ? drain_after_read : write_after_read;
   assign write_output_free = !l2_wr_valid || l2_wr_ready;
-  assign write_load = write_output_free && (write_go || (write_release && read_accept));
+
+  // Decide the load for both outcomes of the read handshake first, so that the ready inputs pass
+  // only the last two gates. The write waiting count takes the same order.
+  assign write_load_read = write_go || write_release;
+  assign write_load = write_output_free && (read_accept ? write_load_read : write_go);
   assign write_accept = l2_wr_valid && l2_wr_ready;
 
   // Fill the output register whether or not the read is taken, and let only the valid flop and
@@ -466,13 +478,33 @@ module ztm_l2_port
     end
   end
 
-  // Send a sector in both halves of the beat to save a mux, since the enables pick one
-  assign write_beat_data = {write_data[write_issue], write_data[write_issue]};
-  assign write_beat_enable = write_upper[write_issue] ? {write_mask[write_issue], 64'd0} : {64'd0, write_mask[write_issue]};
+  // Keep a copy of the issue pointer for each eighth of the sector, beside the output slices
+  // that it selects for. With one pointer for all 512 data multiplexers, its decode crossed the
+  // block's height and missed setup by 57 ps once the slices were held in the L2 band.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_issue_copy <= '{default: '0};
+    end else if (write_load && !drain_select) begin
+      for (int copy = 0; copy < ISSUE_COPIES; copy++) begin
+        write_issue_copy[copy] <= write_issue_copy[copy] + 1'b1;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < ISSUE_COPIES; copy++) begin : gen_issue_check
+    assert property (@(posedge clk) disable iff (rst) write_issue_copy[copy] == write_issue);
+  end
+
   assign drain_beat_data = drain_sent[0] ? drain_data_q[2047:1024] : drain_data_q[1023:0];
 
+  // Send a sector in both halves of the beat to save a mux, since the enables pick one
   for (genvar slice = 0; slice < WRITE_SLICES; slice++) begin : gen_write_slice
+    localparam int SECTOR_SLICE = slice % SECTOR_SLICES;
+    localparam bit UPPER = slice >= SECTOR_SLICES;
     logic gated_clk;
+    logic [2:0] issue;
+
+    assign issue = write_issue_copy[SECTOR_SLICE * ISSUE_COPIES / SECTOR_SLICES];
 
     ztm_clock_gate u_slice_gate (
       .clk       (clk),
@@ -486,8 +518,12 @@ module ztm_l2_port
         l2_wr_data[SLICE_BITS*slice +: SLICE_BITS] <= drain_beat_data[SLICE_BITS*slice +: SLICE_BITS];
         l2_wr_byte_enable[SLICE_BYTES*slice +: SLICE_BYTES] <= '1;
       end else begin
-        l2_wr_data[SLICE_BITS*slice +: SLICE_BITS] <= write_beat_data[SLICE_BITS*slice +: SLICE_BITS];
-        l2_wr_byte_enable[SLICE_BYTES*slice +: SLICE_BYTES] <= write_beat_enable[SLICE_BYTES*slice +: SLICE_BYTES];
+        l2_wr_data[SLICE_BITS*slice +: SLICE_BITS] <= write_data[issue][SLICE_BITS*SECTOR_SLICE +: SLICE_BITS];
+        if (write_upper[issue] == UPPER) begin
+          l2_wr_byte_enable[SLICE_BYTES*slice +: SLICE_BYTES] <= write_mask[issue][SLICE_BYTES*SECTOR_SLICE +: SLICE_BYTES];
+        end else begin
+          l2_wr_byte_enable[SLICE_BYTES*slice +: SLICE_BYTES] <= '0;
+        end
       end
     end
   end
