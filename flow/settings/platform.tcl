@@ -26,5 +26,7 @@ foreach {corner tag} {ss SS tt TT ff FF} {
   }
 }
 
-# cells kept out of every step
-set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7_* *xp*_ASAP7_*}
+# Cells kept out of every step. The ICGx*DC gates take 68 to 88 ps of enable
+# setup at SS against 33 ps for ICGx5, and sizing chose them for the L2 write
+# slices, whose enables come from l2_wr_ready late in the cycle (runs 16 to 21).
+set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7_* *xp*_ASAP7_* ICGx*DC_ASAP7_*}
