@@ -138,8 +138,8 @@ row says so.
    * - L1
      - high
      - A clock gate's own clock pin is reached up to 220 ps before the flops it gates, so ``l2_wr_ready`` into the L2 write output's gate missed by 151 ps at SS in sign-off (run 10), however short its logic.
-     - An input reaches a gate enable only as a ready, through one gate as the enable's last term. The L2 write output is gated in eight slices, so that each gate drives a shallow tree, and the other channel's handshake reaches only valid flops and pointers.
-     - sign-off slack check on the routed layout. Still open: run 15b misses by 28.4 ps in a partial sign-off run (run 14: 36.8 ps, run 11: 40.5 ps). The tree builder places each gate as high as its own branch is deep, about 140 ps ahead of its flops. The last fix stage gives each late gate its own OA21 enable beside it, with the ready passing one gate after its repeaters, and the fastest ICGx5. What is left is the ready's wire to the gates of slices 1 and 5, whose flops are placed 60 to 120 um west of the L2 band, and the write queue counters after ``l2_wr_ready``. Thirty-two smaller slices, copies of the gates, a hold multiplexer in place of the gate enable and moving a clock buffer above the gate were tried and made timing worse (run records 14 and 15).
+     - An input reaches a gate enable only as a ready, through one gate as the enable's last term. The L2 write output is gated in 32 slices of 36 flops, and placement holds the registers of every L2 output in the L2 band, so each gate drives a shallow tree beside the ready's pin. The other channel's handshake reaches only valid flops and pointers.
+     - sign-off slack check on the routed layout. Still open: run 18 misses by 28.4 ps over 37 endpoints (slack and electrical checks only), run 15b by 28.4 ps over 19 in a partial sign-off run on the RTL before the slices. In run 18 no slice gate misses. What is left is ``l2_rd_ready`` into the write queue counter ``write_waiting``, ten gates deep, and the write issue pointer's decode into the output multiplexers, which the band made longer. The fix stage gives each late gate its own OA21 enable beside it and the fastest ICGx5. Thirty-two slices without the band, copies of the gates, a hold multiplexer in place of the gate enable, a clock buffer moved above the gate, ROP response slices in the ROP band and copies of the issue pointer were tried and made timing worse (run records 14, 15 and Runs 17 to 22).
    * - B1
      - low
      - A register read cut by ``rst_reg_n`` can be answered late by the clk side, from the aborted request's fields. With clk at 16 ns or 20 ns (clk_reg 4 ns), 15 of 300 new reads after the release returned the aborted read's value. From 0.68 to 12 ns none did.

@@ -79,3 +79,20 @@ run16,2026-12-25,eca8fac,7_eco,func,-79.8,-3891.3,6.2,-,0,-,-,-
 run16,2026-12-25,eca8fac,7_fix,func,-50.0,-1348.6,6.3,-,0,-,-,-
 run16,2026-12-25,eca8fac,7_fix,mbist,-52.7,-1254.1,6.3,-,0,-,-,-
 run16,2026-12-25,eca8fac,7_fix,shift,2074.3,0.0,6.3,-,0,-,-,-
+run17,2026-12-25,949c55e,6_cts,func,-107.6,-19114.4,3.0,-,-,26272.6,141633,13.8
+run18,2026-12-25,21ad2f5,6_cts,func,-36.7,-1705.0,5.0,-,-,26291.6,141276,14.9
+run18,2026-12-25,21ad2f5,7_route,func,-56.8,-2272.0,-10.8,-,0,26705.5,144908,15.9
+run18,2026-12-25,21ad2f5,7_route,mbist,-56.8,-2249.9,-10.8,-,0,26705.5,144908,15.9
+run18,2026-12-25,21ad2f5,7_route,shift,2109.0,0.0,-10.8,-,0,26705.5,144908,15.9
+run18,2026-12-25,21ad2f5,7_fix,func,-31.9,-792.7,2.7,-,0,26898.1,147404,15.9
+run18,2026-12-25,21ad2f5,7_fix,mbist,-59.8,-2792.1,2.7,-,0,26898.1,147404,15.9
+run18,2026-12-25,21ad2f5,7_fix,shift,2100.2,0.0,2.7,-,0,26898.1,147404,15.9
+run18,2026-12-25,21ad2f5,signoff,func,-28.4,-278.5,-2.8,-,-,26898.1,147404,15.9
+run18,2026-12-25,21ad2f5,signoff,mbist,-28.4,-277.4,-2.8,-,-,26898.1,147404,15.9
+run18,2026-12-25,21ad2f5,signoff,shift,2111.3,0.0,-2.8,-,-,26898.1,147404,15.9
+run19,2026-12-25,0d40ff6,6_cts,func,-74.4,-12543.4,3.7,-,-,26022.5,137971,13.4
+run20,2026-12-25,551eab6,6_cts,func,-65.8,-9812.6,0.4,-,-,25961.1,137858,12.8
+run21,2026-12-25,37ab6c1,6_cts,func,-75.6,-16083.7,3.4,-,-,26149.2,140210,13.5
+run21,2026-12-25,37ab6c1,7_route,func,-219.0,-54692.0,1.9,-,-,26685.7,144947,16.2
+run22,2026-12-25,5016f4d,6_cts,func,-35.1,-2967.9,1.2,-,-,26170.8,141945,14.8
+run22,2026-12-25,5016f4d,7_eco,func,-238.9,-40789.8,5.5,-,-,-,-,-
