@@ -308,7 +308,7 @@ puts "scan: $scan(chains) chains of [tcl::mathfunc::min {*}$lengths] to [tcl::ma
 # legalize, repair and legalize again
 detailed_placement
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$tool_options(repair_design)
 repair_timing -setup -setup_margin $place(setup_margin)
 detailed_placement -max_displacement $place(max_displacement)
 check_placement

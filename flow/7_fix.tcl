@@ -92,6 +92,25 @@ proc swap_late_gates {margin} {
   return $swapped
 }
 
+# Time scan_en as a switching input while slews are repaired, then hold it
+# again at the value of each mode's constraints. Under case analysis its nets
+# carry no edge, so the repair passes them by, but the sign-off slew check
+# times them. In run 18 it read 0.473 ns on 42 pins of a scan_en repeater
+# chain, where an INVx1 drove ten inverters over 22 fF of wire.
+array set scan_en_value {func 0 mbist 0 shift 1}
+proc set_scan_en_case {state} {
+  global cts scan_en_value
+  foreach mode $cts(modes) {
+    set_mode $mode
+    if {$state eq "switching"} {
+      unset_case_analysis [get_ports scan_en]
+    } else {
+      set_case_analysis $scan_en_value($mode) [get_ports scan_en]
+    }
+  }
+  set_mode [lindex $cts(modes) 0]
+}
+
 # time the extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules -for_timing
@@ -469,8 +488,11 @@ dict for {name copy} $enable_copies {
 global_connect
 puts "fix: $rebuilt enables rebuilt, $repeaters repeaters placed"
 
-# buffer the nets that now reach the rebuilt enables
-repair_design
+# Buffer the nets that now reach the rebuilt enables, and the slow nets of
+# scan_en with scan_en switching (see below).
+set_scan_en_case switching
+repair_design {*}$tool_options(repair_design)
+set_scan_en_case held
 report_modes gates
 
 # repair setup and hold
@@ -553,7 +575,13 @@ foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -data_pins] {
   incr delayed
 }
 puts "fix: $delayed flop clocks delayed"
-repair_timing -hold -hold_margin $route(eco_hold_margin)
+
+# Keep more hold in hand than the repair before. In run 18 sign-off read the
+# port register of rop_req_mask[43] at -2.8 ps at FF, where this stage read
+# 2.7 ps, and a report of the same database read -7.4 ps. 159 endpoints were
+# under 10 ps.
+set fix(hold_margin_ps) 10
+repair_timing -hold -hold_margin $fix(hold_margin_ps)
 report_modes repaired
 
 proc router_violations {report} {
@@ -630,6 +658,7 @@ report_modes after
 # Split the wires that the routing above left over the slew limit, and route
 # again. In run 15 the router took a 46 um net of an INVx1 round a crowded
 # spot beside the L2 band, with 25.6 fF of wire and a 395 ps edge.
+set_scan_en_case switching
 set late_pins [slew_violators]
 if {[llength $late_pins] > 0} {
   global_route -start_incremental
@@ -641,6 +670,9 @@ if {[llength $late_pins] > 0} {
   puts "fix: [split_wires $block $late_pins $slew_buffer] wires over the slew limit split after routing"
   place_and_route_changes $block $masters_before $shapes_before
   extract_parasitics -ext_model_file $rcx_rules -for_timing
+  set_scan_en_case held
   report_modes slew
+  set_scan_en_case switching
 }
 report_check_types -max_slew -max_capacitance -violators
+set_scan_en_case held

@@ -3,7 +3,7 @@
 source flow/settings/flow.tcl
 
 # options that only the layout tool takes, from the tool's own folder
-array set tool_options {cts {}}
+array set tool_options {cts {} repair_design {}}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
   source $::env(LAYOUT_OPTIONS)
 }
