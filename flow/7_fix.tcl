@@ -499,6 +499,78 @@ report_modes gates
 repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_gate_cloning
 report_modes setup
 
+# Return the driver of a net with one load and no port, or an empty string.
+proc single_load_driver {net} {
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  return [driver_of $net]
+}
+
+# Move the hold buffers off the shared end of paths that miss setup. The
+# hold repair pads a register's input after the last gate, so a late path
+# through that gate pays for the hold of a short one. In run 18 two BUFx2
+# before each of 17 L2 write data registers added 57 ps at SS to the path
+# from write_issue, for the hold of the drain data into the same OA331, and
+# 31 ps of hold was left with them. Each such row of buffers is taken out,
+# and as many of the same cells go before every input of the gate that has
+# setup slack to spare, so the short paths keep their delay.
+set fix(move_room_ps) 150
+set moved 0
+set placed 0
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -data_pins] {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack >= 0} continue
+
+  # collect the hold buffers in a row before the pin
+  set chain {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {[set driver [single_load_driver [$iterm getNet]]] ne ""} {
+    if {![string match hold* [$driver getName]] || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  if {[llength $chain] == 0} continue
+
+  # find the gate before them, through inverters and buffers with one load
+  set gate [single_load_driver [$iterm getNet]]
+  while {$gate ne "" && [regexp {^(BUF|INV|HB)} [[$gate getMaster] getName]]} {
+    set gate [single_load_driver [[$gate findITerm A] getNet]]
+  }
+  if {$gate eq "" || [[$gate getMaster] isBlock] || [[$gate getMaster] isSequential]} {
+    puts [format "fix: hold buffers before %s stay, no single gate before them" [get_full_name $pin]]
+    continue
+  }
+  set inputs {}
+  foreach gate_iterm [$gate getITerms] {
+    if {![$gate_iterm isInputSignal]} continue
+    set gate_pin [get_pins [sta_name [$gate getName]]/[[$gate_iterm getMTerm] getName]]
+    set input_slack [get_property $gate_pin slack_max]
+    if {[string is double -strict $input_slack] && $input_slack > $fix(move_room_ps)} {
+      lappend inputs $gate_pin
+    }
+  }
+  if {[llength $inputs] == 0} {
+    puts [format "fix: hold buffers before %s stay, no input of %s has room" [get_full_name $pin] [$gate getName]]
+    continue
+  }
+
+  # take the row out and pad the inputs with room
+  set cells [lmap inst $chain {[$inst getMaster] getName}]
+  remove_buffers [get_cells [lmap inst $chain {sta_name [$inst getName]}]]
+  foreach gate_pin $inputs {
+    foreach cell $cells {
+      insert_buffer -buffer_cell $cell -load_pins $gate_pin -buffer_name hold_moved -net_name hold_moved
+      incr placed
+    }
+  }
+  puts [format "fix: %d hold buffers before %s moved before %d inputs of %s, setup %.1f ps" \
+    [llength $chain] [get_full_name $pin] [llength $inputs] [$gate getName] $slack]
+  incr moved
+}
+puts "fix: hold buffers of $moved registers moved, $placed placed"
+report_modes moved
+
 # Delay the clock of each flop that still misses setup by one buffer, where
 # the paths that it launches and the hold at its input leave room for it.
 # In run 14 the counters of the L2 write queue took l2_wr_ready through eight
@@ -655,24 +727,26 @@ place_and_route_changes $block $masters_before $shapes_before
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_modes after
 
-# Split the wires that the routing above left over the slew limit, and route
-# again. In run 15 the router took a 46 um net of an INVx1 round a crowded
-# spot beside the L2 band, with 25.6 fF of wire and a 395 ps edge.
+# Split the wires that the routing above left over the slew limit, repair
+# hold once more on the extracted wires, and route again. In run 15 the
+# router took a 46 um net of an INVx1 round a crowded spot beside the L2
+# band, with 25.6 fF of wire and a 395 ps edge. In the first try of the
+# 10 ps hold margin, routing the 3,751 changed nets took the worst hold at
+# FF from 10.1 to 5.1 ps.
 set_scan_en_case switching
 set late_pins [slew_violators]
-if {[llength $late_pins] > 0} {
-  global_route -start_incremental
-  set shapes_before [net_shapes $block]
-  set masters_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  }
-  puts "fix: [split_wires $block $late_pins $slew_buffer] wires over the slew limit split after routing"
-  place_and_route_changes $block $masters_before $shapes_before
-  extract_parasitics -ext_model_file $rcx_rules -for_timing
-  set_scan_en_case held
-  report_modes slew
-  set_scan_en_case switching
+set_scan_en_case held
+global_route -start_incremental
+set shapes_before [net_shapes $block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+puts "fix: [split_wires $block $late_pins $slew_buffer] wires over the slew limit split after routing"
+repair_timing -hold -hold_margin $fix(hold_margin_ps)
+place_and_route_changes $block $masters_before $shapes_before
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_modes final
+set_scan_en_case switching
 report_check_types -max_slew -max_capacitance -violators
 set_scan_en_case held
