@@ -603,6 +603,12 @@ proc port_register {inst} {
 
 set skew_buffer BUFx4_ASAP7_75t_SL
 set fix(skew_room_ps) 30
+
+# A delayed clock must stay under the insertion limit of 380 ps at SS. The
+# BUFx4 added 24.6 ps in run 18, so clocks up to 348 ps can take one. The
+# earlier bound of 340 ps left 52 late flops alone in run 18, 49 of them at
+# 348 ps or less, and 24 of those L2 write data registers.
+set fix(latest_delayed_ps) 348
 set delayed 0
 foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -data_pins] {
   set slack [get_property $pin slack_max]
@@ -635,7 +641,7 @@ foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -data_pins] {
   }
   set clock_pin [get_pins [sta_name $flop_name]/CLK]
   set arrival [get_property $clock_pin arrival_max_rise]
-  if {$arrival > $fix(late_sink_ps) - $fix(skew_room_ps)} {
+  if {$arrival > $fix(latest_delayed_ps)} {
     puts [format "fix: %s misses by %.1f ps, its clock is already late (%.1f ps)" $flop_name $slack $arrival]
     continue
   }
