@@ -604,12 +604,6 @@ proc port_register {inst} {
 set skew_buffer BUFx4_ASAP7_75t_SL
 set fix(skew_room_ps) 30
 
-# Delay a clock where the paths that the flop launches keep more slack after
-# the delay than its own input has now, so the worse of the two gains. In
-# run 23 a bound of 30 ps on the launch side left write_read_wait[6][6] at
-# -16.0 ps with 20.9 ps on its launch side.
-set fix(skew_ps) 25
-
 # A delayed clock must stay under the insertion limit of 380 ps at SS. The
 # BUFx4 added 24.6 ps in run 18, so clocks up to 348 ps can take one. The
 # earlier bound of 340 ps left 52 late flops alone in run 18, 49 of them at
@@ -640,7 +634,7 @@ foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -data_pins] {
     }
   }
   set hold_slack [get_property $pin slack_min]
-  if {$launch_slack - $fix(skew_ps) <= $slack || ![string is double -strict $hold_slack] || $hold_slack < $fix(skew_room_ps)} {
+  if {$launch_slack < $fix(skew_room_ps) || ![string is double -strict $hold_slack] || $hold_slack < $fix(skew_room_ps)} {
     puts [format "fix: %s misses by %.1f ps, no room to delay its clock (launch %.1f, hold %.1f)" \
       $flop_name $slack $launch_slack $hold_slack]
     continue
@@ -755,11 +749,6 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 puts "fix: [split_wires $block $late_pins $slew_buffer] wires over the slew limit split after routing"
-
-# Size the cells of the paths that the routing above made late. In run 23 an
-# OAI21x1 of the merge unit drove 17.5 fF of new wire with a 227 ps edge.
-repair_timing -setup -setup_margin $route(eco_setup_margin) -sequence {size vt_swap}
-report_modes sized
 repair_timing -hold -hold_margin $fix(hold_margin_ps)
 place_and_route_changes $block $masters_before $shapes_before
 extract_parasitics -ext_model_file $rcx_rules -for_timing
