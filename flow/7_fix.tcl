@@ -499,6 +499,28 @@ report_modes gates
 repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_gate_cloning
 report_modes setup
 
+# Give the flops that launch failing paths the strongest SLVT scan flop,
+# since the repair does not size registers. In run 23 the RVT SDFHx1 of
+# u_control.d_request[14] drove nine loads with a 148 ps edge and launched
+# the worst paths into the write queue's read waits.
+set fix(launch_flop) SDFHx4_ASAP7_75t_SL
+set resized 0
+set seen [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {$cell eq ""} continue
+  set name [get_full_name $cell]
+  if {[dict exists $seen $name]} continue
+  dict set seen $name 1
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || ![string match SDFH* $master] || $master eq $fix(launch_flop)} continue
+  replace_cell $cell $fix(launch_flop)
+  incr resized
+}
+puts "fix: $resized launching flops resized to $fix(launch_flop)"
+report_modes launch
+
 # Return the driver of a net with one load and no port, or an empty string.
 proc single_load_driver {net} {
   if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
