@@ -513,6 +513,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
   if {[dict exists $seen $name]} continue
   dict set seen $name 1
   set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} continue
   set master [[$inst getMaster] getName]
   if {[$inst isDoNotTouch] || ![string match SDFH* $master] || $master eq $fix(launch_flop)} continue
   replace_cell $cell $fix(launch_flop)
