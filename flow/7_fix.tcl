@@ -632,50 +632,57 @@ set fix(skew_room_ps) 30
 # earlier bound of 340 ps left 52 late flops alone in run 18, 49 of them at
 # 348 ps or less, and 24 of those L2 write data registers.
 set fix(latest_delayed_ps) 348
-set delayed 0
-foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -data_pins] {
-  set slack [get_property $pin slack_max]
-  if {![string is double -strict $slack] || $slack >= 0} continue
-  set flop [get_cells -of_objects $pin]
-  set flop_name [get_full_name $flop]
 
-  # leave the macros' inputs to the repair, since their clocks are balanced apart
-  if {[[[sta::sta_to_db_inst $flop] getMaster] isBlock]} {
-    puts [format "fix: %s misses by %.1f ps, a macro input" [get_full_name $pin] $slack]
-    continue
-  }
-  if {[port_register [sta::sta_to_db_inst $flop]]} {
-    puts [format "fix: %s misses by %.1f ps, a port register" $flop_name $slack]
-    continue
-  }
-  set outputs [get_pins -of_objects $flop -filter "direction == output"]
-  set launch_slack 1e9
-  foreach output $outputs {
-    set value [get_property $output slack_max]
-    if {[string is double -strict $value]} {
-      set launch_slack [expr {min($launch_slack, $value)}]
+# Run the pass twice. A flop whose launch paths end at flops delayed in the
+# first pass has room in the second, and an early flop can take a second
+# buffer while its clock stays under the bound above. In run 23 the clock of
+# drain_sent[1] came 46 ps before the mean, and its launch paths held it back.
+foreach pass {1 2} {
+  set delayed 0
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= 0} continue
+    set flop [get_cells -of_objects $pin]
+    set flop_name [get_full_name $flop]
+
+    # leave the macros' inputs to the repair, since their clocks are balanced apart
+    if {[[[sta::sta_to_db_inst $flop] getMaster] isBlock]} {
+      puts [format "fix: %s misses by %.1f ps, a macro input" [get_full_name $pin] $slack]
+      continue
     }
+    if {[port_register [sta::sta_to_db_inst $flop]]} {
+      puts [format "fix: %s misses by %.1f ps, a port register" $flop_name $slack]
+      continue
+    }
+    set outputs [get_pins -of_objects $flop -filter "direction == output"]
+    set launch_slack 1e9
+    foreach output $outputs {
+      set value [get_property $output slack_max]
+      if {[string is double -strict $value]} {
+        set launch_slack [expr {min($launch_slack, $value)}]
+      }
+    }
+    set hold_slack [get_property $pin slack_min]
+    if {$launch_slack < $fix(skew_room_ps) || ![string is double -strict $hold_slack] || $hold_slack < $fix(skew_room_ps)} {
+      puts [format "fix: %s misses by %.1f ps, no room to delay its clock (launch %.1f, hold %.1f)" \
+        $flop_name $slack $launch_slack $hold_slack]
+      continue
+    }
+    set clock_pin [get_pins [sta_name $flop_name]/CLK]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$arrival > $fix(latest_delayed_ps)} {
+      puts [format "fix: %s misses by %.1f ps, its clock is already late (%.1f ps)" $flop_name $slack $arrival]
+      continue
+    }
+    lassign [[sta::sta_to_db_inst $flop] getLocation] x y
+    set buffer [insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name skew_delay -net_name skew_delay]
+    puts [format "fix: clock of %s delayed, setup %.1f ps" $flop_name $slack]
+    incr delayed
   }
-  set hold_slack [get_property $pin slack_min]
-  if {$launch_slack < $fix(skew_room_ps) || ![string is double -strict $hold_slack] || $hold_slack < $fix(skew_room_ps)} {
-    puts [format "fix: %s misses by %.1f ps, no room to delay its clock (launch %.1f, hold %.1f)" \
-      $flop_name $slack $launch_slack $hold_slack]
-    continue
-  }
-  set clock_pin [get_pins [sta_name $flop_name]/CLK]
-  set arrival [get_property $clock_pin arrival_max_rise]
-  if {$arrival > $fix(latest_delayed_ps)} {
-    puts [format "fix: %s misses by %.1f ps, its clock is already late (%.1f ps)" $flop_name $slack $arrival]
-    continue
-  }
-  lassign [[sta::sta_to_db_inst $flop] getLocation] x y
-  set buffer [insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin \
-    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-    -buffer_name skew_delay -net_name skew_delay]
-  puts [format "fix: clock of %s delayed, setup %.1f ps" $flop_name $slack]
-  incr delayed
+  puts "fix: pass $pass, $delayed flop clocks delayed"
 }
-puts "fix: $delayed flop clocks delayed"
 
 # Keep more hold in hand than the repair before. In run 18 sign-off read the
 # port register of rop_req_mask[43] at -2.8 ps at FF, where this stage read
