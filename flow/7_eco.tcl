@@ -43,6 +43,18 @@ proc net_shapes {block} {
 # time the extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+
+# Read the constraints again on the extracted wires, so the port budgets
+# count from the register nearest the mean clock arrival of these wires, as
+# in sign-off. Chosen before extraction, the reference of run 23 came 13.6 ps
+# early, and l2_wr_ready into drain_sent[1] read -6.8 ps here against
+# -18.3 ps in sign-off.
+foreach mode $cts(modes) {
+  set_mode $mode
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $cts(modes) 0]
 report_modes before
 set shapes_before [net_shapes $block]
 
