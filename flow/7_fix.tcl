@@ -71,21 +71,22 @@ proc pin_slew {pin} {
   return $slew
 }
 
-# Put the plain clock gate of the same threshold voltage in place of each
-# ICGx*DC gate whose enable setup slack is under a margin, and keep it from
-# later sizing. The DC gates drive harder, but their enable setup is about
-# 72 ps at SS against 40 ps for ICGx5, and sizing picks them for drive alone.
+# Put the plain SLVT clock gate in place of each ICGx*DC gate whose enable
+# setup slack is under a margin, and keep it from later sizing. The DC gates
+# drive harder, but their enable setup is about 72 ps at SS (92.7 ps for an
+# LVT ICGx5p33DC in run 27) against 40 ps for ICGx5, and sizing picks them
+# for drive alone.
 # The weaker gate delays its own flops, so only gates that miss by more than
 # repair can recover are swapped: with a margin of 10 ps, gates of the
 # response queue and the merge unit came 5 ps over the insertion limit.
 proc swap_late_gates {margin} {
   set swapped 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^ICGx[0-9p]+DC_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} continue
+    if {![regexp {^ICGx[0-9p]+DC_ASAP7_75t_} [[$inst getMaster] getName]]} continue
     set name [sta_name [$inst getName]]
     set slack [get_property [get_pins $name/ENA] slack_max]
     if {$slack >= $margin} continue
-    replace_cell [get_cells $name] ICGx5_ASAP7_75t_$flavour
+    replace_cell [get_cells $name] ICGx5_ASAP7_75t_SL
     $inst setDoNotTouch 1
     incr swapped
   }
@@ -510,6 +511,11 @@ report_modes gates
 # repair setup and hold
 repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_gate_cloning
 report_modes setup
+
+# Swap the gates that still miss once setup is repaired. In run 27 eleven L2
+# write slice gates of ICGx*DC cells missed by up to 8.0 ps.
+puts "fix: [swap_late_gates 0] clock gates still late swapped to plain gates"
+report_modes swapped
 
 # Give the flops that launch failing paths the strongest SLVT scan flop,
 # since the repair does not size registers. In run 23 the RVT SDFHx1 of
