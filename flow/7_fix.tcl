@@ -702,6 +702,80 @@ foreach pass {1 2} {
   puts "fix: pass $pass, $delayed flop clocks delayed"
 }
 
+# Return the instances whose clocks a clock gate drives, through buffers.
+proc gated_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+# Delay the clock of each gate whose enable still misses, where every flop
+# that it clocks has the room that a flop's own delay needs. In run 27 the
+# ROP response gate, high in the tree at 162.8 ps above 512 flops, missed
+# its enable setup by 13.4 ps from rop_rsp_ready.
+set gates_delayed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set name [sta_name [$inst getName]]
+  set slack [get_property [get_pins $name/ENA] slack_max]
+  if {![string is double -strict $slack] || $slack >= 0} continue
+  set launch_slack 1e9
+  set hold_slack 1e9
+  set latest 0
+  set macro 0
+  foreach sink [gated_sinks $inst] {
+    if {[[$sink getMaster] isBlock]} {
+      set macro 1
+      break
+    }
+    set sink_name [sta_name [$sink getName]]
+    foreach pin [get_pins -of_objects [get_cells $sink_name]] {
+      set pin_name [get_property $pin lib_pin_name]
+      if {$pin_name in {CLK GCLK}} {
+        set value [get_property $pin arrival_max_rise]
+        if {[string is double -strict $value]} {
+          set latest [expr {max($latest, $value)}]
+        }
+      } elseif {[get_property $pin direction] eq "output"} {
+        set value [get_property $pin slack_max]
+        if {[string is double -strict $value]} {
+          set launch_slack [expr {min($launch_slack, $value)}]
+        }
+      } else {
+        set value [get_property $pin slack_min]
+        if {[string is double -strict $value]} {
+          set hold_slack [expr {min($hold_slack, $value)}]
+        }
+      }
+    }
+  }
+  if {$macro || $launch_slack < $fix(skew_room_ps) || $hold_slack < $fix(skew_room_ps) || $latest > $fix(latest_delayed_ps)} {
+    puts [format "fix: gate %s misses by %.1f ps, no room to delay its clock (launch %.1f, hold %.1f, latest %.1f, macro %d)" \
+      [$inst getName] $slack $launch_slack $hold_slack $latest $macro]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $name/CLK] \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name skew_delay -net_name skew_delay
+  puts [format "fix: clock of gate %s delayed, enable setup %.1f ps" [$inst getName] $slack]
+  incr gates_delayed
+}
+puts "fix: $gates_delayed clock gates delayed"
+
 # Keep more hold in hand than the repair before. In run 18 sign-off read the
 # port register of rop_req_mask[43] at -2.8 ps at FF, where this stage read
 # 2.7 ps, and a report of the same database read -7.4 ps. 159 endpoints were
