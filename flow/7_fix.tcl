@@ -11,7 +11,6 @@ set_mode [lindex $cts(modes) 0]
 source $rc_tcl
 set_wire_rc -clock -layer $cts(wire_layer)
 set_dont_use $dont_use_cells
-unset_dont_use $cts(hold_cells)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
 set block [ord::get_db_block]
@@ -43,6 +42,16 @@ proc net_shapes {block} {
 # Quote a hierarchical instance name for get_pins and get_cells.
 proc sta_name {name} {
   return [string map {[ \\[ ] \\]} $name]
+}
+
+# Repair hold with the hold cells, which stay barred from the other repairs.
+# With them free for the whole stage, setup repair used an HB1xp67 as a
+# buffer in the fanout of write_issue in run 28, at 55 ps.
+proc repair_hold {margin} {
+  global cts
+  unset_dont_use $cts(hold_cells)
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cts(hold_cells)
 }
 
 # Return the clock buffer that drives a sink's clock pin, or an empty string.
@@ -540,6 +549,71 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
 puts "fix: $resized launching flops resized to $fix(launch_flop)"
 report_modes launch
 
+# Return the next larger cell of a master's function and threshold voltage
+# that the flow may use, or an empty string.
+proc next_size {master} {
+  global dont_use_cells
+  if {![regexp {^(.+)x([0-9p]+)(f?)_(ASAP7_75t_\w+)$} $master -> base drive suffix flavour]} {
+    return ""
+  }
+  set strength [string map {p .} $drive]
+  set best ""
+  set best_strength 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^[string map {+ \\+} $base]x(\[0-9p\]+)f?_$flavour\$" $name -> other]} continue
+      set barred 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      set other_strength [string map {p .} $other]
+      if {[string index $other_strength 0] eq "."} {
+        set other_strength 0$other_strength
+      }
+      if {$other_strength > $strength && $other_strength < $best_strength} {
+        set best $name
+        set best_strength $other_strength
+      }
+    }
+  }
+  return $best
+}
+
+# Upsize the slow drivers on failing paths, and put a buffer in place of each
+# hold cell on them that a repair used as a plain buffer. Setup repair stops
+# where its price of area runs out. In run 28 an INVx2 drove 25.8 fF into an
+# L2 write data register with a 143 ps edge, which cost 62 ps of setup time.
+set fix(slow_edge_ps) 80
+set changed [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $changed [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} continue
+    if {[regexp {^HB} $master] && ![string match hold* [$inst getName]]} {
+      replace_cell $cell BUFx2_ASAP7_75t_SL
+      dict set changed [$inst getName] BUFx2_ASAP7_75t_SL
+      continue
+    }
+    if {[pin_slew $pin] < $fix(slow_edge_ps)} continue
+    set bigger [next_size $master]
+    if {$bigger eq ""} continue
+    replace_cell $cell $bigger
+    dict set changed [$inst getName] $bigger
+  }
+}
+puts "fix: [dict size $changed] slow or hold cells on failing paths replaced"
+report_modes drivers
+
 # Return the driver of a net with one load and no port, or an empty string.
 proc single_load_driver {net} {
   if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
@@ -707,7 +781,7 @@ foreach pass {1 2} {
 # 2.7 ps, and a report of the same database read -7.4 ps. 159 endpoints were
 # under 10 ps.
 set fix(hold_margin_ps) 10
-repair_timing -hold -hold_margin $fix(hold_margin_ps)
+repair_hold $fix(hold_margin_ps)
 report_modes repaired
 
 proc router_violations {report} {
@@ -797,7 +871,7 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 puts "fix: [split_wires $block $late_pins $slew_buffer] wires over the slew limit split after routing"
-repair_timing -hold -hold_margin $fix(hold_margin_ps)
+repair_hold $fix(hold_margin_ps)
 place_and_route_changes $block $masters_before $shapes_before
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_modes final
