@@ -96,3 +96,23 @@ run21,2026-12-25,37ab6c1,6_cts,func,-75.6,-16083.7,3.4,-,-,26149.2,140210,13.5
 run21,2026-12-25,37ab6c1,7_route,func,-219.0,-54692.0,1.9,-,-,26685.7,144947,16.2
 run22,2026-12-25,5016f4d,6_cts,func,-35.1,-2967.9,1.2,-,-,26170.8,141945,14.8
 run22,2026-12-25,5016f4d,7_eco,func,-238.9,-40789.8,5.5,-,-,-,-,-
+run23,2026-12-25,27c3012,7_fix,func,-18.3,-335.6,10.0,-,0,27013.1,148917,15.8
+run23,2026-12-25,27c3012,7_fix,mbist,-50.6,-2063.8,10.0,-,0,27013.1,148917,15.8
+run23,2026-12-25,27c3012,signoff,func,-18.3,-115.2,5.2,-,-,27013.1,148917,15.8
+run23,2026-12-25,27c3012,signoff,mbist,-18.3,-115.2,5.2,-,-,27013.1,148917,15.8
+run24,2026-12-25,a2bd1c8,7_fix,func,-33.1,-3344.0,10.0,-,0,27022.0,149027,15.8
+run25,2026-12-25,5a86e4c,7_fix,func,-18.6,-211.1,10.0,-,0,27013.0,148903,15.8
+run25,2026-12-25,5a86e4c,7_fix,mbist,-50.5,-2028.2,10.0,-,0,27013.0,148903,15.8
+run25,2026-12-25,5a86e4c,signoff,func,-17.7,-85.0,4.8,-,-,27013.0,148903,15.8
+run25,2026-12-25,5a86e4c,signoff,mbist,-17.7,-85.0,4.8,-,-,27013.0,148903,15.8
+run26,2026-12-25,38f6bea,7_fix,func,-16.7,-188.7,10.0,-,0,27018.3,148966,15.8
+run27,2026-12-25,bf2f5ae,7_eco,func,-37.1,-2260.2,4.6,-,-,-,-,-
+run27,2026-12-25,bf2f5ae,7_fix,func,-13.2,-237.7,10.1,-,0,26944.7,147965,15.7
+run27,2026-12-25,bf2f5ae,signoff,func,-9.2,-45.1,4.4,-,-,26944.7,147965,15.7
+run28,2026-12-25,cbc649d,7_fix,func,-13.1,-209.1,10.1,-,0,26952.2,148115,15.7
+run30,2026-12-25,e73970c,7_fix,func,-13.2,-174.4,10.1,-,0,26943.1,147983,15.7
+run30,2026-12-25,e73970c,7_fix,mbist,-13.2,-174.4,10.1,-,0,26943.1,147983,15.7
+run30,2026-12-25,e73970c,7_fix,shift,2108.8,0.0,10.1,-,0,26943.1,147983,15.7
+run30,2026-12-25,e73970c,signoff,func,-9.3,-27.3,5.4,-,-,26943.1,147983,15.7
+run30,2026-12-25,e73970c,signoff,mbist,-9.3,-27.3,5.4,-,-,26943.1,147983,15.7
+run30,2026-12-25,e73970c,signoff,shift,2111.1,0.0,5.4,-,-,26943.1,147983,15.7
