@@ -72,6 +72,8 @@ run    commit    change                                                        r
 30     e73970c   run 28, with the hold cells kept for hold repair, and the     GDS
                  slow drivers and misused hold cells of failing paths
                  replaced
+31     07e81b0   run 30, with an enable of two inverted OR2 cells rebuilt as   GDS
+                 one OA21
 =====  ========  ============================================================  ==========
 
 Run 24 was taken back (commit 9feb53f), and run 29 too (commit 8a887c1),
@@ -99,7 +101,8 @@ run    stage WNS    stage TNS    stage     clocks   sign-off setup            si
 26     -16.7 ps     -188.7 ps    10.0 ps   382      \-                        \-          \-
 27     -13.2 ps     -237.7 ps    10.1 ps   171      -9.2 ps, 15, -0.045 ns    +4.4 ps     met
 28     -13.1 ps     -209.1 ps    10.1 ps   191      \-                        \-          \-
-30     -13.2 ps     -174.4 ps    10.1 ps   191      -9.3 ps, 10, -0.027 ns    +5.4 ps     met
+30     -13.2 ps     -174.4 ps    10.1 ps   158      -9.3 ps, 10, -0.027 ns    +5.4 ps     met
+31     -12.9 ps     -158.3 ps    10.1 ps   159      \-                        \-          \-
 =====  ===========  ===========  ========  =======  ========================  ==========  ===========
 
 With ``scan_en`` switching, the repair found five nets over the limit,
@@ -156,6 +159,21 @@ timing audit, ir, routing, drc, mutants and record were not reached, and
 no ``runs/signoff.csv`` record was written. Its own checks ran afterwards
 and all 8 passed: insertion delay 375.6 ps, SLVT 15.8% of 148,903 cells.
 
+Run 31: the ROP response gate's enable rebuilt
+-----------------------------------------------
+
+Run 31 (commit 07e81b0, on the branch) lets the enable rebuild take an
+inverted OR of an inverted OR and a third input, which is the AND of the
+first OR with that input inverted, and rebuilds it as one OA21 beside the
+gate with an INVx4 on the third input. The ROP response gate's enable was
+rebuilt, and the gate left the list of failing paths in the flow. The
+stage read -12.9 ps and -158.3 ps TNS against run 30's -13.2 and
+-174.4 ps, over 41 endpoints against 47, the worst now ``write_issue`` into
+``l2_wr_data[716]``. No sign-off, equivalence or own check was run on it,
+because it ended while run 30's partial sign-off runs still held most of
+the memory. The change is kept in the history by a merge that takes none of
+it, and run 30 stays the layout of record.
+
 What failed or went unchecked
 -----------------------------
 
@@ -168,7 +186,9 @@ What failed or went unchecked
   database the report read -26.8 ps where the stage read -18.6 ps. The
   ``flow_*_7_route`` rows in ``signoff/pending`` come from these reports.
 * No whole sign-off run was completed on run 25 or run 30. What was run on
-  run 30 is listed in the README.
+  run 30 is listed in the README. Its timing audit (clocks, sdc,
+  constrained, exceptions) ran one mode at a time, about 100 minutes for
+  func, and was stopped without a verdict while shift was going.
 * The output port ``rop_rsp_data[60]`` read a 352 ps edge at its 4 fF load
   in a flow probe of run 23. Sign-off's electrical check passes on runs 23
   to 30, and whether it reads output ports was not looked at.

@@ -116,3 +116,4 @@ run30,2026-12-25,e73970c,7_fix,shift,2108.8,0.0,10.1,-,0,26943.1,147983,15.7
 run30,2026-12-25,e73970c,signoff,func,-9.3,-27.3,5.4,-,-,26943.1,147983,15.7
 run30,2026-12-25,e73970c,signoff,mbist,-9.3,-27.3,5.4,-,-,26943.1,147983,15.7
 run30,2026-12-25,e73970c,signoff,shift,2111.1,0.0,5.4,-,-,26943.1,147983,15.7
+run31,2026-12-25,07e81b0,7_fix,func,-12.9,-158.3,10.1,-,0,-,-,-
