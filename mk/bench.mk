@@ -23,6 +23,10 @@ BENCH_ARGS_random_2 := +test=random +seed=2
 # make bench and sign-off (design review B1)
 BENCH_ARGS_register_sweep := +test=register_sweep
 
+# Clear values after a register read cut by rst_reg_n with a write's fields on the port, over
+# clk periods of 0.68 to 20 ns, outside make bench and sign-off (design review B2)
+BENCH_ARGS_register_reset_write := +test=register_reset_write
+
 .PHONY: bench bench-build bench-four-state
 
 bench-build: $(BENCH_BUILD)/obj/$(BENCH_TOP)

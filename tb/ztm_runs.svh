@@ -819,6 +819,160 @@
     registers.timeout = 200;
   endtask
 
+  // rst_reg_n at its minimum length from each clk_reg cycle of a register read, with the next
+  // write's fields put on the port with reg_req low, at the reset or at its release. The clk side
+  // can still act on the cut read after the field registers have taken those fields, and then
+  // writes a clear value that nobody requested (design review B2). Every clear value is read
+  // back after each cut, and a tile cleared with the written index is read first, so the
+  // response shows whether the clk domain used the unrequested value.
+  task automatic write_after_register_reset(real period, input int tiles[8], output int unrequested,
+                                            output int cut_reads);
+    real normal_period;
+    logic [31:0] data;
+    logic [31:0] stray;
+    logic [31:0] seen;
+    int status;
+    int length;
+    int target;
+    int source;
+    int written;
+    int variant_cuts;
+    int new_responses;
+    string field_time;
+    bit changed;
+    bit response_new;
+    normal_period = clk_period;
+    unrequested = 0;
+    cut_reads = 0;
+    clk_period = period;
+    tick(4);
+
+    // Time one read at this period
+    register_read(0, data);
+    length = registers.cycles_total;
+    $display("cycle %0d: clk %0.2f ns: a register read takes %0d clk_reg cycles", cycle, period, length);
+
+    for (int at_release = 0; at_release < 2; at_release++) begin
+      written = 0;
+      variant_cuts = 0;
+      new_responses = 0;
+      if (at_release) field_time = "release";
+      else field_time = "reset";
+      for (int shift = 0; shift < 5; shift++) begin
+        for (int k = 0; k <= length + 2; k++) begin
+          target = cut_reads % 8;
+          source = (target + 4) % 8;
+          stray = random_word();
+          if (stray === model.clear_value[target]) stray = ~stray;
+
+          // Start the read a few clk_reg cycles after a clk edge
+          @(posedge clk);
+          repeat (shift) @(negedge clk_reg);
+          model.clear_value_begin(target, stray);
+
+          // Cut the read k clk_reg edges after its request
+          fork
+            registers.transfer(0, source, '0, data, status);
+            begin
+              @(posedge reg_req);
+              repeat (k) @(posedge clk_reg);
+              #0.9;
+              rst_reg_n = 1'b0;
+              if (!at_release) registers.preset(1, target, stray);
+              #16.0;
+              rst_reg_n = 1'b1;
+              if (at_release) registers.preset(1, target, stray);
+            end
+          join
+          cut_reads++;
+          variant_cuts++;
+          if (status == registers.TIMED_OUT) begin
+            fail($sformatf("clk %0.2f ns: register read cut at clk_reg edge %0d hung", period, k));
+          end
+
+          // Read a tile cleared with the write's index, then every clear value
+          tick(4);
+          read(tiles[target], k % 4);
+          wait_idle("cleared read after rst_reg_n");
+          response_new = model.clear_value_new_seen[target];
+          if (response_new) new_responses++;
+          model.clear_value_unknown(target);
+          changed = 0;
+          for (int i = 0; i < 8; i++) begin
+            register_read(i, seen);
+            if (i == target && seen === stray) begin
+              changed = 1;
+            end else if (seen !== model.clear_value[i]) begin
+              fail($sformatf("clk %0.2f ns: clear value %0d reads %08h after a read cut at clk_reg edge %0d, expected %08h",
+                             period, i, seen, k, model.clear_value[i]));
+            end
+          end
+          if (changed != response_new) begin
+            fail($sformatf("clk %0.2f ns: clear value %0d %s %08h, but a cleared read returned the %s value",
+                           period, target, changed ? "took" : "kept", changed ? stray : model.clear_value[target],
+                           response_new ? "unrequested" : "old"));
+          end
+
+          // Count the unrequested write and put the old value back
+          if (changed) begin
+            unrequested++;
+            written++;
+            $display("cycle %0d: clk %0.2f ns: unrequested write of %08h to clear value %0d, read cut at clk_reg edge %0d after a shift of %0d, fields set at the %s",
+                     cycle, period, stray, target, k, shift, field_time);
+            register_write(target, model.clear_value[target]);
+          end
+        end
+      end
+      $display("cycle %0d: clk %0.2f ns: fields set at the %s: %0d unrequested writes in %0d cut reads, %0d cleared reads with the unrequested value",
+               cycle, period, field_time, written, variant_cuts, new_responses);
+    end
+    clk_period = normal_period;
+    tick(8);
+  endtask
+
+  // Unrequested clear-value writes after rst_reg_n over a range of clk periods, outside the
+  // sign-off runs
+  task automatic run_register_reset_write();
+    real periods[8];
+    int tiles[8];
+    int unrequested;
+    int cut_reads;
+    int total;
+    int total_cuts;
+    periods[0] = 0.68;
+    periods[1] = 1.5;
+    periods[2] = 2.0;
+    periods[3] = 3.0;
+    periods[4] = 4.0;
+    periods[5] = 6.0;
+    periods[6] = 12.0;
+    periods[7] = 20.0;
+    registers.timeout = 1000;
+
+    // Set the clear values and clear one tile with each
+    for (int i = 0; i < 8; i++) begin
+      register_write(i, random_word());
+      tiles[i] = fresh_tile();
+      fast_clear(tiles[i], i);
+    end
+    wait_idle("tiles cleared with each index");
+
+    total = 0;
+    total_cuts = 0;
+    foreach (periods[p]) begin
+      write_after_register_reset(periods[p], tiles, unrequested, cut_reads);
+      $display("cycle %0d: clk %0.2f ns: %0d unrequested writes in %0d register reads cut by rst_reg_n", cycle,
+               periods[p], unrequested, cut_reads);
+      $display("FIGURE unrequested_writes_%0dps %0d", int'(periods[p] * 1000.0), unrequested);
+      total += unrequested;
+      total_cuts += cut_reads;
+    end
+    if (total > 0) begin
+      fail($sformatf("%0d unrequested clear-value writes in %0d register reads cut by rst_reg_n", total, total_cuts));
+    end
+    registers.timeout = 200;
+  endtask
+
   // A start level left high by a finished run must not start another
   task automatic stale_start();
     int cycles;

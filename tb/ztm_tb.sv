@@ -909,6 +909,7 @@ module ztm_tb;
       "latency": watchdog_ns = 20000.0;
       "stream", "workload", "random": watchdog_ns = 40000.0;
       "register_sweep": watchdog_ns = 2000000.0;
+      "register_reset_write": watchdog_ns = 3000000.0;
       default: watchdog_ns = 150000.0;
     endcase
     fork
@@ -999,6 +1000,7 @@ module ztm_tb;
       "hazards": run_hazards();
       "random": run_random();
       "register_sweep": run_register_sweep();
+      "register_reset_write": run_register_reset_write();
       default: fatal($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
