@@ -655,6 +655,127 @@ foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_
 puts "fix: [dict size $changed] slow or hold cells on failing paths replaced"
 report_modes drivers
 
+# Take out a buffer that drives only another buffer beside it on a failing
+# path, and give the one left the larger drive of the two. In run 30 the
+# input l2_rd_ready reached its port buffer, a BUFx3, through a BUFx6f
+# placed 5 um from it, and the pair cost 47 ps of the port's budget.
+set fix(pair_distance_um) 10
+proc drive_strength {master} {
+  if {![regexp {x([0-9p]+)f?_ASAP7} $master -> drive]} {
+    return 0
+  }
+  set strength [string map {p .} $drive]
+  if {[string index $strength 0] eq "."} {
+    set strength 0$strength
+  }
+  return $strength
+}
+set pairs [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set first [sta::sta_to_db_inst $cell]
+    if {$first eq "NULL" || [$first isDoNotTouch] || [string match hold* [$first getName]]} continue
+    if {![regexp {^BUF} [[$first getMaster] getName]]} continue
+    set middle [[$first findITerm Y] getNet]
+    if {$middle eq "NULL" || [llength [$middle getBTerms]] > 0 || [llength [$middle getITerms]] != 2} continue
+    set second ""
+    foreach iterm [$middle getITerms] {
+      if {[$iterm getInst] ne $first} {
+        set second [$iterm getInst]
+      }
+    }
+    if {$second eq "" || [string match hold* [$second getName]]} continue
+
+    # a port buffer stays, but may take its port's net
+    set input [[$first findITerm A] getNet]
+    if {[$second isDoNotTouch] && ($input eq "NULL" || [llength [$input getBTerms]] == 0)} continue
+    if {![regexp {^BUF} [[$second getMaster] getName]]} continue
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    set distance [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($micron)}]
+    if {$distance > $fix(pair_distance_um)} continue
+    dict set pairs [$first getName] [$second getName]
+  }
+}
+set removed [dict create]
+dict for {first_name second_name} $pairs {
+  if {[dict exists $removed $first_name] || [dict exists $removed $second_name]} continue
+  set first [$block findInst $first_name]
+  set second [$block findInst $second_name]
+  set input [[$first findITerm A] getNet]
+  set middle [[$first findITerm Y] getNet]
+  set first_master [[$first getMaster] getName]
+  set second_master [[$second getMaster] getName]
+  set kept [$second isDoNotTouch]
+  $second setDoNotTouch 0
+  [$second findITerm A] disconnect
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $middle
+  [$second findITerm A] connect $input
+  if {[drive_strength $first_master] > [drive_strength $second_master]} {
+    replace_cell [get_cells [sta_name $second_name]] $first_master
+  }
+  $second setDoNotTouch $kept
+  dict set removed $first_name 1
+  puts "fix: buffer $first_name ($first_master) before $second_name ($second_master) removed"
+}
+puts "fix: [dict size $removed] buffers in side-by-side pairs removed"
+report_modes pairs
+
+# Give the flops that launch failing paths an earlier clock, where every
+# flop under the same leaf buffer has setup room at its input: the leaf
+# takes the next clock buffer size. In run 30 the decoder lanes and the
+# merge unit launched misses under BUFx4 and BUFx8 leaves whose other flops
+# had room to spare.
+set fix(leaf_room_ps) 10
+set leaves [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_property $path startpoint]
+  set cell [get_cells -quiet -of_objects $start]
+  if {$cell eq ""} continue
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set leaf [clock_driver [$inst findITerm CLK]]
+  if {$leaf ne ""} {
+    dict set leaves [$leaf getName] $leaf
+  }
+}
+set earlier 0
+dict for {name leaf} $leaves {
+  set master [[$leaf getMaster] getName]
+  set index [lsearch -exact $cts(buffers) $master]
+  if {$index < 0 || $index >= [llength $cts(buffers)] - 1} continue
+  set room 1
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $leaf} continue
+    if {![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} {
+      set room 0
+      break
+    }
+    foreach data [list D SI] {
+      set slack [get_property [get_pins [sta_name [$sink getName]]/$data] slack_max]
+      if {[string is double -strict $slack] && $slack < $fix(leaf_room_ps)} {
+        set room 0
+      }
+    }
+  }
+  if {!$room} {
+    puts "fix: leaf $name stays, a flop under it has less than $fix(leaf_room_ps) ps of setup"
+    continue
+  }
+  set bigger [lindex $cts(buffers) [expr {$index + 1}]]
+  replace_cell [get_cells [sta_name $name]] $bigger
+  puts "fix: leaf $name from $master to $bigger for earlier launches"
+  incr earlier
+}
+puts "fix: $earlier leaf clock buffers upsized"
+report_modes leaves
+
 # Return the driver of a net with one load and no port, or an empty string.
 proc single_load_driver {net} {
   if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
