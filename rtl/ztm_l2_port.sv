@@ -121,6 +121,21 @@ module ztm_l2_port
   logic               write_new_drain_wait;
   logic               write_after_read;
   logic [WRITES-1:0]  write_head_bit;
+  logic               write_advance;
+
+  // status of the entry at write_issue
+  logic [READS-1:0]   issue_read_wait;
+  logic               issue_drain_wait;
+  logic [2:0]         issue_following;
+  logic               current_push;
+  logic               following_push;
+  logic [READS-1:0]   read_same_tile;
+  logic               drain_same_tile;
+  logic [READS-1:0]   read_taken;
+  logic [READS-1:0]   current_read_wait;
+  logic [READS-1:0]   following_read_wait;
+  logic               current_drain_wait;
+  logic               following_drain_wait;
 
   // drain buffer
   logic               drain_busy;
@@ -272,7 +287,7 @@ module ztm_l2_port
       if (write_push) begin
         write_tail <= write_tail + 3'(write_pushes);
       end
-      if (write_load && !drain_select) begin
+      if (write_advance) begin
         write_issue <= write_issue + 1'b1;
       end
       write_waiting <= write_load ? write_waiting_taken : write_waiting_kept;
@@ -297,6 +312,42 @@ module ztm_l2_port
           end
         end
       end
+    end
+  end
+
+  // Keep the waits of the entry at write_issue in flops of their own, so that the beat choice looks
+  // nothing up by the pointer. Both candidate entries are read from registered state, and the
+  // handshakes only pick one and clear bits at the flop, because the L2 inputs leave little of the
+  // cycle. The flops always equal write_read_wait[write_issue] and write_drain_wait[write_issue].
+  assign write_advance = write_load && !drain_select;
+  assign issue_following = write_issue + 3'd1;
+  assign current_push = write_push &&
+                       (write_tail == write_issue || (write_pair && write_tail + 3'd1 == write_issue));
+  assign following_push = write_push &&
+                          (write_tail == issue_following || (write_pair && write_tail + 3'd1 == issue_following));
+
+  always_comb begin
+    for (int r = 0; r < READS; r++) begin
+      read_same_tile[r] = read_valid[r] && read_tile[r] == write_command.tile;
+      read_taken[r] = l2_rd_ready && read_head_bit[r];
+    end
+  end
+
+  assign drain_same_tile = drain_busy && drain_tile_q == write_command.tile;
+
+  // Work out the entry's waits for an edge that takes no read and ends no drain
+  assign current_read_wait = current_push ? read_same_tile : write_read_wait[write_issue];
+  assign following_read_wait = following_push ? read_same_tile : write_read_wait[issue_following];
+  assign current_drain_wait = current_push ? drain_same_tile : write_drain_wait[write_issue];
+  assign following_drain_wait = following_push ? drain_same_tile : write_drain_wait[issue_following];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_read_wait <= '0;
+      issue_drain_wait <= 1'b0;
+    end else begin
+      issue_read_wait <= (write_advance ? following_read_wait : current_read_wait) & ~read_taken;
+      issue_drain_wait <= (write_advance ? following_drain_wait : current_drain_wait) && !drain_done;
     end
   end
 
@@ -408,9 +459,8 @@ module ztm_l2_port
 
   // Choose the next write beat, drain first
   assign write_beat = write_waiting != '0;
-  assign write_ready = write_beat && write_read_wait[write_issue] == '0 && !write_drain_wait[write_issue];
-  assign write_after_read = write_beat && write_read_wait[write_issue] == read_head_bit &&
-                            !write_drain_wait[write_issue];
+  assign write_ready = write_beat && issue_read_wait == '0 && !issue_drain_wait;
+  assign write_after_read = write_beat && issue_read_wait == read_head_bit && !issue_drain_wait;
   assign drain_ready = drain_busy && drain_sent != 2'd2 && drain_read_wait == '0 && drain_write_wait == '0;
   assign drain_after_read = drain_busy && drain_sent != 2'd2 && drain_read_wait == read_head_bit &&
                             drain_write_wait == '0;
@@ -783,5 +833,7 @@ module ztm_l2_port
   assert property (@(posedge clk) disable iff (rst) read_push |-> read_count != 4'(READS) && tag_count != 5'(TAGS));
   assert property (@(posedge clk) disable iff (rst) drain_push |-> !drain_busy);
   assert property (@(posedge clk) disable iff (rst) decode_push |-> decode_count != 3'(DECODES));
+  assert property (@(posedge clk) disable iff (rst) issue_read_wait == write_read_wait[write_issue]);
+  assert property (@(posedge clk) disable iff (rst) issue_drain_wait == write_drain_wait[write_issue]);
 
 endmodule
