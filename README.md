@@ -129,6 +129,7 @@ the project's sign-off. The build folder is `build/`.
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), unit tests, the flow at full size through detailed routing, the stage check (slack, router violations, unrouted nets, open supply pins), the floorplan and scan check, the early constraint check and the equivalence check |
 | `make bench` | the eight bench runs in Verilator |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
+| `make prove` | the proof that the L2 port's issue status flops equal the entry at the issue pointer, and the same proof on a faulty copy, which must fail (outside CI, about 10 s) |
 | `make synth floorplan grid scan place cts route eco fix finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/taranaki_ztm.toml` and the project's own checks |
 | `make power-sources` | the supply feed points under the bump pads, which the sign-off configuration includes |
@@ -143,6 +144,7 @@ the project's sign-off. The build folder is `build/`.
   modes, power and test
 - [doc/design_review.rst](doc/design_review.rst): review findings and their
   covering tests
-- [formal/README.rst](formal/README.rst): the protocol models
+- [formal/README.rst](formal/README.rst): the protocol models and the proof
+  of the L2 port's issue status
 - [runs/](runs/): the table of runs and a record of each run that decided
   something
