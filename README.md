@@ -81,13 +81,17 @@ reset run.
 The RTL is frozen from commit 5b4da68. A later RTL change needs a reason from
 a report, a review finding or a failing test, recorded in `runs/`.
 
-Two RTL changes were made after freeze, each with its run record. Review
+Three RTL changes were made after freeze, each with its run record. Review
 row B1 is fixed: the register port no longer returns an aborted read's
 value for a new read after `rst_reg_n` with clk at 16 ns or slower, and
 `make bench-register_sweep` passes (run record RTL change for review row
 B1). The L2 write output is gated in 32 slices instead of 8, for review row
 L1 (run record RTL change for the L2 write output's clock gates). Run 18 is
-the first layout with both.
+the first layout with both. For the same row, the L2 port now keeps the
+waits of the write entry at `write_issue` in flops of their own, so that
+the choice of the next write beat looks nothing up by the pointer (run
+record RTL change for the L2 write beat's issue status). No layout has this
+change yet, so run 30 and the figures above are without it.
 Review row B2 stays open without a test: with clk slower than a `rst_reg_n`
 pulse, the clk side can still act on the cut request and take a write that
 nobody requested from the port's field registers.
