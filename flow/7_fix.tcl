@@ -397,6 +397,27 @@ proc enable_copy {block net place} {
   return $copy
 }
 
+# Return an inverted copy of a net, made once for each net and placed at
+# the given cell.
+proc enable_inverse {block net place} {
+  global enable_inverses
+  set name [$net getName]
+  if {[dict exists $enable_inverses $name]} {
+    return [dict get $enable_inverses $name]
+  }
+  set index [dict size $enable_inverses]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx4_ASAP7_75t_SL] late_enable_inverse_$index]
+  set inverse [odb::dbNet_create $block late_enable_inverse_${index}_net]
+  [$inverter findITerm A] connect $net
+  [$inverter findITerm Y] connect $inverse
+  lassign [$place getLocation] x y
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  dict set enable_inverses $name $inverse
+  return $inverse
+}
+
+set enable_inverses [dict create]
 set and_or_master [[ord::get_db] findMaster OA21x2_ASAP7_75t_SL]
 set fast_gate ICGx5_ASAP7_75t_SL
 set enable_copies [dict create]
@@ -404,16 +425,32 @@ set old_enables {}
 set rebuilt 0
 foreach gate $late_gates {
   lassign [enable_source [$gate findITerm ENA]] logic inversions
-  if {$logic eq "" || $inversions % 2 != 0} {
+  if {$logic eq ""} {
     puts "fix: enable of [$gate getName] left as it is"
     continue
   }
 
   # Collect the three inputs of the AND of an OR, each with the cell that its
   # copy stands beside. Setup repair may already have merged the two into
-  # one OA21, as in run 16, whose inputs are then taken as they are.
+  # one OA21, as in run 16, whose inputs are then taken as they are. An
+  # inverted OR of an inverted OR and a third input is the AND of the first
+  # OR with the third input inverted. The ROP response gate of run 30 took
+  # rop_rsp_ready through two OR2 cells and two inverters that way, 124 ps.
   set inputs {}
-  if {[string match OA21x* [[$logic getMaster] getName]]} {
+  set inverted_b 0
+  if {$inversions % 2 != 0} {
+    if {[string match OR2x* [[$logic getMaster] getName]]} {
+      foreach {pin other} {A B B A} {
+        lassign [enable_source [$logic findITerm $pin]] inner inner_inversions
+        if {$inner ne "" && $inner_inversions % 2 != 0 && [string match OR2x* [[$inner getMaster] getName]]} {
+          set inputs [list [[$inner findITerm A] getNet] $inner [[$inner findITerm B] getNet] $inner \
+            [[$logic findITerm $other] getNet] $logic]
+          set inverted_b 1
+          break
+        }
+      }
+    }
+  } elseif {[string match OA21x* [[$logic getMaster] getName]]} {
     foreach pin {A1 A2 B} {
       lappend inputs [[$logic findITerm $pin] getNet] $logic
     }
@@ -436,7 +473,11 @@ foreach gate $late_gates {
   set cell [odb::dbInst_create $block $and_or_master $name]
   set net [odb::dbNet_create $block ${name}_net]
   foreach pin {A1 A2 B} {input beside} $inputs {
-    [$cell findITerm $pin] connect [enable_copy $block $input $beside]
+    if {$pin eq "B" && $inverted_b} {
+      [$cell findITerm $pin] connect [enable_inverse $block $input $beside]
+    } else {
+      [$cell findITerm $pin] connect [enable_copy $block $input $beside]
+    }
   }
   [$cell findITerm Y] connect $net
   set enable [$gate findITerm ENA]
