@@ -117,3 +117,13 @@ run30,2026-12-25,e73970c,signoff,func,-9.3,-27.3,5.4,-,-,26943.1,147983,15.7
 run30,2026-12-25,e73970c,signoff,mbist,-9.3,-27.3,5.4,-,-,26943.1,147983,15.7
 run30,2026-12-25,e73970c,signoff,shift,2111.1,0.0,5.4,-,-,26943.1,147983,15.7
 run31,2026-12-25,07e81b0,7_fix,func,-12.9,-158.3,10.1,-,0,-,-,-
+run32,2026-12-25,2eeee55,5_place,func,-5.1,-21.1,-4.3,-,-,24986.6,129831,12.5
+run32,2026-12-25,2eeee55,7_fix,func,-55.5,-816.9,10.8,-,0,-,-,-
+run32,2026-12-25,2eeee55,7_fix,shift,2077.0,0.0,10.8,-,0,-,-,-
+run33,2026-12-25,d5440db,7_fix,func,-11.9,-75.8,10.1,-,0,26941.3,147962,15.7
+run33,2026-12-25,d5440db,7_fix,mbist,-11.9,-75.8,10.1,-,0,26941.3,147962,15.7
+run33,2026-12-25,d5440db,7_fix,shift,2108.8,0.0,10.1,-,0,26941.3,147962,15.7
+run33,2026-12-25,d5440db,signoff,func,-4.6,-11.0,4.8,-,-,26941.3,147962,15.7
+run33,2026-12-25,d5440db,signoff,mbist,-4.6,-11.0,4.8,-,-,26941.3,147962,15.7
+run33,2026-12-25,d5440db,signoff,shift,2111.2,0.0,4.8,-,-,26941.3,147962,15.7
+run34,2026-12-25,-,7_fix,func,-19.1,-324.4,10.1,-,0,-,-,-

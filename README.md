@@ -9,74 +9,70 @@ partly written or evicted, and passes all other traffic to the L2 in a
 coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 24 macros, an IEEE 1149.1 TAP and 16 scan chains.
 
-![layout of run 30](doc/layout.png)
+![layout of run 33](doc/layout.png)
 
-**Status: not signed off.** The layout of record is run 30 (commit
-e73970c, run record Runs 23 to 30): the current RTL, run 18's placement,
-clock tree and routes, and the two routed repair stages of this record.
-Sign-off was run on it in parts, with `--only slack,electrical`,
-`--only gatesim,logic,layout,decks,corners,parasitics` and
-`--only clocks,sdc,constrained,exceptions`. Setup at SS in func and mbist
-misses by 9.3 ps over 10 endpoints, led by `rop_rsp_ready` into the enable
-of the ROP response gate, and is listed in `signoff/pending`. Hold and the
-slew, capacitance and fanout limits are met in every mode and corner.
-The other 16 checks of those runs passed, and the timing audit did not
-finish (see below).
-The last whole sign-off run, on run 25 (commit 4f55a6d), was stopped by
-the machine for want of memory after 46 minutes, with setup at -17.7 ps and
-18 checks passed (see the run record). The last whole run that finished
-was made on run 14 (commit c15eb3d). The figures below come from run 30
-unless the table names another run.
+**Status: not signed off.** The layout of record is run 33 (commit
+d5440db, run record Runs 32 to 34): the current RTL, run 18's placement,
+clock tree and routes, and the two routed repair stages. Sign-off was run
+on it with `--only slack,electrical,equiv`. Setup at SS in func and mbist
+misses by 4.6 ps over 5 endpoints, `write_issue` into the L2 write data
+registers and `l2_wr_ready` into the write queue's state, and is listed in
+`signoff/pending`. Hold and the slew, capacitance and fanout limits are met
+in every mode and corner, and the routed netlist is proved equal to the
+RTL. The project's own checks pass on run 33.
+The last whole sign-off run was made on run 30 (commit 42aab39, whose
+flow inputs equal run 30's), the layout before the changes of runs 31 and
+33 to the fix stage. It ended SIGNOFF OPEN with 27 checks passed, the timing audit
+included, and only slack open: setup at -9.3 ps over 10 endpoints, led by
+`rop_rsp_ready` into the ROP response gate, which no longer misses in
+run 33.
+The figures below come from run 33 unless the table names another run.
 
 ## Targets and results
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk setup | 680 ps at SS, 0.63 V, 100 C, every mode at SS and FF | sign-off: func and mbist -9.3 ps at SS (10 endpoints, -0.027 ns), +68.3 ps at TT, +78.6 ps at FF; shift +2,111 ps at SS | run 30 sign-off (partial) |
-| hold | every mode at SS and FF | sign-off: 5.4 ps at FF, 17.5 ps at SS, 15.7 ps at TT, in every mode | run 30 sign-off (partial) |
-| slew and load | the cells' limits (0.32 ns slew) in every mode and corner | sign-off: slew, capacitance and fanout met, 19 of 19 items | run 30 sign-off (partial) |
+| clk setup | 680 ps at SS, 0.63 V, 100 C, every mode at SS and FF | sign-off: func and mbist -4.6 ps at SS (5 endpoints, -0.011 ns), +68.4 ps at TT, +78.7 ps at FF; shift +2,111 ps at SS | run 33 sign-off (partial) |
+| hold | every mode at SS and FF | sign-off: 4.8 ps at FF, 18.3 ps at SS, 15.7 ps at TT, in every mode | run 33 sign-off (partial) |
+| slew and load | the cells' limits (0.32 ns slew) in every mode and corner | sign-off: slew, capacitance and fanout met, 19 of 19 items | run 33 sign-off (partial) |
 | placed setup | within 5% of the period (-34 ps) | func and mbist -3.0 ps, shift +2,159 ps | run 11 placement |
-| clock insertion | at most 380 ps, func, SS | 375.7 ps latest on the extracted wires (`check-insertion` passes) | run 30 |
-| SLVT share | at most 28% of cells | 15.7% of 147,983 cells | run 30, `check-slvt` |
-| floorplan | 1:1.4, 63% starting utilization | core 216.38 x 302.94 um at 63% with scan flops, die 218.54 x 305.10 um (`check-floorplan` reads the rows as 216.38 x 302.67 um) | runs 11 to 30 |
-| static IR drop | at most 2.4% at the workload's power | sign-off: 1.42% (9.93 mV) on VDD, 1.36% on VSS, at 246.8 mW (an estimate, the macros' power is typical-only) | run 30 sign-off (partial) |
-| scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,792 or 2,793 flops, 4 lockup latches; shift simulation through every chain passes on the final netlist | run 30, `check-scan-shift` |
-| scan capture | faults on clock-gate enables detectable | 1,116 of 1,116 detected on the final netlist (372 gates) | run 30, `check-scan-capture` |
-| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | run 30 sign-off (gatesim) |
+| clock insertion | at most 380 ps, func, SS | 375.5 ps latest on the extracted wires (`check-insertion` passes) | run 33 |
+| SLVT share | at most 28% of cells | 15.7% of 147,962 cells | run 33, `check-slvt` |
+| floorplan | 1:1.4, 63% starting utilization | core 216.38 x 302.94 um at 63% with scan flops, die 218.54 x 305.10 um (`check-floorplan` reads the rows as 216.38 x 302.67 um) | runs 11 to 33 |
+| static IR drop | at most 2.4% at the workload's power | sign-off: 1.42% (9.93 mV) at 246.8 mW (an estimate, the macros' power is typical-only) | run 30, whole sign-off run |
+| scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,792 or 2,793 flops, 4 lockup latches; shift simulation through every chain passes on the final netlist | run 33, `check-scan-shift` |
+| scan capture | faults on clock-gate enables detectable | 1,116 of 1,116 detected on the final netlist (372 gates) | run 33, `check-scan-capture` |
+| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | run 30, whole sign-off run (gatesim) |
 | sector rate | 100% | 100% | bench `stream` run |
 | cleared read latency | at most 6 cycles | 5 | bench `latency` run |
-| cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 109,176 synthesized, 147,983 final (run 11: 131,373 placed) | runs 01, 11 and 30 |
-| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason (1,548 lines and 650 branches at 37ce8d1) | CI at 5a86e4c, run 25's whole run |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; with `--seed 2`, 28 of 30, 19 of 20 (at 128c44d); every survivor is explained in `runs/mutant_survivors.rst` | CI at 5a86e4c, the same four survivors as at 821563d |
-| equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off; sign-off equiv and rtl pass | run 30 sign-off (partial), CI at c027481 |
+| cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 109,176 synthesized, 147,962 final (run 11: 131,373 placed) | runs 01, 11 and 33 |
+| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason (1,548 lines and 650 branches at 37ce8d1) | run 30, whole sign-off run; CI at 9c10459 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; with `--seed 2`, 28 of 30, 19 of 20 (at 128c44d); every survivor is explained in `runs/mutant_survivors.rst` | run 30, whole sign-off run, the same four survivors as at 821563d; CI at 9c10459 |
+| equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off; sign-off equiv passes | run 33 sign-off (partial), CI at 9c10459 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the design review table,
 two Murphi protocol models (`make model`, both pass), the RTL of every unit at
-LANES = 8, the self-checking bench (eight runs, all pass, 7.4 s together on
-RTL; the resets run also passes in the four-state simulator). In the whole
-sign-off run on run 14: lock, design, bench, coverage, mutants, and the
-timing audit. In run 25's whole run, before it was stopped: lock, size,
-placement, structure, design, bench, grid, coverage, macros, crossings,
-rtl, lvs, equiv, parasitics, electrical, corners, gatesim and power.
-In the partial sign-off runs on run 30 (commits a273d19 and e73970c, whose
-flow inputs are equal): electrical and every slack item but setup at SS in
-func and mbist; gatesim (the bench on the synthesized and final netlists,
-MBIST included), size, equiv, rtl, structure, crossings, placement,
-macros, grid, power, ir, routing, drc, lvs, parasitics and corners. The
-timing audit (clocks, sdc, constrained and exceptions) was started on run
-30 and stopped for the landing without a verdict: its func part ran to the
-end in about 100 minutes, shift had begun and mbist had not. It last passed
-in whole on run 14.
-CI (`.ci/run` with an empty HOME) passes all 12 steps at commit c027481,
-including lock, design, bench, coverage and mutants. The flow runs
-from RTL to GDS with two repair stages on the routed wires, and CI runs it
-through detailed routing. The project's own checks (`make signoff-own`) all
-pass on run 30: scan shift through every chain, scan capture (1,116 of
-1,116 clock-gate enable faults detected), the floorplan and scan targets,
-the BIST select paths, insertion delay, the SLVT share and the four-state
-reset run.
+LANES = 8, and the self-checking bench (eight runs, all pass, 7.4 s together
+on RTL; the resets run also passes in the four-state simulator).
+In the whole sign-off run on run 30: lock, size, placement, structure,
+design, grid, bench, coverage, crossings, equiv, macros, lvs, rtl,
+parasitics, electrical, corners, power, gatesim, ir, routing, drc, mutants,
+the timing audit (exceptions, clocks, constrained, sdc) and goals, 27 in
+all.
+In the partial sign-off run on run 33 (`--only slack,electrical,equiv`):
+equiv, electrical and every slack item but setup at SS in func and mbist.
+The fix stage changed cells and routes after run 30, so gatesim, drc, lvs,
+ir, routing and the timing audit were not run on run 33's database.
+The project's own checks (`make signoff-own`) all pass on run 33: scan
+shift through every chain, scan capture (1,116 of 1,116 clock-gate enable
+faults detected), the floorplan and scan targets, the BIST select paths,
+insertion delay, the SLVT share and the four-state reset run.
+CI (`.ci/run` with an empty HOME) passes all 12 steps at commit 9c10459,
+including lock, design, bench, coverage and mutants. The flow runs from
+RTL to GDS with two repair stages on the routed wires, and CI runs it
+through detailed routing.
 
 The RTL is frozen from commit 5b4da68. A later RTL change needs a reason from
 a report, a review finding or a failing test, recorded in `runs/`.
@@ -87,24 +83,32 @@ value for a new read after `rst_reg_n` with clk at 16 ns or slower, and
 `make bench-register_sweep` passes (run record RTL change for review row
 B1). The L2 write output is gated in 32 slices instead of 8, for review row
 L1 (run record RTL change for the L2 write output's clock gates). Run 18 is
-the first layout with both.
-Review row B2 stays open without a test: with clk slower than a `rst_reg_n`
-pulse, the clk side can still act on the cut request and take a write that
-nobody requested from the port's field registers.
+the first layout with both. A third change, which keeps the waits of the
+L2 write entry at `write_issue` in flops of their own, passed the bench and
+a proof but gave a worse layout from synthesis on (run 32). It is kept in
+the history (commit 2635d46) by a merge that takes none of it.
+
+Review row B2 stays open, and its test fails as a listed miss:
+`make bench-register_reset_write`, outside `make bench` and sign-off's
+list, cuts register reads with `rst_reg_n` and finds 124 writes that nobody
+requested in 1,070 cut reads, from clk at 3 ns on. None occurs at the clock
+plan's 0.68 ns, nor at 1.5 or 2 ns.
 
 Open, each listed in `signoff/pending`:
 
-- Setup at SS in func and mbist: -9.3 ps over 10 endpoints (review row
-  L1). The worst is `rop_rsp_ready` into the enable of the single ROP
-  response gate, which sits at 163 ps in the tree above 512 flops, so its
-  enable has about 170 ps after the port's 40% budget. Next are
-  `write_issue` into the L2 write data multiplexers and `l2_rd_ready` into
-  the write queue's state, at -4.7 ps. Smaller gates without the band,
-  copies of the gates, a hold multiplexer in place of the gate enable, a
-  clock buffer moved above the gate, ROP response slices and copies of the
-  issue pointer were tried and made timing worse. Delaying the response
-  gate's clock finds no room: its flops include one at 349 ps, and the
-  insertion limit is 380 ps.
+- Setup at SS in func and mbist: -4.6 ps over 5 endpoints (review row
+  L1). Three are `write_issue` into the L2 write data registers, which
+  spend about 250 ps on an 8:1 select of the issue entry's waits before
+  the beat's select reaches the 1,024 data bits. The other two are
+  `l2_wr_ready` into `write_waiting[3]` and `drain_sent[1]`. Neither end of
+  the `write_issue` paths can take a clock delay: the data registers are
+  clocked at 356 ps, where one more buffer would pass the insertion limit,
+  and `write_issue` has its own late input from `l2_rd_ready`. Smaller
+  gates without the band, copies of the gates, a hold multiplexer in place
+  of the gate enable, a clock buffer moved above the gate, ROP response
+  slices, copies of the issue pointer, the issue entry's waits in flops
+  (run 32), upsizing every slow cell on the failing paths (run 34) and a
+  higher price of area for setup repair were tried and made timing worse.
 - The routed flow stage (`flow_setup_7_route_*`, `flow_hold_7_route_*`)
   misses by 56.8 ps in setup and 10.8 ps in hold before the two repair
   stages, which CI does not run.
@@ -112,8 +116,8 @@ Open, each listed in `signoff/pending`:
 The flow's stage reports (`flow/report.tcl`) read the constraints before
 extraction, so their port budgets count from a register chosen on
 unextracted wires. On run 25's database the report read -26.8 ps where
-the fix stage read -18.6 ps. The routed repair stages read the constraints again after
-extraction, as sign-off does.
+the fix stage read -18.6 ps. The routed repair stages read the constraints
+again after extraction, as sign-off does.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
@@ -128,6 +132,7 @@ the project's sign-off. The build folder is `build/`.
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), unit tests, the flow at full size through detailed routing, the stage check (slack, router violations, unrouted nets, open supply pins), the floorplan and scan check, the early constraint check and the equivalence check |
 | `make bench` | the eight bench runs in Verilator |
+| `make bench-NAME` | one bench run, also `register_sweep` and `register_reset_write`, which are outside `make bench` |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
 | `make synth floorplan grid scan place cts route eco fix finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/taranaki_ztm.toml` and the project's own checks |
