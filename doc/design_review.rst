@@ -139,7 +139,7 @@ row says so.
      - high
      - A clock gate's own clock pin is reached up to 220 ps before the flops it gates, so ``l2_wr_ready`` into the L2 write output's gate missed by 151 ps at SS in sign-off (run 10), however short its logic.
      - An input reaches a gate enable only as a ready, through one gate as the enable's last term. The L2 write output is gated in 32 slices of 36 flops, and placement holds the registers of every L2 output in the L2 band, so each gate drives a shallow tree beside the ready's pin. The other channel's handshake reaches only valid flops and pointers.
-     - sign-off slack check on the routed layout. Still open: run 30 misses by 9.3 ps over 10 endpoints (slack and electrical checks only; run 18: 28.4 ps over 37). No L2 write slice gate misses. What is left is ``rop_rsp_ready`` into the enable of the single ROP response gate, which sits high in the tree above 512 flops, ``write_issue`` into ``l2_wr_data`` and ``l2_rd_ready`` into the write queue's state. The fix stage gives each late gate its own OA21 enable beside it and the SLVT ICGx5, delays the clocks of late flops, and counts port budgets from the extracted clock tree (run record Runs 23 to 30). Thirty-two slices without the band, copies of the gates, a hold multiplexer in place of the gate enable, a clock buffer moved above the gate, ROP response slices in the ROP band and copies of the issue pointer were tried and made timing worse (run records 14, 15 and Runs 17 to 22).
+     - sign-off slack check on the routed layout. Still open: run 33 misses by 4.6 ps over 5 endpoints (slack, electrical and equiv checks only; run 30: 9.3 ps over 10; run 18: 28.4 ps over 37). No L2 write slice gate or ROP response gate misses. What is left is ``write_issue`` into ``l2_wr_data``, through an 8:1 select of the issue entry's waits, and ``l2_wr_ready`` into the write queue's state. The fix stage gives each late gate its own OA21 enable beside it and the SLVT ICGx5, delays the clocks of late flops, counts port budgets from the extracted clock tree, and takes out a buffer that only feeds a port buffer beside it (run records Runs 23 to 30 and Runs 32 to 34). The issue entry's waits in flops of their own took ``write_issue`` off the list but gave a worse layout from synthesis on (run 32). Thirty-two slices without the band, copies of the gates, a hold multiplexer in place of the gate enable, a clock buffer moved above the gate, ROP response slices in the ROP band and copies of the issue pointer were tried and made timing worse (run records 14, 15 and Runs 17 to 22).
    * - B1
      - low
      - A register read cut by ``rst_reg_n`` can be answered late by the clk side, from the aborted request's fields. With clk at 16 ns or 20 ns (clk_reg 4 ns), 15 of 300 new reads after the release returned the aborted read's value. From 0.68 to 12 ns none did.
@@ -147,6 +147,6 @@ row says so.
      - the resets run at clk 12 and 20 ns (the 20 ns case gave 15 wrong reads of 90 before the change) and the bench's ``register_sweep`` run from 0.68 to 100 ns, outside sign-off's list. Both pass.
    * - B2
      - low
-     - Found by reading the B1 fix, not by a test. With clk slower than a ``rst_reg_n`` pulse, clk can still act on a request cut by the reset, with whatever the port's field registers hold by then. The field registers load on every idle cycle, so if ``reg_write`` is high at that point, a write of ``reg_wdata`` to ``reg_index`` that nobody requested can take effect. The B1 sequence bit drops only the answer.
-     - None yet. The clock plan runs clk at 0.68 ns, where the request synchronizer clears within the reset's minimum length.
-     - None. Still open: a bench case would cut a read with ``rst_reg_n`` at clk 20 ns and hold a write's fields steady with ``reg_req`` low after the release.
+     - Found by reading the B1 fix and confirmed by a bench run. With clk at about 3 ns or slower (the clk side acts up to three clk cycles after the request rises, and the field registers load again one clk_reg cycle after the reset), clk can still act on a request cut by ``rst_reg_n``, with whatever the port's field registers hold by then. The field registers load on every idle cycle, so if ``reg_write`` is high at that point, a write of ``reg_wdata`` to ``reg_index`` that nobody requested can take effect. The B1 sequence bit drops only the answer.
+     - None yet. The clock plan runs clk at 0.68 ns, about four times faster than the first failing period. A fix would need the field registers to load only at a launch, so that the clk side never acts on fields that no request carried.
+     - The bench's ``register_reset_write`` run, outside sign-off's list, fails. It cuts a register read with ``rst_reg_n`` at its minimum length from each clk_reg cycle of the transfer, with a write's fields put on the port at the reset or at its release and ``reg_req`` low, and reads every clear value back. It finds 124 unrequested writes in 1,070 cut reads: none at clk 0.68, 1.5 and 2 ns, 1 at 3 ns, 5 at 4 ns, 9 at 6 ns, 35 at 12 ns and 74 at 20 ns. With the fields put on at the reset the write lands from 3 ns on, well below the reset's length, and with the fields put on at the release only at 12 and 20 ns. A tile cleared with the written index then reads with the unrequested value. The row stays open.

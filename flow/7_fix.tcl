@@ -397,6 +397,27 @@ proc enable_copy {block net place} {
   return $copy
 }
 
+# Return an inverted copy of a net, made once for each net and placed at
+# the given cell.
+proc enable_inverse {block net place} {
+  global enable_inverses
+  set name [$net getName]
+  if {[dict exists $enable_inverses $name]} {
+    return [dict get $enable_inverses $name]
+  }
+  set index [dict size $enable_inverses]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx4_ASAP7_75t_SL] late_enable_inverse_$index]
+  set inverse [odb::dbNet_create $block late_enable_inverse_${index}_net]
+  [$inverter findITerm A] connect $net
+  [$inverter findITerm Y] connect $inverse
+  lassign [$place getLocation] x y
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  dict set enable_inverses $name $inverse
+  return $inverse
+}
+
+set enable_inverses [dict create]
 set and_or_master [[ord::get_db] findMaster OA21x2_ASAP7_75t_SL]
 set fast_gate ICGx5_ASAP7_75t_SL
 set enable_copies [dict create]
@@ -404,16 +425,32 @@ set old_enables {}
 set rebuilt 0
 foreach gate $late_gates {
   lassign [enable_source [$gate findITerm ENA]] logic inversions
-  if {$logic eq "" || $inversions % 2 != 0} {
+  if {$logic eq ""} {
     puts "fix: enable of [$gate getName] left as it is"
     continue
   }
 
   # Collect the three inputs of the AND of an OR, each with the cell that its
   # copy stands beside. Setup repair may already have merged the two into
-  # one OA21, as in run 16, whose inputs are then taken as they are.
+  # one OA21, as in run 16, whose inputs are then taken as they are. An
+  # inverted OR of an inverted OR and a third input is the AND of the first
+  # OR with the third input inverted. The ROP response gate of run 30 took
+  # rop_rsp_ready through two OR2 cells and two inverters that way, 124 ps.
   set inputs {}
-  if {[string match OA21x* [[$logic getMaster] getName]]} {
+  set inverted_b 0
+  if {$inversions % 2 != 0} {
+    if {[string match OR2x* [[$logic getMaster] getName]]} {
+      foreach {pin other} {A B B A} {
+        lassign [enable_source [$logic findITerm $pin]] inner inner_inversions
+        if {$inner ne "" && $inner_inversions % 2 != 0 && [string match OR2x* [[$inner getMaster] getName]]} {
+          set inputs [list [[$inner findITerm A] getNet] $inner [[$inner findITerm B] getNet] $inner \
+            [[$logic findITerm $other] getNet] $logic]
+          set inverted_b 1
+          break
+        }
+      }
+    }
+  } elseif {[string match OA21x* [[$logic getMaster] getName]]} {
     foreach pin {A1 A2 B} {
       lappend inputs [[$logic findITerm $pin] getNet] $logic
     }
@@ -436,7 +473,11 @@ foreach gate $late_gates {
   set cell [odb::dbInst_create $block $and_or_master $name]
   set net [odb::dbNet_create $block ${name}_net]
   foreach pin {A1 A2 B} {input beside} $inputs {
-    [$cell findITerm $pin] connect [enable_copy $block $input $beside]
+    if {$pin eq "B" && $inverted_b} {
+      [$cell findITerm $pin] connect [enable_inverse $block $input $beside]
+    } else {
+      [$cell findITerm $pin] connect [enable_copy $block $input $beside]
+    }
   }
   [$cell findITerm Y] connect $net
   set enable [$gate findITerm ENA]
@@ -613,6 +654,127 @@ foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_
 }
 puts "fix: [dict size $changed] slow or hold cells on failing paths replaced"
 report_modes drivers
+
+# Take out a buffer that drives only another buffer beside it on a failing
+# path, and give the one left the larger drive of the two. In run 30 the
+# input l2_rd_ready reached its port buffer, a BUFx3, through a BUFx6f
+# placed 5 um from it, and the pair cost 47 ps of the port's budget.
+set fix(pair_distance_um) 10
+proc drive_strength {master} {
+  if {![regexp {x([0-9p]+)f?_ASAP7} $master -> drive]} {
+    return 0
+  }
+  set strength [string map {p .} $drive]
+  if {[string index $strength 0] eq "."} {
+    set strength 0$strength
+  }
+  return $strength
+}
+set pairs [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set first [sta::sta_to_db_inst $cell]
+    if {$first eq "NULL" || [$first isDoNotTouch] || [string match hold* [$first getName]]} continue
+    if {![regexp {^BUF} [[$first getMaster] getName]]} continue
+    set middle [[$first findITerm Y] getNet]
+    if {$middle eq "NULL" || [llength [$middle getBTerms]] > 0 || [llength [$middle getITerms]] != 2} continue
+    set second ""
+    foreach iterm [$middle getITerms] {
+      if {[$iterm getInst] ne $first} {
+        set second [$iterm getInst]
+      }
+    }
+    if {$second eq "" || [string match hold* [$second getName]]} continue
+
+    # a port buffer stays, but may take its port's net
+    set input [[$first findITerm A] getNet]
+    if {[$second isDoNotTouch] && ($input eq "NULL" || [llength [$input getBTerms]] == 0)} continue
+    if {![regexp {^BUF} [[$second getMaster] getName]]} continue
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    set distance [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($micron)}]
+    if {$distance > $fix(pair_distance_um)} continue
+    dict set pairs [$first getName] [$second getName]
+  }
+}
+set removed [dict create]
+dict for {first_name second_name} $pairs {
+  if {[dict exists $removed $first_name] || [dict exists $removed $second_name]} continue
+  set first [$block findInst $first_name]
+  set second [$block findInst $second_name]
+  set input [[$first findITerm A] getNet]
+  set middle [[$first findITerm Y] getNet]
+  set first_master [[$first getMaster] getName]
+  set second_master [[$second getMaster] getName]
+  set kept [$second isDoNotTouch]
+  $second setDoNotTouch 0
+  [$second findITerm A] disconnect
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $middle
+  [$second findITerm A] connect $input
+  if {[drive_strength $first_master] > [drive_strength $second_master]} {
+    replace_cell [get_cells [sta_name $second_name]] $first_master
+  }
+  $second setDoNotTouch $kept
+  dict set removed $first_name 1
+  puts "fix: buffer $first_name ($first_master) before $second_name ($second_master) removed"
+}
+puts "fix: [dict size $removed] buffers in side-by-side pairs removed"
+report_modes pairs
+
+# Give the flops that launch failing paths an earlier clock, where every
+# flop under the same leaf buffer has setup room at its input: the leaf
+# takes the next clock buffer size. In run 30 the decoder lanes and the
+# merge unit launched misses under BUFx4 and BUFx8 leaves whose other flops
+# had room to spare.
+set fix(leaf_room_ps) 10
+set leaves [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_property $path startpoint]
+  set cell [get_cells -quiet -of_objects $start]
+  if {$cell eq ""} continue
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set leaf [clock_driver [$inst findITerm CLK]]
+  if {$leaf ne ""} {
+    dict set leaves [$leaf getName] $leaf
+  }
+}
+set earlier 0
+dict for {name leaf} $leaves {
+  set master [[$leaf getMaster] getName]
+  set index [lsearch -exact $cts(buffers) $master]
+  if {$index < 0 || $index >= [llength $cts(buffers)] - 1} continue
+  set room 1
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $leaf} continue
+    if {![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} {
+      set room 0
+      break
+    }
+    foreach data [list D SI] {
+      set slack [get_property [get_pins [sta_name [$sink getName]]/$data] slack_max]
+      if {[string is double -strict $slack] && $slack < $fix(leaf_room_ps)} {
+        set room 0
+      }
+    }
+  }
+  if {!$room} {
+    puts "fix: leaf $name stays, a flop under it has less than $fix(leaf_room_ps) ps of setup"
+    continue
+  }
+  set bigger [lindex $cts(buffers) [expr {$index + 1}]]
+  replace_cell [get_cells [sta_name $name]] $bigger
+  puts "fix: leaf $name from $master to $bigger for earlier launches"
+  incr earlier
+}
+puts "fix: $earlier leaf clock buffers upsized"
+report_modes leaves
 
 # Return the driver of a net with one load and no port, or an empty string.
 proc single_load_driver {net} {
