@@ -114,7 +114,11 @@ Run 34 upsized 250 cells, and the stage's reading before the routed repair
 went from -32.2 to -35.1 ps, because the larger inputs slowed the gates
 before them on other failing paths. With the price of area raised, setup
 repair resized 8,248 cells and added 2,319 buffers, and the stage ended at
--16.0 ps and -242.3 ps TNS.
+-16.0 ps and -242.3 ps TNS. A last trial on run 33 upsized the slow cells
+of the paths still failing after the stage's routing one at a time, keeping
+each only where neither the worst slack nor the total got worse. It kept 5
+of 13, none on the worst path, and the stage read -11.8 ps against
+-11.9 ps, so it was not committed.
 
 The whole sign-off run on run 30
 --------------------------------
