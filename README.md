@@ -14,12 +14,13 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 **Status: not signed off.** The layout of record is run 33 (commit
 d5440db, run record Runs 32 to 34): the current RTL, run 18's placement,
 clock tree and routes, and the two routed repair stages. Sign-off was run
-on it with `--only slack,electrical,equiv`. Setup at SS in func and mbist
+on it with `--only slack,electrical,equiv` and `--only gatesim`. Setup at SS in func and mbist
 misses by 4.6 ps over 5 endpoints, `write_issue` into the L2 write data
 registers and `l2_wr_ready` into the write queue's state, and is listed in
 `signoff/pending`. Hold and the slew, capacitance and fanout limits are met
-in every mode and corner, and the routed netlist is proved equal to the
-RTL. The project's own checks pass on run 33.
+in every mode and corner, the routed netlist is proved equal to the RTL,
+and the bench passes on it, MBIST included. The project's own checks pass
+on run 33.
 The last whole sign-off run was made on run 30 (commit 42aab39, whose
 flow inputs equal run 30's), the layout before the changes of runs 31 and
 33 to the fix stage. It ended SIGNOFF OPEN with 27 checks passed, the timing audit
@@ -42,7 +43,7 @@ The figures below come from run 33 unless the table names another run.
 | static IR drop | at most 2.4% at the workload's power | sign-off: 1.42% (9.93 mV) at 246.8 mW (an estimate, the macros' power is typical-only) | run 30, whole sign-off run |
 | scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,792 or 2,793 flops, 4 lockup latches; shift simulation through every chain passes on the final netlist | run 33, `check-scan-shift` |
 | scan capture | faults on clock-gate enables detectable | 1,116 of 1,116 detected on the final netlist (372 gates) | run 33, `check-scan-capture` |
-| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | run 30, whole sign-off run (gatesim) |
+| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | run 33 sign-off (gatesim); run 30, whole sign-off run |
 | sector rate | 100% | 100% | bench `stream` run |
 | cleared read latency | at most 6 cycles | 5 | bench `latency` run |
 | cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 109,176 synthesized, 147,962 final (run 11: 131,373 placed) | runs 01, 11 and 33 |
@@ -61,9 +62,10 @@ design, grid, bench, coverage, crossings, equiv, macros, lvs, rtl,
 parasitics, electrical, corners, power, gatesim, ir, routing, drc, mutants,
 the timing audit (exceptions, clocks, constrained, sdc) and goals, 27 in
 all.
-In the partial sign-off run on run 33 (`--only slack,electrical,equiv`):
-equiv, electrical and every slack item but setup at SS in func and mbist.
-The fix stage changed cells and routes after run 30, so gatesim, drc, lvs,
+In the partial sign-off runs on run 33 (`--only slack,electrical,equiv`
+and `--only gatesim`): equiv, electrical, gatesim (16 of 16, MBIST on the
+final netlist included) and every slack item but setup at SS in func and
+mbist. The fix stage changed cells and routes after run 30, so drc, lvs,
 ir, routing and the timing audit were not run on run 33's database.
 The project's own checks (`make signoff-own`) all pass on run 33: scan
 shift through every chain, scan capture (1,116 of 1,116 clock-gate enable
