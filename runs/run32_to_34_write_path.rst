@@ -162,9 +162,11 @@ What failed or went unchecked
 
 * Setup is not met in run 33: -4.6 ps over 5 endpoints in func and mbist
   at SS, listed in ``signoff/pending``.
-* On run 33 only equiv, electrical, slack and gatesim were run, besides
-  the own checks (``--only gatesim`` passed 16 of 16 in 1,715 s, MBIST on
-  the final netlist included). The other checks ran on run 30 in the whole
-  run above. The fix stage changed cells and routes, so drc, lvs, ir,
-  routing and the timing audit were not run on run 33's database.
+* On run 33 only equiv, electrical, slack, gatesim, power, ir and lvs were
+  run, besides the own checks. ``--only gatesim`` passed 16 of 16 in
+  1,715 s, MBIST on the final netlist included, and ``--only power,ir,lvs``
+  passed all three, with a static IR drop of 1.42% (9.92 mV) at 246.6 mW.
+  The other checks ran on run 30 in the whole run above. The fix stage
+  changed cells and routes, so drc, routing and the timing audit were not
+  run on run 33's database.
 * Runs 32 and 34 had no sign-off, equivalence or own check.

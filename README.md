@@ -14,13 +14,14 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 **Status: not signed off.** The layout of record is run 33 (commit
 d5440db, run record Runs 32 to 34): the current RTL, run 18's placement,
 clock tree and routes, and the two routed repair stages. Sign-off was run
-on it with `--only slack,electrical,equiv` and `--only gatesim`. Setup at SS in func and mbist
+on it with `--only slack,electrical,equiv`, `--only gatesim` and
+`--only power,ir,lvs`. Setup at SS in func and mbist
 misses by 4.6 ps over 5 endpoints, `write_issue` into the L2 write data
 registers and `l2_wr_ready` into the write queue's state, and is listed in
 `signoff/pending`. Hold and the slew, capacitance and fanout limits are met
 in every mode and corner, the routed netlist is proved equal to the RTL,
-and the bench passes on it, MBIST included. The project's own checks pass
-on run 33.
+the bench passes on it, MBIST included, and LVS, power and the static IR
+drop pass. The project's own checks pass on run 33.
 The last whole sign-off run was made on run 30 (commit 42aab39, whose
 flow inputs equal run 30's), the layout before the changes of runs 31 and
 33 to the fix stage. It ended SIGNOFF OPEN with 27 checks passed, the timing audit
@@ -40,16 +41,16 @@ The figures below come from run 33 unless the table names another run.
 | clock insertion | at most 380 ps, func, SS | 375.5 ps latest on the extracted wires (`check-insertion` passes) | run 33 |
 | SLVT share | at most 28% of cells | 15.7% of 147,962 cells | run 33, `check-slvt` |
 | floorplan | 1:1.4, 63% starting utilization | core 216.38 x 302.94 um at 63% with scan flops, die 218.54 x 305.10 um (`check-floorplan` reads the rows as 216.38 x 302.67 um) | runs 11 to 33 |
-| static IR drop | at most 2.4% at the workload's power | sign-off: 1.42% (9.93 mV) at 246.8 mW (an estimate, the macros' power is typical-only) | run 30, whole sign-off run |
+| static IR drop | at most 2.4% at the workload's power | sign-off: 1.42% (9.92 mV) at 246.6 mW (an estimate, the macros' power is typical-only) | run 33 sign-off (partial); run 30, whole sign-off run: 1.42% at 246.8 mW |
 | scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,792 or 2,793 flops, 4 lockup latches; shift simulation through every chain passes on the final netlist | run 33, `check-scan-shift` |
 | scan capture | faults on clock-gate enables detectable | 1,116 of 1,116 detected on the final netlist (372 gates) | run 33, `check-scan-capture` |
 | MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | run 33 sign-off (gatesim); run 30, whole sign-off run |
 | sector rate | 100% | 100% | bench `stream` run |
 | cleared read latency | at most 6 cycles | 5 | bench `latency` run |
 | cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 109,176 synthesized, 147,962 final (run 11: 131,373 placed) | runs 01, 11 and 33 |
-| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason (1,548 lines and 650 branches at 37ce8d1) | run 30, whole sign-off run; CI at 9c10459 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; with `--seed 2`, 28 of 30, 19 of 20 (at 128c44d); every survivor is explained in `runs/mutant_survivors.rst` | run 30, whole sign-off run, the same four survivors as at 821563d; CI at 9c10459 |
-| equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off; sign-off equiv passes | run 33 sign-off (partial), CI at 9c10459 |
+| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason (1,548 lines and 650 branches at 37ce8d1) | run 30, whole sign-off run; CI at 738095f |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; with `--seed 2`, 28 of 30, 19 of 20 (at 128c44d); every survivor is explained in `runs/mutant_survivors.rst` | run 30, whole sign-off run, the same four survivors as at 821563d; CI at 738095f |
+| equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off; sign-off equiv passes | run 33 sign-off (partial), CI at 738095f |
 
 ## What is closed and what is open
 
@@ -62,16 +63,18 @@ design, grid, bench, coverage, crossings, equiv, macros, lvs, rtl,
 parasitics, electrical, corners, power, gatesim, ir, routing, drc, mutants,
 the timing audit (exceptions, clocks, constrained, sdc) and goals, 27 in
 all.
-In the partial sign-off runs on run 33 (`--only slack,electrical,equiv`
-and `--only gatesim`): equiv, electrical, gatesim (16 of 16, MBIST on the
-final netlist included) and every slack item but setup at SS in func and
-mbist. The fix stage changed cells and routes after run 30, so drc, lvs,
-ir, routing and the timing audit were not run on run 33's database.
+In the partial sign-off runs on run 33 (`--only slack,electrical,equiv`,
+`--only gatesim` and `--only power,ir,lvs`): equiv, electrical, gatesim
+(16 of 16, MBIST on the final netlist included), power, ir, lvs and every
+slack item but setup at SS in func and mbist. The fix stage changed cells
+and routes after run 30, so drc, routing and the timing audit were not run
+on run 33's database.
 The project's own checks (`make signoff-own`) all pass on run 33: scan
 shift through every chain, scan capture (1,116 of 1,116 clock-gate enable
 faults detected), the floorplan and scan targets, the BIST select paths,
 insertion delay, the SLVT share and the four-state reset run.
-CI (`.ci/run` with an empty HOME) passes all 12 steps at commit 9c10459,
+CI (`.ci/run` with an empty HOME) passes all 12 steps at commits 9c10459
+and 738095f,
 including lock, design, bench, coverage and mutants. The flow runs from
 RTL to GDS with two repair stages on the routed wires, and CI runs it
 through detailed routing.
