@@ -13,17 +13,17 @@ export PLATFORM_DIR LANES RTL_FILES FLOW_DIR SYNTH_DIR NETLIST
 include $(sort $(wildcard mk/*.mk))
 include tools/tools.mk
 
-.PHONY: help synth floorplan grid scan place cts route eco fix finish flow \
+.PHONY: help synth floorplan grid scan place cts route eco fix trim finish flow \
         check-floorplan check-select test-floorplan-check ir run-row picture probe-route congestion-picture clean-flow FORCE
 
 help:
 	@echo "Layout flow, each stage after the ones before it:"
-	@echo "  make synth floorplan grid scan place cts route eco fix finish   (LANES=$(LANES))"
+	@echo "  make synth floorplan grid scan place cts route eco fix trim finish   (LANES=$(LANES))"
 	@echo "  make check-floorplan check-select test-floorplan-check ir run-row picture probe-route congestion-picture"
 
 # Stages and the files whose content each one reads. A stage is redone when
 # the content of its inputs or of the stage before it changes.
-FLOW_STAGES := 1_synth 2_floorplan 3_grid 4_scan 5_place 6_cts 7_route 7_eco 7_fix 8_finish
+FLOW_STAGES := 1_synth 2_floorplan 3_grid 4_scan 5_place 6_cts 7_route 7_eco 7_fix 7_trim 8_finish
 FLOW_BASE := flow/common.tcl flow/settings/platform.tcl $(sort $(wildcard constraints/*.sdc)) tools/tools.mk $(layout_options)
 FLOW_SETTINGS := $(sort $(wildcard flow/settings/*.tcl))
 1_synth_INPUTS := $(RTL_FILES) tools/synth.tcl flow/1_synth.tcl
@@ -35,6 +35,7 @@ FLOW_SETTINGS := $(sort $(wildcard flow/settings/*.tcl))
 7_route_INPUTS := flow/7_route.tcl
 7_eco_INPUTS := flow/7_eco.tcl
 7_fix_INPUTS := flow/7_fix.tcl
+7_trim_INPUTS := flow/7_trim.tcl
 8_finish_INPUTS := flow/8_finish.tcl
 
 # Write a stage's input hash, touching the file only when the hash changes.
@@ -54,7 +55,8 @@ $(eval $(call stage_stamp,6_cts,5_place))
 $(eval $(call stage_stamp,7_route,6_cts))
 $(eval $(call stage_stamp,7_eco,7_route))
 $(eval $(call stage_stamp,7_fix,7_eco))
-$(eval $(call stage_stamp,8_finish,7_fix))
+$(eval $(call stage_stamp,7_trim,7_fix))
+$(eval $(call stage_stamp,8_finish,7_trim))
 
 # Run one layout stage and keep its log.
 define layout_stage
@@ -93,7 +95,10 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.hash $(FLOW_DIR)/7_route.odb
 $(FLOW_DIR)/7_fix.odb: $(FLOW_DIR)/7_fix.hash $(FLOW_DIR)/7_eco.odb
 	$(call layout_stage,7_fix)
 
-$(FLOW_DIR)/8_finish.odb: $(FLOW_DIR)/8_finish.hash $(FLOW_DIR)/7_fix.odb
+$(FLOW_DIR)/7_trim.odb: $(FLOW_DIR)/7_trim.hash $(FLOW_DIR)/7_fix.odb
+	$(call layout_stage,7_trim)
+
+$(FLOW_DIR)/8_finish.odb: $(FLOW_DIR)/8_finish.hash $(FLOW_DIR)/7_trim.odb
 	$(call layout_stage,8_finish)
 
 # Time a stage in a mode.
@@ -117,6 +122,7 @@ cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/7_route.odb
 eco: $(FLOW_DIR)/7_eco.odb
 fix: $(FLOW_DIR)/7_fix.odb
+trim: $(FLOW_DIR)/7_trim.odb
 finish: $(FLOW_DIR)/8_finish.odb $(FLOW_DIR)/8_finish.gds
 flow: finish
 

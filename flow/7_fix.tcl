@@ -1040,3 +1040,6 @@ report_modes final
 set_scan_en_case switching
 report_check_types -max_slew -max_capacitance -violators
 set_scan_en_case held
+
+# keep the extracted wires for the trim stage
+write_spef $flow_dir/7_fix.spef

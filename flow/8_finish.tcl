@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage $flow_dir/7_fix.odb {ss ff}
+load_stage $flow_dir/7_trim.odb {ss ff}
 
 # fill the rows and tie the new cells to the grid
 filler_placement $finish(fill_cells)

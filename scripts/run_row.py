@@ -8,7 +8,7 @@ import re
 import subprocess
 import sys
 
-STAGES = ["1_synth", "2_floorplan", "3_grid", "4_scan", "5_place", "6_cts", "7_route", "7_eco", "7_fix", "8_finish"]
+STAGES = ["1_synth", "2_floorplan", "3_grid", "4_scan", "5_place", "6_cts", "7_route", "7_eco", "7_fix", "7_trim", "8_finish"]
 
 
 def main():

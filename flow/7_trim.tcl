@@ -1,0 +1,167 @@
+# Stage 7t: clock delay trim on the routed database
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage $flow_dir/7_fix.odb {ss ff} $cts(modes)
+
+# Time the wires that the fix stage extracted. Extracting here would drop the
+# router's patches from the database that this stage writes.
+read_spef $flow_dir/7_fix.spef
+foreach mode $cts(modes) {
+  set_mode $mode
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $cts(modes) 0]
+
+# Print the worst slacks of every mode.
+proc report_modes {label} {
+  global cts
+  foreach mode $cts(modes) {
+    puts [format "trim: %s %s wns_ps %.1f tns_ps %.1f hold_ps %.1f" $label $mode \
+      [worst_slack -max -scene ${mode}_ss] [total_negative_slack -max -scene ${mode}_ss] [worst_slack -min -scene ${mode}_ff]]
+  }
+}
+
+# Return a register clock pin's latency in a scene, midway between early
+# and late, as the port budgets count it.
+proc mid_latency {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "trim: no rising clk arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Return the worst setup slack of the paths that a flop launches, in ps.
+proc launch_slack {flop} {
+  set worst 1e9
+  foreach output [get_pins -of_objects $flop -filter "direction == output"] {
+    set value [get_property $output slack_max]
+    if {[string is double -strict $value]} {
+      set worst [expr {min($worst, $value)}]
+    }
+  }
+  return $worst
+}
+
+report_modes before
+
+# Give the skew buffer of each flop that misses setup, or nearly, a slower
+# threshold voltage. The fix stage delays a flop's clock by whole BUFx4
+# cells of about 25 ps, and in run 33 five endpoints under such buffers
+# missed by 0.3 to 4.6 ps in sign-off. The LVT and RVT twins of an SLVT
+# buffer add about 5 and 14 ps with the same footprint and pins, so the
+# wires stay as routed. The flop must keep setup room on the paths it
+# launches, hold room at its inputs, and a clock within the sign-off window
+# of the mean arrival that holds registers on port paths (34 ps at SS and
+# FF), less a margin. Slacks here read up to 7 ps below sign-off's on some
+# paths and above it on others, so endpoints within a few ps of zero count
+# too. Leaf buffers shared by many flops stay as they are, since a slower
+# leaf also slows the edge at every flop under it.
+set trim(target_ps) 3
+set trim(window_ps) 32
+set trim(launch_room_ps) 5
+set trim(hold_room_ps) 10
+set trim(slower) {SL L R}
+set means [dict create]
+foreach scene {func_ss func_ff} {
+  dict set means $scene [mean_clock_arrival clk $scene]
+}
+
+# Return the flops under a clock buffer, or an empty list if anything else
+# hangs on it.
+proc buffer_flops {driver} {
+  set flops {}
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $driver} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} {
+      return {}
+    }
+    lappend flops [get_cells [sta_name [$sink getName]]]
+  }
+  return $flops
+}
+
+# Quote a hierarchical instance name for get_cells.
+proc sta_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# Tell whether every flop under a buffer keeps its room.
+proc flops_in_bounds {flops} {
+  global trim means
+  foreach flop $flops {
+    set clock_pin [get_pins -of_objects $flop -filter "name == CLK"]
+    dict for {scene mean} $means {
+      if {abs([mid_latency $clock_pin $scene] - $mean) > $trim(window_ps)} {
+        return 0
+      }
+    }
+    if {[launch_slack $flop] < $trim(launch_room_ps)} {
+      return 0
+    }
+    foreach input [get_pins -of_objects $flop -filter "name == D || name == SI"] {
+      set value [get_property $input slack_min]
+      if {[string is double -strict $value] && $value < $trim(hold_room_ps)} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set trimmed 0
+foreach path [find_timing_paths -path_delay max -scene func_ss -group_path_count 200 -endpoint_path_count 1 -slack_max $trim(target_ps)] {
+  set pin [get_property $path endpoint]
+  set flop [get_cells -quiet -of_objects $pin]
+  if {$flop eq ""} continue
+  set flop_name [get_full_name $flop]
+  set clock_pin [get_pins -quiet -of_objects $flop -filter "name == CLK"]
+  if {$clock_pin eq ""} continue
+
+  # take a clock buffer that clocks this flop alone
+  set driver ""
+  foreach iterm [[[sta::sta_to_db_pin $clock_pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts [format "trim: %s at %.1f ps, no clock buffer above it" $flop_name [get_property $path slack]]
+    continue
+  }
+  set flops [buffer_flops $driver]
+  if {[llength $flops] != 1} {
+    puts [format "trim: %s at %.1f ps, %s clocks other cells too" $flop_name [get_property $path slack] [$driver getName]]
+    continue
+  }
+
+  # Try each slower twin in turn, and keep the first that brings the
+  # endpoint to the target, or else the slowest that stays in bounds.
+  set original [[$driver getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $original -> base flavor]} continue
+  set kept $original
+  foreach next [lrange $trim(slower) [expr {[lsearch -exact $trim(slower) $flavor] + 1}] end] {
+    replace_cell [get_cells [sta_name [$driver getName]]] $base$next
+    if {![flops_in_bounds $flops]} break
+    set kept $base$next
+    if {[get_property $pin slack_max] >= $trim(target_ps)} break
+  }
+  replace_cell [get_cells [sta_name [$driver getName]]] $kept
+  puts [format "trim: %s under %s from %s to %s, setup %.1f ps, clock %+.1f ps from the mean at SS" \
+    $flop_name [$driver getName] $original $kept [get_property $pin slack_max] \
+    [expr {[mid_latency $clock_pin func_ss] - [dict get $means func_ss]}]]
+  if {$kept ne $original} {
+    incr trimmed
+  }
+}
+puts "trim: $trimmed skew buffers given a slower threshold voltage"
+report_modes after
+
+# write the database, with the routes as they were
+write_db $flow_dir/7_trim.odb
+write_def $flow_dir/7_trim.def
