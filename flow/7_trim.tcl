@@ -3,6 +3,9 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 load_stage $flow_dir/7_fix.odb {ss ff} $cts(modes)
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
+set block [ord::get_db_block]
 
 # Time the wires that the fix stage extracted. Extracting here would drop the
 # router's patches from the database that this stage writes.
@@ -48,6 +51,56 @@ proc launch_slack {flop} {
 }
 
 report_modes before
+set trim(target_ps) 3
+set trim(hold_room_ps) 10
+
+# Quote a hierarchical instance name for get_cells.
+proc sta_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# Give the port buffer of each input whose paths still miss setup, or
+# nearly, the stronger buffer that serves its paths best, where hold at the
+# port keeps its room. In run 35 the BUFx3 of l2_wr_ready took 27 ps to
+# drive its 5.5 fF, and the two inputs that it shares out run into the write
+# queue's state. The larger buffer is placed beside the old one and its two
+# nets are routed again. The other cells stay where they are.
+set trim(port_buffers) {BUFx4f BUFx6f}
+global_route -start_incremental
+set resized {}
+foreach path [find_timing_paths -path_delay max -scene func_ss -group_path_count 200 -endpoint_path_count 1 -slack_max $trim(target_ps)] {
+  set start [get_property $path startpoint]
+  if {[get_ports -quiet [get_full_name $start]] eq ""} continue
+  set port [get_ports [get_full_name $start]]
+  set port_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+  set loads [$port_net getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {[lsearch -exact $resized $buffer] >= 0 || ![string match BUF* [[$buffer getMaster] getName]]} continue
+  set original [[$buffer getMaster] getName]
+  if {![regexp {^BUF[^_]*(_ASAP7_75t_[A-Z]+)$} $original -> suffix]} continue
+  set cell [get_cells [sta_name [$buffer getName]]]
+  set kept_touch [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  set best $original
+  set best_slack [get_property $port slack_max]
+  foreach candidate $trim(port_buffers) {
+    replace_cell $cell $candidate$suffix
+    set slack [get_property $port slack_max]
+    if {$slack > $best_slack && [get_property $port slack_min] >= $trim(hold_room_ps)} {
+      set best $candidate$suffix
+      set best_slack $slack
+    }
+  }
+  replace_cell $cell $best
+  $buffer setDoNotTouch $kept_touch
+  puts [format "trim: port buffer %s of %s from %s to %s, setup %.1f ps" [$buffer getName] [get_full_name $port] $original $best $best_slack]
+  if {$best ne $original} {
+    lappend resized $buffer
+  }
+}
+puts "trim: [llength $resized] port buffers resized"
+report_modes ports
 
 # Give the skew buffer of each flop that misses setup, or nearly, a slower
 # threshold voltage. The fix stage delays a flop's clock by whole BUFx4
@@ -61,10 +114,8 @@ report_modes before
 # paths and above it on others, so endpoints within a few ps of zero count
 # too. Leaf buffers shared by many flops stay as they are, since a slower
 # leaf also slows the edge at every flop under it.
-set trim(target_ps) 3
 set trim(window_ps) 32
 set trim(launch_room_ps) 5
-set trim(hold_room_ps) 10
 set trim(slower) {SL L R}
 set means [dict create]
 foreach scene {func_ss func_ff} {
@@ -84,11 +135,6 @@ proc buffer_flops {driver} {
     lappend flops [get_cells [sta_name [$sink getName]]]
   }
   return $flops
-}
-
-# Quote a hierarchical instance name for get_cells.
-proc sta_name {name} {
-  string map {[ \\[ ] \\]} $name
 }
 
 # Tell whether every flop under a buffer keeps its room.
@@ -162,6 +208,45 @@ foreach path [find_timing_paths -path_delay max -scene func_ss -group_path_count
 puts "trim: $trimmed skew buffers given a slower threshold voltage"
 report_modes after
 
-# write the database, with the routes as they were
+# Legalize the resized port buffers with every other cell held in place.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $resized $inst] >= 0} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# route the nets of the resized buffers again
+set rerouted 0
+foreach buffer $resized {
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "trim: $rerouted nets to route again"
+global_route -end_incremental
+if {$rerouted > 0} {
+  lassign [split $route(signal_layers) -] bottom top
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -droute_end_iter $route(max_iterations) \
+    -output_drc $report_dir/7_trim_drc.rpt
+  set report [open $report_dir/7_trim_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  puts "trim: routing leaves $violations violations"
+}
+
+# write the database, without extraction, which drops the router's patches
 write_db $flow_dir/7_trim.odb
 write_def $flow_dir/7_trim.def
