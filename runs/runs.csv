@@ -127,3 +127,8 @@ run33,2026-12-25,d5440db,signoff,func,-4.6,-11.0,4.8,-,-,26941.3,147962,15.7
 run33,2026-12-25,d5440db,signoff,mbist,-4.6,-11.0,4.8,-,-,26941.3,147962,15.7
 run33,2026-12-25,d5440db,signoff,shift,2111.2,0.0,4.8,-,-,26941.3,147962,15.7
 run34,2026-12-25,-,7_fix,func,-19.1,-324.4,10.1,-,0,-,-,-
+run35,2026-12-25,6cb159f,7_trim,func,-1.2,-2.3,10.1,-,0,-,-,-
+run35,2026-12-25,6cb159f,7_trim,mbist,-1.2,-2.3,10.1,-,0,-,-,-
+run35,2026-12-25,c78318f,signoff,func,0.4,0.0,4.8,-,0,26941.3,147962,15.7
+run35,2026-12-25,c78318f,signoff,mbist,0.4,0.0,4.8,-,0,26941.3,147962,15.7
+run35,2026-12-25,c78318f,signoff,shift,2111.2,0.0,4.8,-,0,26941.3,147962,15.7

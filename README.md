@@ -9,48 +9,46 @@ partly written or evicted, and passes all other traffic to the L2 in a
 coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 24 macros, an IEEE 1149.1 TAP and 16 scan chains.
 
-![layout of run 33](doc/layout.png)
+![layout of run 35](doc/layout.png)
 
-**Status: not signed off.** The layout of record is run 33 (commit
-d5440db, run record Runs 32 to 34): the current RTL, run 18's placement,
-clock tree and routes, and the two routed repair stages. Sign-off was run
-on it with `--only slack,electrical,equiv`, `--only gatesim` and
-`--only power,ir,lvs`. Setup at SS in func and mbist
-misses by 4.6 ps over 5 endpoints, `write_issue` into the L2 write data
-registers and `l2_wr_ready` into the write queue's state, and is listed in
-`signoff/pending`. Hold and the slew, capacitance and fanout limits are met
-in every mode and corner, the routed netlist is proved equal to the RTL,
-the bench passes on it, MBIST included, and LVS, power and the static IR
-drop pass. The project's own checks pass on run 33.
-The last whole sign-off run was made on run 30 (commit 42aab39, whose
-flow inputs equal run 30's), the layout before the changes of runs 31 and
-33 to the fix stage. It ended SIGNOFF OPEN with 27 checks passed, the timing audit
-included, and only slack open: setup at -9.3 ps over 10 endpoints, led by
-`rop_rsp_ready` into the ROP response gate, which no longer misses in
-run 33.
-The figures below come from run 33 unless the table names another run.
+**Status: signed off.** The layout of record is run 35 (commit c78318f, run
+record Run 35): the current RTL, run 18's placement, clock tree and
+routes, the two routed repair stages and a trim stage that gives 17 clock
+skew buffers a slower threshold voltage and the port buffer of
+`l2_wr_ready` a stronger drive. The whole sign-off run
+(`make signoff SIGNOFF_FLAGS="--record -j 6"`, started at c78318f)
+ended:
+
+    SIGNOFF PASS taranaki_ztm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is met in every mode and corner, by 0.4 ps at SS in func and mbist
+(`write_issue` into `l2_wr_data[533]`), and the registers on port paths
+lie within 33.9 ps of the mean clock arrival, against sign-off's 34 ps.
+The project's own checks all pass on run 35. Review row B2 stays open, with
+a failing bench run outside sign-off's list (see below). The figures below
+come from that run unless the table names another.
 
 ## Targets and results
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk setup | 680 ps at SS, 0.63 V, 100 C, every mode at SS and FF | sign-off: func and mbist -4.6 ps at SS (5 endpoints, -0.011 ns), +68.4 ps at TT, +78.7 ps at FF; shift +2,111 ps at SS | run 33 sign-off (partial) |
-| hold | every mode at SS and FF | sign-off: 4.8 ps at FF, 18.3 ps at SS, 15.7 ps at TT, in every mode | run 33 sign-off (partial) |
-| slew and load | the cells' limits (0.32 ns slew) in every mode and corner | sign-off: slew, capacitance and fanout met, 19 of 19 items | run 33 sign-off (partial) |
+| clk setup | 680 ps at SS, 0.63 V, 100 C, every mode at SS and FF | sign-off: func and mbist +0.4 ps at SS, +68.4 ps at TT, +78.7 ps at FF; shift +2,111 ps at SS | run 35 sign-off |
+| hold | every mode at SS and FF | sign-off: 4.8 ps at FF, 15.2 ps at SS, 15.7 ps at TT, in every mode | run 35 sign-off |
+| slew and load | the cells' limits (0.32 ns slew) in every mode and corner | sign-off: slew, capacitance and fanout met, 19 of 19 items | run 35 sign-off |
 | placed setup | within 5% of the period (-34 ps) | func and mbist -3.0 ps, shift +2,159 ps | run 11 placement |
-| clock insertion | at most 380 ps, func, SS | 375.5 ps latest on the extracted wires (`check-insertion` passes) | run 33 |
-| SLVT share | at most 28% of cells | 15.7% of 147,962 cells | run 33, `check-slvt` |
-| floorplan | 1:1.4, 63% starting utilization | core 216.38 x 302.94 um at 63% with scan flops, die 218.54 x 305.10 um (`check-floorplan` reads the rows as 216.38 x 302.67 um) | runs 11 to 33 |
-| static IR drop | at most 2.4% at the workload's power | sign-off: 1.42% (9.92 mV) at 246.6 mW (an estimate, the macros' power is typical-only) | run 33 sign-off (partial); run 30, whole sign-off run: 1.42% at 246.8 mW |
-| scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,792 or 2,793 flops, 4 lockup latches; shift simulation through every chain passes on the final netlist | run 33, `check-scan-shift` |
-| scan capture | faults on clock-gate enables detectable | 1,116 of 1,116 detected on the final netlist (372 gates) | run 33, `check-scan-capture` |
-| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | run 33 sign-off (gatesim); run 30, whole sign-off run |
+| clock insertion | at most 380 ps, func, SS | 375.5 ps latest on the extracted wires (`check-insertion` passes) | run 35 |
+| SLVT share | at most 28% of cells | 15.7% of 147,962 cells | run 35, `check-slvt` |
+| floorplan | 1:1.4, 63% starting utilization | core 216.38 x 302.94 um at 63% with scan flops, die 218.54 x 305.10 um (`check-floorplan` reads the rows as 216.38 x 302.67 um) | runs 11 to 35 |
+| static IR drop | at most 2.4% at the workload's power | sign-off: 1.42% (9.92 mV) at 246.6 mW (an estimate, the macros' power is typical-only) | run 35 sign-off |
+| scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,792 or 2,793 flops, 4 lockup latches; shift simulation through every chain passes on the final netlist | run 35, `check-scan-shift` |
+| scan capture | faults on clock-gate enables detectable | 1,116 of 1,116 detected on the final netlist (372 gates) | run 35, `check-scan-capture` |
+| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | run 35 sign-off (gatesim) |
 | sector rate | 100% | 100% | bench `stream` run |
 | cleared read latency | at most 6 cycles | 5 | bench `latency` run |
-| cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 109,176 synthesized, 147,962 final (run 11: 131,373 placed) | runs 01, 11 and 33 |
-| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason (1,548 lines and 650 branches at 37ce8d1) | run 30, whole sign-off run; CI at 738095f |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; with `--seed 2`, 28 of 30, 19 of 20 (at 128c44d); every survivor is explained in `runs/mutant_survivors.rst` | run 30, whole sign-off run, the same four survivors as at 821563d; CI at 738095f |
-| equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off; sign-off equiv passes | run 33 sign-off (partial), CI at 738095f |
+| cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 109,152 synthesized, 147,962 final (run 11: 131,373 placed) | runs 01, 11 and 35 |
+| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | run 35 sign-off; CI at c78318f |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20, the same four survivors as in run 30; with `--seed 2`, 28 of 30, 19 of 20 (at 128c44d); every survivor is explained in `runs/mutant_survivors.rst` | run 35 sign-off; CI at c78318f |
+| equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off; sign-off equiv passes | run 35 sign-off, CI at c78318f |
 
 ## What is closed and what is open
 
@@ -58,26 +56,24 @@ Closed: the specification and interface documents, the design review table,
 two Murphi protocol models (`make model`, both pass), the RTL of every unit at
 LANES = 8, and the self-checking bench (eight runs, all pass, 7.4 s together
 on RTL; the resets run also passes in the four-state simulator).
-In the whole sign-off run on run 30: lock, size, placement, structure,
-design, grid, bench, coverage, crossings, equiv, macros, lvs, rtl,
-parasitics, electrical, corners, power, gatesim, ir, routing, drc, mutants,
-the timing audit (exceptions, clocks, constrained, sdc) and goals, 27 in
-all.
-In the partial sign-off runs on run 33 (`--only slack,electrical,equiv`,
-`--only gatesim` and `--only power,ir,lvs`): equiv, electrical, gatesim
-(16 of 16, MBIST on the final netlist included), power, ir, lvs and every
-slack item but setup at SS in func and mbist. The fix stage changed cells
-and routes after run 30, so drc, routing and the timing audit were not run
-on run 33's database.
-The project's own checks (`make signoff-own`) all pass on run 33: scan
+In the whole sign-off run on run 35: lock, size, placement, structure,
+design, grid, bench, coverage, crossings, rtl, equiv, lvs, macros, gatesim,
+power, parasitics, electrical, slack, corners, ir, drc, routing, mutants,
+the timing audit (exceptions, clocks, constrained, sdc) and goals, 28 in
+all. Frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge (no frozen database, no antenna rules in the kit, no rebuilt view,
+one level).
+The project's own checks (`make signoff-own`) all pass on run 35: scan
 shift through every chain, scan capture (1,116 of 1,116 clock-gate enable
 faults detected), the floorplan and scan targets, the BIST select paths,
 insertion delay, the SLVT share and the four-state reset run.
-CI (`.ci/run` with an empty HOME) passes all 12 steps at commits 9c10459
-and 738095f,
+`make handoff` builds the hand-off views (GDS, LEF, Liberty at each
+corner, netlist, SPEF, SDC of each mode and the scan chain definition)
+from run 35, and their check passes.
+CI (`.ci/run` with an empty HOME) passes all 12 steps at commit c78318f,
 including lock, design, bench, coverage and mutants. The flow runs from
-RTL to GDS with two repair stages on the routed wires, and CI runs it
-through detailed routing.
+RTL to GDS with three stages on the routed wires (two repair stages and
+the clock delay trim), and CI runs it through detailed routing.
 
 The RTL is frozen from commit 5b4da68. A later RTL change needs a reason from
 a report, a review finding or a failing test, recorded in `runs/`.
@@ -93,36 +89,27 @@ L2 write entry at `write_issue` in flops of their own, passed the bench and
 a proof but gave a worse layout from synthesis on (run 32). It is kept in
 the history (commit 2635d46) by a merge that takes none of it.
 
-Review row B2 stays open, and its test fails as a listed miss:
-`make bench-register_reset_write`, outside `make bench` and sign-off's
-list, cuts register reads with `rst_reg_n` and finds 124 writes that nobody
-requested in 1,070 cut reads, from clk at 3 ns on. None occurs at the clock
-plan's 0.68 ns, nor at 1.5 or 2 ns.
+Open:
 
-Open, each listed in `signoff/pending`:
-
-- Setup at SS in func and mbist: -4.6 ps over 5 endpoints (review row
-  L1). Three are `write_issue` into the L2 write data registers, which
-  spend about 250 ps on an 8:1 select of the issue entry's waits before
-  the beat's select reaches the 1,024 data bits. The other two are
-  `l2_wr_ready` into `write_waiting[3]` and `drain_sent[1]`. Neither end of
-  the `write_issue` paths can take a clock delay: the data registers are
-  clocked at 356 ps, where one more buffer would pass the insertion limit,
-  and `write_issue` has its own late input from `l2_rd_ready`. Smaller
-  gates without the band, copies of the gates, a hold multiplexer in place
-  of the gate enable, a clock buffer moved above the gate, ROP response
-  slices, copies of the issue pointer, the issue entry's waits in flops
-  (run 32), upsizing every slow cell on the failing paths (run 34) and a
-  higher price of area for setup repair were tried and made timing worse.
-- The routed flow stage (`flow_setup_7_route_*`, `flow_hold_7_route_*`)
-  misses by 56.8 ps in setup and 10.8 ps in hold before the two repair
-  stages, which CI does not run.
+- Review row B2 stays open, and its test fails as a listed miss:
+  `make bench-register_reset_write`, outside `make bench` and sign-off's
+  list, cuts register reads with `rst_reg_n` and finds 124 writes that
+  nobody requested in 1,070 cut reads, from clk at 3 ns on. None occurs at
+  the clock plan's 0.68 ns, nor at 1.5 or 2 ns. There is no RTL fix.
+- Setup at SS in func and mbist is met by only 0.4 ps (`write_issue` into
+  `l2_wr_data[533]`), and the trim stage's own reading ends at -1.2 ps.
+  The port registers' clocks use 33.9 of the 34 ps that sign-off allows
+  about the mean (`l2_wr_data[25]`, already so in run 33), so the trim
+  stage keeps the flops that it delays within 32 ps.
+- The routed flow stage (`flow_setup_7_route_*`, `flow_hold_7_route_*` in
+  `signoff/pending`) misses by 56.8 ps in setup and 10.8 ps in hold before
+  the repair stages, which CI does not run.
 
 The flow's stage reports (`flow/report.tcl`) read the constraints before
 extraction, so their port budgets count from a register chosen on
 unextracted wires. On run 25's database the report read -26.8 ps where
-the fix stage read -18.6 ps. The routed repair stages read the constraints
-again after extraction, as sign-off does.
+the fix stage read -18.6 ps. The routed repair and trim stages read the
+constraints again after extraction, as sign-off does.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
@@ -139,7 +126,7 @@ the project's sign-off. The build folder is `build/`.
 | `make bench` | the eight bench runs in Verilator |
 | `make bench-NAME` | one bench run, also `register_sweep` and `register_reset_write`, which are outside `make bench` |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
-| `make synth floorplan grid scan place cts route eco fix finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
+| `make synth floorplan grid scan place cts route eco fix trim finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/taranaki_ztm.toml` and the project's own checks |
 | `make power-sources` | the supply feed points under the bump pads, which the sign-off configuration includes |
 
