@@ -7,11 +7,12 @@ BENCH_FILES := model/ztm_reference.sv tb/ztm_tb.sv
 BENCH_INCLUDED := tb/ztm_traffic.sv tb/ztm_tap_driver.sv tb/ztm_reg_driver.sv tb/ztm_runs.svh
 BENCH_DESIGN ?= rtl/ztm_pkg.sv $(filter-out rtl/ztm_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_MODELS := sim/fakeram7_256x32.sv sim/fakeram7_64x256.sv sim/kit_cells.sv
-BENCH_RUNS := workload stream latency mbist resets hazards random_1 random_2
+BENCH_RUNS := workload stream bank_streams latency mbist resets hazards random_1 random_2
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb -j 8
 
 BENCH_ARGS_workload := +test=workload +lanes=8
 BENCH_ARGS_stream := +test=stream
+BENCH_ARGS_bank_streams := +test=bank_streams
 BENCH_ARGS_latency := +test=latency
 BENCH_ARGS_mbist := +test=mbist
 BENCH_ARGS_resets := +test=resets

@@ -220,6 +220,7 @@ module taranaki_ztm
   logic                  stage_idle;
   logic                  merge_idle;
   logic                  decomp_idle;
+  logic                  meta_idle;
 
   // Synchronize the resets
   ztm_reset_sync u_reset_sync (
@@ -334,6 +335,7 @@ module taranaki_ztm
     .stage_idle         (stage_idle),
     .merge_idle         (merge_idle),
     .decomp_idle        (decomp_idle),
+    .meta_idle          (meta_idle),
     .core_idle          (core_idle)
   );
 
@@ -380,6 +382,7 @@ module taranaki_ztm
     .d_byte      (d_byte),
     .d_new_byte  (d_new_byte),
     .fill_done   (fill_done),
+    .idle        (meta_idle),
     .bist_select (bist_select),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),

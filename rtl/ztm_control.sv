@@ -76,6 +76,7 @@ module ztm_control
   input  logic                  stage_idle,
   input  logic                  merge_idle,
   input  logic                  decomp_idle,
+  input  logic                  meta_idle,
   output logic                  core_idle
 );
 
@@ -429,10 +430,10 @@ module ztm_control
   assign free_c = d_valid && (is_read || is_fast_clear);
   assign free_c_pointer = d_request.pointer;
 
-  // Write the word back whenever the byte may change, and also when it turns out unchanged.
-  // The write then comes from registers, so the S hold on its bank is exact and early.
-  // A merge into a slot never changes the byte, because its tile is already expanded.
-  assign d_write = d_may_write && !(is_masked_write && d_slot_hit);
+  // Write the word back whenever the byte may change. A masked write or eviction that finds
+  // its tile expanded, and a merge into a slot, leave the byte as it is and take no bank cycle.
+  assign d_write = d_may_write && !(is_masked_write && d_slot_hit) &&
+                   !((is_masked_write || is_evict) && expanded);
 
   always_comb begin
     d_new_byte = d_byte;
@@ -459,7 +460,7 @@ module ztm_control
   end
 
   assign units_idle = rop_in_idle && tracker_idle && l2_idle && response_idle &&
-    stage_idle && merge_idle && decomp_idle && !r1_valid && !m_valid && !d_valid;
+    stage_idle && merge_idle && decomp_idle && meta_idle && !r1_valid && !m_valid && !d_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

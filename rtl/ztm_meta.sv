@@ -19,6 +19,7 @@ module ztm_meta
   input  logic [7:0]            d_new_byte,
 
   output logic                  fill_done,
+  output logic                  idle,
 
   // BIST broadcast
   input  logic                  bist_select,
@@ -53,7 +54,25 @@ module ztm_meta
   logic [TILE_BITS-1:0] m_tile;
   logic                 d_valid;
   logic [TILE_BITS-1:0] d_tile;
+  logic [KEY_BITS-1:0]  s_key;
   logic                 s_skip;
+  logic                 s_read;
+  logic                 s_read_granted;
+
+  // deferred write
+  logic                 buffer_valid;
+  logic [KEY_BITS-1:0]  buffer_key;
+  logic [31:0]          buffer_word;
+  logic                 buffer_same_key;
+  logic                 buffer_retire;
+  logic                 d_to_buffer;
+  logic                 d_direct;
+
+  // buffer word as each request saw it in S
+  logic                 r1_buffer_hit;
+  logic [31:0]          r1_buffer_word;
+  logic                 m_buffer_hit;
+  logic [31:0]          m_buffer_word;
 
   // write history
   logic                 history_valid [2];
@@ -68,10 +87,12 @@ module ztm_meta
   // D-stage word selects, registered from M
   logic                 macro_select;
   logic [LANES_PER_WORD-1:0] macro_byte_select;
-  logic [1:0]           history_select;
-  logic [LANES_PER_WORD-1:0] history_byte_select [2];
+  logic [2:0]           history_select;
+  logic [LANES_PER_WORD-1:0] history_byte_select [3];
   logic                 m_newest_hit;
   logic                 m_older_hit;
+  logic                 m_oldest_hit;
+  logic [31:0]          far_word;
 
   logic [KEY_BITS-1:0]  d_key;
   logic [KEY_BITS-1:0]  m_key;
@@ -112,19 +133,65 @@ module ztm_meta
     d_tile <= m_tile;
   end
 
+  assign s_key = s_tile[KEY_BITS-1:0];
   assign m_key = m_tile[KEY_BITS-1:0];
   assign d_key = d_tile[KEY_BITS-1:0];
 
-  // Skip the read when R1 holds the same key
-  assign s_skip = r1_valid && s_tile[KEY_BITS-1:0] == r1_tile[KEY_BITS-1:0];
+  // Skip the read when a request ahead or the deferred write holds the same key. Its word
+  // then comes from the decision history or from the buffer as seen here.
+  assign s_skip = (r1_valid && s_key == r1_tile[KEY_BITS-1:0]) ||
+                  (m_valid && s_key == m_key) ||
+                  (d_valid && s_key == d_key) ||
+                  (buffer_valid && s_key == buffer_key);
+  assign s_read = s_valid && !s_skip;
 
-  // The D write takes the bank input registers at the same edge as the S read would, so hold S.
-  assign s_bank_busy = d_write && d_tile[3:0] == s_tile[3:0] && !s_skip;
+  // A bank does one access an edge, and the read of S comes first. A D write that meets it
+  // waits in the buffer, which writes its word at the next edge that leaves its bank free.
+  // S holds only when its read, the D write and the buffer's write all want one bank.
+  assign buffer_same_key = buffer_valid && d_write && d_key == buffer_key;
+  assign s_bank_busy = s_read && d_write && buffer_valid && !buffer_same_key &&
+                       d_tile[3:0] == s_tile[3:0] && buffer_key[3:0] == s_tile[3:0];
+  assign s_read_granted = s_read && !s_bank_busy;
+  assign buffer_retire = buffer_valid && !buffer_same_key &&
+                         !(s_read_granted && buffer_key[3:0] == s_tile[3:0]);
+  assign d_to_buffer = d_write && !buffer_same_key &&
+                       ((s_read_granted && d_tile[3:0] == s_tile[3:0]) ||
+                        (buffer_valid && buffer_key[3:0] == d_tile[3:0]));
+  assign d_direct = d_write && !buffer_same_key && !d_to_buffer;
 
-  // Load the bank input registers. The head of S reads its bank whether or not it advances,
-  // which keeps the hold and credit decision off the clock gate enables. A read for a request
-  // that stays in S is not used.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_valid <= 1'b0;
+    end else if (buffer_same_key || d_to_buffer) begin
+      buffer_valid <= 1'b1;
+    end else if (buffer_retire) begin
+      buffer_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_same_key || d_to_buffer) begin
+      buffer_key <= d_key;
+      buffer_word <= d_new_word;
+    end
+  end
+
+  assign idle = !buffer_valid;
+
+  // Take the buffer's word along when S finds its key there
+  always_ff @(posedge clk) begin
+    r1_buffer_hit <= buffer_valid && s_key == buffer_key;
+    r1_buffer_word <= buffer_word;
+    m_buffer_hit <= r1_buffer_hit;
+    m_buffer_word <= r1_buffer_word;
+  end
+
+  // Load the bank input registers. The clock opens for every candidate, and the access
+  // registers below pick the one that happens. The head of S reads its bank whether or not
+  // it advances, which keeps the hold and credit decision off the clock gate enables. A read
+  // for a request that stays in S is not used.
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    logic       retire_here;
     logic       write_here;
     logic       read_here;
     logic       load;
@@ -132,17 +199,19 @@ module ztm_meta
     logic [7:0] row_q;
     logic [31:0] word_q;
 
-    assign write_here = d_write && d_tile[3:0] == 4'(b);
+    assign retire_here = buffer_retire && buffer_key[3:0] == 4'(b);
+    assign write_here = d_direct && d_tile[3:0] == 4'(b);
     assign read_here = s_valid && s_tile[3:0] == 4'(b);
-    assign load = fill_active || write_here || read_here;
+    assign load = fill_active || (buffer_valid && buffer_key[3:0] == 4'(b)) ||
+                  (d_write && d_tile[3:0] == 4'(b)) || read_here;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         bank_ce[b] <= 1'b0;
         bank_we[b] <= 1'b0;
       end else begin
-        bank_ce[b] <= load;
-        bank_we[b] <= fill_active || write_here;
+        bank_ce[b] <= fill_active || retire_here || write_here || read_here;
+        bank_we[b] <= fill_active || retire_here || write_here;
       end
     end
 
@@ -157,6 +226,9 @@ module ztm_meta
       if (fill_active) begin
         row_q <= fill_row;
         word_q <= '0;
+      end else if (retire_here) begin
+        row_q <= buffer_key[11:4];
+        word_q <= buffer_word;
       end else if (write_here) begin
         row_q <= d_tile[11:4];
         word_q <= d_new_word;
@@ -170,9 +242,10 @@ module ztm_meta
     assign bank_word[b] = word_q;
   end
 
-  // Match M against the two decisions it will see as history at D
+  // Match M against the three decisions it will see as history at D
   assign m_newest_hit = d_valid && d_key == m_key;
   assign m_older_hit = history_valid[0] && history_key[0] == m_key;
+  assign m_oldest_hit = history_valid[1] && history_key[1] == m_key;
 
   // Pick the bank's word as it leaves the macro and register it at E3. The macro access is
   // short next to the cycle, so the OR across the 16 banks is done in M and the D decision
@@ -194,35 +267,39 @@ module ztm_meta
     macro_word <= read_word;
   end
 
-  // Register one-hot word and byte selects for D
+  // Register one-hot word and byte selects for D. The oldest decision and the buffer's word
+  // share one register, which the oldest decision takes when it holds the key.
   always_ff @(posedge clk) begin
     history_select[0] <= m_newest_hit;
     history_select[1] <= m_older_hit && !m_newest_hit;
-    macro_select <= !m_newest_hit && !m_older_hit;
+    history_select[2] <= (m_oldest_hit || m_buffer_hit) && !m_older_hit && !m_newest_hit;
+    macro_select <= !m_newest_hit && !m_older_hit && !m_oldest_hit && !m_buffer_hit;
+    far_word <= m_oldest_hit ? history_word[1] : m_buffer_word;
     for (int l = 0; l < LANES_PER_WORD; l++) begin
-      macro_byte_select[l] <= !m_newest_hit && !m_older_hit && m_tile[13:12] == 2'(l);
+      macro_byte_select[l] <= !m_newest_hit && !m_older_hit && !m_oldest_hit && !m_buffer_hit &&
+                              m_tile[13:12] == 2'(l);
       history_byte_select[0][l] <= m_newest_hit && m_tile[13:12] == 2'(l);
       history_byte_select[1][l] <= m_older_hit && !m_newest_hit && m_tile[13:12] == 2'(l);
+      history_byte_select[2][l] <= (m_oldest_hit || m_buffer_hit) && !m_older_hit && !m_newest_hit &&
+                                   m_tile[13:12] == 2'(l);
     end
   end
 
-  // Forward the two newest decisions over the macro word
+  // Forward the newest decisions and the buffer over the macro word
   always_comb begin
-    d_word = {32{macro_select}} & macro_word;
-    for (int h = 0; h < 2; h++) begin
-      d_word = d_word | ({32{history_select[h]}} & history_word[h]);
-    end
+    d_word = ({32{macro_select}} & macro_word) |
+             ({32{history_select[0]}} & history_word[0]) |
+             ({32{history_select[1]}} & history_word[1]) |
+             ({32{history_select[2]}} & far_word);
   end
 
   always_comb begin
     d_byte = '0;
     for (int l = 0; l < LANES_PER_WORD; l++) begin
-      d_byte = d_byte | ({8{macro_byte_select[l]}} & macro_word[8*l +: 8]);
-    end
-    for (int h = 0; h < 2; h++) begin
-      for (int l = 0; l < LANES_PER_WORD; l++) begin
-        d_byte = d_byte | ({8{history_byte_select[h][l]}} & history_word[h][8*l +: 8]);
-      end
+      d_byte = d_byte | ({8{macro_byte_select[l]}} & macro_word[8*l +: 8]) |
+                        ({8{history_byte_select[0][l]}} & history_word[0][8*l +: 8]) |
+                        ({8{history_byte_select[1][l]}} & history_word[1][8*l +: 8]) |
+                        ({8{history_byte_select[2][l]}} & far_word[8*l +: 8]);
     end
   end
 
@@ -238,6 +315,7 @@ module ztm_meta
   end
 
   // Record every D decision, reads included, because a skipped read takes its word from here.
+  // M moves the older one into the register it shares with the buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
       history_valid[0] <= 1'b0;
@@ -254,6 +332,12 @@ module ztm_meta
     history_key[1] <= history_key[0];
     history_word[1] <= history_word[0];
   end
+
+  // One access a bank an edge
+  assert property (@(posedge clk) disable iff (rst)
+    !(buffer_retire && d_direct && buffer_key[3:0] == d_tile[3:0]));
+  assert property (@(posedge clk) disable iff (rst)
+    !(s_read_granted && (buffer_retire && buffer_key[3:0] == s_tile[3:0] || d_direct && d_tile[3:0] == s_tile[3:0])));
 
   // Metadata macros
   ztm_sram_meta u_meta_bank_0 (

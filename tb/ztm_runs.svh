@@ -221,6 +221,157 @@
     wait_idle("expansion stream end");
   endtask
 
+  // Requests over tiles that share metadata banks
+
+  // Count the edges without an acceptance while a queued stream enters
+  task automatic timed_stream(string name, int requests, output int lost, output int longest);
+    longint start_count;
+    longint first;
+    longint seen;
+    int gap;
+    start_count = accepted_requests;
+    while (accepted_requests == start_count) @(posedge clk);
+    first = cycle;
+    seen = accepted_requests - start_count;
+    lost = 0;
+    longest = 0;
+    gap = 0;
+    while (accepted_requests - start_count < requests) begin
+      @(posedge clk);
+      if (accepted_requests - start_count == seen) begin
+        lost++;
+        gap++;
+        if (gap > longest) longest = gap;
+      end else begin
+        seen = accepted_requests - start_count;
+        gap = 0;
+      end
+      if (cycle - first > 20 * requests) begin
+        fail($sformatf("%s: stream stopped after %0d of %0d requests", name, seen, requests));
+        break;
+      end
+    end
+    $display("cycle %0d: %s: %0d requests in %0d cycles, %0d lost, longest wait %0d", cycle, name, requests,
+             requests + lost, lost, longest);
+    wait_idle(name);
+  endtask
+
+  // Queue one op over tiles in turn, then time it
+  task automatic rotation_stream(string name, int op, int tiles[$], int requests);
+    int lost;
+    int longest;
+    for (int k = 0; k < requests; k++) begin
+      case (op)
+        FULL_WRITE: full_write(tiles[k % tiles.size()], random_sector(), random_below(8));
+        MASKED_WRITE: masked_write(tiles[k % tiles.size()], random_below(4), random_mask(), random_sector());
+        FAST_CLEAR: fast_clear(tiles[k % tiles.size()], random_below(8));
+        default: read(tiles[k % tiles.size()], random_below(4));
+      endcase
+    end
+    timed_stream(name, requests, lost, longest);
+    if (lost != 0) begin
+      fail($sformatf("%s: %0d requests took %0d cycles, short of one a cycle", name, requests, requests + lost));
+    end
+  endtask
+
+  // Listed ops over three tiles in each of ten words, half of the words in bank 0. Tile 0 of
+  // a word stays expanded (reads, masked writes); tiles 1 and 2 take full writes and fast
+  // clears, and reads while cleared. With spread set, no five consecutive requests reach
+  // three words of one bank.
+  task automatic mixed_stream(string name, int requests, bit spread, output int lost, output int longest);
+    int words[10];
+    int state[int];
+    int recent_word[$];
+    int word;
+    int lane;
+    int tile;
+    int distinct;
+    bit fits;
+    for (int w = 0; w < 5; w++) words[w] = ((8'h21 + w) << 4);
+    for (int w = 5; w < 10; w++) words[w] = ((8'h30 + w) << 4) | (3 * (w - 4));
+    for (int w = 0; w < 10; w++) begin
+      masked_write(words[w], 0, random_mask(), random_sector());
+      for (lane = 1; lane < 3; lane++) begin
+        fast_clear((lane << 12) | words[w], random_below(8));
+        state[(lane << 12) | words[w]] = STATE_CLEARED;
+      end
+    end
+    wait_idle({name, " preparation"});
+    for (int k = 0; k < requests; k++) begin
+      // pick a word that keeps the spread rule when asked to
+      forever begin
+        word = random_below(10);
+        if (!spread) break;
+        distinct = 1;
+        for (int back = 0; back < 4 && back < recent_word.size(); back++) begin
+          fits = recent_word[back] != word && (words[recent_word[back]] & 15) == (words[word] & 15);
+          for (int other = 0; other < back; other++) begin
+            if (recent_word[other] == recent_word[back]) fits = 0;
+          end
+          if (fits) distinct++;
+        end
+        fits = distinct <= 2;
+        if (fits) break;
+      end
+      recent_word.push_front(word);
+      lane = random_below(3);
+      tile = (lane << 12) | words[word];
+      if (lane == 0) begin
+        if (chance(50)) read(tile, random_below(4));
+        else masked_write(tile, random_below(4), random_mask(), random_sector());
+      end else if (state[tile] == STATE_CLEARED && chance(30)) begin
+        read(tile, random_below(4));
+      end else if (chance(50)) begin
+        full_write(tile, random_sector(), random_below(8));
+        state[tile] = STATE_COMPRESSED;
+      end else begin
+        fast_clear(tile, random_below(8));
+        state[tile] = STATE_CLEARED;
+      end
+    end
+    timed_stream(name, requests, lost, longest);
+  endtask
+
+  task automatic run_bank_streams();
+    int three[$];
+    int two[$];
+    int lost;
+    int longest;
+    int total_lost;
+    three = '{14'h0120, 14'h0125, 14'h0129};
+    two = '{14'h0120, 14'h0150};
+    for (int i = 0; i < 8; i++) register_write(i, random_word());
+
+    // Three banks in turn, then two rows of one bank in turn
+    rotation_stream("fast clears over three banks", FAST_CLEAR, three, 200);
+    rotation_stream("reads of cleared tiles over three banks", READ, three, 200);
+    rotation_stream("full writes over three banks", FULL_WRITE, three, 200);
+    foreach (three[i]) masked_write(three[i], 0, random_mask(), random_sector());
+    wait_idle("expansion of three tiles");
+    rotation_stream("masked writes to expanded tiles over three banks", MASKED_WRITE, three, 200);
+    rotation_stream("reads of expanded tiles over three banks", READ, three, 200);
+    rotation_stream("fast clears over two rows of bank 0", FAST_CLEAR, two, 200);
+    rotation_stream("full writes over two rows of bank 0", FULL_WRITE, two, 200);
+    foreach (two[i]) masked_write(two[i], 0, random_mask(), random_sector());
+    wait_idle("expansion of two tiles");
+    rotation_stream("masked writes to expanded tiles over two rows of bank 0", MASKED_WRITE, two, 200);
+
+    // Mixed streams keep the rate when no five requests reach three words of one bank
+    for (int run = 0; run < 3; run++) begin
+      mixed_stream($sformatf("spread mixed stream %0d", run), 1500, 1, lost, longest);
+      if (lost != 0) fail($sformatf("spread mixed stream %0d lost %0d cycles", run, lost));
+    end
+
+    // Otherwise a request waits at most three cycles for its bank
+    total_lost = 0;
+    for (int run = 0; run < 3; run++) begin
+      mixed_stream($sformatf("mixed stream %0d", run), 1500, 0, lost, longest);
+      total_lost += lost;
+      if (longest > 3) fail($sformatf("mixed stream %0d: a request waited %0d cycles", run, longest));
+    end
+    $display("FIGURE bank_stream_lost_cycles %0d", total_lost);
+  endtask
+
   // Peak workload: evictions and masked writes of compressed tiles
 
   task automatic run_workload();

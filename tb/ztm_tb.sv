@@ -994,6 +994,7 @@ module ztm_tb;
     case (test_name)
       "workload": run_workload();
       "stream": run_stream();
+      "bank_streams": run_bank_streams();
       "latency": run_latency();
       "mbist": run_mbist_test();
       "resets": run_resets();
