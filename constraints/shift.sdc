@@ -17,9 +17,7 @@ source constraints/ports.sdc
 source constraints/resets.sdc
 source constraints/crossing_tap.sdc
 
-# In shift every scan flop takes its chain input, so the functional paths
-# from clk_reg into clk end at D pins that capture nothing, and the shallow
-# clk_reg tree against the deep clk tree would only buy hold buffers there.
-# Those D pins get no hold check from clk_reg in this mode; capture is timed
-# in func.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered -cells] -filter "lib_pin_name == D"]
+# Scan capture pulses clk and clk_reg together from the same tester clock, so
+# the paths from clk_reg flops into clk flops (the clear-value handshake) keep
+# their hold check here. Hold does not depend on the period, and this mode is
+# the one that times the two clocks from one source.
