@@ -2,10 +2,13 @@
 """Hold a flow stage's slack to the pending list.
 
 Negative setup or hold slack of a stage in a mode fails unless signoff/pending
-lists it under flow_setup_STAGE_MODE or flow_hold_STAGE_MODE, and a listed row
-whose slack is met fails too, because such a row must be removed. A routed
-stage also fails on an unrouted net, an open supply pin or a placement fault,
-and on router violations unless flow_drc_STAGE is listed.
+lists it under flow_setup_STAGE_MODE or flow_hold_STAGE_MODE. The row's figure
+is the first signed number followed by ps in its text (-56.8 ps), and the
+slack fails when it is worse than that figure by more than 2 ps or is not a
+number. A listed row without such a figure fails, and so does a listed row
+whose slack is met, because such a row must be removed. A routed stage also
+fails on an unrouted net, an open supply pin or a placement fault, and on
+router violations unless flow_drc_STAGE is listed.
 """
 
 import argparse
@@ -16,16 +19,23 @@ import sys
 MODES = ("func", "shift", "mbist")
 FIELDS = ("wns_ps", "tns_ps", "hold_ps")
 ROUTING_FIELDS = ("unrouted_nets", "supply_open_pins", "placement_faults")
+TOLERANCE_PS = 2.0
+FIGURE = re.compile(r"(?<![\w.])([-+][0-9]+(?:\.[0-9]+)?) ?ps\b")
 
 
 def read_pending(path):
-    keys = set()
+    rows = {}
     with open(path) as handle:
         for line in handle:
-            words = line.split()
+            words = line.split(None, 1)
             if words and not words[0].startswith("#"):
-                keys.add(words[0])
-    return keys
+                rows[words[0]] = words[1] if len(words) > 1 else ""
+    return rows
+
+
+def listed_figure(text):
+    match = FIGURE.search(text)
+    return float(match.group(1)) if match else None
 
 
 def read_summary(path, routed):
@@ -66,6 +76,19 @@ def main():
             if value != value or value < 0:
                 if key not in pending:
                     errors.append(f"{mode}: {kind} slack {value} ps is negative and {key} is not pending")
+                    continue
+                figure = listed_figure(pending[key])
+                if figure is None:
+                    errors.append(f"{mode}: the row {key} gives no signed figure in ps")
+                    continue
+                print(f"check_stage: {args.stage} {mode} {kind} {value} ps, listed {figure} ps")
+                if value != value:
+                    errors.append(f"{mode}: {kind} slack is not a number and cannot be held to the listed {figure} ps")
+
+                # compare in thousandths of a ps to keep float rounding off the limit
+                elif round(figure - value, 3) > TOLERANCE_PS:
+                    errors.append(f"{mode}: {kind} slack {value} ps is worse than the listed {figure} ps "
+                                  f"by more than {TOLERANCE_PS} ps")
             elif key in pending:
                 errors.append(f"{mode}: {kind} slack {value} ps is met, so the row {key} must be removed")
         for field in ROUTING_FIELDS if routed else ():

@@ -103,7 +103,9 @@ Open:
   stage keeps the flops that it delays within 32 ps.
 - The routed flow stage (`flow_setup_7_route_*`, `flow_hold_7_route_*` in
   `signoff/pending`) misses by 56.8 ps in setup and 10.8 ps in hold before
-  the repair stages, which CI does not run.
+  the repair stages, which CI does not run. Each row gives its slack as the
+  first signed figure in ps, and CI's stage check fails when the stage is
+  more than 2 ps worse than that figure or the row has none.
 
 The flow's stage reports (`flow/report.tcl`) read the constraints before
 extraction, so their port budgets count from a register chosen on
