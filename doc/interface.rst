@@ -94,8 +94,9 @@ handshake five cycles after the request handshake, if ``rop_rsp_ready`` is
 high. The ROP may count on six.
 
 The sustained rate is one request per cycle when ``rop_rsp_ready`` and the L2
-readies are high, for reads of cleared and expanded tiles, full writes, fast
-clears and masked writes to expanded tiles, also in runs to one tile.
+readies are high and each return comes at most eight cycles after its read,
+for reads of cleared and expanded tiles, full writes, fast clears and masked
+writes to expanded tiles, also in runs to one tile.
 
 L2 channels
 -----------
@@ -119,12 +120,14 @@ The block's own order on these channels is:
   never asks for a read whose return it could not take.
 
 An eviction request is answered by exactly two write beats of the tile with
-``l2_wr_evict`` 1, half 0 then half 1. If the tile was expanded and not
-staged when the eviction is decided, both beats have no byte enabled. Beats
-of the evicted tile from requests that were decided before the eviction can
-come before its answer, and the L2 must take them. No beat of a later request
-of the tile comes before the answer. The L2 must take returns while it waits
-for the beats.
+``l2_wr_evict`` 1, half 0 then half 1. An eviction waits until its tile has
+left staging, so for an expanded tile both beats have no byte enabled and
+come after the beats of its drain. Beats of the evicted tile from requests
+that were decided before the eviction can come before its answer, and the L2
+must take them. No beat of a later request of the tile comes before the
+answer. While it waits for the answer, the L2 must keep taking reads and
+write beats and giving returns. The answer can wait while ``rop_rsp_ready``
+is low.
 
 Register port
 -------------
@@ -144,7 +147,10 @@ after ``rst_n``.
 A written value applies to every request decided in the clk domain after
 the write, including reads of tiles cleared before it. A read already decided
 keeps the old value. A request decided in the same clk cycle as the write
-takes the old value.
+takes the old value. At the ports, a request accepted after ``reg_ack`` rises
+takes the new value, a read answered before ``reg_req`` rose took the old
+one, and in request order no request takes the old value after one has taken
+the new.
 
 A request cut by ``rst_reg_n`` never ends a later transfer, whatever the
 ratio of clk to clk_reg. If the block answers the cut request late, it drops
@@ -156,13 +162,14 @@ TAP and MBIST
 
 The TAP follows IEEE 1149.1 with the instructions of the specification
 (section MBIST and the TAP). To run MBIST, shift MBIST_START with a 1, wait,
-and read MBIST_STATUS until done is 1. The run ends in under 20,000 clk
-cycles after the start level reaches the clk domain. Then shift MBIST_START
-with a 0, so the next run can start.
+and read MBIST_STATUS until done is 1. On an idle block, ``rop_req_ready`` and
+``l2_evict_ready`` stay low for under 20,000 clk cycles from the start. Then
+shift MBIST_START with a 0, so the next run can start.
 
 During MBIST the block takes no new ROP request or eviction. Requests and
 evictions already accepted complete first, with their responses and beats.
-After MBIST every tile reads as cleared with index 0.
+After MBIST every tile reads as cleared with index 0, and the clear-value
+registers keep their values.
 
 Where requests meet
 -------------------
@@ -178,13 +185,19 @@ two masked writes to one cleared tile       merged into one expansion while its 
                                             the later one is forwarded after the drain
 clear value rewritten while in use          the value at the clk edge of the decision applies
 L2 read against L2 write to one tile        in request order, each accepted after the other's earlier ones
-eviction against ROP write to one tile      in the order they were accepted at S; they alternate when
-                                            both wait
-eviction and ROP request in one cycle       the eviction and the ROP request alternate, eviction first
-                                            after reset
+eviction against ROP write to one tile      in the order they leave S
+masked write after an eviction              merged into the answer of an eviction of a cleared or
+                                            compressed tile while its slot is open, with no beat of
+                                            its own, otherwise forwarded after the answer
+eviction and ROP request in one cycle       when both wait, the one that did not leave S last goes first,
+                                            the eviction after reset
 MBIST start against traffic                 accepted work completes; new work waits for the end of MBIST
 reset of one domain against traffic         as the specification's reset table says
 ==========================================  ===========================================================
+
+An eviction can be ordered before ROP requests accepted before it that are
+still waiting, and after at most one ROP request accepted after its own
+cycle.
 
 Where the order between a ROP request and an eviction arriving in the same
 cycle is not fixed by the table, the result of each is still exactly that of
