@@ -142,7 +142,8 @@ A read of a cleared tile on an idle block is accepted at E0 and its response
 handshake comes at E5, five cycles, inside the six that the ROP allows.
 
 Requests enter S from the ROP request skid buffer or the eviction register.
-When both are waiting, they alternate.
+When both are waiting, the one that did not leave S last goes first, the
+eviction after reset.
 
 Metadata access and forwarding
 ------------------------------
@@ -165,9 +166,9 @@ newer wins), because their writes land after this request's read. So D
 always sees every earlier decision, including those of tiles that share the
 word (tiles differing only in ``tile[13:12]``).
 
-After ``rst_n`` is released, the block writes zero into all 256 rows of all
-16 banks, one row a cycle, and keeps every ready output low for those 256
-cycles.
+When the clk domain leaves reset, the block writes zero into all 256 rows of
+all 16 banks, one row a cycle, and keeps every ready output low until the
+fill is done (section Resets gives the edge).
 
 Staging slots and the tracker
 -----------------------------
@@ -275,7 +276,9 @@ released through a two-flop reset synchronizer.
        slots, queued L2 transfers, half-answered evictions and queued
        responses, including a request taken at that first edge. From that
        edge every valid output of the clk domain is low, and every ready
-       output is low until 256 cycles after release. The clear values are
+       output is low until the 260th ``clk`` edge after ``rst_n`` rises (the
+       261st where ``rst_n`` rises close to a ``clk`` edge), which is the
+       first edge that can take a transfer. The clear values are
        zero. The ROP and the L2 are reset with the block in the system. A
        running MBIST is abandoned and does not start again while the start
        level stays high.
@@ -283,10 +286,12 @@ released through a two-flop reset synchronizer.
      - 4 ``clk_reg`` cycles
      - The register-port handshake returns to idle and ``reg_ack`` is low
        from the first ``clk_reg`` edge of the reset. Functional traffic runs
-       on. A write in flight may or may not take effect, and a read returns
-       no data. A request still high after release is a new transfer. An
-       answer that the clk domain gives to a cut request is dropped at any
-       ratio of the two clocks, so it never ends a later transfer.
+       on. A write in flight may or may not take effect, and if it does, it
+       takes effect before the next transfer is acknowledged. A read in
+       flight returns no data. A request still high after release is a new
+       transfer. An answer that the clk domain gives to a cut request is
+       dropped at any ratio of the two clocks, so it never ends a later
+       transfer.
    * - ``trst_n``
      - 20 ns; ``tck`` may be stopped
      - The TAP returns to Test-Logic-Reset with IDCODE selected and the
@@ -299,6 +304,8 @@ completes after release. If it had acted but its acknowledge had not
 reached the clk_reg side, it acts again after release (a read then returns
 zero, the value after reset). If the acknowledge had arrived, the transfer
 completes, and a written value is cleared with the other clear values.
+Where ``reg_ack`` rises within four clk_reg cycles after the clk domain
+enters reset, either of the last two outcomes can occur.
 
 Sixteen clk cycles cover the reset synchronizer (two edges), the
 synchronous reset of the pipeline and the two-flop crossing of the register
