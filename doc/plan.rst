@@ -148,23 +148,38 @@ eviction after reset.
 Metadata access and forwarding
 ------------------------------
 
-Each metadata bank has one set of input registers (enable, write, row, word).
-In a cycle, a bank either writes the word decided at D in the previous cycle
-or reads for the request at the head of S. The write wins, and a request at
-S whose bank has a write coming does not advance in that cycle. Its read is
-issued again in the next cycle.
+Each metadata bank has one set of input registers (enable, write, row, word)
+and does one access an edge. A request at the head of S reads its bank unless
+it skips the read (below). D writes the word back only when the decision can
+change the byte, so reads, merges into a slot and masked writes and evictions
+of an expanded tile write nothing.
+
+One write buffer (key and word) serves all banks. In each cycle:
+
+* The read of S goes first.
+* A D write whose bank S reads, or whose bank the buffer is about to write,
+  goes into the buffer instead of the bank. A D write with the buffer's key
+  replaces the buffer's word and takes no bank cycle.
+* The buffer writes its word at the first edge that leaves its bank free.
+* Any other D write goes to its bank directly.
+
+The request at S holds for its bank only when it must read, D writes its bank
+and the buffer holds a word of the same bank under a third key. It then
+advances after at most three cycles, because nothing enters R1 behind it.
 
 The macro access takes about a third of the cycle, so the word of the
 request's bank is picked from the 16 macro outputs in M and registered at
 E3. The decision at D then starts from one registered word.
 
-A request does not read the macro when its key equals the key of the
-request that entered R1 one cycle before it. Its word then comes from that
-request's decision. Otherwise D takes the macro word and overrides it with
-the words decided at D in the two previous cycles when their key matches (the
-newer wins), because their writes land after this request's read. So D
-always sees every earlier decision, including those of tiles that share the
-word (tiles differing only in ``tile[13:12]``).
+A request skips its read when its key equals the key of a request in R1, M or
+D, or of the buffer's word. D takes the newest of these sources for its key:
+the words decided at D in the three previous cycles, then the buffer's word
+as the request found it in S, then the macro word. Writes decided in those
+three cycles land after this request's read, and the buffer's word has not
+reached its bank yet. So D always sees every earlier decision, including
+those of tiles that share the word (tiles differing only in ``tile[13:12]``).
+The buffer is empty before MBIST takes the macros, because the block counts
+it when it waits for idle.
 
 When the clk domain leaves reset, the block writes zero into all 256 rows of
 all 16 banks, one row a cycle, and keeps every ready output low until the
@@ -208,7 +223,8 @@ full write, fast clear     has any slot, or a masked write or eviction of the
                            tile is in R1, M or D
 eviction                   the same as a full write
 any                        lacks a credit (response, L2 read, L2 write, slot,
-                           request queue) or its bank is being written
+                           request queue), or must read its bank while D and
+                           the write buffer both write other words of it
 =========================  ==================================================
 
 A read passes earlier reads, and full writes and clears pass earlier full
