@@ -43,12 +43,12 @@ row says so.
    * - R5
      - high
      - Early merges into a decoding tile had no storage.
-     - Pending-write table of request-queue pointers in               w ``ztm_merge``, applied to the decoded tile before its rows are written once.
+     - Pending-write table of request-queue pointers in ``ztm_merge``, applied to the decoded tile before its rows are written once.
      - workload run, first synthesis's flop count
    * - R6
      - medium
      - Two tiles of one metadata word updated back to back lost the first update.
-     - Every decision at D sees earlier ones: the bank write wins over reads, and D forwards the words of the two previous cycles by bank and row.
+     - Every decision at D sees earlier ones: D forwards the words decided in the three previous cycles and the write buffer's word by bank and row, over the macro word.
      - models at two tiles a word, hazards run (tiles differing only in ``tile[13:12]``, and two requests to one word with a request to another bank between them)
    * - R7
      - high

@@ -96,11 +96,15 @@ high. The ROP may count on six.
 The sustained rate is one request per cycle when ``rop_rsp_ready`` and the L2
 readies are high and each return comes at most eight cycles after its read,
 for reads of cleared and expanded tiles, full writes, fast clears and masked
-writes to expanded tiles, also in runs to one tile. The metadata banks
-(``tile[3:0]``) are single-port, and the rate holds for every stream of these
-operations in which no five consecutive requests, evictions included, reach
-three different metadata words (``tile[11:4]``) of one bank. In other streams
-a request can wait for its bank, up to three cycles at a time.
+writes to expanded tiles, also in runs to one tile, with no eviction
+waiting. The metadata banks (``tile[3:0]``) are single-port, and the rate
+holds for every stream of these operations in which no five consecutive
+requests reach three different metadata words (``tile[11:4]``) of one bank.
+In other streams a request can wait for its bank, up to three cycles at a
+time. Evictions take a cycle of the request pipeline each and count among the
+five. A full write or fast clear that follows a masked write or eviction of
+the same tile within three requests waits until that request has been
+decided (specification, section Staging slots and the tracker).
 
 L2 channels
 -----------

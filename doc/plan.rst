@@ -119,8 +119,10 @@ A request moves through five stages. Edge E0 is the request handshake.
 edge   stage entered        work in the cycle after the edge
 =====  ===================  ===============================================
 E0     S (skid head)        match the tile against the 64 slots and the
-                            requests in R1, M and D; check credits; decide
-                            to advance or hold (one cycle)
+                            requests in R1, M and D, and its key against
+                            theirs and the write buffer's; check credits
+                            and the bank; decide to advance or hold (one
+                            cycle)
 E1     R1                   metadata bank address and enable at the macro
 E2     M                    metadata macro reads at E2
 E3     D                    bank word selected in M and registered at
@@ -157,24 +159,28 @@ of an expanded tile write nothing.
 One write buffer (key and word) serves all banks. In each cycle:
 
 * The read of S goes first.
-* A D write whose bank S reads, or whose bank the buffer is about to write,
-  goes into the buffer instead of the bank. A D write with the buffer's key
-  replaces the buffer's word and takes no bank cycle.
+* A D write with the buffer's key replaces the buffer's word. The buffer
+  stays full and nothing is written to a bank for it in that cycle.
+* Another D write whose bank S reads, or whose bank the buffer is about to
+  write, goes into the buffer instead of the bank.
 * The buffer writes its word at the first edge that leaves its bank free.
 * Any other D write goes to its bank directly.
 
-The request at S holds for its bank only when it must read, D writes its bank
-and the buffer holds a word of the same bank under a third key. It then
-advances after at most three cycles, because nothing enters R1 behind it.
+Here a D write is the decision made at D in the same cycle. The request at S
+holds for its bank only when it must read, D writes its bank and the buffer
+holds a word of the same bank under a third key. It then advances after at
+most three cycles, because nothing enters R1 behind it.
 
 The macro access takes about a third of the cycle, so the word of the
 request's bank is picked from the 16 macro outputs in M and registered at
 E3. The decision at D then starts from one registered word.
 
 A request skips its read when its key equals the key of a request in R1, M or
-D, or of the buffer's word. D takes the newest of these sources for its key:
-the words decided at D in the three previous cycles, then the buffer's word
-as the request found it in S, then the macro word. Writes decided in those
+D, or of the buffer's word, in the cycle it leaves S. Every request at D
+supplies its word to the ones behind it, reads and requests that write
+nothing included. D takes the newest of these sources for its key: the words
+decided at D in the three previous cycles, then the buffer's word as it was
+in the cycle the request left S, then the macro word. Writes decided in those
 three cycles land after this request's read, and the buffer's word has not
 reached its bank yet. So D always sees every earlier decision, including
 those of tiles that share the word (tiles differing only in ``tile[13:12]``).
@@ -223,8 +229,9 @@ full write, fast clear     has any slot, or a masked write or eviction of the
                            tile is in R1, M or D
 eviction                   the same as a full write
 any                        lacks a credit (response, L2 read, L2 write, slot,
-                           request queue), or must read its bank while D and
-                           the write buffer both write other words of it
+                           request queue), or must read its bank while D
+                           writes it and the write buffer holds a word of it
+                           under a third key
 =========================  ==================================================
 
 A read passes earlier reads, and full writes and clears pass earlier full
@@ -289,8 +296,9 @@ released through a two-flop reset synchronizer.
      - 16 ``clk`` cycles, with ``clk`` running
      - The clk domain enters reset at the first rising ``clk`` edge after
        ``rst_n`` falls. All accepted work is abandoned: the pipeline, the
-       slots, queued L2 transfers, half-answered evictions and queued
-       responses, including a request taken at that first edge. From that
+       metadata write buffer, the slots, queued L2 transfers, half-answered
+       evictions and queued responses, including a request taken at that
+       first edge. From that
        edge every valid output of the clk domain is low, and every ready
        output is low until the 260th ``clk`` edge after ``rst_n`` rises (the
        261st where ``rst_n`` rises close to a ``clk`` edge), which is the
