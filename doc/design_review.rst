@@ -7,8 +7,9 @@ severity, the fix and the test or run that covers it. Rows R1 to R13 come
 from the first review of the architecture, rows C1 to C6 from a second review
 of the plan, rows M1 to M4 from the protocol models (Taranaki-ZTM protocol
 models), whose counterexamples are kept as directed cases, row L1 from
-sign-off timing of the first routed layout, and row B1 from a bench test
-written to catch a mutant. Where the covering test does not exist yet or does not pass, the
+sign-off timing of the first routed layout, row B1 from a bench test
+written to catch a mutant, and row W1 from a bench stream over shared
+metadata banks and a review of the changed section of the plan. Where the covering test does not exist yet or does not pass, the
 row says so.
 
 .. list-table::
@@ -150,3 +151,8 @@ row says so.
      - Found by reading the B1 fix and confirmed by a bench run. With clk at about 3 ns or slower (the clk side acts up to three clk cycles after the request rises, and the field registers load again one clk_reg cycle after the reset), clk can still act on a request cut by ``rst_reg_n``, with whatever the port's field registers hold by then. The field registers load on every idle cycle, so if ``reg_write`` is high at that point, a write of ``reg_wdata`` to ``reg_index`` that nobody requested can take effect. The B1 sequence bit drops only the answer.
      - None yet. The clock plan runs clk at 0.68 ns, about four times faster than the first failing period. A fix would need the field registers to load only at a launch, so that the clk side never acts on fields that no request carried.
      - The bench's ``register_reset_write`` run, outside sign-off's list, fails. It cuts a register read with ``rst_reg_n`` at its minimum length from each clk_reg cycle of the transfer, with a write's fields put on the port at the reset or at its release and ``reg_req`` low, and reads every clear value back. It finds 124 unrequested writes in 1,070 cut reads: none at clk 0.68, 1.5 and 2 ns, 1 at 3 ns, 5 at 4 ns, 9 at 6 ns, 35 at 12 ns and 74 at 20 ns. With the fields put on at the reset the write lands from 3 ns on, well below the reset's length, and with the fields put on at the release only at 12 and 20 ns. A tile cleared with the written index then reads with the unrequested value. The row stays open.
+   * - W1
+     - medium
+     - Writes and clears over tiles of one bank lost up to half the rate, because a D write to the bank that S read held S for a cycle. Fast clears, full writes or masked writes over three tiles of banks 0, 5 and 9 in turn took 265 cycles for 200 requests, and over two rows of bank 0 up to 390.
+     - A D write that meets the read of S waits in one write buffer and goes to its bank at the next free edge. S skips its read when R1, M, D or the buffer hold its word, D forwards the decisions of three cycles and the buffer's word, and an unchanged byte is not written back. S holds for its bank only when D and the buffer write two other words of it, at most three cycles. The review of the changed section found no lost or stale update. It found that a full write right behind a masked write of its tile still holds up to three cycles and that seven points were left to guess; the specification and the interface now state them.
+     - bench ``bank_streams`` run: 200 requests in 200 cycles in every rotation, no cycle lost in mixed streams that keep the interface's five-request rule, and no wait over three cycles in mixed streams that break it

@@ -470,8 +470,7 @@ cycles and a read's sector in two.
 Queue depths follow the stream run. A read of an expanded tile holds its
 response entry from S through the L2 round trip, eight cycles plus the L2
 latency, so the 16 entries of the response queue keep one read a cycle up to
-the eight-cycle latency that the interface states (a stream of reads at nine
-cycles runs at 94%). The
+the eight-cycle latency that the interface states. The
 request data queue holds a request from E0 until D for most operations, five
 cycles, and longer for merges, so it has 8 entries.
 
