@@ -87,12 +87,14 @@ module ztm_meta
   // D-stage word selects, registered from M
   logic                 macro_select;
   logic [LANES_PER_WORD-1:0] macro_byte_select;
-  logic [2:0]           history_select;
-  logic [LANES_PER_WORD-1:0] history_byte_select [3];
+  logic                 newest_select;
+  logic                 older_select;
+  logic [LANES_PER_WORD-1:0] newest_byte_select;
+  logic [LANES_PER_WORD-1:0] older_byte_select;
+  logic [31:0]          older_word;
   logic                 m_newest_hit;
   logic                 m_older_hit;
   logic                 m_oldest_hit;
-  logic [31:0]          far_word;
 
   logic [KEY_BITS-1:0]  d_key;
   logic [KEY_BITS-1:0]  m_key;
@@ -267,39 +269,41 @@ module ztm_meta
     macro_word <= read_word;
   end
 
-  // Register one-hot word and byte selects for D. The oldest decision and the buffer's word
-  // share one register, which the oldest decision takes when it holds the key.
+  // Register one-hot word and byte selects for D. The three older sources are merged into
+  // one register here, so the D word is picked from three flops as before the buffer.
   always_ff @(posedge clk) begin
-    history_select[0] <= m_newest_hit;
-    history_select[1] <= m_older_hit && !m_newest_hit;
-    history_select[2] <= (m_oldest_hit || m_buffer_hit) && !m_older_hit && !m_newest_hit;
+    newest_select <= m_newest_hit;
+    older_select <= !m_newest_hit && (m_older_hit || m_oldest_hit || m_buffer_hit);
     macro_select <= !m_newest_hit && !m_older_hit && !m_oldest_hit && !m_buffer_hit;
-    far_word <= m_oldest_hit ? history_word[1] : m_buffer_word;
+    if (m_older_hit) begin
+      older_word <= history_word[0];
+    end else if (m_oldest_hit) begin
+      older_word <= history_word[1];
+    end else begin
+      older_word <= m_buffer_word;
+    end
     for (int l = 0; l < LANES_PER_WORD; l++) begin
       macro_byte_select[l] <= !m_newest_hit && !m_older_hit && !m_oldest_hit && !m_buffer_hit &&
                               m_tile[13:12] == 2'(l);
-      history_byte_select[0][l] <= m_newest_hit && m_tile[13:12] == 2'(l);
-      history_byte_select[1][l] <= m_older_hit && !m_newest_hit && m_tile[13:12] == 2'(l);
-      history_byte_select[2][l] <= (m_oldest_hit || m_buffer_hit) && !m_older_hit && !m_newest_hit &&
-                                   m_tile[13:12] == 2'(l);
+      newest_byte_select[l] <= m_newest_hit && m_tile[13:12] == 2'(l);
+      older_byte_select[l] <= !m_newest_hit && (m_older_hit || m_oldest_hit || m_buffer_hit) &&
+                              m_tile[13:12] == 2'(l);
     end
   end
 
   // Forward the newest decisions and the buffer over the macro word
   always_comb begin
     d_word = ({32{macro_select}} & macro_word) |
-             ({32{history_select[0]}} & history_word[0]) |
-             ({32{history_select[1]}} & history_word[1]) |
-             ({32{history_select[2]}} & far_word);
+             ({32{newest_select}} & history_word[0]) |
+             ({32{older_select}} & older_word);
   end
 
   always_comb begin
     d_byte = '0;
     for (int l = 0; l < LANES_PER_WORD; l++) begin
       d_byte = d_byte | ({8{macro_byte_select[l]}} & macro_word[8*l +: 8]) |
-                        ({8{history_byte_select[0][l]}} & history_word[0][8*l +: 8]) |
-                        ({8{history_byte_select[1][l]}} & history_word[1][8*l +: 8]) |
-                        ({8{history_byte_select[2][l]}} & far_word[8*l +: 8]);
+                        ({8{newest_byte_select[l]}} & history_word[0][8*l +: 8]) |
+                        ({8{older_byte_select[l]}} & older_word[8*l +: 8]);
     end
   end
 
@@ -315,7 +319,6 @@ module ztm_meta
   end
 
   // Record every D decision, reads included, because a skipped read takes its word from here.
-  // M moves the older one into the register it shares with the buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
       history_valid[0] <= 1'b0;
