@@ -147,6 +147,6 @@ row says so.
      - the resets run at clk 12 and 20 ns (the 20 ns case gave 15 wrong reads of 90 before the change) and the bench's ``register_sweep`` run from 0.68 to 100 ns, outside sign-off's list. Both pass.
    * - B2
      - low
-     - Found by reading the B1 fix and confirmed by a bench run. With clk at about 3 ns or slower (the clk side acts up to three clk cycles after the request rises, and the field registers load again one clk_reg cycle after the reset), clk can still act on a request cut by ``rst_reg_n``, with whatever the port's field registers hold by then. The field registers load on every idle cycle, so if ``reg_write`` is high at that point, a write of ``reg_wdata`` to ``reg_index`` that nobody requested can take effect. The B1 sequence bit drops only the answer.
-     - None yet. The clock plan runs clk at 0.68 ns, about four times faster than the first failing period. A fix would need the field registers to load only at a launch, so that the clk side never acts on fields that no request carried.
-     - The bench's ``register_reset_write`` run, outside sign-off's list, fails. It cuts a register read with ``rst_reg_n`` at its minimum length from each clk_reg cycle of the transfer, with a write's fields put on the port at the reset or at its release and ``reg_req`` low, and reads every clear value back. It finds 124 unrequested writes in 1,070 cut reads: none at clk 0.68, 1.5 and 2 ns, 1 at 3 ns, 5 at 4 ns, 9 at 6 ns, 35 at 12 ns and 74 at 20 ns. With the fields put on at the reset the write lands from 3 ns on, well below the reset's length, and with the fields put on at the release only at 12 and 20 ns. A tile cleared with the written index then reads with the unrequested value. The row stays open.
+     - Found by reading the B1 fix and confirmed by a bench run. With clk at about 3 ns or slower (the clk side acts up to three clk cycles after the request rises, and the field registers load again one clk_reg cycle after the reset), clk can still act on a request cut by ``rst_reg_n``, with whatever the port's field registers hold by then. The field registers loaded on every idle cycle, so if ``reg_write`` was high at that point, a write of ``reg_wdata`` to ``reg_index`` that nobody requested could take effect. The B1 sequence bit drops only the answer.
+     - The field registers of ``ztm_clear_values`` load only at a launch and hold until the next one, so clk acts on a cut request with that request's own fields. This is an RTL change after freeze.
+     - The bench's ``register_reset_write`` run, in ``make bench`` and outside sign-off's list. It cuts register transfers with ``rst_reg_n`` at its minimum length, with a write's fields put on the port at the reset or at its release (clk 0.68 to 20 ns), or with ``reg_write``, ``reg_index`` and ``reg_wdata`` changing every clk_reg cycle from the cut to 40 cycles after the release (clk 0.68, 3, 4, 8 and 16 ns), and reads every clear value back. It passes.

@@ -7,7 +7,7 @@ BENCH_FILES := model/ztm_reference.sv tb/ztm_tb.sv
 BENCH_INCLUDED := tb/ztm_traffic.sv tb/ztm_tap_driver.sv tb/ztm_reg_driver.sv tb/ztm_runs.svh
 BENCH_DESIGN ?= rtl/ztm_pkg.sv $(filter-out rtl/ztm_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_MODELS := sim/fakeram7_256x32.sv sim/fakeram7_64x256.sv sim/kit_cells.sv
-BENCH_RUNS := workload stream latency mbist resets hazards random_1 random_2
+BENCH_RUNS := workload stream latency mbist resets hazards random_1 random_2 register_reset_write
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb -j 8
 
 BENCH_ARGS_workload := +test=workload +lanes=8
@@ -19,13 +19,13 @@ BENCH_ARGS_hazards := +test=hazards
 BENCH_ARGS_random_1 := +test=random +seed=1
 BENCH_ARGS_random_2 := +test=random +seed=2
 
+# Clear values after register transfers cut by rst_reg_n with other fields on the idle port, over
+# clk periods of 0.68 to 20 ns, outside sign-off's list (design review B2)
+BENCH_ARGS_register_reset_write := +test=register_reset_write
+
 # Register port after rst_reg_n over clk periods of 0.68 to 100 ns, outside
 # make bench and sign-off (design review B1)
 BENCH_ARGS_register_sweep := +test=register_sweep
-
-# Clear values after a register read cut by rst_reg_n with a write's fields on the port, over
-# clk periods of 0.68 to 20 ns, outside make bench and sign-off (design review B2)
-BENCH_ARGS_register_reset_write := +test=register_reset_write
 
 .PHONY: bench bench-build bench-four-state
 

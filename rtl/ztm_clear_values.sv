@@ -42,16 +42,6 @@ module ztm_clear_values (
     end
   end
 
-  // Hold the request fields from the edge that first sees the request until
-  // it is acknowledged. The clk side reads them without a synchronizer.
-  always_ff @(posedge clk_reg) begin
-    if (!pending_q && !reg_ack) begin
-      write_q <= reg_write;
-      index_q <= reg_index;
-      wdata_q <= reg_wdata;
-    end
-  end
-
   // Flip the sequence bit at each launch and clear it on rst_reg. With clk
   // slower than a rst_reg pulse, clk can answer a cut request after the next
   // launch, and that answer then carries the other bit.
@@ -66,6 +56,18 @@ module ztm_clear_values (
   end
 
   assign answer_current = answer_sequence_q == sequence_q;
+
+  // Take the request fields at a launch only and hold them until the next
+  // one. The clk side reads them without a synchronizer and can act on a
+  // request cut by rst_reg well after the release, when the idle inputs may
+  // hold anything. A launch at the first edge of rst_reg is not taken.
+  always_ff @(posedge clk_reg) begin
+    if (launch && !rst_reg) begin
+      write_q <= reg_write;
+      index_q <= reg_index;
+      wdata_q <= reg_wdata;
+    end
+  end
 
   // Run the register-port side of the handshake. The request to clk is
   // withdrawn as soon as it is acknowledged, so a clk reset never repeats a

@@ -152,7 +152,7 @@ reason = "the answer's sequence bit is compared in clk_reg only while the synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_clear_values.write_q", "u_clear_values.wdata_q", "u_clear_values.index_q"]
-reason = "the register-port command is held steady in clk_reg from before the request rises until the acknowledge, and clk takes it on the synchronized request's rising edge"
+reason = "the register-port command is loaded in clk_reg only at the edge that raises the request and held until the next launch, and clk takes it on the synchronized request's rising edge, also when rst_reg has cut the request"
 
 [[crossing]]
 scheme = "qualified"

@@ -820,11 +820,11 @@
   endtask
 
   // rst_reg_n at its minimum length from each clk_reg cycle of a register read, with the next
-  // write's fields put on the port with reg_req low, at the reset or at its release. The clk side
-  // can still act on the cut read after the field registers have taken those fields, and then
-  // writes a clear value that nobody requested (design review B2). Every clear value is read
-  // back after each cut, and a tile cleared with the written index is read first, so the
-  // response shows whether the clk domain used the unrequested value.
+  // write's fields put on the port with reg_req low, at the reset or at its release. With a slow
+  // clk the clk side can still act on the cut read after the release, and it must do so with the
+  // read's own fields, never with a write that nobody requested (design review B2). Every clear
+  // value is read back after each cut, and a tile cleared with the written index is read first,
+  // so the response shows whether the clk domain used the unrequested value.
   task automatic write_after_register_reset(real period, input int tiles[8], output int unrequested,
                                             output int cut_reads);
     real normal_period;
@@ -930,10 +930,11 @@
     tick(8);
   endtask
 
-  // Unrequested clear-value writes after rst_reg_n over a range of clk periods, outside the
-  // sign-off runs
+  // Unrequested clear-value writes after rst_reg_n over a range of clk periods, outside
+  // sign-off's list
   task automatic run_register_reset_write();
     real periods[8];
+    real idle_periods[5];
     int tiles[8];
     int unrequested;
     int cut_reads;
@@ -947,6 +948,11 @@
     periods[5] = 6.0;
     periods[6] = 12.0;
     periods[7] = 20.0;
+    idle_periods[0] = 0.68;
+    idle_periods[1] = 3.0;
+    idle_periods[2] = 4.0;
+    idle_periods[3] = 8.0;
+    idle_periods[4] = 16.0;
     registers.timeout = 1000;
 
     // Set the clear values and clear one tile with each
@@ -969,6 +975,14 @@
     end
     if (total > 0) begin
       fail($sformatf("%0d unrequested clear-value writes in %0d register reads cut by rst_reg_n", total, total_cuts));
+    end
+
+    // Cut reads and writes with the idle inputs moving from the cut
+    foreach (idle_periods[p]) begin
+      idle_inputs_after_register_reset(idle_periods[p], unrequested, cut_reads);
+      $display("cycle %0d: clk %0.2f ns: %0d unrequested writes in %0d register transfers cut by rst_reg_n with the idle inputs moving",
+               cycle, idle_periods[p], unrequested, cut_reads);
+      $display("FIGURE idle_input_writes_%0dps %0d", int'(idle_periods[p] * 1000.0), unrequested);
     end
     registers.timeout = 200;
   endtask
@@ -1060,6 +1074,106 @@
     tap_status(status);
     if (status[2] !== 1'b0) fail("MBIST running after rst_n stopped it");
     tap_start_level(0);
+  endtask
+
+  // Register transfers cut by rst_reg_n at its minimum length. From the cut on, the requester keeps
+  // reg_req low and changes reg_write, reg_index and reg_wdata every clk_reg cycle, as an idle
+  // requester may, and 40 clk_reg cycles after the release every clear value is read back. A cut
+  // read must leave every value as it was, and a cut write may change only its own register, to
+  // its own value. The cuts are spread over the time to the acknowledge in steps of a multiple of
+  // 0.4 ns from 0.3 ns after the request, so that none falls on a clk_reg edge.
+  task automatic idle_inputs_after_register_reset(real period, output int unrequested, output int cuts);
+    real normal_period;
+    real step_ns;
+    real delay_ns;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] seen;
+    int status;
+    int index;
+    bit write;
+    bit took;
+    string kind_name;
+    string note;
+    string first_note;
+    normal_period = clk_period;
+    unrequested = 0;
+    cuts = 0;
+    clk_period = period;
+    tick(4);
+
+    // Time one read at this period
+    register_read(0, data);
+    step_ns = 0.4 * $ceil(registers.cycles_to_ack * 4.0 / 16.0);
+    $display("cycle %0d: clk %0.2f ns: a register read is acknowledged after %0d clk_reg cycles, cuts %0.1f ns apart",
+             cycle, period, registers.cycles_to_ack, step_ns);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      write = kind == 1;
+      kind_name = write ? "write" : "read";
+      for (int j = 0; j < 40; j++) begin
+        index = j % 8;
+        value = random_word();
+        if (value === model.clear_value[index]) value = ~value;
+        delay_ns = 0.3 + step_ns * j;
+        if (write) model.clear_value_begin(index, value);
+
+        // Start one to four clk edges after the last transfer, to vary the phase of the two clocks
+        repeat (1 + j % 4) @(posedge clk);
+
+        // Cut the transfer and move the idle inputs until 40 clk_reg cycles after the release
+        fork
+          registers.transfer(write, index, value, data, status);
+          begin
+            @(posedge reg_req);
+            #(delay_ns);
+            rst_reg_n = 1'b0;
+            fork
+              begin
+                #16.0;
+                rst_reg_n = 1'b1;
+              end
+              repeat (44) begin
+                @(negedge clk_reg);
+                registers.preset(chance(50), random_below(8), random_word());
+              end
+            join
+          end
+        join
+        cuts++;
+        if (status == registers.TIMED_OUT) begin
+          fail($sformatf("clk %0.2f ns: register %s cut %0.1f ns after reg_req rose hung", period, kind_name,
+                         delay_ns));
+        end
+
+        // Read every clear value back
+        took = 0;
+        for (int i = 0; i < 8; i++) begin
+          register_read(i, seen);
+          if (write && i == index && seen === value) begin
+            took = 1;
+          end else if (seen !== model.clear_value[i]) begin
+            unrequested++;
+            note = $sformatf("clk %0.2f ns: register %0d reads %08h after a %s of register %0d cut %0.1f ns after reg_req rose, expected %08h",
+                             period, i, seen, kind_name, index, delay_ns, model.clear_value[i]);
+            $display("cycle %0d: %s", cycle, note);
+            if (unrequested == 1) first_note = note;
+            register_write(i, model.clear_value[i]);
+          end
+        end
+        if (write && status == registers.DONE && !took) begin
+          fail($sformatf("clk %0.2f ns: register write acknowledged before rst_reg_n did not take effect", period));
+        end
+        if (write && took) model.clear_value_commit(index);
+        else if (write) model.clear_value_unknown(index);
+      end
+    end
+    if (unrequested > 0) begin
+      fail($sformatf("%0d unrequested clear-value writes in %0d cut transfers, the first: %s", unrequested, cuts,
+                     first_note));
+    end
+    clk_period = normal_period;
+    tick(8);
   endtask
 
   task automatic run_resets();

@@ -12,7 +12,7 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 ![layout of run 35](doc/layout.png)
 
 **Status: signed off.** The layout of record is run 35 (commit c78318f, run
-record Run 35): the current RTL, run 18's placement, clock tree and
+record Run 35): the RTL of that commit, run 18's placement, clock tree and
 routes, the two routed repair stages and a trim stage that gives 17 clock
 skew buffers a slower threshold voltage and the port buffer of
 `l2_wr_ready` a stronger drive. The whole sign-off run
@@ -24,8 +24,7 @@ ended:
 Setup is met in every mode and corner, by 0.4 ps at SS in func and mbist
 (`write_issue` into `l2_wr_data[533]`), and the registers on port paths
 lie within 33.9 ps of the mean clock arrival, against sign-off's 34 ps.
-The project's own checks all pass on run 35. Review row B2 stays open, with
-a failing bench run outside sign-off's list (see below). The figures below
+The project's own checks all pass on run 35. The figures below
 come from that run unless the table names another.
 
 ## Targets and results
@@ -54,7 +53,7 @@ come from that run unless the table names another.
 
 Closed: the specification and interface documents, the design review table,
 two Murphi protocol models (`make model`, both pass), the RTL of every unit at
-LANES = 8, and the self-checking bench (eight runs, all pass, 7.4 s together
+LANES = 8, and the self-checking bench (nine runs, all pass, 14.1 s together
 on RTL; the resets run also passes in the four-state simulator).
 In the whole sign-off run on run 35: lock, size, placement, structure,
 design, grid, bench, coverage, crossings, rtl, equiv, lvs, macros, gatesim,
@@ -89,13 +88,13 @@ L2 write entry at `write_issue` in flops of their own, passed the bench and
 a proof but gave a worse layout from synthesis on (run 32). It is kept in
 the history (commit 2635d46) by a merge that takes none of it.
 
+The RTL has changed since run 35, and no layout has been run on it yet.
+Review row B2 is fixed: the register port takes a request's fields only at
+its launch, so a transfer cut by `rst_reg_n` never writes what the idle
+inputs hold, and `make bench-register_reset_write` passes.
+
 Open:
 
-- Review row B2 stays open, and its test fails as a listed miss:
-  `make bench-register_reset_write`, outside `make bench` and sign-off's
-  list, cuts register reads with `rst_reg_n` and finds 124 writes that
-  nobody requested in 1,070 cut reads, from clk at 3 ns on. None occurs at
-  the clock plan's 0.68 ns, nor at 1.5 or 2 ns. There is no RTL fix.
 - Setup at SS in func and mbist is met by only 0.4 ps (`write_issue` into
   `l2_wr_data[533]`), and the trim stage's own reading ends at -1.2 ps.
   The port registers' clocks use 33.9 of the 34 ps that sign-off allows
@@ -123,8 +122,8 @@ the project's sign-off. The build folder is `build/`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), unit tests, the flow at full size through detailed routing, the stage check (slack, router violations, unrouted nets, open supply pins), the floorplan and scan check, the early constraint check and the equivalence check |
-| `make bench` | the eight bench runs in Verilator |
-| `make bench-NAME` | one bench run, also `register_sweep` and `register_reset_write`, which are outside `make bench` |
+| `make bench` | the nine bench runs in Verilator |
+| `make bench-NAME` | one bench run, also `register_sweep`, which is outside `make bench` |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
 | `make synth floorplan grid scan place cts route eco fix trim finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/taranaki_ztm.toml` and the project's own checks |
