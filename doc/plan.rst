@@ -330,7 +330,7 @@ TAP instructions (IR 4 bits, reset value IDCODE):
 instruction     code    DR bits  data register
 ==============  ======  =======  ================================================
 IDCODE          0001    32       0x0A7D0001
-MBIST_START     1000    1        start level, loaded at Update-DR
+MBIST_START     1000    1        start level, loaded as tck falls in Update-DR
 MBIST_STATUS    1001    27       bit 0 done, 1 pass, 2 running, 26:3 fail per macro
 BYPASS          1111    1        bypass; every other code also selects BYPASS
 ==============  ======  =======  ================================================

@@ -156,6 +156,12 @@ module ztm_tap (
     end
   end
 
+  // IEEE 1149.1 updates the instruction and the start level on the falling
+  // edge of tck in Update-IR, Update-DR and Test-Logic-Reset, and launches TDO
+  // on the falling edge. The kit's flop has a rising edge only, so these
+  // flops take the inverted tck.
+  assign tck_inverted = !tck;
+
   // Every flop below is the kit's asynchronous set/reset flop on trst_n. Each
   // stores the complement of its D on QN, so D takes the inverted next value
   // and QN is the value itself. SETN clears QN to 0 and RESETN presets it to 1.
@@ -181,7 +187,7 @@ module ztm_tap (
 
   for (genvar index = 0; index < 4; index++) begin : g_instruction
     DFFASRHQNx1_ASAP7_75t_L u_flop (
-      .CLK    (tck),
+      .CLK    (tck_inverted),
       .D      (!instruction_next[index]),
       .RESETN (IDCODE[index] ? trst_n : 1'b1),
       .SETN   (IDCODE[index] ? 1'b1 : trst_n),
@@ -200,15 +206,12 @@ module ztm_tap (
   end
 
   DFFASRHQNx1_ASAP7_75t_L u_start_flop (
-    .CLK    (tck),
+    .CLK    (tck_inverted),
     .D      (!start_next),
     .RESETN (1'b1),
     .SETN   (trst_n),
     .QN     (mbist_start)
   );
-
-  // Launch TDO on the falling edge of tck
-  assign tck_inverted = !tck;
 
   DFFASRHQNx1_ASAP7_75t_L u_tdo_flop (
     .CLK    (tck_inverted),

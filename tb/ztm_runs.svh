@@ -1176,6 +1176,70 @@
     tick(8);
   endtask
 
+  // rst_n asserted 4 to 12 clk cycles before the falling tck edge in Update-DR of an MBIST_START
+  // scan that raises the start level, and held for 16 to 20 clk cycles. The level rises at that
+  // falling edge, inside the reset, so the start synchronizer and edge flops, held at one, see
+  // no rising edge: the readies rise after the reset fill and no run starts.
+  task automatic start_level_in_block_reset();
+    int leads[5];
+    int lengths[3];
+    real fall_time;
+    bit out;
+    logic [26:0] status;
+    int cycles;
+    int started;
+    bit ready_late;
+    string ready_state_name;
+    leads = '{4, 6, 8, 10, 11};
+    lengths = '{16, 18, 20};
+    started = 0;
+    foreach (leads[b]) begin
+      foreach (lengths[l]) begin
+        tap_start_level(0);
+
+        // Shift a one into MBIST_START and enter Update-DR
+        tap.move(1'b1);
+        tap.move(1'b0);
+        tap.move(1'b0);
+        tap.step(1'b1, 1'b1, out);
+        tap.move(1'b1);
+        fall_time = $realtime + 10.0;
+
+        // Assert rst_n between leads[b] and leads[b] + 1 clk cycles ahead of the falling edge
+        fork
+          tap.move(1'b0);
+          begin
+            #(fall_time - (leads[b] + 1.3) * clk_period - $realtime);
+            pulse_block_reset(lengths[l], 0.3);
+          end
+        join
+
+        // Check the readies after the reset fill, then the status
+        while (cycle < fill_end_edge + 8) @(posedge clk);
+        ready_late = sampled_request_ready !== 1'b1 || sampled_eviction_ready !== 1'b1;
+        while (sampled_request_ready !== 1'b1 || sampled_eviction_ready !== 1'b1) begin
+          @(posedge clk);
+          if (cycle > fill_end_edge + 20000) fatal("readies not open 20000 cycles after the reset fill");
+        end
+        if (!ready_late) watch_no_mbist(200, "rst_n at the Update-DR of the MBIST start");
+        tap_instruction(tap.IR_MBIST_STATUS);
+        tap_status(status);
+        ready_state_name = ready_late ? "low" : "high";
+        if (ready_late || status[2:0] !== 3'b000) begin
+          started++;
+          fail($sformatf("rst_n %0d clk cycles before the Update-DR falling edge for %0d cycles: readies %s 264 cycles after the release, MBIST_STATUS %07h, so a run started",
+                         leads[b], lengths[l], ready_state_name, status));
+        end
+      end
+    end
+    $display("cycle %0d: %0d runs started in 15 block resets around the Update-DR of the MBIST start", cycle, started);
+
+    // Only a new rising level starts a run
+    tap_start_level(0);
+    run_mbist("MBIST after the resets at Update-DR", cycles);
+    tap_start_level(0);
+  endtask
+
   task automatic run_resets();
     for (int i = 1; i <= 6; i++) register_write(i, random_word());
     choose_hot_tiles(6);
@@ -1220,6 +1284,9 @@
     $display("cycle %0d: resets during MBIST", cycle);
     tap.move(1'b0);
     resets_during_mbist();
+
+    $display("cycle %0d: rst_n around the Update-DR of the MBIST start", cycle);
+    start_level_in_block_reset();
   endtask
 
   // Hazards

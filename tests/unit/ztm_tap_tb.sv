@@ -146,6 +146,37 @@ module ztm_tap_tb;
     tap_data(32, 64'd0, captured);
     check("start level kept under another instruction", mbist_start, 1'b1);
 
+    // Check that the instruction and the start level change on the falling edge in Update-IR and Update-DR
+    $display("unit: updates on the falling edge of tck");
+    tap_clock(1'b1, 1'b0, ir_captured[0]);
+    tap_clock(1'b1, 1'b0, ir_captured[0]);
+    tap_clock(1'b0, 1'b0, ir_captured[0]);
+    tap_clock(1'b0, 1'b0, ir_captured[0]);
+    for (int index = 0; index < 4; index++) begin
+      tap_clock(index == 3, MBIST_START[index], ir_captured[0]);
+    end
+    tap_clock(1'b1, 1'b0, ir_captured[0]);
+    check("instruction on entering Update-IR", u_tap.instruction, IDCODE);
+    @(negedge tck);
+    #1;
+    check("instruction after the falling edge in Update-IR", u_tap.instruction, MBIST_START);
+    tms = 1'b1;
+    @(posedge tck);
+    #1;
+    tap_clock(1'b0, 1'b0, ir_captured[0]);
+    tap_clock(1'b0, 1'b0, ir_captured[0]);
+    tap_clock(1'b1, 1'b0, ir_captured[0]);
+    tap_clock(1'b1, 1'b0, ir_captured[0]);
+    check("start level on entering Update-DR", mbist_start, 1'b1);
+    @(negedge tck);
+    #1;
+    check("start level after the falling edge in Update-DR", mbist_start, 1'b0);
+    tms = 1'b0;
+    @(posedge tck);
+    #1;
+    tap_data(1, 64'd1, captured);
+    check("start level written again", mbist_start, 1'b1);
+
     // Read the status before and after done
     $display("unit: MBIST_STATUS");
     mbist_running = 1'b1;

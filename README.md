@@ -53,7 +53,7 @@ come from that run unless the table names another.
 
 Closed: the specification and interface documents, the design review table,
 two Murphi protocol models (`make model`, both pass), the RTL of every unit at
-LANES = 8, and the self-checking bench (nine runs, all pass, 14.1 s together
+LANES = 8, and the self-checking bench (nine runs, all pass, 11.9 s together
 on RTL; the resets run also passes in the four-state simulator).
 In the whole sign-off run on run 35: lock, size, placement, structure,
 design, grid, bench, coverage, crossings, rtl, equiv, lvs, macros, gatesim,
@@ -91,7 +91,10 @@ the history (commit 2635d46) by a merge that takes none of it.
 The RTL has changed since run 35, and no layout has been run on it yet.
 Review row B2 is fixed: the register port takes a request's fields only at
 its launch, so a transfer cut by `rst_reg_n` never writes what the idle
-inputs hold, and `make bench-register_reset_write` passes.
+inputs hold, and `make bench-register_reset_write` passes. The TAP updates
+the instruction and the MBIST start level on the falling edge of tck, as
+IEEE 1149.1 asks, so a start level written while `rst_n` holds the clk
+domain in reset never starts a run.
 
 Open:
 
