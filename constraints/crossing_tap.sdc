@@ -7,7 +7,7 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # The MBIST status crosses to tck through synchronized done and running
-# flags, with the result bits held still while done is high. Bound it to one
+# flags, and the result bits change only where done rises. Bound it to one
 # clk period.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
 # The status is captured at any phase of tck, so there is no hold check.

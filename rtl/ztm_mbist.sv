@@ -235,16 +235,14 @@ module ztm_mbist (
     bist_expect <= expect_first_q;
   end
 
-  // Hold the result until the next start
+  // Keep pass and fail through rst and a new start, and load them only as
+  // done rises. The TAP reads them behind its own two-flop copy of done,
+  // which stays high for two tck edges after done falls.
   always_ff @(posedge clk) begin
     if (rst) begin
       done <= 1'b0;
-      pass <= 1'b0;
-      fail_bits <= 24'd0;
     end else if (state_q == IDLE && start_edge) begin
       done <= 1'b0;
-      pass <= 1'b0;
-      fail_bits <= 24'd0;
     end else if (state_q == FINISH) begin
       done <= 1'b1;
       pass <= bist_fail == 24'd0;

@@ -135,7 +135,7 @@ reason = "IEEE 1149.1 resets the TAP asynchronously on trst_n with tck stopped; 
 scheme = "qualified"
 from = ["u_mbist.fail_bits", "u_mbist.pass"]
 to = ["u_tap.g_data_shift[*].u_flop"]
-reason = "the MBIST result is captured in tck only while the synchronized done is high, and done rises after the result is final"
+reason = "pass and fail_bits change only at the clk edge where done rises at the end of a run, and are kept through rst and the next start; tck captures them only while its two-flop copy of done is high, which begins two tck edges after that rise and ends at most two tck edges after done falls"
 
 [[crossing]]
 scheme = "qualified"

@@ -1240,6 +1240,41 @@
     tap_start_level(0);
   endtask
 
+  // rst_n alone for 17 clk cycles, falling from the end of an MBIST_STATUS IR scan to two tck
+  // cycles later, before Capture-DR, in steps of 2 ns, each after a passing run. The status must
+  // read done low, or done with pass and no fail bit.
+  task automatic status_across_block_reset();
+    logic [26:0] status;
+    int cycles;
+    int wrong;
+    real scan_end;
+    real fall_ns;
+    wrong = 0;
+    for (int step = 0; step < 40; step += 2) begin
+      run_mbist("MBIST before rst_n at the status capture", cycles);
+      tap_start_level(0);
+      tap_instruction(tap.IR_MBIST_STATUS);
+      scan_end = $realtime;
+      fork
+        tap_status(status);
+        begin
+          #(1.0 * step);
+          assert_block_reset(0.3);
+          fall_ns = $realtime - scan_end;
+          repeat (16) @(posedge clk);
+          release_block_reset(0.3);
+        end
+      join
+      if (status[0] === 1'b1 && (status[1] !== 1'b1 || status[26:3] !== '0)) begin
+        wrong++;
+        fail($sformatf("rst_n %0.1f ns after the MBIST_STATUS IR scan: status captured %07h, done without pass",
+                       fall_ns, status));
+      end
+      wait_ports_open("rst_n at the MBIST status capture");
+    end
+    $display("cycle %0d: %0d of 20 status reads across rst_n showed done without pass", cycle, wrong);
+  endtask
+
   task automatic run_resets();
     for (int i = 1; i <= 6; i++) register_write(i, random_word());
     choose_hot_tiles(6);
@@ -1287,6 +1322,8 @@
 
     $display("cycle %0d: rst_n around the Update-DR of the MBIST start", cycle);
     start_level_in_block_reset();
+    $display("cycle %0d: rst_n around the capture of MBIST_STATUS", cycle);
+    status_across_block_reset();
   endtask
 
   // Hazards

@@ -910,6 +910,7 @@ module ztm_tb;
       "stream", "workload", "random": watchdog_ns = 40000.0;
       "register_sweep": watchdog_ns = 2000000.0;
       "register_reset_write": watchdog_ns = 3000000.0;
+      "resets": watchdog_ns = 300000.0;
       default: watchdog_ns = 150000.0;
     endcase
     fork

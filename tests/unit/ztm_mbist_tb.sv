@@ -325,6 +325,7 @@ module ztm_mbist_tb;
     repeat (200) @(posedge clk);
     check("no run after a clk reset", running, 1'b0);
     check("done cleared by reset", done, 1'b0);
+    check("pass kept through reset", pass, 1'b1);
     trst_n = 1'b0;
     #30000;
     trst_n = 1'b1;

@@ -53,7 +53,7 @@ come from that run unless the table names another.
 
 Closed: the specification and interface documents, the design review table,
 two Murphi protocol models (`make model`, both pass), the RTL of every unit at
-LANES = 8, and the self-checking bench (nine runs, all pass, 11.9 s together
+LANES = 8, and the self-checking bench (nine runs, all pass, 15.2 s together
 on RTL; the resets run also passes in the four-state simulator).
 In the whole sign-off run on run 35: lock, size, placement, structure,
 design, grid, bench, coverage, crossings, rtl, equiv, lvs, macros, gatesim,
@@ -94,7 +94,9 @@ its launch, so a transfer cut by `rst_reg_n` never writes what the idle
 inputs hold, and `make bench-register_reset_write` passes. The TAP updates
 the instruction and the MBIST start level on the falling edge of tck, as
 IEEE 1149.1 asks, so a start level written while `rst_n` holds the clk
-domain in reset never starts a run.
+domain in reset never starts a run. MBIST keeps its pass and fail bits
+through `rst_n` and a new start and loads them only as done rises, so
+MBIST_STATUS never shows done without pass after a passing run.
 
 Open:
 
