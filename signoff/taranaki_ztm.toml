@@ -135,7 +135,7 @@ reason = "IEEE 1149.1 resets the TAP asynchronously on trst_n with tck stopped; 
 scheme = "qualified"
 from = ["u_mbist.fail_bits", "u_mbist.pass"]
 to = ["u_tap.g_data_shift[*].u_flop"]
-reason = "the MBIST result is captured in tck only while the synchronized done is high, and done rises after the result is final"
+reason = "pass and fail_bits change only at the clk edge where done rises at the end of a run, and are kept through rst and the next start; tck captures them only while its two-flop copy of done is high, which begins two tck edges after that rise and ends at most two tck edges after done falls"
 
 [[crossing]]
 scheme = "qualified"
@@ -152,7 +152,7 @@ reason = "the answer's sequence bit is compared in clk_reg only while the synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_clear_values.write_q", "u_clear_values.wdata_q", "u_clear_values.index_q"]
-reason = "the register-port command is held steady in clk_reg from before the request rises until the acknowledge, and clk takes it on the synchronized request's rising edge"
+reason = "the register-port command is loaded in clk_reg only at the edge that raises the request and held until the next launch, and clk takes it on the synchronized request's rising edge, also when rst_reg has cut the request"
 
 [[crossing]]
 scheme = "qualified"

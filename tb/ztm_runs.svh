@@ -971,11 +971,11 @@
   endtask
 
   // rst_reg_n at its minimum length from each clk_reg cycle of a register read, with the next
-  // write's fields put on the port with reg_req low, at the reset or at its release. The clk side
-  // can still act on the cut read after the field registers have taken those fields, and then
-  // writes a clear value that nobody requested (design review B2). Every clear value is read
-  // back after each cut, and a tile cleared with the written index is read first, so the
-  // response shows whether the clk domain used the unrequested value.
+  // write's fields put on the port with reg_req low, at the reset or at its release. With a slow
+  // clk the clk side can still act on the cut read after the release, and it must do so with the
+  // read's own fields, never with a write that nobody requested (design review B2). Every clear
+  // value is read back after each cut, and a tile cleared with the written index is read first,
+  // so the response shows whether the clk domain used the unrequested value.
   task automatic write_after_register_reset(real period, input int tiles[8], output int unrequested,
                                             output int cut_reads);
     real normal_period;
@@ -1081,10 +1081,11 @@
     tick(8);
   endtask
 
-  // Unrequested clear-value writes after rst_reg_n over a range of clk periods, outside the
-  // sign-off runs
+  // Unrequested clear-value writes after rst_reg_n over a range of clk periods, outside
+  // sign-off's list
   task automatic run_register_reset_write();
     real periods[8];
+    real idle_periods[5];
     int tiles[8];
     int unrequested;
     int cut_reads;
@@ -1098,6 +1099,11 @@
     periods[5] = 6.0;
     periods[6] = 12.0;
     periods[7] = 20.0;
+    idle_periods[0] = 0.68;
+    idle_periods[1] = 3.0;
+    idle_periods[2] = 4.0;
+    idle_periods[3] = 8.0;
+    idle_periods[4] = 16.0;
     registers.timeout = 1000;
 
     // Set the clear values and clear one tile with each
@@ -1120,6 +1126,14 @@
     end
     if (total > 0) begin
       fail($sformatf("%0d unrequested clear-value writes in %0d register reads cut by rst_reg_n", total, total_cuts));
+    end
+
+    // Cut reads and writes with the idle inputs moving from the cut
+    foreach (idle_periods[p]) begin
+      idle_inputs_after_register_reset(idle_periods[p], unrequested, cut_reads);
+      $display("cycle %0d: clk %0.2f ns: %0d unrequested writes in %0d register transfers cut by rst_reg_n with the idle inputs moving",
+               cycle, idle_periods[p], unrequested, cut_reads);
+      $display("FIGURE idle_input_writes_%0dps %0d", int'(idle_periods[p] * 1000.0), unrequested);
     end
     registers.timeout = 200;
   endtask
@@ -1213,6 +1227,205 @@
     tap_start_level(0);
   endtask
 
+  // Register transfers cut by rst_reg_n at its minimum length. From the cut on, the requester keeps
+  // reg_req low and changes reg_write, reg_index and reg_wdata every clk_reg cycle, as an idle
+  // requester may, and 40 clk_reg cycles after the release every clear value is read back. A cut
+  // read must leave every value as it was, and a cut write may change only its own register, to
+  // its own value. The cuts are spread over the time to the acknowledge in steps of a multiple of
+  // 0.4 ns from 0.3 ns after the request, so that none falls on a clk_reg edge.
+  task automatic idle_inputs_after_register_reset(real period, output int unrequested, output int cuts);
+    real normal_period;
+    real step_ns;
+    real delay_ns;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] seen;
+    int status;
+    int index;
+    bit write;
+    bit took;
+    string kind_name;
+    string note;
+    string first_note;
+    normal_period = clk_period;
+    unrequested = 0;
+    cuts = 0;
+    clk_period = period;
+    tick(4);
+
+    // Time one read at this period
+    register_read(0, data);
+    step_ns = 0.4 * $ceil(registers.cycles_to_ack * 4.0 / 16.0);
+    $display("cycle %0d: clk %0.2f ns: a register read is acknowledged after %0d clk_reg cycles, cuts %0.1f ns apart",
+             cycle, period, registers.cycles_to_ack, step_ns);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      write = kind == 1;
+      kind_name = write ? "write" : "read";
+      for (int j = 0; j < 40; j++) begin
+        index = j % 8;
+        value = random_word();
+        if (value === model.clear_value[index]) value = ~value;
+        delay_ns = 0.3 + step_ns * j;
+        if (write) model.clear_value_begin(index, value);
+
+        // Start one to four clk edges after the last transfer, to vary the phase of the two clocks
+        repeat (1 + j % 4) @(posedge clk);
+
+        // Cut the transfer and move the idle inputs until 40 clk_reg cycles after the release
+        fork
+          registers.transfer(write, index, value, data, status);
+          begin
+            @(posedge reg_req);
+            #(delay_ns);
+            rst_reg_n = 1'b0;
+            fork
+              begin
+                #16.0;
+                rst_reg_n = 1'b1;
+              end
+              repeat (44) begin
+                @(negedge clk_reg);
+                registers.preset(chance(50), random_below(8), random_word());
+              end
+            join
+          end
+        join
+        cuts++;
+        if (status == registers.TIMED_OUT) begin
+          fail($sformatf("clk %0.2f ns: register %s cut %0.1f ns after reg_req rose hung", period, kind_name,
+                         delay_ns));
+        end
+
+        // Read every clear value back
+        took = 0;
+        for (int i = 0; i < 8; i++) begin
+          register_read(i, seen);
+          if (write && i == index && seen === value) begin
+            took = 1;
+          end else if (seen !== model.clear_value[i]) begin
+            unrequested++;
+            note = $sformatf("clk %0.2f ns: register %0d reads %08h after a %s of register %0d cut %0.1f ns after reg_req rose, expected %08h",
+                             period, i, seen, kind_name, index, delay_ns, model.clear_value[i]);
+            $display("cycle %0d: %s", cycle, note);
+            if (unrequested == 1) first_note = note;
+            register_write(i, model.clear_value[i]);
+          end
+        end
+        if (write && status == registers.DONE && !took) begin
+          fail($sformatf("clk %0.2f ns: register write acknowledged before rst_reg_n did not take effect", period));
+        end
+        if (write && took) model.clear_value_commit(index);
+        else if (write) model.clear_value_unknown(index);
+      end
+    end
+    if (unrequested > 0) begin
+      fail($sformatf("%0d unrequested clear-value writes in %0d cut transfers, the first: %s", unrequested, cuts,
+                     first_note));
+    end
+    clk_period = normal_period;
+    tick(8);
+  endtask
+
+  // rst_n asserted 4 to 12 clk cycles before the falling tck edge in Update-DR of an MBIST_START
+  // scan that raises the start level, and held for 16 to 20 clk cycles. The level rises at that
+  // falling edge, inside the reset, so the start synchronizer and edge flops, held at one, see
+  // no rising edge: the readies rise after the reset fill and no run starts.
+  task automatic start_level_in_block_reset();
+    int leads[5];
+    int lengths[3];
+    real fall_time;
+    bit out;
+    logic [26:0] status;
+    int cycles;
+    int started;
+    bit ready_late;
+    string ready_state_name;
+    leads = '{4, 6, 8, 10, 11};
+    lengths = '{16, 18, 20};
+    started = 0;
+    foreach (leads[b]) begin
+      foreach (lengths[l]) begin
+        tap_start_level(0);
+
+        // Shift a one into MBIST_START and enter Update-DR
+        tap.move(1'b1);
+        tap.move(1'b0);
+        tap.move(1'b0);
+        tap.step(1'b1, 1'b1, out);
+        tap.move(1'b1);
+        fall_time = $realtime + 10.0;
+
+        // Assert rst_n between leads[b] and leads[b] + 1 clk cycles ahead of the falling edge
+        fork
+          tap.move(1'b0);
+          begin
+            #(fall_time - (leads[b] + 1.3) * clk_period - $realtime);
+            pulse_block_reset(lengths[l], 0.3);
+          end
+        join
+
+        // Check the readies after the reset fill, then the status
+        while (cycle < fill_end_edge + 8) @(posedge clk);
+        ready_late = sampled_request_ready !== 1'b1 || sampled_eviction_ready !== 1'b1;
+        while (sampled_request_ready !== 1'b1 || sampled_eviction_ready !== 1'b1) begin
+          @(posedge clk);
+          if (cycle > fill_end_edge + 20000) fatal("readies not open 20000 cycles after the reset fill");
+        end
+        if (!ready_late) watch_no_mbist(200, "rst_n at the Update-DR of the MBIST start");
+        tap_instruction(tap.IR_MBIST_STATUS);
+        tap_status(status);
+        ready_state_name = ready_late ? "low" : "high";
+        if (ready_late || status[2:0] !== 3'b000) begin
+          started++;
+          fail($sformatf("rst_n %0d clk cycles before the Update-DR falling edge for %0d cycles: readies %s 264 cycles after the release, MBIST_STATUS %07h, so a run started",
+                         leads[b], lengths[l], ready_state_name, status));
+        end
+      end
+    end
+    $display("cycle %0d: %0d runs started in 15 block resets around the Update-DR of the MBIST start", cycle, started);
+
+    // Only a new rising level starts a run
+    tap_start_level(0);
+    run_mbist("MBIST after the resets at Update-DR", cycles);
+    tap_start_level(0);
+  endtask
+
+  // rst_n alone for 17 clk cycles, falling from the end of an MBIST_STATUS IR scan to two tck
+  // cycles later, before Capture-DR, in steps of 2 ns, each after a passing run. The status must
+  // read done low, or done with pass and no fail bit.
+  task automatic status_across_block_reset();
+    logic [26:0] status;
+    int cycles;
+    int wrong;
+    real scan_end;
+    real fall_ns;
+    wrong = 0;
+    for (int step = 0; step < 40; step += 2) begin
+      run_mbist("MBIST before rst_n at the status capture", cycles);
+      tap_start_level(0);
+      tap_instruction(tap.IR_MBIST_STATUS);
+      scan_end = $realtime;
+      fork
+        tap_status(status);
+        begin
+          #(1.0 * step);
+          assert_block_reset(0.3);
+          fall_ns = $realtime - scan_end;
+          repeat (16) @(posedge clk);
+          release_block_reset(0.3);
+        end
+      join
+      if (status[0] === 1'b1 && (status[1] !== 1'b1 || status[26:3] !== '0)) begin
+        wrong++;
+        fail($sformatf("rst_n %0.1f ns after the MBIST_STATUS IR scan: status captured %07h, done without pass",
+                       fall_ns, status));
+      end
+      wait_ports_open("rst_n at the MBIST status capture");
+    end
+    $display("cycle %0d: %0d of 20 status reads across rst_n showed done without pass", cycle, wrong);
+  endtask
+
   task automatic run_resets();
     for (int i = 1; i <= 6; i++) register_write(i, random_word());
     choose_hot_tiles(6);
@@ -1257,6 +1470,11 @@
     $display("cycle %0d: resets during MBIST", cycle);
     tap.move(1'b0);
     resets_during_mbist();
+
+    $display("cycle %0d: rst_n around the Update-DR of the MBIST start", cycle);
+    start_level_in_block_reset();
+    $display("cycle %0d: rst_n around the capture of MBIST_STATUS", cycle);
+    status_across_block_reset();
   endtask
 
   // Hazards
