@@ -72,12 +72,14 @@
     "plusargs": [
       "+test=workload +lanes=8",
       "+test=stream",
+      "+test=bank_streams",
       "+test=latency",
       "+test=mbist",
       "+test=resets",
       "+test=hazards",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=register_reset_write"
     ]
   },
   "spec": "doc/plan.rst",

@@ -150,7 +150,7 @@ row says so.
      - low
      - Found by reading the B1 fix and confirmed by a bench run. With clk at about 3 ns or slower (the clk side acts up to three clk cycles after the request rises, and the field registers load again one clk_reg cycle after the reset), clk can still act on a request cut by ``rst_reg_n``, with whatever the port's field registers hold by then. The field registers loaded on every idle cycle, so if ``reg_write`` was high at that point, a write of ``reg_wdata`` to ``reg_index`` that nobody requested could take effect. The B1 sequence bit drops only the answer.
      - The field registers of ``ztm_clear_values`` load only at a launch and hold until the next one, so clk acts on a cut request with that request's own fields. This is an RTL change after freeze.
-     - The bench's ``register_reset_write`` run, in ``make bench`` and outside sign-off's list. It cuts register transfers with ``rst_reg_n`` at its minimum length, with a write's fields put on the port at the reset or at its release (clk 0.68 to 20 ns), or with ``reg_write``, ``reg_index`` and ``reg_wdata`` changing every clk_reg cycle from the cut to 40 cycles after the release (clk 0.68, 3, 4, 8 and 16 ns), and reads every clear value back. It passes.
+     - The bench's ``register_reset_write`` run, in ``make bench`` and sign-off's list. It cuts register transfers with ``rst_reg_n`` at its minimum length, with a write's fields put on the port at the reset or at its release (clk 0.68 to 20 ns), or with ``reg_write``, ``reg_index`` and ``reg_wdata`` changing every clk_reg cycle from the cut to 40 cycles after the release (clk 0.68, 3, 4, 8 and 16 ns), and reads every clear value back. It passes.
    * - W1
      - medium
      - Writes and clears over tiles of one bank lost up to half the rate, because a D write to the bank that S read held S for a cycle. Fast clears, full writes or masked writes over three tiles of banks 0, 5 and 9 in turn took 265 cycles for 200 requests, and over two rows of bank 0 up to 390.

@@ -21,7 +21,7 @@ BENCH_ARGS_random_1 := +test=random +seed=1
 BENCH_ARGS_random_2 := +test=random +seed=2
 
 # Clear values after register transfers cut by rst_reg_n with other fields on the idle port, over
-# clk periods of 0.68 to 20 ns, outside sign-off's list (design review B2)
+# clk periods of 0.68 to 20 ns (design review B2)
 BENCH_ARGS_register_reset_write := +test=register_reset_write
 
 # Register port after rst_reg_n over clk periods of 0.68 to 100 ns, outside
