@@ -1,10 +1,24 @@
 -- Taranaki-ZTM request pipeline
 
 const
-  TILES: 2;
+  -- tiles 0x0000, 0x1000, 0x0010 and 0x0020, all in bank 0
+  TILES: 4;
+  KEYS: 3;
+  LANES: 2;
+  BANKS: 1;
+  HISTORY_DEPTH: 3;
   SECTORS: 2;
   SLOTS: 2;
   FREE_REQUESTS: 3;
+
+  -- free runs use the first three tiles and evict only the first two
+  FREE_TILES: 3;
+  EVICTION_TILES: 2;
+
+  -- ROP requests numbered ten per tile
+  TILE_REQUESTS: 10;
+  NO_REQUEST: TILES * TILE_REQUESTS;
+
   MAX_REQUESTS: 5;
   ACCESS_DEPTH: 4;
   PENDING_DEPTH: 4;
@@ -25,10 +39,14 @@ const
   SAME_TILE_RUN: 4;
   SHARED_WORD: 5;
   MBIST_WITH_READS: 6;
-  SCENARIOS: 7;
+  BANK_HOLD: 7;
+  SCENARIOS: 8;
 
 type
   tile_t: 0..TILES-1;
+  key_t: 0..KEYS-1;
+  lane_t: 0..LANES-1;
+  bank_t: 0..BANKS-1;
   sector_t: 0..SECTORS-1;
   value_t: 0..1;
   slot_t: 0..SLOTS-1;
@@ -129,19 +147,33 @@ type
 
   mbist_t: enum { MBIST_IDLE, MBIST_WAITING, MBIST_DONE };
 
-  word_t: array [tile_t] of meta_t;
+  word_t: array [lane_t] of meta_t;
   stage_t: 0..2;
 
   stage_entry_t: record
     valid: boolean;
     request: request_t;
     reads_macro: boolean;
+    buffered: boolean;
     word: word_t;
   end;
 
-  history_t: record
+  keyed_word_t: record
     valid: boolean;
+    key: key_t;
     word: word_t;
+  end;
+
+  bank_signals_t: record
+    s_skip: boolean;
+    s_read: boolean;
+    d_write: boolean;
+    same_key: boolean;
+    s_bank_busy: boolean;
+    granted: boolean;
+    retire: boolean;
+    d_to_buffer: boolean;
+    d_direct: boolean;
   end;
 
 var
@@ -155,8 +187,9 @@ var
   evict_valid: boolean;
   evict_tile: tile_t;
 
-  -- inputs of this cycle
+  -- inputs of this cycle, and whether S takes a ROP request at the next edge
   inputs_chosen: boolean;
+  rop_open: boolean;
   rop_valid: boolean;
   rop_request: request_t;
   l2_evict_valid: boolean;
@@ -166,11 +199,11 @@ var
   pipe: array [stage_t] of stage_entry_t;
   evict_turn: boolean;
 
-  -- metadata bank, its pending write and the words decided at D
-  macro: word_t;
-  bank_write_valid: boolean;
-  bank_write_word: word_t;
-  history: array [1..2] of history_t;
+  -- metadata words, bank writes loaded for the next edge, write buffer and D decisions
+  macro: array [key_t] of word_t;
+  bank_write: array [bank_t] of keyed_word_t;
+  buffer: keyed_word_t;
+  history: array [1..HISTORY_DEPTH] of keyed_word_t;
 
   slots: array [slot_t] of slot_entry_t;
   order_count: 0..SLOTS;
@@ -219,6 +252,7 @@ begin
   case SAME_TILE_RUN: return 5;
   case SHARED_WORD: return 4;
   case MBIST_WITH_READS: return 2;
+  case BANK_HOLD: return 5;
   else return 0;
   end;
 end;
@@ -245,6 +279,12 @@ begin
     case 2: return MASKED_WRITE;
     else return FULL_WRITE;
     end;
+  case BANK_HOLD:
+    switch position
+    case 0: return MASKED_WRITE;
+    case 4: return READ;
+    else return FAST_CLEAR;
+    end;
   else
     return READ;
   end;
@@ -254,6 +294,13 @@ function script_tile(sc: scenario_t; position: count_t): tile_t;
 begin
   if sc = SHARED_WORD & (position = 1 | position = 3) then
     return 1;
+  end;
+  if sc = BANK_HOLD then
+    switch position
+    case 1: return 0;
+    case 2, 4: return 2;
+    else return 3;
+    end;
   end;
   return 0;
 end;
@@ -272,6 +319,27 @@ begin
   else
     return 0;
   end;
+end;
+
+-- address map
+function tile_key(t: tile_t): key_t;
+begin
+  switch t
+  case 2: return 1;
+  case 3: return 2;
+  else return 0;
+  end;
+end;
+
+function tile_lane(t: tile_t): lane_t;
+begin
+  if t = 1 then return 1; end;
+  return 0;
+end;
+
+function key_bank(k: key_t): bank_t;
+begin
+  return 0;
 end;
 
 -- shared helpers
@@ -683,7 +751,7 @@ begin
     end;
   end;
 
-  set_meta(w[r.tile], EXPANDED, 0);
+  set_meta(w[tile_lane(r.tile)], EXPANDED, 0);
 end;
 
 -- decision at D
@@ -696,7 +764,7 @@ var
   id: 0..RESPONSE_DEPTH-1;
 begin
   s := slot_of(r.tile);
-  m := w[r.tile];
+  m := w[tile_lane(r.tile)];
 
   switch r.op
   case READ:
@@ -742,13 +810,13 @@ begin
       error "full write meets a slot";
     end;
     push_write(r.tile, 0, r.value, true, false, r.serial);
-    set_meta(w[r.tile], COMPRESSED, 0);
+    set_meta(w[tile_lane(r.tile)], COMPRESSED, 0);
 
   case FAST_CLEAR:
     if s != SLOTS then
       error "fast clear meets a slot";
     end;
-    set_meta(w[r.tile], CLEARED, r.value);
+    set_meta(w[tile_lane(r.tile)], CLEARED, r.value);
 
   case MASKED_WRITE:
     if s != SLOTS then
@@ -786,27 +854,36 @@ end;
 
 -- words seen at D
 
+function request_key(i: stage_t): key_t;
+begin
+  return tile_key(pipe[i].request.tile);
+end;
+
+-- newest of the last three decisions on this key, 0 for none
+function history_hit(k: key_t): 0..HISTORY_DEPTH;
+begin
+  for i: 1..HISTORY_DEPTH do
+    if history[i].valid then
+      if history[i].key = k then
+        return i;
+      end;
+    end;
+  end;
+  return 0;
+end;
+
 function d_word(): word_t;
 var
-  w: word_t;
+  hit: 0..HISTORY_DEPTH;
 begin
-  -- a skipped read takes the decision of the request one cycle ahead
-  if !pipe[2].reads_macro then
-    if !history[1].valid then
-      error "skipped read with no decision one cycle ahead";
-    end;
-    return history[1].word;
+  hit := history_hit(request_key(2));
+  if hit != 0 then
+    return history[hit].word;
   end;
-
-  -- both tiles share one key, so every earlier decision matches
-  w := pipe[2].word;
-  if history[2].valid then
-    w := history[2].word;
+  if !pipe[2].reads_macro & !pipe[2].buffered then
+    error "skipped request with no earlier decision of its key";
   end;
-  if history[1].valid then
-    w := history[1].word;
-  end;
-  return w;
+  return pipe[2].word;
 end;
 
 function d_writes(): boolean;
@@ -823,15 +900,118 @@ begin
   case FULL_WRITE, FAST_CLEAR:
     return true;
   case MASKED_WRITE, EVICT:
-    return slot_of(r.tile) = SLOTS & w[r.tile].state != EXPANDED;
+    return slot_of(r.tile) = SLOTS & w[tile_lane(r.tile)].state != EXPANDED;
   else
     return false;
   end;
 end;
 
-function s_advances(): boolean;
+-- metadata bank signals of this cycle
+procedure bank_signals(var g: bank_signals_t);
+var
+  s_key: key_t;
+  s_bank: bank_t;
+  d_key: key_t;
+  d_bank: bank_t;
+  buffer_bank: bank_t;
 begin
-  return s_valid & !holds(s_request) & has_credits(s_request.op) & !d_writes();
+  g.s_skip := false;
+  g.s_read := false;
+  if s_valid then
+    s_key := tile_key(s_request.tile);
+    s_bank := key_bank(s_key);
+    for i: stage_t do
+      if pipe[i].valid then
+        if request_key(i) = s_key then
+          g.s_skip := true;
+        end;
+      end;
+    end;
+    if buffer.valid then
+      if buffer.key = s_key then
+        g.s_skip := true;
+      end;
+    end;
+    g.s_read := !g.s_skip;
+  end;
+
+  g.d_write := d_writes();
+  if pipe[2].valid then
+    d_key := request_key(2);
+    d_bank := key_bank(d_key);
+  end;
+  if buffer.valid then
+    buffer_bank := key_bank(buffer.key);
+  end;
+
+  g.same_key := false;
+  if buffer.valid & g.d_write then
+    g.same_key := d_key = buffer.key;
+  end;
+
+  g.s_bank_busy := false;
+  if g.s_read & g.d_write & buffer.valid then
+    g.s_bank_busy := d_bank = s_bank & buffer_bank = s_bank & d_key != buffer.key;
+  end;
+  g.granted := g.s_read & !g.s_bank_busy;
+
+  g.retire := false;
+  if buffer.valid & !g.same_key then
+    g.retire := true;
+    if g.granted then
+      g.retire := buffer_bank != s_bank;
+    end;
+  end;
+
+  g.d_to_buffer := false;
+  if g.d_write & !g.same_key then
+    if g.granted then
+      g.d_to_buffer := d_bank = s_bank;
+    end;
+    if buffer.valid then
+      g.d_to_buffer := g.d_to_buffer | buffer_bank = d_bank;
+    end;
+  end;
+  g.d_direct := g.d_write & !g.same_key & !g.d_to_buffer;
+end;
+
+function s_advances(): boolean;
+var
+  g: bank_signals_t;
+begin
+  if !s_valid then
+    return false;
+  end;
+  bank_signals(g);
+  return !holds(s_request) & has_credits(s_request.op) & !g.s_bank_busy;
+end;
+
+function buffer_retires(): boolean;
+var
+  g: bank_signals_t;
+begin
+  bank_signals(g);
+  return g.retire;
+end;
+
+function bank_writes_loaded(): boolean;
+begin
+  for b: bank_t do
+    if bank_write[b].valid then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function history_valid(): boolean;
+begin
+  for i: 1..HISTORY_DEPTH do
+    if history[i].valid then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function s_free_at_edge(): boolean;
@@ -897,7 +1077,7 @@ function all_empty(): boolean;
 begin
   return !s_valid & !evict_valid
        & !pipe[0].valid & !pipe[1].valid & !pipe[2].valid
-       & !bank_write_valid & !history[1].valid & !history[2].valid
+       & !bank_writes_loaded() & !buffer.valid & !history_valid()
        & slots_used() = 0 & access_count = 0 & !decoder.busy
        & write_count = 0 & read_count = 0 & return_count = 0
        & response_count = 0;
@@ -911,7 +1091,7 @@ end;
 function progress_possible(): boolean;
 begin
   return pipe[0].valid | pipe[1].valid | pipe[2].valid
-       | bank_write_valid | history[1].valid | history[2].valid
+       | bank_writes_loaded() | history_valid() | buffer_retires()
        | s_advances()
        | (evict_valid & s_free_at_edge())
        | (accepting() & s_free_at_edge())
@@ -924,6 +1104,30 @@ begin
 end;
 
 -- one clock edge
+
+-- A decision is kept only while a request in R1, M or D of its key can still reach D with it.
+procedure forget_unused_history();
+var
+  used: boolean;
+begin
+  for i: 1..HISTORY_DEPTH do
+    if history[i].valid then
+      used := false;
+      for j: stage_t do
+        if pipe[j].valid & i <= j + 1 then
+          if request_key(j) = history[i].key then
+            used := true;
+          end;
+        end;
+      end;
+      if !used then
+        history[i].valid := false;
+        undefine history[i].key;
+        undefine history[i].word;
+      end;
+    end;
+  end;
+end;
 
 procedure pop_write();
 begin
@@ -1141,7 +1345,7 @@ end;
 procedure clock_edge(write_ready: boolean; read_ready: boolean; return_valid: boolean;
                      response_ready: boolean; start_mbist: boolean);
 var
-  writes_meta: boolean;
+  g: bank_signals_t;
   advance: boolean;
   s_free: boolean;
   close_go: boolean;
@@ -1151,16 +1355,19 @@ var
   decode_now: boolean;
   return_now: boolean;
   mbist_now: boolean;
-  r1_busy: boolean;
   decided: word_t;
-  old_macro: word_t;
+  old_macro: array [key_t] of word_t;
+  old_buffer: keyed_word_t;
+  hit: 0..HISTORY_DEPTH;
   s: slot_t;
-  entry: stage_entry_t;
 begin
   -- decide on the current state
-  writes_meta := d_writes();
+  bank_signals(g);
   advance := s_advances();
-  s_free := s_free_at_edge();
+  s_free := !s_valid | advance;
+  if rop_valid & !rop_open then
+    error "ROP request offered while S is not free";
+  end;
   close_go := oldest_is(COMPLETE);
   start_go := drain_go();
   beat := beat_go();
@@ -1171,8 +1378,17 @@ begin
   decode_now := decoder.busy;
   return_now := return_valid & return_go();
   mbist_now := mbist = MBIST_WAITING & all_empty();
-  r1_busy := pipe[0].valid;
   old_macro := macro;
+  old_buffer := buffer;
+
+  cover "D word enters the write buffer" g.d_to_buffer;
+  cover "write buffer retires as D enters it" g.retire & g.d_to_buffer;
+  cover "write buffer takes D word of its own key" g.same_key;
+  cover "S skips on the write buffer key alone" g.s_skip & buffer.valid
+    & !(pipe[0].valid & request_key(0) = buffer.key)
+    & !(pipe[1].valid & request_key(1) = buffer.key)
+    & !(pipe[2].valid & request_key(2) = buffer.key);
+  cover "S holds for three words of one bank" g.s_bank_busy;
 
   -- ROP takes the head response
   if response_ready & response_count > 0 then
@@ -1210,6 +1426,9 @@ begin
 
   -- decision at D
   if pipe[2].valid then
+    hit := history_hit(request_key(2));
+    cover "D word from the decision three cycles ahead" hit = 3;
+    cover "D word from the write buffer" hit = 0 & pipe[2].buffered;
     decided := d_word();
     decide(pipe[2].request, decided);
   end;
@@ -1238,27 +1457,65 @@ begin
     end;
   end;
 
-  -- metadata bank does one access a cycle
-  if bank_write_valid then
-    if r1_busy then
-      if pipe[0].reads_macro then
-        error "metadata bank read and write in one cycle";
+  -- write the banks loaded at the last edge
+  for b: bank_t do
+    if bank_write[b].valid then
+      if pipe[0].valid then
+        if pipe[0].reads_macro & key_bank(request_key(0)) = b then
+          error "metadata bank read and write in one cycle";
+        end;
       end;
+      macro[bank_write[b].key] := bank_write[b].word;
     end;
-    macro := bank_write_word;
-  end;
-  bank_write_valid := writes_meta;
-  if writes_meta then
-    bank_write_word := decided;
-  else
-    undefine bank_write_word;
   end;
 
-  history[2] := history[1];
+  -- load one access per bank
+  for b: bank_t do
+    if g.retire & key_bank(old_buffer.key) = b then
+      if g.d_direct & key_bank(request_key(2)) = b then
+        error "buffer write and D write on one metadata bank";
+      end;
+      if g.granted & key_bank(tile_key(s_request.tile)) = b then
+        error "buffer write and S read on one metadata bank";
+      end;
+      bank_write[b] := old_buffer;
+    elsif g.d_direct & key_bank(request_key(2)) = b then
+      if g.granted & key_bank(tile_key(s_request.tile)) = b then
+        error "D write and S read on one metadata bank";
+      end;
+      bank_write[b].valid := true;
+      bank_write[b].key := request_key(2);
+      bank_write[b].word := decided;
+    else
+      bank_write[b].valid := false;
+      undefine bank_write[b].key;
+      undefine bank_write[b].word;
+    end;
+  end;
+
+  -- update the write buffer
+  if g.same_key then
+    buffer.word := decided;
+  elsif g.d_to_buffer then
+    buffer.valid := true;
+    buffer.key := request_key(2);
+    buffer.word := decided;
+  elsif g.retire then
+    buffer.valid := false;
+    undefine buffer.key;
+    undefine buffer.word;
+  end;
+
+  -- record every D decision
+  for i: 1..HISTORY_DEPTH-1 do
+    history[HISTORY_DEPTH+1-i] := history[HISTORY_DEPTH-i];
+  end;
   history[1].valid := pipe[2].valid;
   if pipe[2].valid then
+    history[1].key := request_key(2);
     history[1].word := decided;
   else
+    undefine history[1].key;
     undefine history[1].word;
   end;
 
@@ -1267,7 +1524,7 @@ begin
   pipe[1] := pipe[0];
   if pipe[1].valid then
     if pipe[1].reads_macro then
-      pipe[1].word := old_macro;
+      pipe[1].word := old_macro[request_key(1)];
     end;
   end;
   undefine pipe[0];
@@ -1281,10 +1538,19 @@ begin
     serial_next := serial_next + 1;
     pipe[0].valid := true;
     pipe[0].request := s_request;
-    pipe[0].reads_macro := !r1_busy;
+    pipe[0].reads_macro := g.s_read;
+    pipe[0].buffered := false;
+    undefine pipe[0].word;
+    if old_buffer.valid then
+      if old_buffer.key = tile_key(s_request.tile) then
+        pipe[0].buffered := true;
+        pipe[0].word := old_buffer.word;
+      end;
+    end;
     s_valid := false;
     undefine s_request;
   end;
+  forget_unused_history();
 
   -- refill S, eviction and ROP alternating
   if s_free then
@@ -1314,8 +1580,12 @@ begin
 
   -- MBIST
   if mbist_now then
+    for k: key_t do
+      for l: lane_t do
+        set_meta(macro[k][l], CLEARED, 0);
+      end;
+    end;
     for t: tile_t do
-      set_meta(macro[t], CLEARED, 0);
       set_meta(reference_meta[t], CLEARED, 0);
     end;
     mbist := MBIST_DONE;
@@ -1329,11 +1599,14 @@ begin
   undefine rop_request;
   l2_evict_valid := false;
   undefine l2_evict_tile;
+  rop_open := rop_taken();
 end;
 
 -- start states
 
-procedure initialise(sc: scenario_t; first: 0..2; second: 0..2);
+procedure initialise(sc: scenario_t; first: 0..2; second: 0..2; third: 0..2);
+var
+  kind: 0..2;
 begin
   scenario := sc;
   issued := 0;
@@ -1351,13 +1624,21 @@ begin
     pipe[i].valid := false;
     undefine pipe[i].request;
     undefine pipe[i].reads_macro;
+    undefine pipe[i].buffered;
     undefine pipe[i].word;
   end;
   evict_turn := true;
-  bank_write_valid := false;
-  undefine bank_write_word;
-  for i: 1..2 do
+  for b: bank_t do
+    bank_write[b].valid := false;
+    undefine bank_write[b].key;
+    undefine bank_write[b].word;
+  end;
+  buffer.valid := false;
+  undefine buffer.key;
+  undefine buffer.word;
+  for i: 1..HISTORY_DEPTH do
     history[i].valid := false;
+    undefine history[i].key;
     undefine history[i].word;
   end;
   rest := false;
@@ -1396,92 +1677,148 @@ begin
   mbist := MBIST_IDLE;
 
   -- tile kinds: 0 cleared, 1 compressed with payload 1, 2 expanded 1 0
+  for k: key_t do
+    for l: lane_t do
+      set_meta(macro[k][l], CLEARED, 0);
+    end;
+  end;
   for t: tile_t do
+    switch t
+    case 0: kind := first;
+    case 1: kind := second;
+    case 2: kind := third;
+    else kind := 0;
+    end;
     l2[t][0] := 0;
     l2[t][1] := 0;
-    set_meta(macro[t], CLEARED, 0);
-    if (t = 0 & first = 1) | (t = 1 & second = 1) then
+    set_meta(reference_meta[t], CLEARED, 0);
+    if kind = 1 then
       l2[t][0] := 1;
-      set_meta(macro[t], COMPRESSED, 0);
+      set_meta(reference_meta[t], COMPRESSED, 0);
     end;
-    if (t = 0 & first = 2) | (t = 1 & second = 2) then
+    if kind = 2 then
       l2[t][0] := 1;
-      set_meta(macro[t], EXPANDED, 0);
+      set_meta(reference_meta[t], EXPANDED, 0);
     end;
+    macro[tile_key(t)][tile_lane(t)] := reference_meta[t];
     l2_last_serial[t] := 0;
     eviction_state[t] := NOT_ASKED;
     undefine eviction_serial[t];
   end;
-  reference_meta := macro;
   reference_l2 := l2;
+  rop_open := rop_taken();
 end;
 
+-- Tiles 0x0000 and 0x1000 are symmetric in free runs, so one order of each pair of kinds
+-- is enough.
 ruleset first: 0..2; second: 0..2 do
   startstate "free requests"
   begin
-    initialise(FREE, first, second);
+    if first <= second then
+      initialise(FREE, first, second, 0);
+    else
+      initialise(FREE, second, first, 0);
+    end;
   end;
 endruleset;
 
 startstate "close first"
 begin
-  initialise(CLOSE_FIRST, 0, 0);
+  initialise(CLOSE_FIRST, 0, 0, 0);
 end;
 
 startstate "four merges into a cleared tile"
 begin
-  initialise(FOUR_MERGES_CLEARED, 0, 0);
+  initialise(FOUR_MERGES_CLEARED, 0, 0, 0);
 end;
 
 startstate "four merges into a compressed tile"
 begin
-  initialise(FOUR_MERGES_COMPRESSED, 1, 0);
+  initialise(FOUR_MERGES_COMPRESSED, 1, 0, 0);
 end;
 
 startstate "same-tile run"
 begin
-  initialise(SAME_TILE_RUN, 2, 0);
+  initialise(SAME_TILE_RUN, 2, 0, 0);
 end;
 
 startstate "shared word"
 begin
-  initialise(SHARED_WORD, 1, 2);
+  initialise(SHARED_WORD, 1, 2, 0);
 end;
 
 startstate "mbist with reads outstanding"
 begin
-  initialise(MBIST_WITH_READS, 2, 0);
+  initialise(MBIST_WITH_READS, 2, 0, 0);
+end;
+
+startstate "bank hold on three words"
+begin
+  initialise(BANK_HOLD, 0, 0, 0);
 end;
 
 -- inputs from the ROP and the L2 eviction port
 
-ruleset op: op_t; t: tile_t; k: sector_t; v: value_t; offer: boolean; e: 0..TILES do
+function request_op(n: 0..NO_REQUEST): op_t;
+begin
+  switch n % TILE_REQUESTS
+  case 0, 1: return READ;
+  case 2, 3: return FULL_WRITE;
+  case 4, 5, 6, 7: return MASKED_WRITE;
+  else return FAST_CLEAR;
+  end;
+end;
+
+function request_sector(n: 0..NO_REQUEST): sector_t;
+begin
+  switch n % TILE_REQUESTS
+  case 1: return 1;
+  case 6, 7: return 1;
+  else return 0;
+  end;
+end;
+
+function request_value(n: 0..NO_REQUEST): value_t;
+begin
+  if n % TILE_REQUESTS < 2 then return 0; end;
+  return n % 2;
+end;
+
+-- The ruleset numbers the requests rather than ranging over op, tile, sector and value,
+-- because every instance evaluates its guard in every state. For the same reason the guard
+-- reads rop_open, which the edge sets. The last n and the last e stand for no request and
+-- no eviction.
+--
+-- The tile of the second word writes only the value 1 in free runs, to keep the run
+-- within its time limit. Every such write still changes the tile.
+ruleset n: 0..NO_REQUEST; e: 0..EVICTION_TILES do
   rule "inputs"
     !inputs_chosen
-    & (offer | (op = READ & t = 0 & k = 0 & v = 0))
-    & (op = READ | op = MASKED_WRITE | k = 0)
-    & (op != READ | v = 0)
-    & op != EVICT
-    & (!offer | rop_taken())
-    & (!offer | scenario = FREE
-       | (op = script_op(scenario, issued) & t = script_tile(scenario, issued)
-          & k = script_sector(scenario, issued)))
-    & (e = TILES | (scenario = FREE & accepting() & !evict_valid))
-    & (e = TILES | eviction_state[e] = NOT_ASKED)
-    & (e = TILES | !offer | issued + 2 <= script_length(scenario))
+    & (n = NO_REQUEST
+       | (rop_open
+          & (scenario = FREE & n / TILE_REQUESTS < FREE_TILES
+             & (n / TILE_REQUESTS != 2 | n % TILE_REQUESTS < 2 | request_value(n) = 1)
+             | (scenario != FREE
+                & request_op(n) = script_op(scenario, issued)
+                & n / TILE_REQUESTS = script_tile(scenario, issued)
+                & request_sector(n) = script_sector(scenario, issued)))))
+    & (e = EVICTION_TILES
+       | (scenario = FREE & accepting() & !evict_valid
+          & eviction_state[e] = NOT_ASKED
+          & (n = NO_REQUEST | issued + 2 <= script_length(scenario))))
   ==>
   begin
     inputs_chosen := true;
-    rop_valid := offer;
-    if offer then
-      rop_request.op := op;
-      rop_request.tile := t;
-      rop_request.sector := k;
-      rop_request.value := v;
+    rop_valid := n != NO_REQUEST;
+    if n != NO_REQUEST then
+      rop_request.op := request_op(n);
+      rop_request.tile := n / TILE_REQUESTS;
+      rop_request.sector := request_sector(n);
+      rop_request.value := request_value(n);
       trim_request(rop_request);
     end;
-    l2_evict_valid := e != TILES;
-    if e != TILES then
+    l2_evict_valid := e != EVICTION_TILES;
+    if e != EVICTION_TILES then
       l2_evict_tile := e;
     end;
   end;
@@ -1521,7 +1858,9 @@ invariant "one slot per tile"
   end end;
 
 invariant "final metadata and L2 equal the serial order"
-  quiescent() -> (macro = reference_meta & l2 = reference_l2);
+  quiescent()
+  -> (l2 = reference_l2
+      & forall t: tile_t do macro[tile_key(t)][tile_lane(t)] = reference_meta[t] end);
 
 invariant "progress while requests are outstanding"
   inputs_chosen | quiescent() | progress_possible();

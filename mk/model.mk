@@ -17,7 +17,7 @@ model-ztm_pipeline: MODEL_DEADLOCK := off
 model-%: formal/%.m
 	@mkdir -p $(MODEL_BUILD)
 	@echo "model: generating the checker of $*"
-	@rumur --quiet --deadlock-detection $(MODEL_DEADLOCK) --output $(MODEL_BUILD)/$*.c $<
+	@rumur --quiet --pack-state off --deadlock-detection $(MODEL_DEADLOCK) --output $(MODEL_BUILD)/$*.c $<
 	@cc -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	@echo "model: checking $* (at most $(MODEL_TIME_LIMIT) s)"
 	@status=0; \
@@ -29,6 +29,7 @@ model-%: formal/%.m
 	fi; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.report; then \
 		grep -A2 'error trace for' $(MODEL_BUILD)/$*.report | tail -1; \
+		grep 'not hit' $(MODEL_BUILD)/$*.report || true; \
 		echo "FAIL $*: $$states, trace in $(MODEL_BUILD)/$*.report"; exit 1; \
 	fi; \
 	echo "PASS $*: $$states"
