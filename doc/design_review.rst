@@ -155,4 +155,4 @@ row says so.
      - medium
      - Writes and clears over tiles of one bank lost up to half the rate, because a D write to the bank that S read held S for a cycle. Fast clears, full writes or masked writes over three tiles of banks 0, 5 and 9 in turn took 265 cycles for 200 requests, and over two rows of bank 0 up to 390.
      - A D write that meets the read of S waits in one write buffer and goes to its bank at the next free edge. S skips its read when R1, M, D or the buffer hold its word, D forwards the decisions of three cycles and the buffer's word, and an unchanged byte is not written back. S holds for its bank only when D and the buffer write two other words of it, at most three cycles. The review of the changed section found no lost or stale update. It found that a full write right behind a masked write of its tile still holds up to three cycles and that seven points were left to guess; the specification and the interface now state them.
-     - bench ``bank_streams`` run: 200 requests in 200 cycles in every rotation, no cycle lost in mixed streams that keep the interface's five-request rule, and no wait over three cycles in mixed streams that break it
+     - bench ``bank_streams`` run: 200 requests in 200 cycles in every rotation, no cycle lost in mixed streams that keep the interface's five-request rule, and no wait over three cycles in mixed streams that break it. The pipeline model holds the buffer, the hold and one access a bank an edge, with four tiles in three words of one bank, and passes.
