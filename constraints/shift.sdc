@@ -17,7 +17,9 @@ source constraints/ports.sdc
 source constraints/resets.sdc
 source constraints/crossing_tap.sdc
 
-# Scan capture pulses clk and clk_reg together from the same tester clock, so
-# the paths from clk_reg flops into clk flops (the clear-value handshake) keep
-# their hold check here. Hold does not depend on the period, and this mode is
-# the one that times the two clocks from one source.
+# Capture pulses clk and clk_reg in separate tester cycles (integration
+# notes, section Test), so a clk_reg flop never changes in a cycle in which a
+# clk flop captures. The D pins of clk flops therefore get no hold check from
+# clk_reg. Setup between the two is timed here at the tester period, which is
+# all that separate pulses leave.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered -cells] -filter "lib_pin_name == D"]

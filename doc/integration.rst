@@ -115,8 +115,10 @@ Test
 
 Sixteen scan chains run from ``scan_in[n]`` to ``scan_out[n]``, with lockup
 latches where a chain changes clock; the chain file lists every cell in
-order. Drive ``clk`` and ``clk_reg`` from one tester clock in shift and in
-capture. Hold between the two clocks is timed in the shift mode, which also
-covers the capture pulse. MBIST runs through the TAP: shift MBIST_START with
+order. Drive ``clk`` and ``clk_reg`` from one tester clock in shift. In
+capture, pulse them in separate tester cycles, ``clk`` first, because the
+paths from ``clk_reg`` flops into ``clk`` flops have no hold check for a
+shared capture edge. The scan chain file repeats this rule. MBIST runs
+through the TAP: shift MBIST_START with
 a 1, read MBIST_STATUS until done, then shift MBIST_START with a 0. A run
 takes about 3,000 ``clk`` cycles and leaves every tile cleared.
