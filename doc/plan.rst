@@ -410,13 +410,17 @@ Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, equal in length
 within one flop and ordered by placement. A lockup latch is inserted wherever
 a chain changes clock. The chains hold every clk and clk_reg flop. The TAP's
 flops and the reset synchronizers use asynchronous reset and stay off them.
-No chain ends on a synchronizer's first stage. In scan mode
+No chain ends on a synchronizer's first stage. The tester runs ``clk`` and
+``clk_reg`` from one clock in shift and pulses them in separate cycles in
+capture, so the clear-value handshake between them needs no hold check for a
+shared capture edge. In scan mode
 (``test_mode`` 1) the reset synchronizers pass their reset input straight
 through, so the resets are controlled from the pins.
 
 You can show that faults on the clock-gate enables reach the chains with
 ``make check-scan-capture``. On the final netlist it loads weighted random
-states, applies one capture clock with ``scan_en`` low and unloads, with
+states, applies a capture pulse of ``clk`` and then one of ``clk_reg`` in
+the next cycle, with ``scan_en`` low, and unloads, with
 each gate's ENA stuck at 0 or 1 or its SE stuck at 0, and a fault counts as
 detected when its unloaded response differs from the fault-free one. Each
 fault is loaded in up to four states of one random stream, at least one

@@ -141,6 +141,7 @@ for {set index 0} {$index < max([llength $listed], [llength $traced])} {incr ind
 # copy the chain file with a title
 set file [open $handoff_dir/$top.scan_chains.txt w]
 puts $file "# $top scan chains, from scan_in\[n\] to scan_out\[n\]"
+puts $file "# shift clk and clk_reg from one tester clock; in capture, pulse them in separate tester cycles, clk first"
 puts $file "# chain position instance kind clock"
 puts $file [join $lines \n]
 close $file

@@ -129,8 +129,17 @@ module ztm_scan_capture_tb;
   int     enable_mismatches = 0;
   int     judged = 0;
 
-  // clk and clk_reg come from one tester clock in shift and capture, and tck stands
+  // clk and clk_reg come from one tester clock, and tck stands. The tester
+  // pulses both in shift, and each in a cycle of its own in capture.
   always #(HALF_PERIOD) clk = !clk;
+
+  bit   clk_on = 1'b1;
+  bit   clk_reg_on = 1'b1;
+  logic block_clk;
+  logic block_clk_reg;
+
+  assign block_clk = clk && clk_on;
+  assign block_clk_reg = clk && clk_reg_on;
 
   logic [INPUT_BITS-1:0] applied = '0;
 
@@ -139,7 +148,7 @@ module ztm_scan_capture_tb;
           l2_ret_data, l2_evict_valid, l2_evict_tile, reg_req, reg_write, reg_index, reg_wdata} = applied;
 
   taranaki_ztm dut (
-    .clk               (clk),
+    .clk               (block_clk),
     .rst_n             (1'b1),
     .rop_req_valid     (rop_req_valid),
     .rop_req_ready     (),
@@ -170,7 +179,7 @@ module ztm_scan_capture_tb;
     .l2_evict_valid    (l2_evict_valid),
     .l2_evict_ready    (),
     .l2_evict_tile     (l2_evict_tile),
-    .clk_reg           (clk),
+    .clk_reg           (block_clk_reg),
     .rst_reg_n         (1'b1),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
@@ -353,7 +362,7 @@ module ztm_scan_capture_tb;
     set_toggles(flip, 1'b0);
   endtask
 
-  // Capture with scan_en low for one rising edge. The macros show a random
+  // Capture with scan_en low for one rising edge of clk, then one of clk_reg. The macros show a random
   // word of the window, because their contents depend on what earlier loads
   // wrote into them.
   task automatic capture(int item);
@@ -361,6 +370,7 @@ module ztm_scan_capture_tb;
     apply_window(window_end(s));
     capture_cycle = 1'b1;
     scan_en = 1'b0;
+    clk_reg_on = 1'b0;
     set_fault(item);
     if (item_fault[item] == GOOD && item_flip[item] != NONE) begin
       sample_enables();
@@ -375,6 +385,13 @@ module ztm_scan_capture_tb;
     end
     @(posedge clk);
     @(negedge clk);
+
+    // give clk_reg its capture pulse in the next cycle, with clk held
+    clk_on = 1'b0;
+    clk_reg_on = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    clk_on = 1'b1;
     scan_en = 1'b1;
     capture_cycle = 1'b0;
     if (!on_shift(item)) faulty_gate = NONE;
