@@ -88,12 +88,6 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
-# BIST compare in the macro wrappers
-[[coverage.exclude]]
-module = "ztm_sram_*"
-text = ["mismatch_q"]
-reason = "the macro models return every word as written, so no MBIST read differs from its expected value; only a faulty macro sets mismatch_q and the held failure"
-
 # scan, added by the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

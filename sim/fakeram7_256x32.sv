@@ -1,5 +1,16 @@
 // Metadata macro model
 
+// One cell stuck at 0 in every instance while the bench asks for it, for MBIST tests. The lint
+// waivers cover the package's own name and its flag, which nothing reads where the file is only a
+// library for another block.
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDSIGNAL */
+package fakeram7_256x32_faults;
+  bit stuck_cell = 1'b0;
+endpackage
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on DECLFILENAME */
+
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -9,6 +20,9 @@ module fakeram7_256x32 (
   input  logic        ce_in
 );
 
+  localparam logic [7:0] STUCK_ADDRESS = 8'd165;
+  localparam int STUCK_BIT = 20;
+
   logic [31:0] memory [256];
 
   always_ff @(posedge clk) begin
@@ -17,6 +31,9 @@ module fakeram7_256x32 (
         memory[addr_in] <= wd_in;
       end else begin
         rd_out <= memory[addr_in];
+        if (fakeram7_256x32_faults::stuck_cell && addr_in == STUCK_ADDRESS) begin
+          rd_out[STUCK_BIT] <= 1'b0;
+        end
       end
     end
   end

@@ -577,6 +577,23 @@
     mbist_end_search();
     for (int i = 0; i < 16; i++) read(fresh_tile(), i % 4);
     wait_idle("reads after the MBIST end search");
+    mbist_stuck_cells();
+  endtask
+
+  // A run with one cell stuck at 0 in every macro must fail on all 24, and the next run, on whole
+  // macros, must pass, so each macro's failure is held to the end of its run and cleared at the next
+  task automatic mbist_stuck_cells();
+    int cycles;
+
+    fakeram7_256x32_faults::stuck_cell = 1'b1;
+    fakeram7_64x256_faults::stuck_cell = 1'b1;
+    run_mbist("MBIST with stuck cells", cycles, 1, 24'hFF_FFFF);
+    fakeram7_256x32_faults::stuck_cell = 1'b0;
+    fakeram7_64x256_faults::stuck_cell = 1'b0;
+    tap_start_level(0);
+
+    run_mbist("MBIST on whole macros", cycles);
+    tap_start_level(0);
   endtask
 
   // Resets

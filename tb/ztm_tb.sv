@@ -782,7 +782,8 @@ module ztm_tb;
   endtask
 
   // Start MBIST, poll until done and return the cycles from the start's Update-DR
-  task automatic run_mbist(string where, output int cycles, input bit expect_closure = 1);
+  task automatic run_mbist(string where, output int cycles, input bit expect_closure = 1,
+                           input logic [23:0] expected_fail = '0);
     logic [26:0] status;
     logic [63:0] out;
     int polls;
@@ -803,9 +804,11 @@ module ztm_tb;
     cycles = int'(tap.capture_cycle - mbist_update_cycle);
     tap_status(status);
     $display("cycle %0d: %s: MBIST done after %0d cycles, status %07h", cycle, where, cycles, status);
-    if (status[1] !== 1'b1) fail($sformatf("%s: MBIST pass bit is %b", where, status[1]));
+    if (status[1] !== (expected_fail == '0)) fail($sformatf("%s: MBIST pass bit is %b", where, status[1]));
     if (status[2] !== 1'b0) fail($sformatf("%s: MBIST running bit still %b with done", where, status[2]));
-    if (status[26:3] !== '0) fail($sformatf("%s: MBIST fail bits %06h", where, status[26:3]));
+    if (status[26:3] !== expected_fail) begin
+      fail($sformatf("%s: MBIST fail bits %06h, expected %06h", where, status[26:3], expected_fail));
+    end
     if (expect_closure && mbist_phase != 3) begin
       while (mbist_phase != 3) begin
         @(posedge clk);
