@@ -1636,22 +1636,26 @@
     end
     $display("cycle %0d: masked write pairs at gaps of 1 to 24 cycles done", cycle);
 
-    // Repeat the two gaps that bring the second write to D as the merge unit writes the tile,
-    // after a clear fill and after a decode at the bench's L2 latency, once on every slot.
-    // Slots are handed out in turn, so 64 expansions in a row reach each one.
+    // Repeat the gaps around the one that brings the second write to D as the merge unit writes
+    // the tile (5 cycles after a clear fill, 24 after a decode at the bench's L2 latency) on every
+    // slot. The window of five gaps keeps that edge covered when the pipeline moves by a cycle or
+    // two. Slots are handed out in turn, so 64 expansions in a row reach each one.
     for (int state = 0; state < 2; state++) begin
-      for (int n = 0; n < 66; n++) begin
-        tile = fresh_tile();
-        prepare_tile(tile, state);
-        wait_idle("slot round preparation");
-        start = cycle + 4;
-        masked_write(tile, random_below(4), random_mask(), random_sector(), start);
-        masked_write(tile, random_below(4), random_mask(), random_sector(), start + (state == 0 ? 3 : 23));
-        wait_idle("masked write joining at the tile write", 2000);
-        check_l2_tile(tile, $sformatf("masked write joining a %s tile at its tile write", state_name(state)));
+      for (int gap = (state == 0 ? 3 : 22); gap <= (state == 0 ? 7 : 26); gap++) begin
+        for (int n = 0; n < 64; n++) begin
+          tile = fresh_tile();
+          prepare_tile(tile, state);
+          wait_idle("slot round preparation");
+          start = cycle + 4;
+          masked_write(tile, random_below(4), random_mask(), random_sector(), start);
+          masked_write(tile, random_below(4), random_mask(), random_sector(), start + gap);
+          wait_idle("masked write joining at the tile write", 2000);
+          check_l2_tile(tile, $sformatf("masked writes %0d cycles apart on a %s tile, round %0d", gap,
+                                        state_name(state), n));
+        end
       end
     end
-    $display("cycle %0d: masked writes joining at the tile write on every slot done", cycle);
+    $display("cycle %0d: masked writes around the tile write on every slot done", cycle);
   endtask
 
   // An expansion drain must not pass an older write beat of its tile still in the write queue.
