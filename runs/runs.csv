@@ -132,3 +132,21 @@ run35,2026-12-25,6cb159f,7_trim,mbist,-1.2,-2.3,10.1,-,0,-,-,-
 run35,2026-12-25,c78318f,signoff,func,0.4,0.0,4.8,-,0,26941.3,147962,15.7
 run35,2026-12-25,c78318f,signoff,mbist,0.4,0.0,4.8,-,0,26941.3,147962,15.7
 run35,2026-12-25,c78318f,signoff,shift,2111.2,0.0,4.8,-,0,26941.3,147962,15.7
+run36t,2026-12-26,c1cf942,5_place,func,-34.2,-127.9,-5.2,-,-,25030.8,130658,13.8
+run36t,2026-12-26,ad89b8f,5_place,func,-74.4,-13324.7,-7.9,-,-,25175.0,131546,13.6
+run36t,2026-12-26,525b186,5_place,func,-32.9,-1236.3,-2.9,-,-,25282.2,132846,14.7
+run36,2026-12-26,2c6edc3,7_route,func,-156.8,-57443.2,5.7,-,0,26889.2,148133,15.0
+run36,2026-12-26,2c6edc3,7_route,mbist,-156.8,-57126.2,5.7,-,0,26889.2,148133,15.0
+run36,2026-12-26,2c6edc3,7_route,shift,2088.1,0.0,4.2,-,0,26889.2,148133,15.0
+run36,2026-12-26,2c6edc3,7_fix,func,-190.6,-7496.2,11.2,-,0,-,-,-
+run36,2026-12-26,2c6edc3,7_fix,mbist,-190.6,-7485.6,11.2,-,0,-,-,-
+run36,2026-12-26,2c6edc3,7_fix,shift,2112.1,0.0,11.2,-,0,-,-,-
+run37,2026-12-26,ead1642,7_route,func,-295.3,-55320.8,0.8,-,0,26869.5,147283,16.8
+run37,2026-12-26,ead1642,7_route,mbist,-295.3,-55401.8,0.8,-,0,26869.5,147283,16.8
+run37,2026-12-26,ead1642,7_route,shift,2068.8,0.0,0.8,-,0,26869.5,147283,16.8
+run37,2026-12-26,ead1642,7_fix,func,-74.8,-9700.0,9.4,-,0,-,-,-
+run37,2026-12-26,ead1642,7_fix,mbist,-74.8,-9700.0,9.4,-,0,-,-,-
+run37,2026-12-26,ead1642,7_fix,shift,2107.9,0.0,9.4,-,0,-,-,-
+run37,2026-12-26,ead1642,7_trim,func,-74.8,-9124.2,9.4,-,0,-,-,-
+run37,2026-12-26,ead1642,7_trim,mbist,-74.8,-9124.2,9.4,-,0,-,-,-
+run37,2026-12-26,ead1642,7_trim,shift,2107.8,0.0,9.4,-,0,-,-,-

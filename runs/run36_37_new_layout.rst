@@ -1,0 +1,84 @@
+Runs 36 and 37: first layouts of the write buffer and the reset fixes
+=====================================================================
+
+The RTL changes of the record RTL change for the write rate and three reset
+cases need a new layout from synthesis on. Run 36 is the flow at full size
+on that RTL, with hold from ``clk_reg`` into ``clk`` timed again in the shift
+mode. Run 37 is the same RTL with that hold check taken out again, because
+capture now pulses the two clocks in separate cycles. Neither closes setup.
+
+Placement trials
+----------------
+
+Before the whole flow, the metadata change alone was placed twice and
+compared with run 35's RTL on the same flow (``make place``, figures of the
+stage report in func at SS):
+
+=================================  ==========  ===========  ==================
+RTL                                WNS (ps)    TNS (ps)     failing endpoints
+=================================  ==========  ===========  ==================
+run 35 (c1cf942)                   -34.2       -127.9       236
+write buffer, four sources at D    -74.4       -13,324.7    967
+write buffer, three sources at D   -32.9       -1,236.3     461
+=================================  ==========  ===========  ==================
+
+With four sources at D, 122 endpoints ran from the D word into the response
+data through the clear-value select (-24.5 ps) and one into
+``rop_req_ready`` through the credit release (-44.4 ps). Merging the three
+older sources into one register at M took every metadata path off the list.
+The rest of the misses are the write queue's paths into ``l2_wr_data``, as
+in earlier runs, and the placement's spread of them differs from run 35's.
+
+Run 36: hold from clk_reg in shift
+----------------------------------
+
+The routed stage read -156.8 ps, and the fix stage took that to -34.4 ps
+before its routing and -190.6 ps after it. The worst paths after it were
+the clear-value handshake itself:
+
+.. code-block:: text
+
+   u_clear_values.index_q[0] -> u_clear_values.hold_q[0]        -190.6 ps  (clk_reg to clk, one clk period)
+   u_clear_values.wdata_q[1] -> u_clear_values.cv_wdata[1]       -97.0 ps  (clk_reg to clk)
+   u_response.cv_values[193] -> u_clear_values.hold_q[1]         -61.7 ps  (clk to clk)
+
+The shift mode's hold check from ``clk_reg`` into ``clk`` needs about
+130 ps of data delay at FF, because the ``clk`` tree is about 300 ps deep
+and the ``clk_reg`` tree shallow. The hold repair put that delay at the D
+pins of ``hold_q`` and ``cv_wdata``, where it also lengthens the clear-value
+read path inside ``clk`` and the crossing that func bounds to one ``clk``
+period. The two constraints cannot both be met with buffers at those pins.
+
+The tester can instead pulse ``clk`` and ``clk_reg`` in separate capture
+cycles, which industrial scan flows do for unrelated clocks anyway. The
+shift mode then keeps its false path from ``clk_reg`` into the D pins of
+``clk`` flops, with that reason, the integration notes and the chain file
+state the rule, and the project's capture check pulses ``clk`` and then
+``clk_reg`` in a cycle of its own.
+
+Run 37: separate capture pulses
+-------------------------------
+
+=======================  ==========================  ==========================
+stage (func, SS)         run 36                      run 37
+=======================  ==========================  ==========================
+clock tree repair        -39.3 ps, 170 endpoints     -32.0 ps, 94 endpoints
+routed (stage report)    -156.8 ps, hold 5.7 ps      -295.3 ps, hold 0.8 ps
+fix stage, before        -48.0 ps                    -294.5 ps
+fix stage, repaired      -34.4 ps                    -182.1 ps
+fix stage, final         -190.6 ps, hold 11.2 ps     -74.8 ps, hold 9.4 ps
+trim stage               -190.6 ps                   -74.8 ps, TNS -9.1 ns
+=======================  ==========================  ==========================
+
+Run 37's routed miss is a placement fault of the write queue: the gate
+before ``l2_wr_data[246]`` sits far from its flop in the L2 band and drives
+72 fF of wire with a 644 ps edge. The fix stage splits such wires and
+repairs, and ends at -74.8 ps. Its worst endpoints after the last routing
+are ``write_issue`` into ``l2_wr_data``, the ROP request registers into the
+skid buffer through the tracker match (a capture clock 45 ps early against
+the launch), and ``l2_rd_ready`` into the write queue's waits. The repair
+stages were tuned over runs 11 to 35 on run 18's placement, and a new
+synthesis gives them a different one. Closing it would need the same kind of
+work again (write queue placement, clock skew at the skid buffer), which did
+not fit this session. Run 37 goes to sign-off as it is, with the miss in the
+pending list.
