@@ -141,6 +141,8 @@ run36,2026-12-26,2c6edc3,7_route,shift,2088.1,0.0,4.2,-,0,26889.2,148133,15.0
 run36,2026-12-26,2c6edc3,7_fix,func,-190.6,-7496.2,11.2,-,0,-,-,-
 run36,2026-12-26,2c6edc3,7_fix,mbist,-190.6,-7485.6,11.2,-,0,-,-,-
 run36,2026-12-26,2c6edc3,7_fix,shift,2112.1,0.0,11.2,-,0,-,-,-
+run37,2026-12-26,ead1642,5_place,func,-10.4,-113.7,-8.0,-,-,25249.4,132590,14.7
+run37,2026-12-26,ead1642,5_place,mbist,-10.4,-113.7,-8.0,-,-,25249.4,132590,14.7
 run37,2026-12-26,ead1642,7_route,func,-295.3,-55320.8,0.8,-,0,26869.5,147283,16.8
 run37,2026-12-26,ead1642,7_route,mbist,-295.3,-55401.8,0.8,-,0,26869.5,147283,16.8
 run37,2026-12-26,ead1642,7_route,shift,2068.8,0.0,0.8,-,0,26869.5,147283,16.8
