@@ -82,3 +82,48 @@ synthesis gives them a different one. Closing it would need the same kind of
 work again (write queue placement, clock skew at the skid buffer), which did
 not fit this session. Run 37 goes to sign-off as it is, with the miss in the
 pending list.
+
+Sign-off of run 37
+------------------
+
+The whole sign-off run (``make signoff SIGNOFF_FLAGS="--record -j 6"``, on
+the tree of commit 5e23948) ended:
+
+.. code-block:: text
+
+   @@VERDICT@@
+
+The slack check's two misses are the rows listed before the run:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.064168 ns (at least 0), u_decomp.gen_lane[6].u_lane.x_carries_q[2]$_DFFE_PP_/QN
+     to u_decomp.gen_lane[6].u_lane.low_q[11]$_DFFE_PP_/D; 284 of 92761 endpoints miss, by 3.669 ns in all
+   fail setup/mbist/SS: the same
+
+=========================  ==========================  ==========================
+figure                     run 35                      run 37
+=========================  ==========================  ==========================
+setup SS, func and mbist   +0.4 ps                     -64.2 ps, 284 endpoints
+setup TT / FF              +68.4 / +78.7 ps            +24.5 / +27.2 ps
+hold SS / TT / FF          15.2 / 15.7 / 4.8 ps        25.8 / 15.8 / 10.2 ps
+slew, load, fanout         19 of 19                    19 of 19
+IR drop, VDD / VSS         1.42%                       1.45% / 1.35%
+clock insertion, latest    375.5 ps                    381.9 ps (limit 380)
+SLVT share                 15.7% of 147,962            17.1% of 156,125
+scan chains                2,792 or 2,793, 4 latches   2,802 or 2,803, 2 latches
+mutants                    27 of 30, 19 of 20          27 of 30, 20 of 20
+=========================  ==========================  ==========================
+
+Every other check of the run passed or had nothing to judge. The project's
+own checks were run one by one on run 37's database while the sign-off run
+went on: all pass but the insertion delay, which reads 381.9 ps at nine
+flops of the L2 write queue's entry 7 under the repair stages' skew
+buffers. The scan capture check now pulses ``clk`` and then ``clk_reg`` and
+detects 1,116 of 1,116 enable faults of 372 clock gates.
+
+What did not fit this session: another flow run to close setup. The next
+runs should start from the routed stage's misses (long wires from the write
+queue's gates into the L2 band, which the placement does not show) and from
+the early capture clock of the skid buffer, and keep the trim stage's
+delays under the insertion limit.
