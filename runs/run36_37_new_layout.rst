@@ -87,13 +87,9 @@ Sign-off of run 37
 ------------------
 
 The whole sign-off run (``make signoff SIGNOFF_FLAGS="--record -j 6"``, on
-the tree of commit 5e23948) ended:
-
-.. code-block:: text
-
-   @@VERDICT@@
-
-The slack check's two misses are the rows listed before the run:
+the tree of commit 5e23948) had not ended when this record was written:
+the timing audit of the mbist mode and the checks goals and record were
+still running. The slack check's two misses are the rows listed before the run:
 
 .. code-block:: text
 
