@@ -139,9 +139,9 @@ the project's sign-off. The build folder is `build/`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), unit tests, the flow at full size through detailed routing, the stage check (slack, router violations, unrouted nets, open supply pins), the floorplan and scan check, the early constraint check and the equivalence check |
-| `make bench` | the nine bench runs in Verilator |
+| `make bench` | the ten bench runs in Verilator |
 | `make bench-NAME` | one bench run, also `register_sweep`, which is outside `make bench` |
-| `make model` | the two Murphi protocol models (outside CI, about four minutes) |
+| `make model` | the two Murphi protocol models (outside CI, about three minutes, about 6 GB) |
 | `make synth floorplan grid scan place cts route eco fix trim finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/taranaki_ztm.toml` and the project's own checks |
 | `make power-sources` | the supply feed points under the bump pads, which the sign-off configuration includes |
