@@ -87,9 +87,29 @@ Sign-off of run 37
 ------------------
 
 The whole sign-off run (``make signoff SIGNOFF_FLAGS="--record -j 6"``, on
-the tree of commit 5e23948) had not ended when this record was written:
-the timing audit of the mbist mode and the checks goals and record were
-still running. The slack check's two misses are the rows listed before the run:
+the tree of commit 5e23948) ended after 3 hours 25 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL taranaki_ztm (not signed off): 26 passed; failed: clocks; open: slack;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks check fails on port skew, which no pending row listed:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.05658 ns (at most 0.034), u_l2_port.l2_wr_data[533]$_DFF_P_/CLK at 0.3496,
+     mean 0.293; 618 of 3167 port registers over
+   fail port_skew/func/TT/clk: 0.047039 ns, 407 over;  port_skew/func/FF/clk: 0.042445 ns, 190 over
+   (mbist the same)
+
+Run 35 held these registers within 33.9 ps. The register furthest out is an
+L2 write data register at 349.6 ps, and the mean here is 293.0 ps against
+312 ps in run 35. The fix stage delays the clocks of late flops for setup up
+to 348 ps and keeps only the trim stage's own delays within 32 ps of the
+mean, so the many ``l2_wr_data`` registers that it delayed for this
+placement's misses are the likely cause. This was not traced register by
+register. The slack check's two misses are the rows listed before the run:
 
 .. code-block:: text
 
@@ -107,6 +127,8 @@ slew, load, fanout         19 of 19                    19 of 19
 IR drop, VDD / VSS         1.42%                       1.45% / 1.35%
 clock insertion, latest    375.5 ps                    381.9 ps (limit 380)
 SLVT share                 15.7% of 147,962            17.1% of 156,125
+port skew at SS            33.9 ps                     56.6 ps, 618 registers over
+power (workload)           246.6 mW                    249.6 mW
 scan chains                2,792 or 2,793, 4 latches   2,802 or 2,803, 2 latches
 mutants                    27 of 30, 19 of 20          27 of 30, 20 of 20
 =========================  ==========================  ==========================

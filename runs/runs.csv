@@ -152,3 +152,6 @@ run37,2026-12-26,ead1642,7_fix,shift,2107.9,0.0,9.4,-,0,-,-,-
 run37,2026-12-26,ead1642,7_trim,func,-74.8,-9124.2,9.4,-,0,-,-,-
 run37,2026-12-26,ead1642,7_trim,mbist,-74.8,-9124.2,9.4,-,0,-,-,-
 run37,2026-12-26,ead1642,7_trim,shift,2107.8,0.0,9.4,-,0,-,-,-
+run37,2026-12-26,5e23948,signoff,func,-64.2,-3669.0,10.2,-,0,27619.0,156125,17.1
+run37,2026-12-26,5e23948,signoff,mbist,-64.2,-3669.0,10.2,-,0,27619.0,156125,17.1
+run37,2026-12-26,5e23948,signoff,shift,2114.0,0.0,10.2,-,0,27619.0,156125,17.1

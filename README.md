@@ -15,12 +15,17 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 Runs 36 and 37): the first layout of the metadata write buffer and the
 three reset fixes, from synthesis on. It misses setup at SS in func and
 mbist by 64.2 ps, and its latest clock sink is 1.9 ps over the insertion
-limit. The whole sign-off run
+limit and its port registers' clocks spread too far. The whole sign-off
+run
 (`make signoff SIGNOFF_FLAGS="--record -j 6"`, on the tree of commit
-5e23948) had not ended when this was written: its timing audit of the
-mbist mode (exceptions, clocks, constrained) was still running, and the
-checks goals and record come after it. Every check that had ended passed,
-except slack, which is open on the two listed setup rows.
+5e23948) ended:
+
+    SIGNOFF FAIL taranaki_ztm (not signed off): 26 passed; failed: clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack is open on the two setup rows listed before the run. The clocks check
+fails on port skew: the registers on port paths spread up to 56.6 ps from
+the mean clock arrival at SS (`l2_wr_data[533]`), against sign-off's
+34 ps, and 618 of 3,167 lie outside it.
 The figures below come from that run unless the table names another.
 
 Run 35 (commit c78318f) is the last signed-off layout, of the RTL before
@@ -38,7 +43,8 @@ rate and three reset cases describes.
 | clock insertion | at most 380 ps, func, SS | 381.9 ps latest on the extracted wires, 9 sinks over 380 ps (`check-insertion` fails) | run 37 |
 | SLVT share | at most 28% of cells | 17.1% of 156,125 cells | run 37, `check-slvt` |
 | floorplan | 1:1.4, 63% starting utilization | core 216.81 x 303.48 um at 63% with scan flops, die 218.97 x 305.64 um (`check-floorplan` reads the rows as 216.81 x 303.21 um) | run 37 |
-| static IR drop | at most 2.4% at the workload's power | sign-off: 1.45% (10.1 mV) on VDD, 1.35% on VSS (an estimate, the macros' power is typical-only) | run 37 sign-off |
+| port skew | port registers within 5% of the period (34 ps) of the mean clock arrival | sign-off: 56.6 ps at SS (`l2_wr_data[533]`, 618 of 3,167 over), 47.0 ps at TT, 42.4 ps at FF | run 37 sign-off |
+| static IR drop | at most 2.4% at the workload's power | sign-off: 1.45% (10.1 mV) on VDD, 1.35% on VSS at 249.6 mW (an estimate, the macros' power is typical-only) | run 37 sign-off |
 | scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,802 or 2,803 flops, 2 lockup latches; shift simulation through every chain passes on the final netlist | run 37, `check-scan-shift` |
 | scan capture | faults on clock-gate enables detectable | 1,116 of 1,116 detected on the final netlist (372 gates), with `clk` and then `clk_reg` pulsed in capture | run 37, `check-scan-capture` |
 | MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | bench `mbist` run; run 37 sign-off (gatesim) |
@@ -57,7 +63,13 @@ the pipeline model holds the metadata write buffer and the bank hold), the
 RTL of every unit at LANES = 8, and the self-checking bench (ten runs, all
 pass, about 20 s together on RTL; the resets run also passes in the
 four-state simulator).
-In the whole sign-off run on run 37: lock, size, placement, structure, design, grid, bench, coverage, crossings, equiv, rtl, power, lvs, electrical, parasitics, macros, corners, ir, gatesim, routing, drc and mutants pass, and slack is open on the two listed setup rows (func and mbist at SS); frozen, antenna and rebuilt had nothing to judge.
+In the whole sign-off run on run 37: lock, size, placement, structure,
+design, grid, bench, coverage, crossings, equiv, rtl, power, lvs,
+electrical, parasitics, macros, corners, ir, gatesim, routing, drc,
+mutants, goals and the timing audit's exceptions, constrained and sdc pass,
+26 in all. Slack is open and clocks fails (below). Frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge (no frozen
+database, no antenna rules in the kit, no rebuilt view, one level).
 The project's own checks on run 37: scan shift through every chain, scan
 capture (1,116 of 1,116 clock-gate enable faults detected), the floorplan
 and scan targets and the check's own failing inputs, the BIST select
@@ -114,6 +126,12 @@ Open:
   stages, which were tuned on run 18's placement and do not close this one
   (run record Runs 36 and 37). The rows `taranaki_ztm:slack:setup/func/*`
   and `taranaki_ztm:slack:setup/mbist/*` list it.
+- The clocks of the registers on port paths spread up to 56.6 ps from their
+  mean at SS (`l2_wr_data[533]` at 349.6 ps against 293.0 ps), against
+  sign-off's 34 ps, with 618 of 3,167 outside it, and 47.0 and 42.4 ps at TT
+  and FF. Most of them are the L2 write data registers, whose clocks the
+  routed repair and trim stages delay for setup (rows
+  `taranaki_ztm:clocks:port_skew/*`).
 - The latest clock sink is at 381.9 ps against 380 ps (9 flops of the L2
   write queue's entry 7, under the skew buffers that the repair stages add),
   and `check-insertion` fails (row `check_insertion` in `signoff/pending`).
