@@ -14,9 +14,9 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 **Status: not signed off.** The layout of record is run 37 (run record
 Runs 36 and 37): the first layout of the metadata write buffer and the
 three reset fixes, from synthesis on. It misses setup at SS in func and
-mbist by 64.2 ps, and its latest clock sink is 1.9 ps over the insertion
-limit and its port registers' clocks spread too far. The whole sign-off
-run
+mbist by 64.2 ps, its latest clock sink is 1.9 ps over the insertion
+limit, and the clocks of its port registers spread beyond sign-off's
+window. The whole sign-off run
 (`make signoff SIGNOFF_FLAGS="--record -j 6"`, on the tree of commit
 5e23948) ended:
 
