@@ -134,8 +134,8 @@ mutants                    27 of 30, 19 of 20          27 of 30, 20 of 20
 =========================  ==========================  ==========================
 
 Every other check of the run passed or had nothing to judge. The project's
-own checks were run one by one on run 37's database while the sign-off run
-went on: all pass but the insertion delay, which reads 381.9 ps at nine
+own checks, which ``make signoff`` ran after the sign-off command
+(``signoff-own: 7 passed, 1 failed``), all pass but the insertion delay, which reads 381.9 ps at nine
 flops of the L2 write queue's entry 7 under the repair stages' skew
 buffers. The scan capture check now pulses ``clk`` and then ``clk_reg`` and
 detects 1,116 of 1,116 enable faults of 372 clock gates.

@@ -74,7 +74,8 @@ The project's own checks on run 37: scan shift through every chain, scan
 capture (1,116 of 1,116 clock-gate enable faults detected), the floorplan
 and scan targets and the check's own failing inputs, the BIST select
 paths, the SLVT share and the four-state reset run pass; the insertion
-delay check fails (below). Each was run on its own on run 37's database.
+delay check fails (below). `make signoff` ran them after the sign-off
+command, with `signoff-own: 7 passed, 1 failed`.
 `make handoff` builds the hand-off views (GDS, LEF, Liberty at each
 corner, netlist, SPEF, SDC of each mode and the scan chain definition)
 from run 37, and their check passes (14 of 14).
