@@ -81,6 +81,8 @@ module ztm_l2_port
   localparam int WRITE_SLICES = 32;
   localparam int SLICE_BITS = 1024 / WRITE_SLICES;
   localparam int SLICE_BYTES = SLICE_BITS / 8;
+  localparam int WRITE_BANDS = 8;
+  localparam int BAND_SLICES = WRITE_SLICES / WRITE_BANDS;
 
   typedef struct packed {
     read_kind_t kind;
@@ -121,6 +123,21 @@ module ztm_l2_port
   logic               write_new_drain_wait;
   logic               write_after_read;
   logic [WRITES-1:0]  write_head_bit;
+  logic [WRITES-1:0]  write_entry_push;
+  logic [WRITES-1:0]  write_issue_bit;
+  logic               write_advance;
+  logic [3:0]         write_advance_after;
+  logic [13:0]        write_issue_tile;
+  logic               write_issue_half;
+  logic               write_issue_evict;
+  logic               write_issue_upper;
+  logic [511:0]       write_issue_data;
+  logic [63:0]        write_issue_mask;
+  logic [2:0]         write_issue_following;
+  logic [READS-1:0]   read_matches_write;
+  logic [READS-1:0]   read_matches_drain;
+  logic [WRITES-1:0]  write_matches_drain;
+  logic               drain_matches_write;
 
   // drain buffer
   logic               drain_busy;
@@ -133,6 +150,9 @@ module ztm_l2_port
   logic               drain_ready;
   logic               drain_after_read;
   logic               drain_select;
+  logic               drain_select_next;
+  logic [3:0]         drain_select_after;
+  (* keep *) logic [WRITE_BANDS-1:0] drain_select_copy;
   logic               drain_push;
   logic               drain_done;
   logic               drain_gated_clk;
@@ -243,7 +263,7 @@ module ztm_l2_port
   assign write_count_kept = write_count + write_pushes;
   assign write_count_taken = write_count_kept - 4'(l2_wr_valid && !output_from_drain);
   assign write_waiting_kept = write_waiting + write_pushes;
-  assign write_waiting_taken = write_waiting_kept - 4'(!drain_select);
+  assign write_waiting_taken = write_waiting_kept - 4'd1;
 
   // Write queue state
   always_ff @(posedge clk) begin
@@ -272,10 +292,10 @@ module ztm_l2_port
       if (write_push) begin
         write_tail <= write_tail + 3'(write_pushes);
       end
-      if (write_load && !drain_select) begin
+      if (write_advance) begin
         write_issue <= write_issue + 1'b1;
       end
-      write_waiting <= write_load ? write_waiting_taken : write_waiting_kept;
+      write_waiting <= write_advance ? write_waiting_taken : write_waiting_kept;
       if (write_accept && !output_from_drain) begin
         write_head <= write_head + 1'b1;
       end
@@ -406,6 +426,27 @@ module ztm_l2_port
     end
   end
 
+  // Read the beat at the issue pointer through a one-hot select
+  always_comb begin
+    write_issue_tile = '0;
+    write_issue_half = 1'b0;
+    write_issue_evict = 1'b0;
+    write_issue_upper = 1'b0;
+    write_issue_data = '0;
+    write_issue_mask = '0;
+    for (int w = 0; w < WRITES; w++) begin
+      write_issue_bit[w] = write_issue == 3'(w);
+      write_issue_tile |= write_issue_bit[w] ? write_tile[w] : '0;
+      write_issue_half |= write_issue_bit[w] && write_half[w];
+      write_issue_evict |= write_issue_bit[w] && write_evict[w];
+      write_issue_upper |= write_issue_bit[w] && write_upper[w];
+      write_issue_data |= write_issue_bit[w] ? write_data[w] : '0;
+      write_issue_mask |= write_issue_bit[w] ? write_mask[w] : '0;
+    end
+  end
+
+  assign write_issue_following = write_issue + 3'd1;
+
   // Choose the next write beat, drain first
   assign write_beat = write_waiting != '0;
   assign write_ready = write_beat && write_read_wait[write_issue] == '0 && !write_drain_wait[write_issue];
@@ -416,8 +457,8 @@ module ztm_l2_port
                             drain_write_wait == '0;
 
   // Load a beat that waits only for the read on the port at the edge that takes that read. A queued
-  // write that can go now still goes ahead of a drain that waits so.
-  assign drain_select = drain_ready || (drain_after_read && !write_ready);
+  // write that can go now still goes ahead of a drain that waits so. drain_select is registered
+  // below and always equals drain_ready || (drain_after_read && !write_ready).
   assign write_go = drain_select ? drain_ready : write_ready;
   assign write_release = drain_select ? drain_after_read : write_after_read;
   assign write_output_free = !l2_wr_valid || l2_wr_ready;
@@ -430,6 +471,116 @@ module ztm_l2_port
   // valid is loaded again at the next edge.
   assign write_output_enable = write_output_free && (write_go || write_release);
   assign drain_done = write_accept && output_from_drain && output_last_beat;
+
+  // Mark the entries taking a command and the tiles met in other stores
+  always_comb begin
+    for (int w = 0; w < WRITES; w++) begin
+      write_entry_push[w] = write_push && (write_tail == 3'(w) || (write_pair && write_tail + 3'd1 == 3'(w)));
+      write_matches_drain[w] = write_valid[w] && write_tile[w] == drain_tile;
+    end
+    for (int r = 0; r < READS; r++) begin
+      read_matches_write[r] = read_valid[r] && read_tile[r] == write_command.tile;
+      read_matches_drain[r] = read_valid[r] && read_tile[r] == drain_tile;
+    end
+  end
+
+  assign drain_matches_write = drain_busy && drain_tile_q == write_command.tile;
+
+  // Work out the next write or drain choice and the issue step for each outcome of the two
+  // handshakes, from the state that outcome leaves. The ready inputs only pick one at the flops,
+  // so the output slices take their select straight from a register. A drain beat or write
+  // command taken at this edge enters last, because its tile compares come late.
+  for (genvar outcome = 0; outcome < 4; outcome++) begin : gen_select_outcome
+    localparam bit WRITE_TAKEN = outcome % 2 == 1;
+    localparam bit READ_TAKEN = outcome / 2 == 1;
+
+    logic              write_taken;
+    logic              read_taken;
+    logic [WRITES-1:0] write_taken_bit;
+    logic [READS-1:0]  read_taken_bit;
+    logic              load;
+    logic              done;
+    logic              read_valid_next;
+    logic [2:0]        read_head_next;
+    logic [READS-1:0]  read_head_next_bit;
+    logic [WRITES-1:0] kept_clear;
+    logic              pushed_clear;
+    logic              ready_if_held;
+    logic              ready_if_advanced;
+    logic              write_ready_next;
+    logic              kept_open;
+    logic [READS-1:0]  kept_read_wait;
+    logic              kept_select;
+    logic              pushed_open;
+    logic [READS-1:0]  pushed_read_wait;
+    logic              pushed_select;
+
+    // Handshakes of this outcome
+    assign write_taken = l2_wr_valid && WRITE_TAKEN;
+    assign read_taken = l2_rd_valid && READ_TAKEN;
+    assign write_taken_bit = WRITE_TAKEN ? write_head_bit : '0;
+    assign read_taken_bit = READ_TAKEN ? read_head_bit : '0;
+    assign load = (!l2_wr_valid || WRITE_TAKEN) && (write_go || (write_release && read_taken));
+    assign write_advance_after[outcome] = load && !drain_select;
+    assign done = write_taken && output_from_drain && output_last_beat;
+
+    // Read port after the edge
+    assign read_valid_next = (!l2_rd_valid || READ_TAKEN) ? read_ready || (read_after_write && write_taken) : l2_rd_valid;
+    assign read_head_next = read_head + 3'(read_taken);
+
+    always_comb begin
+      for (int r = 0; r < READS; r++) begin
+        read_head_next_bit[r] = read_head_next == 3'(r);
+      end
+    end
+
+    // Issue entry after the edge, which both entries of a pair enter with the same waits
+    always_comb begin
+      for (int w = 0; w < WRITES; w++) begin
+        kept_clear[w] = (write_read_wait[w] & ~read_taken_bit) == '0 && !(write_drain_wait[w] && !done);
+      end
+    end
+
+    assign pushed_clear = (read_matches_write & ~read_taken_bit) == '0 && !(drain_matches_write && !done);
+    assign ready_if_held = write_waiting_kept != 4'd0 &&
+                           (write_entry_push[write_issue] ? pushed_clear : kept_clear[write_issue]);
+    assign ready_if_advanced = write_waiting_kept != 4'd1 &&
+                               (write_entry_push[write_issue_following] ? pushed_clear : kept_clear[write_issue_following]);
+    assign write_ready_next = write_advance_after[outcome] ? ready_if_advanced : ready_if_held;
+
+    // Drain buffer after the edge, held. A drain that waits only for the read head can go when
+    // that read is on the port and no queued write can go.
+    assign kept_open = drain_busy && !done && (drain_write_wait & ~write_taken_bit) == '0 &&
+                       (load && drain_select ? drain_sent != 2'd1 : drain_sent != 2'd2);
+    assign kept_read_wait = drain_read_wait & ~read_taken_bit;
+    assign kept_select = kept_open &&
+                         (kept_read_wait == '0 ||
+                          (kept_read_wait == read_head_next_bit && read_valid_next && !write_ready_next));
+
+    // Drain buffer after the edge, loaded
+    assign pushed_open = (write_matches_drain & ~write_taken_bit) == '0;
+    assign pushed_read_wait = read_matches_drain & ~read_taken_bit;
+    assign pushed_select = pushed_open &&
+                           (pushed_read_wait == '0 ||
+                            (pushed_read_wait == read_head_next_bit && read_valid_next && !write_ready_next));
+
+    assign drain_select_after[outcome] = drain_push ? pushed_select : kept_select;
+  end
+
+  assign drain_select_next = drain_select_after[{l2_rd_ready, l2_wr_ready}];
+  assign write_advance = write_advance_after[{l2_rd_ready, l2_wr_ready}];
+
+  // Register the choice, with a copy for every four output slices. The copies are kept apart from
+  // each other so that each band of slices has its own short select net.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_select <= 1'b0;
+      drain_select_copy <= '0;
+    end else begin
+      drain_select <= drain_select_next;
+      drain_select_copy <= {WRITE_BANDS{drain_select_next}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -460,15 +611,15 @@ module ztm_l2_port
     end else begin
       output_from_drain <= 1'b0;
       output_last_beat <= 1'b0;
-      l2_wr_tile <= write_tile[write_issue];
-      l2_wr_half <= write_half[write_issue];
-      l2_wr_evict <= write_evict[write_issue];
+      l2_wr_tile <= write_issue_tile;
+      l2_wr_half <= write_issue_half;
+      l2_wr_evict <= write_issue_evict;
     end
   end
 
   // Send a sector in both halves of the beat to save a mux, since the enables pick one
-  assign write_beat_data = {write_data[write_issue], write_data[write_issue]};
-  assign write_beat_enable = write_upper[write_issue] ? {write_mask[write_issue], 64'd0} : {64'd0, write_mask[write_issue]};
+  assign write_beat_data = {write_issue_data, write_issue_data};
+  assign write_beat_enable = write_issue_upper ? {write_issue_mask, 64'd0} : {64'd0, write_issue_mask};
   assign drain_beat_data = drain_sent[0] ? drain_data_q[2047:1024] : drain_data_q[1023:0];
 
   for (genvar slice = 0; slice < WRITE_SLICES; slice++) begin : gen_write_slice
@@ -482,7 +633,7 @@ module ztm_l2_port
     );
 
     always_ff @(posedge gated_clk) begin
-      if (drain_select) begin
+      if (drain_select_copy[slice / BAND_SLICES]) begin
         l2_wr_data[SLICE_BITS*slice +: SLICE_BITS] <= drain_beat_data[SLICE_BITS*slice +: SLICE_BITS];
         l2_wr_byte_enable[SLICE_BYTES*slice +: SLICE_BYTES] <= '1;
       end else begin
