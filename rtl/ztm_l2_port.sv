@@ -935,4 +935,8 @@ module ztm_l2_port
   assert property (@(posedge clk) disable iff (rst) drain_push |-> !drain_busy);
   assert property (@(posedge clk) disable iff (rst) decode_push |-> decode_count != 3'(DECODES));
 
+  // The registered choice and its copies equal the choice worked out from the queue state
+  assert property (@(posedge clk) disable iff (rst) drain_select == (drain_ready || (drain_after_read && !write_ready)));
+  assert property (@(posedge clk) disable iff (rst) drain_select_copy == {WRITE_BANDS{drain_select}});
+
 endmodule
