@@ -146,35 +146,40 @@ foreach inst [$block getInsts] {
 # Upsize the slow clock buffers above the latest sinks. In run 11 the latest
 # flops sat under a BUFx8 that drove four long branches with a 78 ps edge,
 # which cost its leaf buffers about 30 ps more than a sharp edge would.
-set fix(late_sink_ps) 370
+# From 370 ps, run 40 left its latest sinks at 379.0 ps on the final wires.
+set fix(late_sink_ps) 360
 set fix(clock_slew_ps) 45
-foreach pass {1 2} {
-  set late_sinks 0
-  set upsized {}
-  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival < $fix(late_sink_ps)} continue
-    incr late_sinks
-    set iterm [sta::sta_to_db_pin $pin]
-    while {[set buffer [clock_driver $iterm]] ne ""} {
-      set name [$buffer getName]
-      set master [[$buffer getMaster] getName]
-      set index [lsearch -exact $cts(buffers) $master]
-      set slew [pin_slew [get_pins [sta_name $name]/Y]]
-      if {$index >= 0 && $index < [llength $cts(buffers)] - 1 && $slew > $fix(clock_slew_ps)
-          && ![dict exists $upsized $name]} {
-        dict set upsized $name $master
+proc upsize_late_clock_buffers {} {
+  global fix cts
+  foreach pass {1 2} {
+    set late_sinks 0
+    set upsized {}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || $arrival < $fix(late_sink_ps)} continue
+      incr late_sinks
+      set iterm [sta::sta_to_db_pin $pin]
+      while {[set buffer [clock_driver $iterm]] ne ""} {
+        set name [$buffer getName]
+        set master [[$buffer getMaster] getName]
+        set index [lsearch -exact $cts(buffers) $master]
+        set slew [pin_slew [get_pins [sta_name $name]/Y]]
+        if {$index >= 0 && $index < [llength $cts(buffers)] - 1 && $slew > $fix(clock_slew_ps)
+            && ![dict exists $upsized $name]} {
+          dict set upsized $name $master
+        }
+        set iterm [$buffer findITerm A]
       }
-      set iterm [$buffer findITerm A]
     }
+    dict for {name master} $upsized {
+      set bigger [lindex $cts(buffers) [expr {[lsearch -exact $cts(buffers) $master] + 1}]]
+      replace_cell [get_cells [sta_name $name]] $bigger
+      puts "fix: clock buffer $name from $master to $bigger"
+    }
+    puts "fix: pass $pass, $late_sinks sinks after $fix(late_sink_ps) ps, [dict size $upsized] clock buffers upsized"
   }
-  dict for {name master} $upsized {
-    set bigger [lindex $cts(buffers) [expr {[lsearch -exact $cts(buffers) $master] + 1}]]
-    replace_cell [get_cells [sta_name $name]] $bigger
-    puts "fix: clock buffer $name from $master to $bigger"
-  }
-  puts "fix: pass $pass, $late_sinks sinks after $fix(late_sink_ps) ps, [dict size $upsized] clock buffers upsized"
 }
+upsize_late_clock_buffers
 report_modes clock
 
 # swap the late clock gates and split the slow wires
@@ -567,6 +572,47 @@ report_modes setup
 puts "fix: [swap_late_gates 0] clock gates still late swapped to plain gates"
 report_modes swapped
 
+# Drive the output of each clock gate with a slow edge by a root buffer
+# beside it, where the gate feeds clock buffers alone. In run 38 the write
+# queue's entry 7 gate, an ICGx5 that the swap above leaves in place of a DC
+# gate, drove 42 fF of wire with a 103 ps edge, the buffer after it took
+# 92 ps, and its 512 flops came 7 ps over the insertion limit. Gates that
+# clock flops themselves stay as they are, since most clock port registers.
+set fix(gate_slew_ps) 60
+set driven 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gclk [get_pins [sta_name [$inst getName]]/GCLK]
+  if {[pin_slew $gclk] <= $fix(gate_slew_ps)} continue
+  set load_pins {}
+  set buffers_only 1
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    if {![string match BUF* [[$load getMaster] getName]]} {
+      set buffers_only 0
+    }
+    lappend load_pins [get_pins [sta_name [$load getName]]/[[$iterm getMTerm] getName]]
+  }
+  if {!$buffers_only} continue
+
+  # buffer the loads, since a swapped gate is not to be touched
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $cts(root_buffer) -load_pins $load_pins \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name gate_drive -net_name gate_drive
+  puts [format "fix: clock gate %s drives its %d loads through a buffer" [$inst getName] [llength $load_pins]]
+  incr driven
+}
+puts "fix: $driven clock gates given a buffer"
+
+# Upsize the slow clock buffers above the latest sinks again, now under the
+# swapped gates. In run 39 the swap above put the write queue's entry 1 gate,
+# an ICGx5, in place of a DC gate after the first pass, and its flops came
+# 25 ps over the insertion limit under BUFx8 cells with edges of 62 to 88 ps.
+upsize_late_clock_buffers
+report_modes driven
+
 # Give the flops that launch failing paths the strongest SLVT scan flop,
 # since the repair does not size registers. In run 23 the RVT SDFHx1 of
 # u_control.d_request[14] drove nine loads with a 148 ps edge and launched
@@ -852,40 +898,70 @@ report_modes moved
 # the paths that it launches and the hold at its input leave room for it.
 # In run 14 the counters of the L2 write queue took l2_wr_ready through eight
 # gates and were clocked 57 ps before the mean arrival.
-# Tell whether a flop is a port register: a port on its input or output net,
-# or one buffer or inverter away. Port registers stay near the mean arrival,
-# which the port budgets count from.
-proc port_register {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {D Q QN}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst || ![regexp {^(BUF|INV)} [[$neighbour getMaster] getName]]} continue
-      foreach far [$neighbour getITerms] {
-        set far_net [$far getNet]
-        if {$far_net eq "NULL" || [$far_net getSigType] in {POWER GROUND}} continue
-        if {[llength [$far_net getBTerms]] > 0} {
-          return 1
-        }
-      }
+# Registers on port paths are those that an input reaches and those that
+# reach an output, through any logic. Sign-off holds their clocks within
+# 34 ps of the mean register arrival, which the port budgets count from, so
+# such a flop is delayed only while it stays inside that window. Run 37
+# took only a buffer or inverter beside a port for a port register, missed
+# the QN inverter and output buffer behind every L2 write data register, and
+# left 618 port registers outside the window.
+set fix(port_skip) {scan_en test_mode rst_n rst_reg_n trst_n}
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni $fix(port_skip)} {
+    lappend port_inputs $port
+  }
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell ne ""} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+puts "fix: [dict size $port_registers] cells on port paths"
+
+# Return a register clock pin's latency in a scene, midway between early
+# and late, as the port budgets count it.
+proc mid_latency {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "fix: no rising clk arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The window less a margin, and what one skew buffer adds at each corner
+# (24.6 ps at SS in run 18). With a bound of 28 ps the latest port register
+# of run 38 came 32.4 ps after the mean on the final wires.
+set fix(port_window_ps) 24
+set fix(skew_buffer_ps) {func_ss 26 func_ff 16}
+set means [dict create]
+foreach scene {func_ss func_ff} {
+  dict set means $scene [mean_clock_arrival clk $scene]
+}
+
+# Tell whether a port register's clock stays inside the window once delayed.
+proc port_window_room {clock_pin} {
+  global fix means
+  dict for {scene mean} $means {
+    if {[mid_latency $clock_pin $scene] + [dict get $fix(skew_buffer_ps) $scene] - $mean > $fix(port_window_ps)} {
+      return 0
     }
   }
-  return 0
+  return 1
 }
 
 set skew_buffer BUFx4_ASAP7_75t_SL
 set fix(skew_room_ps) 30
 
 # A delayed clock must stay under the insertion limit of 380 ps at SS. The
-# BUFx4 added 24.6 ps in run 18, so clocks up to 348 ps can take one. The
-# earlier bound of 340 ps left 52 late flops alone in run 18, 49 of them at
-# 348 ps or less, and 24 of those L2 write data registers.
-set fix(latest_delayed_ps) 348
+# BUFx4 added 24.6 ps in run 18, and the later routing and hold repair of
+# this stage added up to 9 ps more in run 37, where a bound of 348 ps let
+# nine write queue flops reach 381.9 ps. Clocks up to 340 ps can take one.
+set fix(latest_delayed_ps) 340
 
 # Run the pass twice. A flop whose launch paths end at flops delayed in the
 # first pass has room in the second, and an early flop can take a second
@@ -904,8 +980,8 @@ foreach pass {1 2} {
       puts [format "fix: %s misses by %.1f ps, a macro input" [get_full_name $pin] $slack]
       continue
     }
-    if {[port_register [sta::sta_to_db_inst $flop]]} {
-      puts [format "fix: %s misses by %.1f ps, a port register" $flop_name $slack]
+    if {[dict exists $port_registers $flop_name] && ![port_window_room [get_pins [sta_name $flop_name]/CLK]]} {
+      puts [format "fix: %s misses by %.1f ps, a port register at the edge of the window" $flop_name $slack]
       continue
     }
     set outputs [get_pins -of_objects $flop -filter "direction == output"]

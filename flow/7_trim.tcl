@@ -102,6 +102,57 @@ foreach path [find_timing_paths -path_delay max -scene func_ss -group_path_count
 puts "trim: [llength $resized] port buffers resized"
 report_modes ports
 
+# Give the cells on paths that miss setup, or nearly, their SLVT twin, where
+# hold keeps its room at every pin of the cell. The twins share footprint
+# and pins, so the wires stay as routed. In run 37 ripple carries of the
+# decoder lanes ran through six LVT full adders, and repair had left them.
+# The SLVT share stays under a bound below the specification's 28%.
+set trim(fast_flavor) SL
+set trim(slvt_bound_pct) 25
+set cells_total [llength [$block getInsts]]
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt_cells
+  }
+}
+set swapped 0
+foreach round {1 2 3} {
+  set swapped_round 0
+  foreach path [find_timing_paths -path_delay max -scene func_ss -group_path_count 1000 -endpoint_path_count 1 -slack_max $trim(target_ps)] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq "" || [get_full_name $cell] eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      set original [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $original -> base flavor]} continue
+      if {[$inst isDoNotTouch] || [get_lib_cells -quiet */$base$trim(fast_flavor)] eq ""} continue
+      if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+      if {100.0 * ($slvt_cells + 1) / $cells_total > $trim(slvt_bound_pct)} break
+      replace_cell $cell $base$trim(fast_flavor)
+      set room 1
+      foreach pin [get_pins -of_objects $cell] {
+        set value [get_property $pin slack_min]
+        if {[string is double -strict $value] && $value < $trim(hold_room_ps)} {
+          set room 0
+          break
+        }
+      }
+      if {!$room} {
+        replace_cell $cell $original
+        continue
+      }
+      incr slvt_cells
+      incr swapped_round
+    }
+  }
+  puts "trim: round $round, $swapped_round cells given their SLVT twin"
+  incr swapped $swapped_round
+  if {$swapped_round == 0} break
+}
+puts [format "trim: %d cells given their SLVT twin, SLVT share %.1f%%" $swapped [expr {100.0 * $slvt_cells / $cells_total}]]
+report_modes slvt
+
 # Give the skew buffer of each flop that misses setup, or nearly, a slower
 # threshold voltage. The fix stage delays a flop's clock by whole BUFx4
 # cells of about 25 ps, and in run 33 five endpoints under such buffers
@@ -113,8 +164,10 @@ report_modes ports
 # FF), less a margin. Slacks here read up to 7 ps below sign-off's on some
 # paths and above it on others, so endpoints within a few ps of zero count
 # too. Leaf buffers shared by many flops stay as they are, since a slower
-# leaf also slows the edge at every flop under it.
-set trim(window_ps) 32
+# leaf also slows the edge at every flop under it. With a window of 32 ps
+# an L2 write data register of run 40 came 31.6 ps after the mean on the
+# final wires, so the margin is 8 ps.
+set trim(window_ps) 26
 set trim(launch_room_ps) 5
 set trim(slower) {SL L R}
 set means [dict create]
