@@ -88,6 +88,12 @@ module taranaki_ztm
   logic [2:0]            head_format;
   logic [PTR_BITS-1:0]   head_pointer;
   logic                  head_advance;
+  logic                  skid_head_valid;
+  logic [TILE_BITS-1:0]  skid_head_tile;
+  logic [1:0]            skid_head_op;
+  logic                  port_head_valid;
+  logic [TILE_BITS-1:0]  port_head_tile;
+  logic [1:0]            port_head_op;
   logic [PTR_BITS-1:0]   read_a_pointer;
   logic [575:0]          read_a_data;
   logic                  free_a;
@@ -104,8 +110,9 @@ module taranaki_ztm
   logic                  evict_advance;
   logic                  s_valid;
   logic [TILE_BITS-1:0]  s_tile;
-  op_t                   s_op;
-  logic                  tracker_hold;
+  logic                  skid_hold;
+  logic                  port_hold;
+  logic                  evict_hold;
   logic                  r1_valid;
   logic [TILE_BITS-1:0]  r1_tile;
   op_t                   r1_op;
@@ -123,7 +130,9 @@ module taranaki_ztm
 
   // metadata
   logic                  s_advance;
-  logic                  s_bank_busy;
+  logic                  skid_bank_busy;
+  logic                  port_bank_busy;
+  logic                  evict_bank_busy;
   logic                  d_write;
   logic [7:0]            d_byte;
   logic [7:0]            d_new_byte;
@@ -244,36 +253,42 @@ module taranaki_ztm
   assign scan_out = '0;
 
   ztm_rop_in u_rop_in (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .rop_req_valid  (rop_req_valid),
-    .rop_req_ready  (rop_req_ready),
-    .rop_req_tile   (rop_req_tile),
-    .rop_req_sector (rop_req_sector),
-    .rop_req_op     (rop_req_op),
-    .rop_req_mask   (rop_req_mask),
-    .rop_req_data   (rop_req_data),
-    .rop_req_index  (rop_req_index),
-    .rop_req_format (rop_req_format),
-    .accept_enable  (accept_enable),
-    .head_valid     (head_valid),
-    .head_tile      (head_tile),
-    .head_sector    (head_sector),
-    .head_op        (head_op),
-    .head_index     (head_index),
-    .head_format    (head_format),
-    .head_pointer   (head_pointer),
-    .head_advance   (head_advance),
-    .read_a_pointer (read_a_pointer),
-    .read_a_data    (read_a_data),
-    .free_a         (free_a),
-    .read_b_pointer (read_b_pointer),
-    .read_b_data    (read_b_data),
-    .free_b         (free_b),
-    .free_c         (free_c),
-    .free_c_pointer (free_c_pointer),
-    .idle           (rop_in_idle)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .rop_req_valid   (rop_req_valid),
+    .rop_req_ready   (rop_req_ready),
+    .rop_req_tile    (rop_req_tile),
+    .rop_req_sector  (rop_req_sector),
+    .rop_req_op      (rop_req_op),
+    .rop_req_mask    (rop_req_mask),
+    .rop_req_data    (rop_req_data),
+    .rop_req_index   (rop_req_index),
+    .rop_req_format  (rop_req_format),
+    .accept_enable   (accept_enable),
+    .head_valid      (head_valid),
+    .head_tile       (head_tile),
+    .head_sector     (head_sector),
+    .head_op         (head_op),
+    .head_index      (head_index),
+    .head_format     (head_format),
+    .head_pointer    (head_pointer),
+    .head_advance    (head_advance),
+    .skid_head_valid (skid_head_valid),
+    .skid_head_tile  (skid_head_tile),
+    .skid_head_op    (skid_head_op),
+    .port_head_valid (port_head_valid),
+    .port_head_tile  (port_head_tile),
+    .port_head_op    (port_head_op),
+    .read_a_pointer  (read_a_pointer),
+    .read_a_data     (read_a_data),
+    .free_a          (free_a),
+    .read_b_pointer  (read_b_pointer),
+    .read_b_data     (read_b_data),
+    .free_b          (free_b),
+    .free_c          (free_c),
+    .free_c_pointer  (free_c_pointer),
+    .idle            (rop_in_idle)
   );
 
   ztm_control u_control (
@@ -287,13 +302,18 @@ module taranaki_ztm
     .rop_format         (head_format),
     .rop_pointer        (head_pointer),
     .rop_advance        (head_advance),
+    .rop_skid_valid     (skid_head_valid),
+    .rop_skid_op        (skid_head_op),
+    .rop_port_valid     (port_head_valid),
+    .rop_port_op        (port_head_op),
     .evict_valid        (evict_valid),
     .evict_tile         (evict_tile),
     .evict_advance      (evict_advance),
     .s_valid            (s_valid),
     .s_tile             (s_tile),
-    .s_op               (s_op),
-    .tracker_hold       (tracker_hold),
+    .skid_hold          (skid_hold),
+    .port_hold          (port_hold),
+    .evict_hold         (evict_hold),
     .r1_valid           (r1_valid),
     .r1_tile            (r1_tile),
     .r1_op              (r1_op),
@@ -309,7 +329,9 @@ module taranaki_ztm
     .slot_available     (slot_available),
     .allocate           (allocate),
     .s_advance          (s_advance),
-    .s_bank_busy        (s_bank_busy),
+    .skid_bank_busy     (skid_bank_busy),
+    .port_bank_busy     (port_bank_busy),
+    .evict_bank_busy    (evict_bank_busy),
     .d_write            (d_write),
     .d_byte             (d_byte),
     .d_new_byte         (d_new_byte),
@@ -343,10 +365,14 @@ module taranaki_ztm
     .clk                       (clk),
     .rst                       (rst),
     .scan_en                   (scan_en),
-    .s_valid                   (s_valid),
-    .s_tile                    (s_tile),
-    .s_op                      (s_op),
-    .s_hold                    (tracker_hold),
+    .skid_tile                 (skid_head_tile),
+    .skid_op                   (skid_head_op),
+    .skid_hold                 (skid_hold),
+    .port_tile                 (port_head_tile),
+    .port_op                   (port_head_op),
+    .port_hold                 (port_hold),
+    .evict_tile                (evict_tile),
+    .evict_hold                (evict_hold),
     .r1_valid                  (r1_valid),
     .r1_tile                   (r1_tile),
     .r1_op                     (r1_op),
@@ -371,26 +397,31 @@ module taranaki_ztm
   );
 
   ztm_meta u_meta (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .s_valid     (s_valid),
-    .s_tile      (s_tile),
-    .s_advance   (s_advance),
-    .s_bank_busy (s_bank_busy),
-    .d_write     (d_write),
-    .d_byte      (d_byte),
-    .d_new_byte  (d_new_byte),
-    .fill_done   (fill_done),
-    .idle        (meta_idle),
-    .bist_select (bist_select),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_fail   (meta_fail)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .s_valid         (s_valid),
+    .s_tile          (s_tile),
+    .s_advance       (s_advance),
+    .skid_tile       (skid_head_tile),
+    .port_tile       (port_head_tile),
+    .evict_tile      (evict_tile),
+    .skid_bank_busy  (skid_bank_busy),
+    .port_bank_busy  (port_bank_busy),
+    .evict_bank_busy (evict_bank_busy),
+    .d_write         (d_write),
+    .d_byte          (d_byte),
+    .d_new_byte      (d_new_byte),
+    .fill_done       (fill_done),
+    .idle            (meta_idle),
+    .bist_select     (bist_select),
+    .bist_ce         (bist_ce),
+    .bist_we         (bist_we),
+    .bist_addr       (bist_addr),
+    .bist_data       (bist_data),
+    .bist_check      (bist_check),
+    .bist_expect     (bist_expect),
+    .bist_fail       (meta_fail)
   );
 
   ztm_l2_port u_l2_port (

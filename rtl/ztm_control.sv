@@ -15,6 +15,10 @@ module ztm_control
   input  logic [2:0]            rop_format,
   input  logic [PTR_BITS-1:0]   rop_pointer,
   output logic                  rop_advance,
+  input  logic                  rop_skid_valid,
+  input  logic [1:0]            rop_skid_op,
+  input  logic                  rop_port_valid,
+  input  logic [1:0]            rop_port_op,
 
   // eviction head
   input  logic                  evict_valid,
@@ -24,8 +28,9 @@ module ztm_control
   // tracker
   output logic                  s_valid,
   output logic [TILE_BITS-1:0]  s_tile,
-  output op_t                   s_op,
-  input  logic                  tracker_hold,
+  input  logic                  skid_hold,
+  input  logic                  port_hold,
+  input  logic                  evict_hold,
   output logic                  r1_valid,
   output logic [TILE_BITS-1:0]  r1_tile,
   output op_t                   r1_op,
@@ -43,7 +48,9 @@ module ztm_control
 
   // metadata
   output logic                  s_advance,
-  input  logic                  s_bank_busy,
+  input  logic                  skid_bank_busy,
+  input  logic                  port_bank_busy,
+  input  logic                  evict_bank_busy,
   output logic                  d_write,
   input  logic [7:0]            d_byte,
   output logic [7:0]            d_new_byte,
@@ -103,7 +110,6 @@ module ztm_control
   request_t   m_request;
   request_t   d_request;
 
-  need_t      s_need;
   need_t      r1_need;
   need_t      m_need;
   need_t      d_need;
@@ -111,7 +117,11 @@ module ztm_control
   logic [5:0] reserved_read;
   logic [5:0] reserved_write;
   logic [6:0] reserved_slot;
-  logic       credit_ok;
+  logic [4:0] credit_ok;
+  logic       skid_passes;
+  logic       port_passes;
+  logic       evict_passes;
+  logic       rop_passes;
 
   logic [1:0] state;
   logic [2:0] clear_index;
@@ -221,30 +231,41 @@ module ztm_control
   end
 
   assign s_tile = s_request.tile;
-  assign s_op = s_request.op;
 
   // Sum the reservations held in R1, M and D
-  assign s_need = need_of(1'b1, s_request.op);
   assign r1_need = need_of(r1_valid, r1_request.op);
   assign m_need = need_of(m_valid, m_request.op);
   assign d_need = need_of(d_valid, d_request.op);
 
-  assign reserved_response = 6'(r1_need.response) + 6'(m_need.response) + 6'(d_need.response) + 6'(s_need.response);
-  assign reserved_read = 6'(r1_need.read) + 6'(m_need.read) + 6'(d_need.read) + 6'(s_need.read);
-  assign reserved_write = 6'(r1_need.write) + 6'(m_need.write) + 6'(d_need.write) + 6'(s_need.write);
-  assign reserved_slot = 7'(r1_need.slot) + 7'(m_need.slot) + 7'(d_need.slot) + 7'(s_need.slot);
+  assign reserved_response = 6'(r1_need.response) + 6'(m_need.response) + 6'(d_need.response);
+  assign reserved_read = 6'(r1_need.read) + 6'(m_need.read) + 6'(d_need.read);
+  assign reserved_write = 6'(r1_need.write) + 6'(m_need.write) + 6'(d_need.write);
+  assign reserved_slot = 7'(r1_need.slot) + 7'(m_need.slot) + 7'(d_need.slot);
 
-  assign credit_ok =
-    6'(response_available) >= reserved_response &&
-    6'(read_available) >= reserved_read &&
-    6'(tag_available) >= reserved_read &&
-    6'(write_available) >= reserved_write &&
-    slot_available >= reserved_slot;
+  // Check the credits for every op that S can hold
+  for (genvar k = 0; k < 5; k++) begin : gen_credit
+    need_t need;
 
-  // Decide to advance
-  assign s_advance = s_valid && !tracker_hold && !s_bank_busy && credit_ok;
-  assign rop_advance = s_advance && !select_evict;
-  assign evict_advance = s_advance && select_evict;
+    assign need = need_of(1'b1, op_t'(k));
+    assign credit_ok[k] =
+      6'(response_available) >= reserved_response + 6'(need.response) &&
+      6'(read_available) >= reserved_read + 6'(need.read) &&
+      6'(tag_available) >= reserved_read + 6'(need.read) &&
+      6'(write_available) >= reserved_write + 6'(need.write) &&
+      slot_available >= reserved_slot + 7'(need.slot);
+  end
+
+  // Decide each candidate as if it stood in S
+  assign skid_passes = !skid_hold && !skid_bank_busy && credit_ok[{1'b0, rop_skid_op}];
+  assign port_passes = !port_hold && !port_bank_busy && credit_ok[{1'b0, rop_port_op}];
+  assign evict_passes = !evict_hold && !evict_bank_busy && credit_ok[OP_EVICT];
+
+  // Pick the decision of the request in S. The selects come from registers alone, so the
+  // tile compares behind each candidate run without waiting for the head select.
+  assign rop_passes = rop_skid_valid ? skid_passes : rop_port_valid && port_passes;
+  assign rop_advance = !select_evict && rop_passes;
+  assign evict_advance = select_evict && evict_passes;
+  assign s_advance = rop_advance || evict_advance;
 
   always_ff @(posedge clk) begin
     if (rst) begin

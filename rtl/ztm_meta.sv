@@ -11,7 +11,14 @@ module ztm_meta
   input  logic                  s_valid,
   input  logic [TILE_BITS-1:0]  s_tile,
   input  logic                  s_advance,
-  output logic                  s_bank_busy,
+
+  // bank check of each S candidate
+  input  logic [TILE_BITS-1:0]  skid_tile,
+  input  logic [TILE_BITS-1:0]  port_tile,
+  input  logic [TILE_BITS-1:0]  evict_tile,
+  output logic                  skid_bank_busy,
+  output logic                  port_bank_busy,
+  output logic                  evict_bank_busy,
 
   // D-stage decision
   input  logic                  d_write,
@@ -35,6 +42,7 @@ module ztm_meta
   localparam int BANKS = 16;
   localparam int LANES_PER_WORD = 4;
   localparam int KEY_BITS = 12;
+  localparam int CANDIDATES = 3;
 
   // bank input registers
   logic [BANKS-1:0]     bank_ce;
@@ -57,7 +65,10 @@ module ztm_meta
   logic [KEY_BITS-1:0]  s_key;
   logic                 s_skip;
   logic                 s_read;
+  logic                 s_bank_busy;
   logic                 s_read_granted;
+  logic [TILE_BITS-1:0] s_candidate_tile [CANDIDATES];
+  logic [CANDIDATES-1:0] s_candidate_busy;
 
   // deferred write
   logic                 buffer_valid;
@@ -154,6 +165,29 @@ module ztm_meta
   assign s_bank_busy = s_read && d_write && buffer_valid && !buffer_same_key &&
                        d_tile[3:0] == s_tile[3:0] && buffer_key[3:0] == s_tile[3:0];
   assign s_read_granted = s_read && !s_bank_busy;
+
+  // Repeat the bank check for the skid head, the port request and the eviction, each as if
+  // it stood in S and valid. The control picks one, so the head select stays off these compares.
+  assign s_candidate_tile[0] = skid_tile;
+  assign s_candidate_tile[1] = port_tile;
+  assign s_candidate_tile[2] = evict_tile;
+
+  for (genvar c = 0; c < CANDIDATES; c++) begin : gen_candidate
+    logic [KEY_BITS-1:0] key;
+    logic                skip;
+
+    assign key = s_candidate_tile[c][KEY_BITS-1:0];
+    assign skip = (r1_valid && key == r1_tile[KEY_BITS-1:0]) ||
+                  (m_valid && key == m_key) ||
+                  (d_valid && key == d_key) ||
+                  (buffer_valid && key == buffer_key);
+    assign s_candidate_busy[c] = !skip && d_write && buffer_valid && !buffer_same_key &&
+                                 d_tile[3:0] == key[3:0] && buffer_key[3:0] == key[3:0];
+  end
+
+  assign skid_bank_busy = s_candidate_busy[0];
+  assign port_bank_busy = s_candidate_busy[1];
+  assign evict_bank_busy = s_candidate_busy[2];
   assign buffer_retire = buffer_valid && !buffer_same_key &&
                          !(s_read_granted && buffer_key[3:0] == s_tile[3:0]);
   assign d_to_buffer = d_write && !buffer_same_key &&

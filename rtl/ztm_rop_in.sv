@@ -29,6 +29,14 @@ module ztm_rop_in
   output logic [PTR_BITS-1:0]   head_pointer,
   input  logic                  head_advance,
 
+  // head candidates
+  output logic                  skid_head_valid,
+  output logic [TILE_BITS-1:0]  skid_head_tile,
+  output logic [1:0]            skid_head_op,
+  output logic                  port_head_valid,
+  output logic [TILE_BITS-1:0]  port_head_tile,
+  output logic [1:0]            port_head_op,
+
   // read port A
   input  logic [PTR_BITS-1:0]   read_a_pointer,
   output logic [575:0]          read_a_data,
@@ -154,6 +162,14 @@ module ztm_rop_in
     head_format = head.format;
     head_pointer = head.pointer;
   end
+
+  // Offer both candidates from registers, so the S checks run on each before the head select
+  assign skid_head_valid = skid_valid[0];
+  assign skid_head_tile = skid[0].tile;
+  assign skid_head_op = skid[0].op;
+  assign port_head_valid = port_live;
+  assign port_head_tile = port_tile;
+  assign port_head_op = port_op;
 
   // Shift the skid and push the port request behind the survivors
   assign pop_skid = head_advance && skid_valid[0];

@@ -7,11 +7,15 @@ module ztm_tracker
   input  logic                  rst,
   input  logic                  scan_en,
 
-  // S-stage match
-  input  logic                  s_valid,
-  input  logic [TILE_BITS-1:0]  s_tile,
-  input  op_t                   s_op,
-  output logic                  s_hold,
+  // S-stage match of each candidate
+  input  logic [TILE_BITS-1:0]  skid_tile,
+  input  logic [1:0]            skid_op,
+  output logic                  skid_hold,
+  input  logic [TILE_BITS-1:0]  port_tile,
+  input  logic [1:0]            port_op,
+  output logic                  port_hold,
+  input  logic [TILE_BITS-1:0]  evict_tile,
+  output logic                  evict_hold,
 
   // requests in flight
   input  logic                  r1_valid,
@@ -57,44 +61,62 @@ module ztm_tracker
   logic [SLOT_BITS-1:0]      head_stay;
   logic [SLOT_BITS-1:0]      head_after;
 
-  logic [SLOTS-1:0]          s_match;
+  localparam int CANDIDATES = 3;
+
+  logic [TILE_BITS-1:0]      s_candidate_tile [CANDIDATES];
+  op_t                       s_candidate_op [CANDIDATES];
+  logic [CANDIDATES-1:0]     s_candidate_hold;
   logic [SLOTS-1:0]          m_match;
-  logic                      s_any_slot;
-  logic                      s_closed_slot;
-  logic                      s_expander_in_flight;
-  logic                      s_joins;
   logic                      m_hit;
   logic [SLOT_BITS-1:0]      m_slot;
   logic                      bypass;
   logic [TILE_BITS-1:0]      candidate_tile;
 
-  // Match S and M against every slot
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      s_match[i] = entry_valid[i] && entry_tile[i] == s_tile;
-      m_match[i] = entry_valid[i] && entry_tile[i] == m_tile;
+  // Gather the skid head, the port request and the eviction
+  assign s_candidate_tile[0] = skid_tile;
+  assign s_candidate_op[0] = op_t'({1'b0, skid_op});
+  assign s_candidate_tile[1] = port_tile;
+  assign s_candidate_op[1] = op_t'({1'b0, port_op});
+  assign s_candidate_tile[2] = evict_tile;
+  assign s_candidate_op[2] = OP_EVICT;
+
+  // Decide the hold of every candidate as if it stood in S. The control picks one
+  // afterwards, which keeps the head and source selects out of the slot compare.
+  for (genvar c = 0; c < CANDIDATES; c++) begin : gen_candidate
+    logic [SLOTS-1:0] match;
+    logic             any_slot;
+    logic             closed_slot;
+    logic             expander_in_flight;
+    logic             joins;
+
+    // Match against every slot
+    always_comb begin
+      for (int i = 0; i < SLOTS; i++) begin
+        match[i] = entry_valid[i] && entry_tile[i] == s_candidate_tile[c];
+      end
     end
+
+    assign any_slot = |match;
+    assign closed_slot = |(match & entry_closed);
+
+    // Find masked writes and evictions of the tile in flight
+    assign expander_in_flight =
+      (r1_valid && (r1_op == OP_MASKED_WRITE || r1_op == OP_EVICT) && r1_tile == s_candidate_tile[c]) ||
+      (m_valid && (m_op == OP_MASKED_WRITE || m_op == OP_EVICT) && m_tile == s_candidate_tile[c]) ||
+      (d_valid && (d_op == OP_MASKED_WRITE || d_op == OP_EVICT) && d_tile == s_candidate_tile[c]);
+
+    assign joins = s_candidate_op[c] == OP_READ || s_candidate_op[c] == OP_MASKED_WRITE;
+    assign s_candidate_hold[c] = joins ? closed_slot : any_slot || expander_in_flight;
   end
 
-  assign s_any_slot = |s_match;
-  assign s_closed_slot = |(s_match & entry_closed);
+  assign skid_hold = s_candidate_hold[0];
+  assign port_hold = s_candidate_hold[1];
+  assign evict_hold = s_candidate_hold[2];
 
-  // Find masked writes and evictions of the S tile in flight
-  assign s_expander_in_flight =
-    (r1_valid && (r1_op == OP_MASKED_WRITE || r1_op == OP_EVICT) && r1_tile == s_tile) ||
-    (m_valid && (m_op == OP_MASKED_WRITE || m_op == OP_EVICT) && m_tile == s_tile) ||
-    (d_valid && (d_op == OP_MASKED_WRITE || d_op == OP_EVICT) && d_tile == s_tile);
-
-  // Decide the hold
-  assign s_joins = s_op == OP_READ || s_op == OP_MASKED_WRITE;
-
+  // Match M against every slot
   always_comb begin
-    if (!s_valid) begin
-      s_hold = 1'b0;
-    end else if (s_joins) begin
-      s_hold = s_closed_slot;
-    end else begin
-      s_hold = s_any_slot || s_expander_in_flight;
+    for (int i = 0; i < SLOTS; i++) begin
+      m_match[i] = entry_valid[i] && entry_tile[i] == m_tile;
     end
   end
 

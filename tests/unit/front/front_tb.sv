@@ -57,13 +57,20 @@ module front_tb;
   logic [2:0]            head_format;
   logic [PTR_BITS-1:0]   head_pointer;
   logic                  head_advance;
+  logic                  skid_head_valid;
+  logic [13:0]           skid_head_tile;
+  logic [1:0]            skid_head_op;
+  logic                  port_head_valid;
+  logic [13:0]           port_head_tile;
+  logic [1:0]            port_head_op;
   logic                  free_c;
   logic [PTR_BITS-1:0]   free_c_pointer;
   logic                  accept_enable;
   logic                  s_valid;
   logic [13:0]           s_tile;
-  op_t                   s_op;
-  logic                  tracker_hold;
+  logic                  skid_hold;
+  logic                  port_hold;
+  logic                  evict_hold;
   logic                  r1_valid;
   logic [13:0]           r1_tile;
   op_t                   r1_op;
@@ -79,7 +86,9 @@ module front_tb;
   logic [6:0]            slot_available;
   logic                  allocate;
   logic                  s_advance;
-  logic                  s_bank_busy;
+  logic                  skid_bank_busy;
+  logic                  port_bank_busy;
+  logic                  evict_bank_busy;
   logic                  d_write;
   logic [7:0]            d_byte;
   logic [7:0]            d_new_byte;
@@ -115,6 +124,9 @@ module front_tb;
     .head_valid (head_valid), .head_tile (head_tile), .head_sector (head_sector),
     .head_op (head_op), .head_index (head_index), .head_format (head_format),
     .head_pointer (head_pointer), .head_advance (head_advance),
+    .skid_head_valid (skid_head_valid), .skid_head_tile (skid_head_tile),
+    .skid_head_op (skid_head_op), .port_head_valid (port_head_valid),
+    .port_head_tile (port_head_tile), .port_head_op (port_head_op),
     .read_a_pointer (read_a_pointer), .read_a_data (read_a_data), .free_a (free_a),
     .read_b_pointer (read_b_pointer), .read_b_data (read_b_data), .free_b (free_b),
     .free_c (free_c), .free_c_pointer (free_c_pointer), .idle (rop_in_idle)
@@ -125,14 +137,18 @@ module front_tb;
     .rop_valid (head_valid), .rop_tile (head_tile), .rop_sector (head_sector),
     .rop_op (head_op), .rop_index (head_index), .rop_format (head_format),
     .rop_pointer (head_pointer), .rop_advance (head_advance),
+    .rop_skid_valid (skid_head_valid), .rop_skid_op (skid_head_op),
+    .rop_port_valid (port_head_valid), .rop_port_op (port_head_op),
     .evict_valid (evict_valid), .evict_tile (evict_tile), .evict_advance (evict_advance),
-    .s_valid (s_valid), .s_tile (s_tile), .s_op (s_op), .tracker_hold (tracker_hold),
+    .s_valid (s_valid), .s_tile (s_tile),
+    .skid_hold (skid_hold), .port_hold (port_hold), .evict_hold (evict_hold),
     .r1_valid (r1_valid), .r1_tile (r1_tile), .r1_op (r1_op),
     .m_valid (m_valid), .m_tile (m_tile), .m_op (m_op),
     .d_valid (d_valid), .d_tile (d_tile), .d_op (d_op),
     .d_slot_hit (d_slot_hit), .d_slot (d_slot), .free_slot (free_slot),
     .slot_available (slot_available), .allocate (allocate),
-    .s_advance (s_advance), .s_bank_busy (s_bank_busy), .d_write (d_write),
+    .s_advance (s_advance), .skid_bank_busy (skid_bank_busy),
+    .port_bank_busy (port_bank_busy), .evict_bank_busy (evict_bank_busy), .d_write (d_write),
     .d_byte (d_byte), .d_new_byte (d_new_byte), .fill_done (fill_done),
     .response_available (response_available), .read_available (read_available),
     .tag_available (tag_available), .write_available (write_available),
@@ -148,7 +164,9 @@ module front_tb;
 
   ztm_tracker u_tracker (
     .clk (clk), .rst (rst), .scan_en (1'b0),
-    .s_valid (s_valid), .s_tile (s_tile), .s_op (s_op), .s_hold (tracker_hold),
+    .skid_tile (skid_head_tile), .skid_op (skid_head_op), .skid_hold (skid_hold),
+    .port_tile (port_head_tile), .port_op (port_head_op), .port_hold (port_hold),
+    .evict_tile (evict_tile), .evict_hold (evict_hold),
     .r1_valid (r1_valid), .r1_tile (r1_tile), .r1_op (r1_op),
     .m_valid (m_valid), .m_tile (m_tile), .m_op (m_op),
     .d_valid (d_valid), .d_tile (d_tile), .d_op (d_op),
@@ -163,7 +181,9 @@ module front_tb;
   ztm_meta u_meta (
     .clk (clk), .rst (rst), .scan_en (1'b0),
     .s_valid (s_valid), .s_tile (s_tile), .s_advance (s_advance),
-    .s_bank_busy (s_bank_busy), .d_write (d_write), .d_byte (d_byte),
+    .skid_tile (skid_head_tile), .port_tile (port_head_tile), .evict_tile (evict_tile),
+    .skid_bank_busy (skid_bank_busy), .port_bank_busy (port_bank_busy),
+    .evict_bank_busy (evict_bank_busy), .d_write (d_write), .d_byte (d_byte),
     .d_new_byte (d_new_byte), .fill_done (fill_done),
     .bist_select (1'b0), .bist_ce (1'b0), .bist_we (1'b0), .bist_addr (8'd0),
     .bist_data (1'b0), .bist_check (1'b0), .bist_expect (1'b0), .bist_fail (bist_fail)
