@@ -5,7 +5,6 @@ load_stage $flow_dir/5_place.odb {ss ff} $cts(modes)
 source $rc_tcl
 set_wire_rc -clock -layer $cts(wire_layer)
 set_dont_use $dont_use_cells
-unset_dont_use $cts(hold_cells)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
 set block [ord::get_db_block]
@@ -122,7 +121,13 @@ set_mode [lindex $cts(modes) 0]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
+# Free the hold cells for the hold repair alone. With them free for the
+# whole stage, the setup repairs of run 41 used 833 of them as buffers here
+# and 1,203 after routing, and one HB1xp67 put 334 ps into a path to
+# l2_wr_data after detailed routing.
+unset_dont_use $cts(hold_cells)
 repair_timing -hold -hold_margin $cts(hold_margin)
+set_dont_use $cts(hold_cells)
 detailed_placement
 check_placement
 

@@ -11,7 +11,6 @@ set_mode [lindex $cts(modes) 0]
 source $rc_tcl
 set_wire_rc -clock -layer $cts(wire_layer)
 set_dont_use $dont_use_cells
-unset_dont_use $cts(hold_cells)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustment)
 set block [ord::get_db_block]
@@ -61,7 +60,10 @@ set shapes_before [net_shapes $block]
 # repair setup, then hold, on the routed database
 global_route -start_incremental
 repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_gate_cloning
+# free the hold cells for the hold repair alone, as in the tree stage
+unset_dont_use $cts(hold_cells)
 repair_timing -hold -hold_margin $route(eco_hold_margin)
+set_dont_use $cts(hold_cells)
 detailed_placement
 check_placement
 

@@ -11,7 +11,6 @@ set_mode [lindex $cts(modes) 0]
 source $rc_tcl
 set_wire_rc -clock -layer $cts(wire_layer)
 set_dont_use $dont_use_cells
-unset_dont_use $cts(hold_cells)
 
 # signals on M2 to M7; M8 and M9 carry only the grid
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
@@ -24,7 +23,10 @@ global_route -congestion_report_file $report_dir/7_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
+# free the hold cells for the hold repair alone, as in the tree stage
+unset_dont_use $cts(hold_cells)
 repair_timing -hold -hold_margin $cts(hold_margin)
+set_dont_use $cts(hold_cells)
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
