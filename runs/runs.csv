@@ -155,3 +155,30 @@ run37,2026-12-26,ead1642,7_trim,shift,2107.8,0.0,9.4,-,0,-,-,-
 run37,2026-12-26,5e23948,signoff,func,-64.2,-3669.0,10.2,-,0,27619.0,156125,17.1
 run37,2026-12-26,5e23948,signoff,mbist,-64.2,-3669.0,10.2,-,0,27619.0,156125,17.1
 run37,2026-12-26,5e23948,signoff,shift,2114.0,0.0,10.2,-,0,27619.0,156125,17.1
+run38,2026-12-26,-,7_fix,func,-74.6,-20094.7,11.1,-,0,-,-,-
+run38,2026-12-26,-,7_fix,mbist,-74.6,-20094.7,11.1,-,0,-,-,-
+run38,2026-12-26,-,7_trim,func,-63.9,-12174.8,10.0,-,0,-,-,-
+run38,2026-12-26,-,7_trim,mbist,-63.9,-12174.8,10.0,-,0,-,-,-
+run39,2026-12-26,-,7_fix,func,-74.4,-22951.6,9.5,-,0,-,-,-
+run39,2026-12-26,-,7_fix,mbist,-74.4,-22951.6,9.5,-,0,-,-,-
+run39,2026-12-26,-,7_trim,func,-64.0,-15008.8,9.5,-,0,-,-,-
+run39,2026-12-26,-,7_trim,mbist,-64.0,-15008.8,9.5,-,0,-,-,-
+run40,2026-12-26,-,7_fix,func,-75.2,-23513.8,11.0,-,0,-,-,-
+run40,2026-12-26,-,7_fix,mbist,-75.2,-23513.8,11.0,-,0,-,-,-
+run40,2026-12-26,-,7_trim,func,-63.8,-15395.4,10.0,-,0,-,-,-
+run40,2026-12-26,-,7_trim,mbist,-63.8,-15395.4,10.0,-,0,-,-,-
+run41,2026-12-26,-,6_cts,func,-99.6,-22674.3,5.2,-,-,-,-,-
+run41,2026-12-26,-,7_route,func,-297.0,-54056.0,6.0,-,0,-,-,-
+run41,2026-12-26,-,7_route,mbist,-297.0,-53988.8,6.0,-,0,-,-,-
+run42,2026-12-26,178b2da,5_place,func,-24.4,-789.3,-8.3,-,-,25493.0,134584,11.1
+run42,2026-12-26,178b2da,5_place,mbist,-24.4,-789.3,-8.3,-,-,25493.0,134584,11.1
+run42,2026-12-26,178b2da,6_cts,func,-103.8,-11217.2,5.3,-,-,-,-,-
+run42,2026-12-26,178b2da,7_route,func,-228.7,-105564.0,2.2,-,0,27129.6,150896,12.7
+run42,2026-12-26,178b2da,7_route,mbist,-228.7,-105086.1,2.2,-,0,27129.6,150896,12.7
+run42,2026-12-26,178b2da,7_route,shift,2002.2,0.0,2.2,-,0,27129.6,150896,12.7
+run42,2026-12-26,178b2da,7_fix,func,-79.8,-24608.3,5.9,-,0,-,-,-
+run42,2026-12-26,178b2da,7_fix,mbist,-79.8,-24608.3,5.9,-,0,-,-,-
+run42,2026-12-26,178b2da,7_fix,shift,2089.8,0.0,5.9,-,0,-,-,-
+run42,2026-12-26,178b2da,7_trim,func,-77.6,-9648.3,5.9,-,0,-,-,159353,17.0
+run42,2026-12-26,178b2da,7_trim,mbist,-77.6,-9648.3,5.9,-,0,-,-,159353,17.0
+run42,2026-12-26,178b2da,7_trim,shift,2095.7,0.0,5.9,-,0,-,-,159353,17.0
