@@ -261,6 +261,48 @@ foreach path [find_timing_paths -path_delay max -scene func_ss -group_path_count
 puts "trim: $trimmed skew buffers given a slower threshold voltage"
 report_modes after
 
+# Give the driver of each net whose edge comes within 25% of the cells'
+# 320 ps slew limit its SLVT twin, where hold keeps its room. Long wires read
+# slower in sign-off: in run 42 sign-off read 321.9 ps at an INVx1 input that
+# an RVT BUFx3 drove over 29 fF of wire, where this stage read 248.5 ps.
+set trim(slew_limit_ps) 320
+set trim(slew_share) 0.75
+set_max_transition [expr {$trim(slew_share) * $trim(slew_limit_ps)}] [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators}
+set_max_transition $trim(slew_limit_ps) [current_design]
+set slow_drivers [dict create]
+foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+  set sta_pin [get_pins -quiet [sta_name $pin]]
+  if {$sta_pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"] {
+    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set sharpened 0
+foreach name [dict keys $slow_drivers] {
+  set cell [get_cells [sta_name $name]]
+  set inst [sta::sta_to_db_inst $cell]
+  set original [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $original -> base flavor]} continue
+  if {[$inst isDoNotTouch] || [get_lib_cells -quiet */$base$trim(fast_flavor)] eq ""} continue
+  replace_cell $cell $base$trim(fast_flavor)
+  set room 1
+  foreach pin [get_pins -of_objects $cell] {
+    set value [get_property $pin slack_min]
+    if {[string is double -strict $value] && $value < $trim(hold_room_ps)} {
+      set room 0
+    }
+  }
+  if {!$room} {
+    replace_cell $cell $original
+    continue
+  }
+  puts "trim: slow edge, $name from $original to $base$trim(fast_flavor)"
+  incr sharpened
+}
+puts "trim: [dict size $slow_drivers] drivers of slow edges, $sharpened given their SLVT twin"
+report_modes edges
+
 # Legalize the resized port buffers with every other cell held in place.
 set locked {}
 foreach inst [$block getInsts] {
