@@ -111,6 +111,35 @@ TNS. Neither run 40 nor run 42 meets setup, and run 42 misses the insertion
 limit, so neither closes. Run 42 is the layout that the committed flow
 builds.
 
+Sign-off of run 42's timing
+---------------------------
+
+A sign-off run of the timing checks alone
+(``signoff run signoff/taranaki_ztm.toml --only parasitics,corners,slack,clocks,electrical -j 6``,
+on the tree of commit 178b2da) gave:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 1 pins over; worst _129441_/A 0.3219 ns (at most 0.32)   (shift and mbist the same)
+   OPEN  slack        61 of 63 items passed
+         fail setup/func/SS: -0.060689 ns, u_rop_in.port_tile[4]$_DFF_P_/QN to u_rop_in.skid_valid[0]$_DFF_P_/D;
+           290 of 92783 endpoints miss, by 5.068 ns in all   (mbist the same)
+   PASS  corners      14 of 14 items passed
+
+Hold is met in every mode: 18.8 ps at SS, 11.1 ps at TT and 5.6 ps at FF.
+Setup at TT and FF is met (+36.9 and +78.4 ps). The slew miss is an INVx1
+input behind 29 fF of wire from an RVT BUFx3, which the trim stage's
+parasitics read at 248.5 ps, so the trim stage now gives the driver of
+every edge over 75% of the limit its SLVT twin (commit d6ada08: 175 of 200
+drivers on run 42's fix stage, that one among them). On a rebuild from that
+commit in a fresh clone, which gave run 42's stage figures again, sign-off's
+electrical check passes 19 of 19 items
+(``signoff run signoff/taranaki_ztm.toml --only parasitics,electrical -j 4``). The clocks check had not ended after about two and a half hours, with
+its timing audit still at work, when the run was stopped to end the
+session, so sign-off has not judged run 42's port skew.
+
 Not run: a whole sign-off run on run 42, the project's own checks other
 than the insertion delay and the SLVT share (17.0% of 159,353 cells), and
 any run of the changed repair stages with the tightened bounds on run 37's
