@@ -394,7 +394,10 @@ mbist      as func                         test_mode 0, scan_en 0, BIST select 1
 
 Clock gates are the kit's ICG behind ``ztm_clock_gate``. Their test enable
 is ``scan_en``, so in scan capture every gate follows its functional enable
-and faults on the enable logic are testable.
+and faults on the enable logic are testable. The wide queue entries (the
+ROP request queue, the response queue and the L2 write queue) have one gate
+for each band of eight byte lanes, so that each gate stands beside its flops
+and its part of the tree stays short.
 
 After the clock tree a gate's clock pin is reached up to 200 ps before the
 flops it gates, so the paths into gate enables are kept short. An input

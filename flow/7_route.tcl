@@ -22,8 +22,17 @@ set_global_routing_layer_adjustment $route(signal_layers) $route(layer_adjustmen
 global_route -congestion_report_file $report_dir/7_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
+
+# Repair hold before setup as well. The setup repair takes back every change
+# that leaves hold worse than it found it, and without the hold cells it can't
+# mend the input paths that miss hold on the global routes: run 42 lost its
+# whole setup repair here (-532 ps kept, against -97 ps with hold repaired
+# first). The hold cells stay free for the hold repair alone, as in the tree
+# stage.
+unset_dont_use $cts(hold_cells)
+repair_timing -hold -hold_margin $cts(hold_margin)
+set_dont_use $cts(hold_cells)
 repair_timing -setup -setup_margin $cts(setup_margin)
-# free the hold cells for the hold repair alone, as in the tree stage
 unset_dont_use $cts(hold_cells)
 repair_timing -hold -hold_margin $cts(hold_margin)
 set_dont_use $cts(hold_cells)

@@ -83,6 +83,9 @@ module ztm_l2_port
   localparam int SLICE_BYTES = SLICE_BITS / 8;
   localparam int WRITE_BANDS = 8;
   localparam int BAND_SLICES = WRITE_SLICES / WRITE_BANDS;
+  localparam int ENTRY_BANDS = 8;
+  localparam int ENTRY_BAND_BITS = 512 / ENTRY_BANDS;
+  localparam int ENTRY_BAND_BYTES = ENTRY_BAND_BITS / 8;
 
   typedef struct packed {
     read_kind_t kind;
@@ -320,10 +323,13 @@ module ztm_l2_port
     end
   end
 
-  // Write queue entries
+  // Write queue entries. Gate each entry's data and mask by byte band, so that every gate sits
+  // beside its own flops. One gate for the 576 flops spread its tree over the height of the L2
+  // band, and its flops became the latest clock sinks.
   for (genvar w = 0; w < WRITES; w++) begin : gen_write_entry
     logic         first;
     logic         second;
+    logic         load;
     logic         gated_clk;
     logic [13:0]  tile_q;
     logic         half_q;
@@ -334,37 +340,60 @@ module ztm_l2_port
 
     assign first = write_push && write_tail == 3'(w);
     assign second = write_push && write_pair && write_tail + 3'd1 == 3'(w);
+    assign load = first || second;
 
     ztm_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (first || second),
+      .enable    (load),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
       tile_q <= write_command.tile;
-      data_q <= read_a_data[511:0];
       case (write_command.kind)
         WRITE_FULL: begin
           half_q <= 1'b0;
           upper_q <= 1'b0;
           evict_q <= 1'b0;
-          mask_q <= '1;
         end
         WRITE_FORWARD: begin
           half_q <= write_command.sector[1];
           upper_q <= write_command.sector[0];
           evict_q <= 1'b0;
-          mask_q <= read_a_data[575:512];
         end
         default: begin
           half_q <= second;
           upper_q <= 1'b0;
           evict_q <= 1'b1;
-          mask_q <= '0;
         end
       endcase
+    end
+
+    for (genvar band = 0; band < ENTRY_BANDS; band++) begin : gen_band
+      logic band_gated_clk;
+
+      ztm_clock_gate u_band_gate (
+        .clk       (clk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (band_gated_clk)
+      );
+
+      always_ff @(posedge band_gated_clk) begin
+        data_q[band*ENTRY_BAND_BITS +: ENTRY_BAND_BITS] <= read_a_data[band*ENTRY_BAND_BITS +: ENTRY_BAND_BITS];
+        case (write_command.kind)
+          WRITE_FULL: begin
+            mask_q[band*ENTRY_BAND_BYTES +: ENTRY_BAND_BYTES] <= '1;
+          end
+          WRITE_FORWARD: begin
+            mask_q[band*ENTRY_BAND_BYTES +: ENTRY_BAND_BYTES] <= read_a_data[512 + band*ENTRY_BAND_BYTES +: ENTRY_BAND_BYTES];
+          end
+          default: begin
+            mask_q[band*ENTRY_BAND_BYTES +: ENTRY_BAND_BYTES] <= '0;
+          end
+        endcase
+      end
     end
 
     assign write_tile[w] = tile_q;

@@ -36,6 +36,8 @@ module ztm_response
 );
 
   localparam int DEPTH = RESPONSE_DEPTH;
+  localparam int DATA_BANDS = 8;
+  localparam int DATA_BAND_BITS = 512 / DATA_BANDS;
 
   // entry control
   logic [DEPTH-1:0]       entry_valid;
@@ -235,7 +237,6 @@ module ztm_response
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic             claim;
     logic             control_gated_clk;
-    logic             data_gated_clk;
     response_source_t source_q;
     logic [31:0]      clear_q;
     logic [511:0]     data_q;
@@ -254,15 +255,21 @@ module ztm_response
       clear_q <= command_clear;
     end
 
-    ztm_clock_gate u_data_gate (
-      .clk       (clk),
-      .enable    (write_target[i]),
-      .scan_en   (scan_en),
-      .gated_clk (data_gated_clk)
-    );
+    // Gate the data by byte band, so that every gate sits beside its own flops. One gate for
+    // the 512 flops spread its tree over the height of the ROP band.
+    for (genvar band = 0; band < DATA_BANDS; band++) begin : gen_band
+      logic data_gated_clk;
 
-    always_ff @(posedge data_gated_clk) begin
-      data_q <= write_data;
+      ztm_clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (write_target[i]),
+        .scan_en   (scan_en),
+        .gated_clk (data_gated_clk)
+      );
+
+      always_ff @(posedge data_gated_clk) begin
+        data_q[band*DATA_BAND_BITS +: DATA_BAND_BITS] <= write_data[band*DATA_BAND_BITS +: DATA_BAND_BITS];
+      end
     end
 
     assign entry_source[i] = source_q;

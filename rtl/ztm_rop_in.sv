@@ -54,6 +54,10 @@ module ztm_rop_in
   output logic                  idle
 );
 
+  localparam int ENTRY_BANDS = 8;
+  localparam int ENTRY_BAND_BITS = 512 / ENTRY_BANDS;
+  localparam int ENTRY_BAND_BYTES = ENTRY_BAND_BITS / 8;
+
   typedef struct packed {
     logic [TILE_BITS-1:0] tile;
     logic [1:0]           sector;
@@ -237,20 +241,26 @@ module ztm_rop_in
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue
     logic         load;
-    logic         gated_clk;
     logic [575:0] entry_q;
 
     assign load = port_live && allocate_pointer == PTR_BITS'(i);
 
-    ztm_clock_gate u_entry_gate (
-      .clk       (clk),
-      .enable    (load),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
+    // Gate the entry by byte band, data and mask together, so that every gate sits beside its
+    // own flops. One gate for the 576 flops spread its tree over the height of the ROP band.
+    for (genvar band = 0; band < ENTRY_BANDS; band++) begin : gen_band
+      logic gated_clk;
 
-    always_ff @(posedge gated_clk) begin
-      entry_q <= port_data;
+      ztm_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        entry_q[band*ENTRY_BAND_BITS +: ENTRY_BAND_BITS] <= port_data[band*ENTRY_BAND_BITS +: ENTRY_BAND_BITS];
+        entry_q[512 + band*ENTRY_BAND_BYTES +: ENTRY_BAND_BYTES] <= port_data[512 + band*ENTRY_BAND_BYTES +: ENTRY_BAND_BYTES];
+      end
     end
 
     assign queue[i] = entry_q;
