@@ -142,6 +142,39 @@ foreach channel $channels {
   odb::dbBlockage_destroy $channel
 }
 
+# Stand each control input's port buffer at its pin, in a strong size. The
+# placer draws a port buffer towards its loads, which leaves the long wire on
+# the port's own net, where repairs add no buffer since port buffers are left
+# as they are. The wide data inputs end at port registers beside their pins
+# and keep their buffers where the placer put them.
+set inset [expr {round($place(port_buffer_inset) * $dbu)}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+      set buffer $inst
+    }
+  }
+  if {$buffer eq "" || [regexp $place(wide_inputs) [$bterm getName]]} continue
+  $buffer setDoNotTouch 0
+  replace_cell [get_cells [$buffer getName]] $place(control_input_buffer)
+  $buffer setDoNotTouch 1
+  set pin_box [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset - $width)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset - $height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "place: $moved control input buffers stood at their pins as $place(control_input_buffer)"
+
 # collect the scan flops with their clock and centre, in the func mode
 set_mode func
 set scan_clock_of [dict create]
