@@ -329,9 +329,19 @@ foreach buffer $resized {
     incr rerouted
   }
 }
-puts "trim: $rerouted nets to route again"
 global_route -end_incremental
-if {$rerouted > 0} {
+
+# Route every signal net left without wires. The incremental global route
+# takes the wires of each net whose cells were swapped, not only those of
+# the resized buffers.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr unrouted
+}
+puts "trim: $rerouted nets of resized buffers, $unrouted nets without wires to route"
+if {$unrouted > 0} {
   lassign [split $route(signal_layers) -] bottom top
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -droute_end_iter $route(max_iterations) \
