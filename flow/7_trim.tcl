@@ -75,28 +75,47 @@ foreach path [find_timing_paths -path_delay max -scene func_ss -group_path_count
   set port_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
   set loads [$port_net getITerms]
   if {[llength $loads] != 1} continue
+
+  # Follow the repair buffers that stand between the pin and its port
+  # buffer, which is left as it is by repairs, and size each of them.
+  set chain {}
   set buffer [[lindex $loads 0] getInst]
-  if {[lsearch -exact $resized $buffer] >= 0 || ![string match BUF* [[$buffer getMaster] getName]]} continue
-  set original [[$buffer getMaster] getName]
-  if {![regexp {^BUF[^_]*(_ASAP7_75t_[A-Z]+)$} $original -> suffix]} continue
-  set cell [get_cells [sta_name [$buffer getName]]]
-  set kept_touch [$buffer isDoNotTouch]
-  $buffer setDoNotTouch 0
-  set best $original
-  set best_slack [get_property $port slack_max]
-  foreach candidate $trim(port_buffers) {
-    replace_cell $cell $candidate$suffix
-    set slack [get_property $port slack_max]
-    if {$slack > $best_slack && [get_property $port slack_min] >= $trim(hold_room_ps)} {
-      set best $candidate$suffix
-      set best_slack $slack
+  while {[string match BUF* [[$buffer getMaster] getName]]} {
+    lappend chain $buffer
+    if {[$buffer isDoNotTouch]} break
+    set next_loads [[[$buffer findITerm Y] getNet] getITerms]
+    if {[llength $next_loads] != 2} break
+    set next {}
+    foreach iterm $next_loads {
+      if {[$iterm getInst] ne $buffer} {
+        set next [$iterm getInst]
+      }
     }
+    set buffer $next
   }
-  replace_cell $cell $best
-  $buffer setDoNotTouch $kept_touch
-  puts [format "trim: port buffer %s of %s from %s to %s, setup %.1f ps" [$buffer getName] [get_full_name $port] $original $best $best_slack]
-  if {$best ne $original} {
-    lappend resized $buffer
+  foreach buffer $chain {
+    if {[lsearch -exact $resized $buffer] >= 0} continue
+    set original [[$buffer getMaster] getName]
+    if {![regexp {^BUF[^_]*(_ASAP7_75t_[A-Z]+)$} $original -> suffix]} continue
+    set cell [get_cells [sta_name [$buffer getName]]]
+    set kept_touch [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    set best $original
+    set best_slack [get_property $port slack_max]
+    foreach candidate $trim(port_buffers) {
+      replace_cell $cell $candidate$suffix
+      set slack [get_property $port slack_max]
+      if {$slack > $best_slack && [get_property $port slack_min] >= $trim(hold_room_ps)} {
+        set best $candidate$suffix
+        set best_slack $slack
+      }
+    }
+    replace_cell $cell $best
+    $buffer setDoNotTouch $kept_touch
+    puts [format "trim: port buffer %s of %s from %s to %s, setup %.1f ps" [$buffer getName] [get_full_name $port] $original $best $best_slack]
+    if {$best ne $original} {
+      lappend resized $buffer
+    }
   }
 }
 puts "trim: [llength $resized] port buffers resized"
