@@ -182,3 +182,18 @@ run42,2026-12-26,178b2da,7_fix,shift,2089.8,0.0,5.9,-,0,-,-,-
 run42,2026-12-26,178b2da,7_trim,func,-77.6,-9648.3,5.9,-,0,-,-,159353,17.0
 run42,2026-12-26,178b2da,7_trim,mbist,-77.6,-9648.3,5.9,-,0,-,-,159353,17.0
 run42,2026-12-26,178b2da,7_trim,shift,2095.7,0.0,5.9,-,0,-,-,159353,17.0
+run44,2026-12-26,41dbc90,7_route,func,-43.3,-1792.3,5.8,-,0,27559.8,150415,14.7
+run44,2026-12-26,41dbc90,7_fix,func,-30.1,-1731.5,11.9,-,0,-,-,-
+run44,2026-12-26,41dbc90,7_trim,func,-30.7,-1117.6,10.0,-,0,-,-,-
+run45,2026-12-27,bea2746,5_place,func,6.6,0.0,-1.6,-,-,25567.8,133359,12.2
+run45,2026-12-27,bea2746,5_place,mbist,6.6,0.0,-1.6,-,-,25567.8,133359,12.2
+run45,2026-12-27,bea2746,6_cts,func,-30.2,-664.9,5.1,-,-,26783.0,142722,13.1
+run45,2026-12-27,bea2746,7_route,func,-25.3,-526.0,5.9,12957,0,27471.8,149605,14.4
+run45,2026-12-27,bea2746,7_route,mbist,-25.3,-526.0,5.9,12957,0,27471.8,149605,14.4
+run45,2026-12-27,bea2746,7_route,shift,2117.6,0.0,5.9,12957,0,27471.8,149605,14.4
+run45,2026-12-27,bea2746,7_fix,func,-8.3,-25.0,10.6,-,0,27545.8,150647,14.4
+run45,2026-12-27,bea2746,7_fix,mbist,-8.3,-25.0,10.6,-,0,27545.8,150647,14.4
+run45,2026-12-27,bea2746,7_fix,shift,2117.5,0.0,10.6,-,0,27545.8,150647,14.4
+run45,2026-12-27,b510fa6,7_trim,func,-6.3,-7.3,10.6,-,0,27545.9,150647,14.5
+run45,2026-12-27,b510fa6,7_trim,mbist,-6.3,-7.3,10.6,-,0,27545.9,150647,14.5
+run45,2026-12-27,b510fa6,7_trim,shift,2117.5,0.0,10.6,-,0,27545.9,150647,14.5
