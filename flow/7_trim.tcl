@@ -280,6 +280,68 @@ foreach path [find_timing_paths -path_delay max -scene func_ss -group_path_count
 puts "trim: $trimmed skew buffers given a slower threshold voltage"
 report_modes after
 
+# Give each DC clock gate whose enable misses setup, or nearly, the plain
+# SLVT gate, where the flops under it stay in bounds as above. The plain
+# gate's enable setup at SS is about 40 ps against 66 ps for an ICGx6p67DC,
+# and it drives its tree a little later. The fix stage swaps only the gates
+# that miss in its own reading, and in run 45 sign-off read the enable of an
+# L2 write slice gate, an ICGx6p67DC, at -0.7 ps. The swapped gate is
+# legalized and routed again with the resized port buffers.
+set trim(plain_gate) ICGx5_ASAP7_75t_SL
+
+# Return the flops under a clock gate, through clock buffers, or an empty
+# list if anything else hangs on it.
+proc gate_flops {gate} {
+  set flops {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops [get_cells [sta_name [$sink getName]]]
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[$sink findITerm Y] getNet]
+      } else {
+        return {}
+      }
+    }
+  }
+  return $flops
+}
+
+set plain_gates 0
+foreach path [find_timing_paths -path_delay max -scene func_ss -group_path_count 200 -endpoint_path_count 1 -slack_max $trim(target_ps)] {
+  set pin [get_property $path endpoint]
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} continue
+  set inst [sta::sta_to_db_inst $cell]
+  set original [[$inst getMaster] getName]
+  if {![regexp {^ICGx[0-9p]+DC_ASAP7_75t_} $original]} continue
+  set flops [gate_flops $inst]
+  if {[llength $flops] == 0} continue
+  set before [get_property $pin slack_max]
+  set kept_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $cell $trim(plain_gate)
+  set kept $trim(plain_gate)
+  if {[get_property $pin slack_max] <= $before || ![flops_in_bounds $flops]} {
+    replace_cell $cell $original
+    set kept $original
+  }
+  $inst setDoNotTouch $kept_touch
+  puts [format "trim: clock gate %s over %d flops from %s to %s, enable %.1f ps" \
+    [$inst getName] [llength $flops] $original $kept [get_property $pin slack_max]]
+  if {$kept ne $original} {
+    lappend resized $inst
+    incr plain_gates
+  }
+}
+puts "trim: $plain_gates clock gates given the plain gate"
+report_modes gates
+
 # Give the driver of each net whose edge comes within 25% of the cells'
 # 320 ps slew limit its SLVT twin, where hold keeps its room. Long wires read
 # slower in sign-off: in run 42 sign-off read 321.9 ps at an INVx1 input that
@@ -322,7 +384,8 @@ foreach name [dict keys $slow_drivers] {
 puts "trim: [dict size $slow_drivers] drivers of slow edges, $sharpened given their SLVT twin"
 report_modes edges
 
-# Legalize the resized port buffers with every other cell held in place.
+# Legalize the resized port buffers and swapped gates with every other cell
+# held in place.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $resized $inst] >= 0} continue
@@ -335,7 +398,7 @@ foreach inst $locked {
 }
 check_placement
 
-# route the nets of the resized buffers again
+# route the nets of the resized buffers and swapped gates again
 set rerouted 0
 foreach buffer $resized {
   foreach iterm [$buffer getITerms] {
