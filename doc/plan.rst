@@ -530,6 +530,12 @@ because taps and row ends fall inside it. Beside column B, this leaves
 27.3 um to the core's east edge: 6 um clear, 8 um thinned and 13.3 um for the
 L2 port registers.
 
+After global placement the port buffer of each control input (every input
+but the ROP request data and mask and the L2 return data, whose port
+registers stand beside their pins) is placed at its pin as a BUFx12f. The
+placer draws a port buffer towards its loads, which leaves the long wire on
+the port's own net, ahead of the first buffer.
+
 The floorplan check (``make check-floorplan``) holds the placed layout to
 these rules: every halo at least 2 um, 6 um on the staging pin side, and no
 cell or macro inside a keep-out. When you change ``floorplan(halo)`` or

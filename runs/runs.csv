@@ -197,3 +197,6 @@ run45,2026-12-27,bea2746,7_fix,shift,2117.5,0.0,10.6,-,0,27545.8,150647,14.4
 run45,2026-12-27,b510fa6,7_trim,func,-6.3,-7.3,10.6,-,0,27545.9,150647,14.5
 run45,2026-12-27,b510fa6,7_trim,mbist,-6.3,-7.3,10.6,-,0,27545.9,150647,14.5
 run45,2026-12-27,b510fa6,7_trim,shift,2117.5,0.0,10.6,-,0,27545.9,150647,14.5
+run46,2026-12-27,833b7cf,7_trim,func,-6.3,-8.6,10.6,-,0,27545.1,150647,14.5
+run46,2026-12-27,833b7cf,7_trim,mbist,-6.3,-8.6,10.6,-,0,27545.1,150647,14.5
+run46,2026-12-27,833b7cf,7_trim,shift,2117.5,0.0,10.6,-,0,27545.1,150647,14.5
