@@ -112,3 +112,26 @@ The release run began with an empty build folder at commit a54871e and was
 stopped before its sign-off started, when sign-off's reading above came in.
 It went on from the trim stage at commit b510fa6 in the same build folder,
 since the stages before it had the same inputs.
+
+Whole sign-off run
+------------------
+
+The release run of run 45 (``make signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone at commit c014923) had passed 19 checks four hours in, and
+failed one:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 3836 s
+   FAIL  slack        61 of 63 items passed, 3866 s
+           fail setup/func/SS: -0.000726 ns (at least 0), l2_wr_ready to u_l2_port.gen_write_slice[18].u_slice_gate.u_icg/ENA; 1 of 93012 endpoints miss, by 0.000726 ns in all
+           fail setup/mbist/SS: -0.000726 ns (at least 0), l2_wr_ready to u_l2_port.gen_write_slice[18].u_slice_gate.u_icg/ENA; 1 of 93012 endpoints miss, by 0.000726 ns in all
+   PASS  ir           2 of 2 items passed, 6302 s
+   PASS  routing      6 of 6 items passed, 11491 s
+   PASS  gatesim      20 of 20 items passed, 13436 s
+
+The other passed checks are size, design, placement, structure, grid,
+crossings, lvs, equiv, coverage, power, bench, rtl, macros, parasitics and
+corners. Static drop reads 1.39% (9.7 mV) on VDD and 1.40% (9.8 mV) on VSS.
+The drc, mutants and clocks checks had not ended when this record was
+written, so the run has no verdict here. Run 46 takes on the slack miss.

@@ -9,31 +9,34 @@ partly written or evicted, and passes all other traffic to the L2 in a
 coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 24 macros, an IEEE 1149.1 TAP and 16 scan chains.
 
-![layout of run 42](doc/layout.png)
+![layout of run 46](doc/layout.png)
 
-**Status: not signed off.** The layout of record is run 42 (commit
-178b2da; run record Runs 38 to 42), the first layout with the registered
-L2 write choice and the S-stage decision made for each candidate (run
-record RTL change for the L2 write choice and the S-stage decision).
-Commit d6ada08 adds one step to the trim stage (SLVT drivers for slow
-edges); a rebuild from it in a fresh clone gave run 42's stage figures
-again and swapped 175 drivers. A sign-off run of run 42's timing checks
-(`signoff run signoff/taranaki_ztm.toml --only parasitics,corners,slack,clocks,electrical -j 6`)
-gave:
+**Status: not signed off.** The layout of record is run 46 (commit 833b7cf;
+run records Run 44, Run 45 and Run 46). Its flow differs from run 45's only
+in the trim stage, which gives two L2 write slice gates the plain ICGx5. The
+last whole sign-off run judged run 45, from a clean build in a fresh clone
+at commit c014923 (`make signoff SIGNOFF_FLAGS=--record`). Its drc,
+mutants and clocks checks, and the checks that follow them, had not ended
+when this README was written, four hours into the run, so the run has no
+verdict here and `runs/signoff.csv` still holds run 37's record. The checks
+that had ended:
 
-    PASS  parasitics   3 of 3 items passed
-    FAIL  electrical   16 of 19 items passed (one pin at SS in each mode, 321.9 ps against 320 ps)
-    OPEN  slack        61 of 63 items passed (setup/func/SS and setup/mbist/SS, -60.7 ps)
-    PASS  corners      14 of 14 items passed
-    clocks             not ended: the run was stopped with the timing audit still at work, after about two and a half hours
+    PASS  size, design, placement, structure, grid, crossings, lvs, equiv,
+          coverage, power, bench, rtl, macros, electrical, parasitics,
+          corners, ir, routing, gatesim (19 checks, every item passed)
+    N/A   lock (the clone has no lock folder beside it), rebuilt, frozen, antenna
+    FAIL  slack        61 of 63 items passed
+          fail setup/func/SS: -0.000726 ns (at least 0), l2_wr_ready to u_l2_port.gen_write_slice[18].u_slice_gate.u_icg/ENA; 1 of 93012 endpoints miss
+          fail setup/mbist/SS: the same endpoint
 
-Setup at SS in func and mbist misses by 60.7 ps over 290 endpoints, and
-the latest clock sink is at 398.5 ps against 380 ps. On the rebuild from
-commit d6ada08 the electrical check passes 19 of 19 items. The last whole
-sign-off run is run 37's (commit 5e23948), which ended
-`SIGNOFF FAIL ... 26 passed; failed: clocks; open: slack`. Where the table
-names run 37, the figure is from that run and was not measured again on run
-42.
+Among them, the one miss is setup at SS in func and mbist, by 0.7 ps at one
+endpoint, the enable of the L2 write slice 18 gate from `l2_wr_ready`. On
+run 46, sign-off's slack check passes 63 of 63 items (setup +0.4 ps at SS,
+hold +10.3 ps at FF) and its electrical check passes 19 of 19 items. Run 46
+has had no whole sign-off run, so the routing, LVS, IR and gate-level
+results above are run 45's, and the clocks (insertion delay and port skew),
+DRC and mutants checks have not been judged on either run. Where the table
+names run 37 or 42, the figure was not measured again on runs 45 and 46.
 
 Run 35 (commit c78318f) is the last signed-off layout, of the RTL before
 the changes for the write rate and the reset cases, with the defects that
@@ -43,24 +46,24 @@ the record RTL change for the write rate and three reset cases describes.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk setup | 680 ps at SS, 0.63 V, 100 C, every mode at SS and FF | sign-off: func and mbist -60.7 ps at SS (290 of 92,783 endpoints, -5.07 ns in all), +36.9 ps at TT, +78.4 ps at FF; shift +2,102 ps at SS | run 42 sign-off timing |
-| hold | every mode at SS and FF | sign-off: 5.6 ps at FF, 18.8 ps at SS, 11.1 ps at TT, in every mode | run 42 sign-off timing |
-| slew and load | the cells' limits (0.32 ns slew) in every mode and corner | sign-off: slew, capacitance and fanout met, 19 of 19 items, on the rebuild from commit d6ada08, whose trim stage gives the driver of each slow edge its SLVT twin (`signoff run ... --only parasitics,electrical`); run 42 itself had one pin over at SS in every mode (`_129441_/A`, 321.9 ps against 320 ps) | rebuild of run 42 at d6ada08, sign-off electrical |
-| placed setup | within 5% of the period (-34 ps) | func and mbist -24.4 ps | run 42 placement |
-| clock insertion | at most 380 ps, func, SS | 398.5 ps latest on the extracted wires, 952 sinks over 380 ps (`check-insertion` fails) | run 42 |
-| SLVT share | at most 28% of cells | 17.0% of 159,353 cells | run 42, `check-slvt` |
-| floorplan | 1:1.4, 63% starting utilization | core 216.81 x 303.48 um at 63% with scan flops, die 218.97 x 305.64 um (`check-floorplan` reads the rows as 216.81 x 303.21 um) | run 37; CI at 178b2da |
-| port skew | port registers within 5% of the period (34 ps) of the mean clock arrival | not judged by sign-off on run 42 (the clocks check had not ended). A reading of the final database with the flow's extraction, by a script outside the repository, puts all 3,178 port registers within 32.0 ps of the mean at SS and 31.3 ps at FF. Run 37's sign-off: 56.6 ps at SS (618 of 3,167 over) | run 42, flow reading; run 37 sign-off |
-| static IR drop | at most 2.4% at the workload's power | sign-off: 1.45% (10.1 mV) on VDD, 1.35% on VSS at 249.6 mW (an estimate, the macros' power is typical-only) | run 37 sign-off |
-| scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,802 or 2,803 flops, 2 lockup latches; shift simulation through every chain passes on the final netlist | run 37, `check-scan-shift` |
-| scan capture | faults on clock-gate enables detectable | 1,116 of 1,116 detected on the final netlist (372 gates), with `clk` and then `clk_reg` pulsed in capture | run 37, `check-scan-capture` |
-| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist | bench `mbist` run; run 37 sign-off (gatesim) |
+| clk setup | 680 ps at SS, 0.63 V, 100 C, every mode at SS and FF | sign-off: func and mbist +0.4 ps at SS, +82.2 ps at TT, +91.8 ps at FF; shift +2,120 ps at SS. Run 45: -0.7 ps at SS on one endpoint | run 46 sign-off slack check; run 45 whole sign-off |
+| hold | every mode at SS and FF | sign-off: +10.3 ps, the worst over every mode and corner (func at FF); func +18.2 ps at SS and +16.1 ps at TT | run 46 sign-off slack check |
+| slew and load | the cells' limits (0.32 ns slew) in every mode and corner | sign-off: slew, capacitance and fanout met, 19 of 19 items, in run 45, and in run 46 (`signoff run ... --only electrical`) | runs 45 and 46, sign-off |
+| placed setup | within 5% of the period (-34 ps) | func and mbist +6.6 ps | run 45 placement |
+| clock insertion | at most 380 ps, func, SS | 341.4 ps latest on the flow's extracted wires (`check-insertion`); sign-off's clocks check on run 45 had not ended when this was written | runs 45 and 46 |
+| SLVT share | at most 28% of cells | 14.5% of 150,647 cells | run 46, `check-slvt` |
+| floorplan | 1:1.4, 63% starting utilization | core 218.05 x 305.37 um at 63% with scan flops, die 220.21 x 307.53 um (`check-floorplan` reads the rows as 218.05 x 305.10 um, 66.0% used after placement) | run 46, floorplan stage and `check-floorplan` |
+| port skew | port registers within 5% of the period (34 ps) of the mean clock arrival | not judged: sign-off's clocks check on run 45 had not ended when this was written. The fix and trim stages hold the port registers within 24 and 26 ps of the mean on the flow's extraction. Run 37's sign-off: 56.6 ps at SS (618 of 3,167 over), before the fix stage found port registers as sign-off does | run 45 whole sign-off |
+| static IR drop | at most 2.4% at the workload's power | sign-off: 1.39% (9.7 mV) on VDD, 1.40% (9.8 mV) on VSS, an estimate, since the macros' power is typical-only | run 45 whole sign-off |
+| scan | 16 chains within one flop, lockup latches at clock changes | 16 chains of 2,802 or 2,803 flops, 2 lockup latches; the shift simulation through every chain passes on the final netlist | run 46, `check-scan-shift` |
+| scan capture | faults on clock-gate enables detectable | 1,812 of 1,812 faults detected on the final netlist (604 gates, enable stuck at 0 and 1, test enable stuck at 0), with `clk` and then `clk_reg` pulsed in capture | run 46, `check-scan-capture` |
+| MBIST | all 24 macros, under 20,000 cycles, read through the TAP | 3,044 cycles; passes in sign-off's simulation of the final netlist (gatesim, 20 of 20 items) | bench `mbist` run; run 45 whole sign-off (gatesim) |
 | sector rate | 100% | 100%; 200 requests in 200 cycles over tiles that share banks (`bank_streams`) | bench `stream` and `bank_streams` runs |
 | cleared read latency | at most 6 cycles | 5 | bench `latency` run |
-| cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 134,584 placed and 159,353 final in run 42 | runs 01 and 42 |
-| coverage | 90% of lines and branches | 100% and 100%, no exclusion | CI at 178b2da |
-| mutants | 26 of 30, 14 of 20 in control | both mutant items pass; run 37's sign-off: 27 of 30, 20 of 20 in control, the three survivors explained in `runs/mutant_survivors.rst` | CI at 178b2da; run 37 sign-off |
-| equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off | CI at 178b2da |
+| cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 112,362 synthesized, 133,359 placed and 150,647 final in run 46 | runs 01, 45 and 46 |
+| coverage | 90% of lines and branches | 100% of 1,613 lines and 100% of 680 branches, no exclusion; the coverage check passes 3 of 3 items in run 45's sign-off | CI at 5310041; run 45 whole sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 in control in CI, the survivors answered in `runs/mutant_survivors.rst` | CI at 5310041 |
+| equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off; sign-off's equiv check passes 6 of 6 items | CI at 5310041; run 45 whole sign-off |
 
 ## What is closed and what is open
 
@@ -71,24 +74,24 @@ RTL of every unit at LANES = 8, and the self-checking bench (ten runs, all
 pass, about 20 s together on RTL; the resets run also passes in the
 four-state simulator).
 CI (`.ci/run` with an empty HOME, in a fresh clone) passes all 12 steps at
-commit 178b2da, including lock, design, bench, coverage and mutants, the
-flow through detailed routing (the routed stage reads -228.7 ps, as listed),
-the early check and the equivalence of the routed netlist. The flow runs
-from RTL to GDS with three stages on the routed wires (two repair stages
-and the clock delay trim).
-In the whole sign-off run on run 37: lock, size, placement, structure,
-design, grid, bench, coverage, crossings, equiv, rtl, power, lvs,
-electrical, parasitics, macros, corners, ir, gatesim, routing, drc,
-mutants, goals and the timing audit's exceptions, constrained and sdc
-passed, 26 in all. Run 42 has not had a whole sign-off run, nor the
-project's own checks other than the insertion delay and the SLVT share.
-`make handoff` built the hand-off views from run 37, and their check passed
-(14 of 14); they were not built from run 42.
+commit 5310041, including lock, design, bench, coverage and mutants, the
+flow through detailed routing (the routed stage reads -25.3 ps, as listed),
+the early check and the equivalence of the routed netlist. The commits
+after it change the trim stage, which CI does not run, and documents. The
+flow runs from RTL to GDS with three stages on the routed wires (two repair
+stages and the clock delay trim).
+In run 45's whole sign-off run, 19 checks had passed when this was written
+(listed above), and lock, rebuilt, frozen and antenna had nothing to judge.
+`signoff lock` in the working checkout reads LOCK PASS. On run 46 the
+project's own checks (`make signoff-own`: four-state resets, floorplan and
+its failing cases, macro select paths, scan shift, scan capture, insertion
+delay, SLVT share) pass 8 of 8. `make handoff` built the hand-off views from
+run 46, and their check passed (14 of 14).
 
 The RTL is frozen from commit 5b4da68. A later RTL change needs a reason from
 a report, a review finding or a failing test, recorded in `runs/`.
 
-Eight RTL changes were made after freeze, each with its run record. Review
+Nine RTL changes were made after freeze, each with its run record. Review
 row B1 is fixed: the register port no longer returns an aborted read's
 value for a new read after `rst_reg_n` with clk at 16 ns or slower, and
 `make bench-register_sweep` passes (run record RTL change for review row
@@ -119,36 +122,34 @@ and the S stage judges each of its three candidates in parallel before the
 registered selects pick one. The first was proved against the old unit by
 k-induction, the second by the equivalence checker against the old RTL.
 
+One change follows run 42, for the clock tree only: each entry of the ROP
+request queue, the response queue and the L2 write queue has one clock gate
+for each band of eight byte lanes instead of one for the whole entry, with
+the enables unchanged (run record Run 44). The bench passes its ten runs on
+it, and the placed netlist is proved equal to the RTL.
+
 Open:
 
-- Setup at SS in func and mbist misses by 60.7 ps in sign-off over 290
-  endpoints (-77.6 ps in the trim stage's own reading). The worst paths are
-  the ROP port registers into `skid_valid` and `prefer_evict` through the
-  tracker match, `write_issue` into `l2_wr_data`, the metadata history words
-  into the ROP response data, and `l2_wr_ready` into the copies of the L2
-  write choice (run record Runs 38 to 42). The rows
-  `taranaki_ztm:slack:setup/func/*` and `taranaki_ztm:slack:setup/mbist/*`
-  list it.
-- The latest clock sink is at 398.5 ps against 380 ps: the flops of the L2
-  write queue's entries 1, 2 and 5 and of the response queue's entry 3, under
-  their entry gates, in a tree about 25 ps deeper than run 37's
-  (`check-insertion` fails, row `check_insertion` in `signoff/pending`).
-- Sign-off has not judged the clocks of run 42. Run 37's registers on port
-  paths spread up to 56.6 ps from the mean at SS, because the fix stage
-  took too few registers for port registers; it now finds them as sign-off
-  does and keeps them within 24 ps. The flow's own reading of run 42 puts
-  them within 32.0 ps, so the pending list no longer carries a port-skew
-  row, and the next whole sign-off run judges it.
+- Run 46, whose flow closes setup in sign-off's slack check, has not had a
+  whole sign-off run. Run 45's whole run failed the slack check, by 0.7 ps
+  at one endpoint, and its drc, mutants and clocks checks had not ended when
+  this was written. The next whole run, on run 46, decides the clocks check
+  (insertion delay and port skew), DRC and mutants.
 - The routed flow stage (`flow_setup_7_route_*` in `signoff/pending`) misses
-  by 228.7 ps before the repair stages, which CI does not run; the setup
-  repair on global routes keeps none of its changes, since they cost hold
-  slack. Each row gives its slack as the first signed figure in ps, and CI's
-  stage check fails when the stage is more than 2 ps worse than that figure
-  or the row has none.
-The flow's stage reports (`flow/report.tcl`) read the constraints before
-extraction, so their port budgets count from a register chosen on
-unextracted wires. The routed repair and trim stages read the constraints
-again after extraction, as sign-off does.
+  by 25.3 ps before the repair stages, which CI does not run. Each row gives
+  its slack as the first signed figure in ps, and CI's stage check fails
+  when the stage is more than 2 ps worse than that figure or the row has
+  none.
+- The flow's own reading of run 46's final database puts three endpoints
+  under zero, by up to 6.4 ps, which sign-off reads as met. The flow's
+  stage reports (`flow/report.tcl`) read the constraints before extraction,
+  so their port budgets count from a register chosen on unextracted wires.
+  The routed repair and trim stages read the constraints again after
+  extraction, as sign-off does.
+- Some bits of `l2_evict_tile` reach their port buffers through a repair
+  buffer or an inverter pair that timing-driven global placement adds before
+  the placement stage stands the port buffers at their pins. Their paths
+  meet timing.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
