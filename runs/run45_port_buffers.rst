@@ -117,7 +117,7 @@ Whole sign-off run
 ------------------
 
 The release run of run 45 (``make signoff SIGNOFF_FLAGS=--record`` in a
-fresh clone at commit c014923) had passed 19 checks four hours in, and
+fresh clone at commit c014923) had passed 21 checks four hours in, and
 failed one:
 
 .. code-block:: text
@@ -129,9 +129,11 @@ failed one:
    PASS  ir           2 of 2 items passed, 6302 s
    PASS  routing      6 of 6 items passed, 11491 s
    PASS  gatesim      20 of 20 items passed, 13436 s
+   PASS  drc          3 of 3 items passed, 14334 s
+   PASS  mutants      2 of 2 items passed, 14636 s
 
 The other passed checks are size, design, placement, structure, grid,
 crossings, lvs, equiv, coverage, power, bench, rtl, macros, parasitics and
 corners. Static drop reads 1.39% (9.7 mV) on VDD and 1.40% (9.8 mV) on VSS.
-The drc, mutants and clocks checks had not ended when this record was
-written, so the run has no verdict here. Run 46 takes on the slack miss.
+The clocks check had not ended when this record was written, so the run
+has no verdict here. Run 46 takes on the slack miss.

@@ -15,15 +15,15 @@ coherent order. It is one flat block in ASAP7 at 1.47 GHz, with MBIST on all
 run records Run 44, Run 45 and Run 46). Its flow differs from run 45's only
 in the trim stage, which gives two L2 write slice gates the plain ICGx5. The
 last whole sign-off run judged run 45, from a clean build in a fresh clone
-at commit c014923 (`make signoff SIGNOFF_FLAGS=--record`). Its drc,
-mutants and clocks checks, and the checks that follow them, had not ended
-when this README was written, four hours into the run, so the run has no
-verdict here and `runs/signoff.csv` still holds run 37's record. The checks
-that had ended:
+at commit c014923 (`make signoff SIGNOFF_FLAGS=--record`). Its clocks
+check, and the checks that follow it, had not ended when this README was
+written, four hours into the run, so the run has no verdict here and
+`runs/signoff.csv` still holds run 37's record. The checks that had ended:
 
     PASS  size, design, placement, structure, grid, crossings, lvs, equiv,
           coverage, power, bench, rtl, macros, electrical, parasitics,
-          corners, ir, routing, gatesim (19 checks, every item passed)
+          corners, ir, routing, gatesim, drc, mutants (21 checks, every
+          item passed)
     N/A   lock (the clone has no lock folder beside it), rebuilt, frozen, antenna
     FAIL  slack        61 of 63 items passed
           fail setup/func/SS: -0.000726 ns (at least 0), l2_wr_ready to u_l2_port.gen_write_slice[18].u_slice_gate.u_icg/ENA; 1 of 93012 endpoints miss
@@ -33,9 +33,9 @@ Among them, the one miss is setup at SS in func and mbist, by 0.7 ps at one
 endpoint, the enable of the L2 write slice 18 gate from `l2_wr_ready`. On
 run 46, sign-off's slack check passes 63 of 63 items (setup +0.4 ps at SS,
 hold +10.3 ps at FF) and its electrical check passes 19 of 19 items. Run 46
-has had no whole sign-off run, so the routing, LVS, IR and gate-level
-results above are run 45's, and the clocks (insertion delay and port skew),
-DRC and mutants checks have not been judged on either run. Where the table
+has had no whole sign-off run, so the routing, DRC, LVS, IR, gate-level
+and mutant results above are run 45's, and the clocks check (insertion delay
+and port skew) has not been judged on either run. Where the table
 names run 37 or 42, the figure was not measured again on runs 45 and 46.
 
 Run 35 (commit c78318f) is the last signed-off layout, of the RTL before
@@ -62,7 +62,7 @@ the record RTL change for the write rate and three reset cases describes.
 | cleared read latency | at most 6 cycles | 5 | bench `latency` run |
 | cells | about 80,000 placed | 134,600 synthesized at LANES = 32; at LANES = 8, 112,362 synthesized, 133,359 placed and 150,647 final in run 46 | runs 01, 45 and 46 |
 | coverage | 90% of lines and branches | 100% of 1,613 lines and 100% of 680 branches, no exclusion; the coverage check passes 3 of 3 items in run 45's sign-off | CI at 5310041; run 45 whole sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 in control in CI, the survivors answered in `runs/mutant_survivors.rst` | CI at 5310041 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 in control in CI, the survivors answered in `runs/mutant_survivors.rst`; the mutants check passes 2 of 2 items in run 45's sign-off | CI at 5310041; run 45 whole sign-off |
 | equivalence | flow netlist equal to the RTL | routed netlist proved equal, scan held off; sign-off's equiv check passes 6 of 6 items | CI at 5310041; run 45 whole sign-off |
 
 ## What is closed and what is open
@@ -80,7 +80,7 @@ the early check and the equivalence of the routed netlist. The commits
 after it change the trim stage, which CI does not run, and documents. The
 flow runs from RTL to GDS with three stages on the routed wires (two repair
 stages and the clock delay trim).
-In run 45's whole sign-off run, 19 checks had passed when this was written
+In run 45's whole sign-off run, 21 checks had passed when this was written
 (listed above), and lock, rebuilt, frozen and antenna had nothing to judge.
 `signoff lock` in the working checkout reads LOCK PASS. On run 46 the
 project's own checks (`make signoff-own`: four-state resets, floorplan and
@@ -132,9 +132,9 @@ Open:
 
 - Run 46, whose flow closes setup in sign-off's slack check, has not had a
   whole sign-off run. Run 45's whole run failed the slack check, by 0.7 ps
-  at one endpoint, and its drc, mutants and clocks checks had not ended when
-  this was written. The next whole run, on run 46, decides the clocks check
-  (insertion delay and port skew), DRC and mutants.
+  at one endpoint, and its clocks check had not ended when this was written.
+  The next whole run, on run 46, decides the clocks check (insertion delay
+  and port skew).
 - The routed flow stage (`flow_setup_7_route_*` in `signoff/pending`) misses
   by 25.3 ps before the repair stages, which CI does not run. Each row gives
   its slack as the first signed figure in ps, and CI's stage check fails
