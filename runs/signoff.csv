@@ -20,16 +20,16 @@ taranaki_ztm,bench_unrequested_writes_6000ps,0
 taranaki_ztm,bench_unrequested_writes_680ps,0
 taranaki_ztm,bench_workload_end_ns,1919
 taranaki_ztm,bench_workload_start_ns,1239
-taranaki_ztm,cell_area_um2,27618.6
-taranaki_ztm,core_area_um2,65797.5
-taranaki_ztm,die_area_um2,66926
-taranaki_ztm,excepted_endpoints,5390
+taranaki_ztm,cell_area_um2,27545.1
+taranaki_ztm,core_area_um2,66586.5
+taranaki_ztm,die_area_um2,67721.8
+taranaki_ztm,excepted_endpoints,5412
 taranaki_ztm,exceptions,22
-taranaki_ztm,hold_slack_ns,0.010171
+taranaki_ztm,hold_slack_ns,0.010344
 taranaki_ztm,max_delays_ns,19.68
 taranaki_ztm,period_ns,0.68
-taranaki_ztm,power_mw,249.583
-taranaki_ztm,setup_slack_ns,-0.064168
-taranaki_ztm,synth_cells,110485
-taranaki_ztm,timed_endpoints,283774
-taranaki_ztm,wire_length_um,2.30622e+06
+taranaki_ztm,power_mw,247.296
+taranaki_ztm,setup_slack_ns,0.000418
+taranaki_ztm,synth_cells,112338
+taranaki_ztm,timed_endpoints,284526
+taranaki_ztm,wire_length_um,2.23059e+06
