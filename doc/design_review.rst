@@ -35,7 +35,7 @@ row says so.
      - high
      - A registered stall could not hold its own request, so a same-tile request read stale metadata.
      - The request at S is matched against the slots and the requests in R1, M and D, and holds in S; only control bits stall. Each of the three candidates for S (skid head, port request, eviction) is matched and checked in parallel, and the registered selects pick one decision.
-     - pipeline model, hazards run (every op pair back to back on one tile); placed and routed timing of the match path, which sign-off's slack check reads at +3.7 ps at SS in run 46, from the tracker's tile match into the skid buffer (run record Run 46)
+     - pipeline model, hazards run (every op pair back to back on one tile); placed and routed timing of the match path, which sign-off's slack check reads at +3.7 ps at SS in run 47's whole sign-off run, from the tracker's tile match into the skid buffer (run record Run 47)
    * - R4
      - high
      - A merge admitted in R1 could miss the drain of its slot.
@@ -140,7 +140,7 @@ row says so.
      - high
      - A clock gate's own clock pin is reached up to 220 ps before the flops it gates, so ``l2_wr_ready`` into the L2 write output's gate missed by 151 ps at SS in sign-off (run 10), however short its logic.
      - An input reaches a gate enable only as a ready, through one gate as the enable's last term. The L2 write output is gated in 32 slices of 36 flops, and placement holds the registers of every L2 output in the L2 band, so each gate drives a shallow tree beside the ready's pin. The other channel's handshake reaches only valid flops and pointers. The choice between a queued write and a drain beat is registered, worked out for each outcome of the two handshakes, with a copy for every four slices, so the readies only pick one at the select flops.
-     - sign-off slack check on the routed layout. Met in run 35's whole sign-off run, by 0.4 ps at SS in func and mbist, and missed in runs 37 and 42 by up to 64.2 ps (run records Runs 36 and 37, Runs 38 to 42). Run 45's whole sign-off run misses on one endpoint, by 0.7 ps at SS in func and mbist, the enable of the slice 18 gate from ``l2_wr_ready``. Run 46 gives that gate the plain ICGx5, and sign-off's slack check on it reads every path met, the closest ``l2_wr_ready`` into ``write_count`` at +0.4 ps (run records Run 45 and Run 46). The row stays open until a whole sign-off run of that layout. The repair stages give each late gate its own OA21 enable beside it and the SLVT ICGx5, delay the clocks of late flops that are not port registers, count port budgets from the extracted clock tree, and give failing paths SLVT cells. The issue entry's waits in flops of their own took ``write_issue`` off the list but gave a worse layout from synthesis on (run 32). Thirty-two slices without the band, copies of the gates, a hold multiplexer in place of the gate enable, a clock buffer moved above the gate, ROP response slices in the ROP band and copies of the issue pointer were tried and made timing worse (run records 14, 15 and Runs 17 to 22).
+     - sign-off slack check on the routed layout, met in run 47's whole sign-off run with the closest path ``l2_wr_ready`` into ``write_count`` at +0.4 ps at SS in func and mbist (run record Run 47). The repair stages give each late gate its own OA21 enable beside it and the SLVT ICGx5, and the trim stage gives a DC gate on a path within its target the plain ICGx5 where the flops under it keep their port window and hold room. The fix stage delays the clocks of late flops that are not port registers, port budgets count from the extracted clock tree, and failing paths get SLVT cells. Waits in flops of their own at ``write_issue``, thirty-two slices without the band, copies of the gates, a hold multiplexer in place of the gate enable, a clock buffer moved above the gate, ROP response slices in the ROP band and copies of the issue pointer made timing worse (run records 14, 15, Runs 17 to 22 and run 32).
    * - B1
      - low
      - A register read cut by ``rst_reg_n`` can be answered late by the clk side, from the aborted request's fields. With clk at 16 ns or 20 ns (clk_reg 4 ns), 15 of 300 new reads after the release returned the aborted read's value. From 0.68 to 12 ns none did.

@@ -63,7 +63,11 @@ The project's own checks, which ``make signoff`` ran next, pass 8 of 8
 run, the floorplan check and its failing cases, the macro select paths,
 the scan shift through every chain, scan capture (1,812 of 1,812 faults on
 604 clock gates), insertion delay (341.4 ps, at most 380) and the SLVT
-share (14.5% of 150,647 cells).
+share (14.5% of 150,647 cells). The flow's own report of the final
+database, which reads the constraints before extraction, gives -6.4 ps
+(-8.7 ps in all) in func, where sign-off reads every path met. ``make
+handoff`` on this database built the hand-off views, and their check
+passed 14 of 14.
 
 Results
 -------

@@ -200,6 +200,8 @@ run45,2026-12-27,b510fa6,7_trim,shift,2117.5,0.0,10.6,-,0,27545.9,150647,14.5
 run46,2026-12-27,833b7cf,7_trim,func,-6.3,-8.6,10.6,-,0,27545.1,150647,14.5
 run46,2026-12-27,833b7cf,7_trim,mbist,-6.3,-8.6,10.6,-,0,27545.1,150647,14.5
 run46,2026-12-27,833b7cf,7_trim,shift,2117.5,0.0,10.6,-,0,27545.1,150647,14.5
+run47,2026-12-27,cd07046,5_place,func,6.6,0.0,-1.6,-,-,25567.8,133359,12.2
+run47,2026-12-27,cd07046,5_place,mbist,6.6,0.0,-1.6,-,-,25567.8,133359,12.2
 run47,2026-12-27,cd07046,7_route,func,-25.3,-526.0,5.9,12957,0,27471.8,149605,14.4
 run47,2026-12-27,cd07046,7_route,mbist,-25.3,-526.0,5.9,12957,0,27471.8,149605,14.4
 run47,2026-12-27,cd07046,7_route,shift,2117.6,0.0,5.9,12957,0,27471.8,149605,14.4
@@ -209,3 +211,4 @@ run47,2026-12-27,cd07046,7_fix,shift,2117.5,0.0,10.6,-,0,27545.8,150647,14.4
 run47,2026-12-27,cd07046,7_trim,func,-6.3,-8.6,10.6,-,0,27545.1,150647,14.5
 run47,2026-12-27,cd07046,7_trim,mbist,-6.3,-8.6,10.6,-,0,27545.1,150647,14.5
 run47,2026-12-27,cd07046,7_trim,shift,2117.5,0.0,10.6,-,0,27545.1,150647,14.5
+run47,2026-12-27,cd07046,8_finish,func,-6.4,-8.7,10.6,-,0,27545.1,150647,14.5
