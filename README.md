@@ -62,11 +62,10 @@ RTL of every unit at LANES = 8, and the self-checking bench (ten runs, all
 pass, about 20 s together on RTL; the resets run also passes in the
 four-state simulator).
 CI (`.ci/run` with an empty HOME, in a fresh clone) passes all 12 steps at
-commit 5310041, including lock, design, bench, coverage and mutants, the
-flow through detailed routing (the routed stage reads -25.3 ps, as listed),
-the early check and the equivalence of the routed netlist. The commits
-after it change the trim stage, which CI does not run, the supply feed
-points that sign-off reads, and documents. The flow runs from RTL to GDS
+commit 5f0ab27 in about 30 minutes, including lock, design, bench, coverage and
+mutants, the flow through detailed routing (the routed stage reads
+-25.3 ps, as listed), the early check and the equivalence of the routed
+netlist. The flow runs from RTL to GDS
 with three stages on the routed wires (two repair stages and the clock
 delay trim).
 Sign-off is closed: run 47's whole run gives SIGNOFF PASS at commit
@@ -125,8 +124,8 @@ Open:
   when the stage is more than 2 ps worse than that figure or the row has
   none.
 - The flow's own reading of run 47's final database puts endpoints under
-  zero, by up to 6.4 ps and by 8.7 ps in all, which sign-off reads as met. The flow's
-  stage reports (`flow/report.tcl`) read the constraints before extraction,
+  zero, by up to 6.4 ps and by 8.7 ps in all, which sign-off reads as met.
+  The flow's stage reports (`flow/report.tcl`) read the constraints before extraction,
   so their port budgets count from a register chosen on unextracted wires.
   The routed repair and trim stages read the constraints again after
   extraction, as sign-off does.
@@ -152,7 +151,7 @@ the project's sign-off. The build folder is `build/`.
 | `make bench-NAME` | one bench run, also `register_sweep`, which is outside `make bench` |
 | `make model` | the two Murphi protocol models (outside CI, about three minutes, about 6 GB) |
 | `make synth floorplan grid scan place cts route eco fix trim finish` | the layout flow, one stage at a time, each redone when its inputs' content changes |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/taranaki_ztm.toml` and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/taranaki_ztm.toml` and the project's own checks (4 h 26 min in run 47 on 15 cores and 47 GB: 30 min of flow, 3 h 41 min of sign-off, then the own checks) |
 | `make power-sources` | the supply feed points under the bump pads, which the sign-off configuration includes |
 
 ## Documents
